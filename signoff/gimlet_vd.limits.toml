@@ -74,3 +74,10 @@ output_ns = [0.0, 8.8]
 [[goal]]
 figure = "bench_throughput_mbps"
 min = 152.0
+
+# outline fixed at RTL freeze: core 2339.56 x 1950.24 um at 46 % (cells,
+# taps and macros over the core), die 1.2 to 1 with margins of 10 to 14 um
+[[goal]]
+figure = "die_area_um2"
+min = 4640000
+max = 4670000
