@@ -404,10 +404,19 @@ the core area at 46 % is::
 
 and the core is sqrt(1.2 A) wide and sqrt(A / 1.2) high. The frozen netlist
 measures C = 314,618 um2 with its scan flops, so A = 4,561,433 um2. The core
-is fixed at 2339.56 x 1950.24 um and the die at 2359.80 x 1972.00 um. The
-outline was fixed at RTL freeze, and the floorplan stage still prints the
-outline solved from the netlist, so that a moved netlist shows as a
-utilization away from 46 %.
+is fixed at 2339.56 x 1950.24 um (1.19963 to 1, since its sides are whole
+sites of 0.46 um and whole rows of 2.72 um). The outline was fixed at RTL
+freeze, and the floorplan stage still prints the outline solved from the
+netlist, so that a moved netlist shows as a utilization away from 46 %.
+
+The die adds a margin of 10 to 14 um on each side, in whole rows above and
+below the core and in whole sites left and right of it, and the hand-off
+abstract is the die, so the die keeps 1.2 to 1 within 0.1 %. The fewest rows
+that reach 10 um are four, 10.88 um, which make the die 1972.00 um high. A
+width of 1.2 x 1972.00 = 2366.40 um asks for margins of 13.42 um, and the
+nearest whole number of sites is 29, 13.34 um. The die is therefore
+2366.24 x 1972.00 um, 1.19992 to 1, or 4,666,225 um2, and the core's lower
+left corner lies at (13.34, 10.88) um.
 
 Placement
 ~~~~~~~~~

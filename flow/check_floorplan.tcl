@@ -51,8 +51,25 @@ proc um {value} {
 # Outline and utilization
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
-judge [expr {abs($core_width / $core_height - 1.2) <= 0.01}] \
-  [format "core %.1f x %.1f um, %.3f to 1 (1.2 to 1)" $core_width $core_height [expr {$core_width / $core_height}]]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+judge [expr {abs($core_width / $core_height / 1.2 - 1) <= 0.001}] \
+  [format "core %.2f x %.2f um, %.5f to 1 (1.2 to 1 within 0.1 %%)" $core_width $core_height [expr {$core_width / $core_height}]]
+judge [expr {abs($die_width / $die_height / 1.2 - 1) <= 0.001}] \
+  [format "die %.2f x %.2f um, %.5f to 1 (1.2 to 1 within 0.1 %%)" $die_width $die_height [expr {$die_width / $die_height}]]
+
+# Die margins in whole sites and rows
+set site_width 0.46
+set row_height 2.72
+foreach {side margin unit pitch} [list \
+    left [um [expr {[$core xMin] - [$die xMin]}]] sites $site_width \
+    right [um [expr {[$die xMax] - [$core xMax]}]] sites $site_width \
+    bottom [um [expr {[$core yMin] - [$die yMin]}]] rows $row_height \
+    top [um [expr {[$die yMax] - [$core yMax]}]] rows $row_height] {
+  set count [expr {$margin / $pitch}]
+  judge [expr {$margin >= 10 && $margin <= 14 && abs($count - round($count)) < 1e-6}] \
+    [format "%s die margin %.2f um, %.2f %s (10 to 14 um, whole %s)" $side $margin $count $unit $unit]
+}
 set used 0.0
 set macros {}
 foreach inst [$block getInsts] {

@@ -51,7 +51,11 @@ foreach corner $CORNERS {
 set CORE_UTILIZATION 46
 set CORE_ASPECT_RATIO 1.2
 set TAP_ROW_SHARE 0.016
-set CORE_MARGIN 10
+# Die margins: whole sites in x and whole rows in y, sized so that the die
+# keeps the core's 1.2 to 1 within 0.1 %
+set DIE_MARGIN_MIN 10
+set DIE_MARGIN_MAX 14
+set RATIO_TOLERANCE 0.001
 
 # Outline fixed at RTL freeze, solved from the frozen netlist's measured area
 set FROZEN_CORE_SIZE {2339.56 1950.24}

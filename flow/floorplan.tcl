@@ -57,8 +57,8 @@ set core_height [expr {$row_height * round(sqrt($core_area / $CORE_ASPECT_RATIO)
 puts [format "outline: standard cells C = %.0f um2, macros M = %.0f um2" $cell_area $macro_area]
 puts [format "outline: A = (M x %.3f + C) / (%.2f - %.3f) = %.0f um2" \
   [expr {1 - $TAP_ROW_SHARE}] $utilization $TAP_ROW_SHARE $core_area]
-puts [format "outline: solved core %.2f x %.2f um (%.3f to 1), die margin %.1f um" \
-  $core_width $core_height [expr {$core_width / $core_height}] $CORE_MARGIN]
+puts [format "outline: solved core %.2f x %.2f um (%.3f to 1)" \
+  $core_width $core_height [expr {$core_width / $core_height}]]
 
 # Keep the frozen outline
 # A netlist that has moved from the frozen one shows here as a utilization
@@ -68,10 +68,25 @@ puts [format "outline: frozen core %.2f x %.2f um, utilization %.2f %%" $core_wi
   [expr {100.0 * ($macro_area * (1 - $TAP_ROW_SHARE) + $cell_area) / ($core_width * $core_height) + 100.0 * $TAP_ROW_SHARE}]]
 
 # Make the die, the rows and the tracks
-set margin_x [expr {$site_width * ceil($CORE_MARGIN / $site_width)}]
-set margin_y [expr {$row_height * ceil($CORE_MARGIN / $row_height)}]
+# Take the fewest whole rows above and below, then the whole sites left and
+# right that bring the die nearest the core's ratio.
+set margin_y [expr {$row_height * ceil($DIE_MARGIN_MIN / $row_height)}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+set margin_x [expr {$site_width * round(($CORE_ASPECT_RATIO * $die_height - $core_width) / 2 / $site_width)}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+puts [format "outline: die %.2f x %.2f um (%.5f to 1), margins %.2f um (%d sites) and %.2f um (%d rows)" \
+  $die_width $die_height [expr {$die_width / $die_height}] \
+  $margin_x [expr {round($margin_x / $site_width)}] $margin_y [expr {round($margin_y / $row_height)}]]
+foreach margin [list $margin_x $margin_y] {
+  if {$margin < $DIE_MARGIN_MIN || $margin > $DIE_MARGIN_MAX} {
+    error "outline: a die margin of $margin um lies outside $DIE_MARGIN_MIN to $DIE_MARGIN_MAX um"
+  }
+}
+if {abs($die_width / $die_height / $CORE_ASPECT_RATIO - 1) > $RATIO_TOLERANCE} {
+  error "outline: no whole number of sites gives the die $CORE_ASPECT_RATIO to 1"
+}
 initialize_floorplan -site $PLACE_SITE \
-  -die_area [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \
+  -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$core_width + $margin_x}] [expr {$core_height + $margin_y}]]
 source $TRACKS_FILE
 

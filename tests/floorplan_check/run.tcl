@@ -20,13 +20,17 @@ foreach line $lines {
   }
 }
 
-# Break it in three ways: an upright neighbor RAM, a survivor bank pushed
+# Break it in four ways: the die of the first full pass (margins of 10.12
+# and 10.88 um, 1.197 to 1), an upright neighbor RAM, a survivor bank pushed
 # into the bus corridor and a sample pin moved to the east edge
 set faults 0
 set in_pin ""
 set broken {}
 foreach line $lines {
-  if {[regexp {^(\s+- u_neighbor_ram0\S* sky130_sram_\S+ \+ FIXED \( \d+ \d+ \)) FS ;$} $line -> head]} {
+  if {[regexp {^DIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;$} $line -> x1 y1]} {
+    set line "DIEAREA ( 3220 0 ) ( [expr {$x1 - 3220}] $y1 ) ;"
+    incr faults
+  } elseif {[regexp {^(\s+- u_neighbor_ram0\S* sky130_sram_\S+ \+ FIXED \( \d+ \d+ \)) FS ;$} $line -> head]} {
     set line "$head N ;"
     incr faults
   } elseif {[regexp {^(\s+- u_survivor_ram1\S* sky130_sram_\S+ \+ FIXED \( )(\d+) (\d+ \) \S+ ;)$} $line -> head x tail]} {
@@ -41,13 +45,13 @@ foreach line $lines {
   }
   lappend broken $line
 }
-if {$faults != 3} {
-  error "test: made $faults of 3 faults in $source_def"
+if {$faults != 4} {
+  error "test: made $faults of 4 faults in $source_def"
 }
 set out [open $bad_def w]
 puts -nonewline $out [join $broken \n]
 close $out
-puts "test: wrote $bad_def with 3 faults"
+puts "test: wrote $bad_def with 4 faults"
 
 # Run the check and expect it to fail on each fault
 set env(CHECK_DEF) $bad_def
@@ -57,6 +61,7 @@ set log [open [file join $work_dir check.log] w]
 puts $log $output
 close $log
 set expected {
+  {FAIL  die 2359.80 x 1972.00 um, 1.19665 to 1*}
   {FAIL  u_neighbor_ram0* read edge faces south*}
   {FAIL  u_survivor_ram1* of bus corridor*}
   {FAIL  pin sample_a?0? on the right edge*}
