@@ -115,9 +115,10 @@ routed-picture: $(FLOW_DIR)/final.png
 .PHONY: cts route finish routed-picture
 
 # Hand-off views
-# The GDS, netlist and constraints are copies of the flow's results. The
-# abstract, the timing models and the parasitics are written from the final
-# database, and the pin order is read from the final DEF.
+# The GDS and netlist are copies of the flow's results. The abstract, the
+# timing models and the parasitics are written from the final database, the
+# constraints from the clock arrival on the final netlist, and the pin order
+# is read from the final DEF.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_SDC = $(FLOW_DIR)/handoff.sdc
@@ -131,14 +132,42 @@ HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/,func.sdc shift.sdc) \
 handoff: $(HANDOFF_FILES)
 	@echo "handoff: $(words $^) views in $(HANDOFF_DIR)"
 
-# Copies of the layout, the netlist and the constraints
+# Copies of the layout and the netlist
 $(HANDOFF_DIR)/gimlet_vd.gds: $(FLOW_DIR)/final.gds
 $(HANDOFF_DIR)/gimlet_vd.v: $(FLOW_DIR)/final.v
-$(HANDOFF_DIR)/func.sdc: $(SDC_FILE)
-$(HANDOFF_DIR)/shift.sdc: $(SHIFT_SDC_FILE)
-$(addprefix $(HANDOFF_DIR)/,gimlet_vd.gds gimlet_vd.v func.sdc shift.sdc):
+$(addprefix $(HANDOFF_DIR)/,gimlet_vd.gds gimlet_vd.v):
 	@mkdir -p $(@D)
 	cp $< $@
+
+# Register clock arrival, one session for each mode and corner
+# The port budgets of constraints/ count from the mean clock arrival at the
+# registers, which at_mean_arrival of the sign-off command finds in the
+# timer. Each session reads that arrival on the hand-off netlist and
+# parasitics in openroad, whose timer sign-off uses. The layout's own timer
+# differs by a few ps and picks other registers.
+HANDOFF_MODES = func shift
+ARRIVAL_DIR = $(FLOW_DIR)/handoff_arrival
+$(eval $(call content_stamp,handoff_arrival,$(MODE_SDC_FILES) flow/config.tcl flow/stages.tcl \
+  flow/handoff_arrival.tcl $(STAMPS)/views.sha256))
+define arrival_rule
+$(ARRIVAL_DIR)/$(1)_$(2).txt: $(STAMPS)/handoff_arrival.sha256 $(HANDOFF_DIR)/gimlet_vd.v \
+  $(HANDOFF_DIR)/gimlet_vd_$(2).spef
+	@mkdir -p $(LOGS)
+	HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) ARRIVAL_FILE=$$(abspath $$@) $(HANDOFF_ENV) \
+	  openroad -no_init -exit flow/handoff_arrival.tcl 2>&1 | tee $(LOGS)/handoff_arrival_$(1)_$(2).log
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call arrival_rule,$(mode),$(corner)))))
+
+# Constraints, with the arrival at each corner in place of at_mean_arrival
+$(eval $(call content_stamp,handoff_constraints,$(MODE_SDC_FILES) scripts/handoff_sdc.tcl))
+define handoff_sdc_rule
+$(HANDOFF_DIR)/$(1).sdc: $(STAMPS)/handoff_constraints.sha256 \
+  $(foreach corner,$(HANDOFF_CORNERS),$(ARRIVAL_DIR)/$(1)_$(corner).txt)
+	tclsh scripts/handoff_sdc.tcl $(2) $$@ $(foreach corner,$(HANDOFF_CORNERS),$(ARRIVAL_DIR)/$(1)_$(corner).txt)
+endef
+$(eval $(call handoff_sdc_rule,func,$(SDC_FILE)))
+$(eval $(call handoff_sdc_rule,shift,$(SHIFT_SDC_FILE)))
 
 # Timing view constraints: the functional ones less the driving cells
 $(eval $(call content_stamp,handoff_sdc,$(SDC_FILE) scripts/view_sdc.tcl))
