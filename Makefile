@@ -193,17 +193,36 @@ $(eval $(call content_stamp,handoff_pins,$(FLOW_DIR)/final.def scripts/pin_order
 $(HANDOFF_DIR)/gimlet_vd_pins.csv: $(STAMPS)/handoff_pins.sha256
 	tclsh scripts/pin_order.tcl $(FLOW_DIR)/final.def $@
 
-# Views read back by OpenSTA: the abstract with the technology, and each
-# timing model in a shell, against flat timing of the final netlist
+# Views read back by OpenSTA: the abstract with the technology, each
+# timing model in a shell against flat timing of the final netlist, and the
+# hand-off constraints in a session without the sign-off procedures against
+# constraints/ with them, each mode and corner on its own
 HANDOFF_CHECK = $(HANDOFF_ENV) CHECK_DIR=$(abspath $(FLOW_DIR))/handoff_check
+SDC_CHECK_DIR = $(abspath $(FLOW_DIR))/handoff_check/sdc
+SDC_CHECK = $(HANDOFF_ENV) CHECK_DIR=$(SDC_CHECK_DIR)
 check-handoff: handoff
 	$(HANDOFF_CHECK) openroad -no_init -exit flow/check_handoff_lef.tcl
 	@for corner in $(HANDOFF_CORNERS); do \
 	  $(HANDOFF_CHECK) CHECK_CORNER=$$corner CHECK_VIEW=flat sta -no_init -exit flow/check_handoff.tcl && \
 	  $(HANDOFF_CHECK) CHECK_CORNER=$$corner CHECK_VIEW=model sta -no_init -exit flow/check_handoff.tcl || exit 1; \
 	done
+	rm -rf $(SDC_CHECK_DIR)
+	@for mode in $(HANDOFF_MODES); do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    $(SDC_CHECK) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_VIEW=flat \
+	      openroad -no_init -exit flow/check_handoff_sdc.tcl && \
+	    $(SDC_CHECK) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_VIEW=handoff \
+	      sta -no_init -exit flow/check_handoff_sdc.tcl || exit 1; \
+	  done; \
+	done
+	tclsh scripts/compare_handoff_sdc.tcl $(SDC_CHECK_DIR) $(HANDOFF_MODES) -- $(HANDOFF_CORNERS)
 
-.PHONY: handoff check-handoff
+# The hand-off check on a copy of the functional constraints, which still
+# source the sign-off procedures: it must refuse them before timing
+test-handoff-sdc-check:
+	tclsh tests/handoff_sdc/run.tcl $(SDC_FILE) $(FLOW_DIR)/handoff_sdc_test
+
+.PHONY: handoff check-handoff test-handoff-sdc-check
 
 # Floorplan and scan targets
 check-floorplan: $(FLOW_DIR)/floorplan.def $(FLOW_DIR)/place.def
