@@ -65,6 +65,36 @@ Hold each reset low for at least 128 ns with both clocks running. The resets
 may be asserted in any order and at any time. ``stream_ready`` stays low until
 both domains are out of reset and the link handshake has completed.
 
+Constraints
+-----------
+
+``func.sdc`` and ``shift.sdc`` hold the constraints of the functional and
+the scan shift mode: clocks, uncertainties, derates, case analysis, driving
+cells, loads, the transition limit, port delays, and the bounds and false
+paths of the resets and clock-domain crossings. ``make handoff`` generates
+them from the block's own constraints and the final layout, and they read no
+other file.
+
+The port delays count from the mean clock arrival at the block's registers,
+as in the block's own sign-off. The register nearest the mean differs by
+corner, so the files give its early and late clock arrival as numbers for
+each corner, read on the hand-off netlist and parasitics. A comment names
+each of these registers by its leaf clock pin in ``gimlet_vd.v``. Set
+``gimlet_vd_corner`` to the corner that you time before you read a file, and
+propagate the clocks:
+
+.. code-block:: tcl
+
+   set gimlet_vd_corner ss_100C_1v60
+   read_sdc func.sdc
+   set_propagated_clock [all_clocks]
+
+A file read without that variable, or with another corner, stops with an
+error. ``make check-handoff`` times the hand-off netlist with these files and
+with the block's own constraints in both modes at all three corners, and
+requires the worst setup and hold slack of each group of ports to agree
+within 0.05 ns.
+
 Test
 ----
 

@@ -89,7 +89,7 @@ sign-off. The kits are read from `$PDK_ROOT`.
 | `make bench` | the testbench on the RTL, through `signoff` |
 | `make synth`, `make synth-ihp` | sky130 and IHP netlists |
 | `make floorplan place cts route finish` | the layout stages, each saved in `build/flow` |
-| `make handoff`, `make check-handoff` | GDS, LEF, Liberty, SPEF, netlist, SDC and pin order, and their check against flat timing |
+| `make handoff`, `make check-handoff` | GDS, LEF, Liberty, SPEF, netlist, SDC and pin order, and their check against flat timing; `make test-handoff-sdc-check` shows the SDC check failing |
 | `make check-floorplan`, `make check-final-layout` | the placed and routed layout against the floorplan and scan targets |
 | `make check-reset-x`, `make check-scan-shift`, `make check-ihp-compare` | the project's own checks; each has a `test-...` target that shows it failing |
 | `make signoff` | rebuilds everything from a clean build folder and runs the whole sign-off and the own checks |
