@@ -1,6 +1,7 @@
 # IHP and sky130 netlists on the same bench runs
 
 package require json
+package require json::write
 
 source [file join [file dirname [info script]] check_common.tcl]
 set name check-ihp-compare
@@ -26,6 +27,7 @@ if {[llength $argv] != 2} {
   puts "usage: tclsh scripts/check_ihp_compare.tcl ?--test? IHP_NETLIST SKY130_NETLIST"
   finish $name 0 "two netlists are needed"
 }
+lassign $argv ihp_name sky130_name
 lassign [lmap path $argv {file normalize $path}] ihp_netlist sky130_netlist
 require_file $name $ihp_netlist
 require_file $name $sky130_netlist
@@ -73,7 +75,8 @@ if {$closest < 1000.0 * $edge_margin_ns} {
 }
 set clock_plusargs [list +period_ns=[expr {$det_period_ps / 1000.0}] +sys_period_ps=$sys_period_ps +sys_phase_ps=$sys_phase_ps]
 
-# Run the bench on one netlist with the trace beside it
+# Run the bench on one netlist with the trace beside it. Returns the bench
+# verdict (PASS, FAIL or none), the trace and the reason for a failure.
 proc run_netlist {kit netlist run seed} {
   global name work timeout bench_top bench_files trace_module clock_plusargs
   set folder $work/$kit
@@ -91,40 +94,77 @@ proc run_netlist {kit netlist run seed} {
   foreach line [log_lines $log {^(ERROR|pairs:|BENCH)}] {
     puts "  $kit $line"
   }
+  set verdicts [log_lines $log {^BENCH (PASS|FAIL)$}]
+  set bench none
+  if {[llength $verdicts] == 1} {
+    set bench [lindex $verdicts 0 1]
+  }
+  set reason ""
   if {$status != 0} {
-    return [list 0 "$kit $run: simulator exit code $status" $trace]
+    set reason "$kit $run: simulator exit code $status"
+  } elseif {$bench ne "PASS"} {
+    set reason "$kit $run: the bench verdict is $bench, see $log"
+  } elseif {![file isfile $trace]} {
+    set reason "$kit $run: no trace written"
   }
-  if {[llength [log_lines $log {^BENCH PASS$}]] != 1} {
-    return [list 0 "$kit $run: the bench does not pass, see $log" $trace]
-  }
-  if {![file isfile $trace]} {
-    return [list 0 "$kit $run: no trace written" $trace]
-  }
-  return [list 1 "" $trace]
+  return [list $bench $trace $reason]
 }
 
-# Compare two traces, stream by stream. Returns the streams that differ.
-proc compare_traces {run first second} {
-  global name
-  set streams {decision bus ready}
-  foreach {side path} [list first $first second $second] {
+# Lines of a trace, by stream
+proc read_trace {path streams} {
+  set lines {}
+  if {[file isfile $path]} {
     set channel [open $path r]
     set lines [split [string trim [read $channel]] \n]
     close $channel
-    foreach stream $streams {
-      set content($side,$stream) [lsearch -all -inline -glob $lines "$stream *"]
-    }
   }
-  set differing {}
+  set content [dict create]
   foreach stream $streams {
-    set sky130_lines $content(first,$stream)
-    set ihp_lines $content(second,$stream)
+    dict set content $stream [lsearch -all -inline -glob $lines "$stream *"]
+  }
+  return $content
+}
+
+# Latencies of one trace: clk_det cycles from the sample_start that starts
+# detection to the first decision, the gap cycles among them, and the clk_sys
+# delay from bus_in to bus_out that held in every cycle. A figure that is not
+# found is "missing".
+proc trace_latencies {content} {
+  set decision missing
+  set gaps missing
+  set first [lindex [dict get $content latency] 0]
+  if {[regexp {^latency decision (\d+) from \d+ to \d+ with (\d+) gaps$} $first -> cycles count]} {
+    set decision $cycles
+    set gaps $count
+  }
+  set bus missing
+  set found [lsearch -all -inline -glob [dict get $content latency] "latency bus *"]
+  if {[llength $found] == 1 && [regexp {^latency bus (\d+) in (\d+) of (\d+) cycles$} [lindex $found 0] -> delay matched compared]
+      && $compared > 0 && $matched == $compared} {
+    set bus $delay
+  }
+  return [list $decision $gaps $bus]
+}
+
+# Compare two traces, stream by stream. Returns each stream's outcome.
+proc compare_traces {run sky130_content ihp_content} {
+  global name
+  set outcomes [dict create]
+  foreach stream {decision bus ready latency} {
+    set sky130_lines [dict get $sky130_content $stream]
+    set ihp_lines [dict get $ihp_content $stream]
     set count [llength $sky130_lines]
-    if {$sky130_lines eq $ihp_lines} {
-      puts "$name: $run $stream: $count lines, identical"
+    if {$count == 0 && [llength $ihp_lines] == 0} {
+      puts "$name: $run $stream: no lines in either trace"
+      dict set outcomes $stream empty
       continue
     }
-    lappend differing $stream
+    if {$sky130_lines eq $ihp_lines} {
+      puts "$name: $run $stream: $count lines, identical"
+      dict set outcomes $stream identical
+      continue
+    }
+    dict set outcomes $stream differs
     for {set index 0} {$index < max($count, [llength $ihp_lines])} {incr index} {
       if {[lindex $sky130_lines $index] ne [lindex $ihp_lines $index]} {
         break
@@ -134,45 +174,158 @@ proc compare_traces {run first second} {
     puts "    sky130: [lindex $sky130_lines $index]"
     puts "    IHP:    [lindex $ihp_lines $index]"
   }
-  return $differing
+  return $outcomes
 }
 
-# Run both netlists on each run and compare their output streams
-proc compare_run {run sky130_seed ihp_seed} {
+# Run both netlists on one run, compare their output streams and latencies.
+# Returns the figures of the run as a dictionary, with its verdict and the
+# reasons for a failure. The test takes the streams in ihp_dropped out of the
+# IHP trace.
+proc compare_run {run sky130_seed ihp_seed {ihp_dropped {}}} {
   global name sky130_netlist ihp_netlist
   puts "$name: run $run"
-  lassign [run_netlist sky130 $sky130_netlist $run $sky130_seed] sky130_passed sky130_reason sky130_trace
-  lassign [run_netlist ihp $ihp_netlist $run $ihp_seed] ihp_passed ihp_reason ihp_trace
-  if {!$sky130_passed || !$ihp_passed} {
-    return [list 0 [join [lsearch -all -inline -not [list $sky130_reason $ihp_reason] {}] "; "] {}]
+  set figures [dict create run $run]
+  set reasons {}
+  set contents [dict create]
+  foreach kit {sky130 ihp} netlist [list $sky130_netlist $ihp_netlist] seed [list $sky130_seed $ihp_seed] {
+    lassign [run_netlist $kit $netlist $run $seed] bench trace reason
+    if {$reason ne ""} {
+      lappend reasons $reason
+    }
+    set content [read_trace $trace {decision bus ready latency}]
+    if {$kit eq "ihp"} {
+      foreach stream $ihp_dropped {
+        dict set content $stream {}
+      }
+    }
+    lassign [trace_latencies $content] decision_latency decision_gaps bus_latency
+    dict set figures $kit [dict create bench $bench decision_latency $decision_latency decision_gaps $decision_gaps \
+      bus_latency $bus_latency]
+    dict set contents $kit $content
   }
-  set differing [compare_traces $run $sky130_trace $ihp_trace]
+
+  # Bench verdicts and latencies side by side
+  set sky130 [dict get $figures sky130]
+  set ihp [dict get $figures ihp]
+  puts "$name: $run bench: sky130 [dict get $sky130 bench], IHP [dict get $ihp bench]"
+  puts "$name: $run decision latency: sky130 [dict get $sky130 decision_latency], IHP [dict get $ihp decision_latency] clk_det cycles,\
+    of which [dict get $sky130 decision_gaps] and [dict get $ihp decision_gaps] gaps"
+  puts "$name: $run bus latency: sky130 [dict get $sky130 bus_latency], IHP [dict get $ihp bus_latency] clk_sys cycles"
+  foreach figure {decision_latency decision_gaps bus_latency} {
+    set values [list [dict get $sky130 $figure] [dict get $ihp $figure]]
+    if {"missing" in $values} {
+      lappend reasons "$run: [string map {_ { }} $figure] missing"
+    } elseif {[lindex $values 0] != [lindex $values 1]} {
+      lappend reasons "$run: [string map {_ { }} $figure] differs"
+    }
+  }
+
+  # Output streams
+  set outcomes [compare_traces $run [dict get $contents sky130] [dict get $contents ihp]]
+  dict set figures streams $outcomes
+  set differing {}
+  dict for {stream outcome} $outcomes {
+    if {$outcome eq "differs"} {
+      lappend differing $stream
+    } elseif {$outcome ne "identical"} {
+      lappend reasons "$run: $stream $outcome"
+    }
+  }
   if {[llength $differing] > 0} {
-    return [list 0 "$run: [join $differing {, }] differ" $differing]
+    lappend reasons "$run: [join $differing {, }] differ"
   }
-  return [list 1 "" {}]
+  dict set figures differing $differing
+  dict set figures verdict [expr {[llength $reasons] ? "FAIL" : "PASS"}]
+  dict set figures reasons $reasons
+  return $figures
+}
+
+# Commit of a path, or of the checkout
+proc commit_of {args} {
+  global repository
+  if {[catch {exec git -C $repository log -1 --format=%h -- {*}$args} hash] || $hash eq ""} {
+    return unknown
+  }
+  return $hash
+}
+
+# Write the figures of every run for the record
+proc write_figures {path results verdict} {
+  global repository ihp_netlist sky130_netlist ihp_name sky130_name
+  set rows {}
+  foreach figures $results {
+    set kits {}
+    foreach kit {sky130 ihp} {
+      set row {}
+      dict for {key value} [dict get $figures $kit] {
+        lappend row $key [json::write string $value]
+      }
+      lappend kits $kit [json::write object {*}$row]
+    }
+    set streams {}
+    dict for {stream outcome} [dict get $figures streams] {
+      lappend streams $stream [json::write string $outcome]
+    }
+    lappend rows [json::write object run [json::write string [dict get $figures run]] {*}$kits \
+      streams [json::write object {*}$streams] verdict [json::write string [dict get $figures verdict]] \
+      reasons [json::write array {*}[lmap reason [dict get $figures reasons] {json::write string $reason}]]]
+  }
+  set clean [expr {[catch {exec git -C $repository status --porcelain --untracked-files=no} changes] == 0 && $changes eq ""}]
+  set netlists {}
+  foreach kit {sky130 ihp} netlist [list $sky130_netlist $ihp_netlist] given [list $sky130_name $ihp_name] {
+    set sum [lindex [exec sha256sum $netlist] 0]
+    lappend netlists $kit [json::write object path [json::write string $given] sha256 [json::write string $sum]]
+  }
+  set channel [open $path w]
+  puts $channel [json::write object \
+    commit [json::write string [commit_of]] \
+    clean [expr {$clean ? "true" : "false"}] \
+    rtl_commit [json::write string [commit_of rtl]] \
+    netlists [json::write object {*}$netlists] \
+    runs [json::write array {*}$rows] \
+    verdict [json::write string $verdict]]
+  close $channel
 }
 
 file mkdir $work
 puts "$name: IHP $ihp_netlist"
 puts "$name: sky130 $sky130_netlist"
 if {!$test_mode} {
+  set results {}
   set failures {}
   foreach run $runs {
-    lassign [compare_run $run 1 1] passed reason
-    if {!$passed} {
-      lappend failures $reason
+    set figures [compare_run $run 1 1]
+    lappend results $figures
+    if {[dict get $figures verdict] ne "PASS"} {
+      lappend failures [join [dict get $figures reasons] "; "]
     }
   }
+
+  # Summary, one line a run
+  puts [format "%s: %-14s %-6s %-6s %-24s %-8s %s" $name run sky130 IHP "decision latency (gaps)" "bus" streams]
+  foreach figures $results {
+    set sky130 [dict get $figures sky130]
+    set ihp [dict get $figures ihp]
+    set streams [lmap {stream outcome} [dict get $figures streams] {string cat $stream " " $outcome}]
+    puts [format "%s: %-14s %-6s %-6s %-24s %-8s %s" $name [dict get $figures run] \
+      [dict get $sky130 bench] [dict get $ihp bench] \
+      "[dict get $sky130 decision_latency] ([dict get $sky130 decision_gaps]) / [dict get $ihp decision_latency] ([dict get $ihp decision_gaps])" \
+      "[dict get $sky130 bus_latency] / [dict get $ihp bus_latency]" [join $streams ", "]]
+  }
+
+  set verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]
+  set figures_file $work/figures.json
+  write_figures $figures_file $results $verdict
+  puts "$name: figures in $figures_file"
   if {[llength $failures] > 0} {
     finish $name 0 "[llength $failures] of [llength $runs] runs: [join $failures {; }]"
   }
-  finish $name 1 "[llength $runs] runs with identical decision, bus and stream_ready streams"
+  finish $name 1 "[llength $runs] runs with passing benches, identical decision, bus and stream_ready streams and equal latencies"
 }
 
 # Test mode: give the IHP netlist different bus data, from another seed, on
-# one short run. Both benches still pass, and the comparison must fail on
-# the bus alone.
+# one short run. Both benches still pass with equal latencies, and the
+# comparison must fail on the bus alone.
 set test_name "$name test"
 set work $repository/build/verify/ihp_compare_test
 file mkdir $work
@@ -181,11 +334,28 @@ if {$run eq ""} {
   set run [lindex $runs 0]
 }
 puts "$test_name: run $run with bus data from seed 1 on sky130 and seed 2 on IHP, deliberately"
-lassign [compare_run $run 1 2] passed reason differing
-if {$passed} {
+set figures [compare_run $run 1 2]
+set reasons [dict get $figures reasons]
+if {[dict get $figures verdict] eq "PASS"} {
   finish $test_name 0 "the comparison passed different bus data"
 }
-if {$differing ne "bus"} {
-  finish $test_name 0 "the comparison failed for another reason: $reason"
+if {[dict get $figures differing] ne "bus" || [llength $reasons] != 1} {
+  finish $test_name 0 "the comparison failed for another reason: [join $reasons {; }]"
 }
-finish $test_name 1 "the comparison rejected the different bus data as it should"
+puts "$test_name: the comparison rejected the different bus data as it should"
+
+# Take the latency lines out of the IHP trace. The figures are then missing
+# on IHP, and the comparison must fail on them.
+puts "$test_name: run $run without the latency lines of the IHP trace, deliberately"
+set figures [compare_run $run 1 1 latency]
+set reasons [dict get $figures reasons]
+set ihp [dict get $figures ihp]
+if {[dict get $figures verdict] eq "PASS"} {
+  finish $test_name 0 "the comparison passed without the IHP latencies"
+}
+foreach figure {decision_latency decision_gaps bus_latency} {
+  if {[dict get $ihp $figure] ne "missing" || "$run: [string map {_ { }} $figure] missing" ni $reasons} {
+    finish $test_name 0 "the $figure of IHP was not reported missing: [join $reasons {; }]"
+  }
+}
+finish $test_name 1 "the comparison rejected the different bus data and the missing latencies as it should"
