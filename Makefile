@@ -239,6 +239,23 @@ test-scan-shift-check: $(SCAN_NETLIST)
 test-ihp-compare-check: $(SYNTH_IHP_OUT)/gimlet_vd.v $(COMPARE_NETLIST)
 	$(CHECK_SCRIPT) scripts/check_ihp_compare.tcl --test $(SYNTH_IHP_OUT)/gimlet_vd.v $(COMPARE_NETLIST)
 
+# IHP reference record
+# OpenSTA times the synthesized netlist at the slow and fast corners. The
+# record's comparison tables are written from the figures of the last
+# check-ihp-compare, which must have run on a clean checkout.
+IHP_TIMING_DIR = build/timing_ihp
+IHP_COMPARE_FIGURES = build/verify/ihp_compare/figures.json
+
+.PHONY: timing-ihp record-ihp-compare
+
+timing-ihp: $(SYNTH_IHP_OUT)/gimlet_vd.v
+	for corner in slow fast; do \
+	  IHP_NETLIST=$< IHP_CORNER=$$corner IHP_TIMING_DIR=$(IHP_TIMING_DIR) sta -no_init -no_splash -exit scripts/ihp_timing.tcl; \
+	done
+
+record-ihp-compare:
+	tclsh scripts/ihp_compare_record.tcl $(IHP_COMPARE_FIGURES) runs/ihp_reference.rst
+
 # Sign-off from an empty build folder
 # Every result is rebuilt from the committed files. The sign-off command and
 # the own check scripts then run, each of them even after another failed,

@@ -37,7 +37,7 @@ The RTL is frozen at commit 735f4cd.
 | DRC, LVS | kit deck, no waiver | 0 markers, clean | `signoff_4` |
 | Coverage, mutants | 90 % lines and branches; 26 of 30, 14 of 20 | 100 %, 99.2 %; 28 of 30, 17 of 20 | `signoff_4` |
 | Port requirement 1 | kit mapping only in wrappers | only `rtl/kit/sky130` and `rtl/kit/ihp` differ | |
-| Port requirement 2 | IHP and sky130 netlists give the same streams and latency | IHP synthesized and sky130 routed netlists identical on all 12 runs | `make check-ihp-compare` |
+| Port requirement 2 | IHP and sky130 netlists give the same streams and latency | IHP synthesized and sky130 routed netlists pass every bench run with identical streams and the same latency (1034 clk_det cycles to the first decision without gaps, 2 clk_sys edges on the bus) | `make check-ihp-compare`, `runs/ihp_reference.rst` |
 
 Figures on SRAM paths, power and IR drop rest on the SRAMs' typical-only
 models and are estimates.
@@ -92,6 +92,7 @@ sign-off. The kits are read from `$PDK_ROOT`.
 | `make handoff`, `make check-handoff` | GDS, LEF, Liberty, SPEF, netlist, SDC and pin order, and their check against flat timing |
 | `make check-floorplan`, `make check-final-layout` | the placed and routed layout against the floorplan and scan targets |
 | `make check-reset-x`, `make check-scan-shift`, `make check-ihp-compare` | the project's own checks; each has a `test-...` target that shows it failing |
+| `make timing-ihp`, `make record-ihp-compare` | OpenSTA timing of the IHP reference netlist, and the comparison tables of `runs/ihp_reference.rst` from the last `make check-ihp-compare` |
 | `make signoff` | rebuilds everything from a clean build folder and runs the whole sign-off and the own checks |
 | `python3 model/generate_cases.py` | regenerates the bench cases from the reference model |
 
