@@ -115,6 +115,21 @@ foreach row [dict get $figures runs] {
     $gaps [dict get $row ihp bus_latency] [dict get $row sky130 bus_latency]]
 }
 lappend block {*}[list_table {Run "Decisions, IHP" "Decisions, sky130" "Gaps among them" "Bus, IHP" "Bus, sky130"} $rows] ""
+
+# State the decision latency less gaps, run by run where it varies
+set steps [dict create]
+foreach row [dict get $figures runs] {
+  foreach kit {ihp sky130} {
+    dict lappend steps [expr {[dict get $row $kit decision_latency] - [dict get $row $kit decision_gaps]}] \
+      "[dict get $row run] ($kit)"
+  }
+}
+if {[dict size $steps] == 1} {
+  lappend block "Decision latency less gaps is [dict keys $steps] clk_det cycles in every run on both netlists." ""
+} else {
+  set parts [lmap {cycles where} $steps {string cat "$cycles cycles in " [join $where ", "]}]
+  lappend block "Decision latency less gaps is [join $parts {; }]." ""
+}
 lappend block $end_marker
 
 # Replace the part between the markers
