@@ -89,8 +89,21 @@ of each run stands beside this table.
      - 0
      - 0
      - 2,153,860
+   * - ``ihp_reference``
+     - 1133499
+     - IHP synthesis (reference)
+     - +2.823
+     - 0
+     - -0.734
+     - n/a
+     - n/a
+     - 1,571,483
 
 Area is the design area: standard cells, taps and macros (for sign-off runs,
 the utilization times the core area). Overflow is the number of global-route
 edges short of tracks. DRC is the router's violations for layout runs and the
-kit deck's markers for sign-off runs.
+kit deck's markers for sign-off runs. The IHP reference is not laid out.
+Its WNS is the synthesis estimate on data paths, its hold is from OpenSTA
+with ideal clocks at the IHP slow corner, and its area is that of the cells
+and SRAMs. Its reset recovery, which only a layout can close, is in its
+record.

@@ -1,0 +1,219 @@
+IHP SG13G2 reference
+====================
+
+The frozen RTL (commit 735f4cd) is synthesized for IHP SG13G2 with the IHP
+kit wrappers, at the kit's slow corner (cells and SRAMs at 1.08 V, 125 C),
+against the functional constraints with ``sg13g2_buf_4`` as port driver.
+The netlist is not laid out. It serves as the reference of port requirement
+2, which asks that it and the sky130 routed netlist give bit-identical output
+streams with the same latency on the top-level testbench. This record gives
+its size and timing beside the sky130 synthesized netlist, and its bench
+results beside the sky130 routed netlist of the current layout.
+
+You can repeat every figure with these commands:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``make synth-ihp``
+     - ``build/synth_ihp/gimlet_vd.v``, its cell report and the synthesis
+       timing report
+   * - ``make timing-ihp``
+     - OpenSTA reports at the slow and fast corners in ``build/timing_ihp``
+   * - ``make check-ihp-compare SCAN_NETLIST=build/flow/final.v
+       COMPARE_NETLIST=build/flow/final.v``
+     - both netlists on every bench run of ``design.json``, with the figures
+       in ``build/verify/ihp_compare/figures.json``
+   * - ``make record-ihp-compare``
+     - the comparison tables below, from those figures
+
+The comparison takes the netlists of ``make signoff``. In a build folder that
+holds the routed netlist without its layout database, add
+``-o build/flow/final.v`` so that make does not rebuild the layout.
+
+Size
+----
+
+Both netlists come from the same RTL and keep every register under its RTL
+name, so both hold 5,014 registers. The IHP library has no flop without a
+reset pin and no full adder. Every register is therefore an
+``sg13g2_dfrbpq`` of 49 um2, and the 3,667 full adders of the sky130 netlist
+are built from XOR and AND-OR gates. The IHP
+logic has 59 % more cells and twice the area, while its SRAMs take 43 % less
+area than the sky130 macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - IHP SG13G2
+     - sky130 (synthesized)
+   * - logic cells
+     - 40,023
+     - 25,124
+   * - logic area (um2)
+     - 574,809
+     - 283,207
+   * - registers, their area (um2)
+     - 5,014, 245,661
+     - 5,014, 110,326
+   * - SRAM macros
+     - 8
+     - 8
+   * - SRAM area (um2)
+     - 996,674
+     - 1,738,474
+   * - total cells, area (um2)
+     - 40,031, 1,571,483
+     - 25,132, 2,021,680
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Count
+     - IHP macro
+     - sky130 macro
+   * - survivor banks, 256 x 32
+     - 4
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+   * - neighbor banks, 512 x 32
+     - 2
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+   * - delay lines, 1024 x 8
+     - 2
+     - ``RM_IHPSG13_2P_1024x16_c2_bm_bist``, 8 of 16 bits used
+     - ``sky130_sram_1kbyte_1rw1r_8x1024_8``
+
+The kit has Liberty views of the IHP SRAMs at slow_1p08V_125C,
+typ_1p20V_25C and fast_1p32V_m55C. The slow view matches the cells' slow
+corner exactly. The fast cells are characterized at -40 C, so the fast
+session below pairs them with the SRAMs' -55 C view.
+
+Timing
+------
+
+The synthesis report gives setup on data paths at the slow corner, with
+ideal clocks and its own wire estimate. It met both clocks with no negative
+slack. It gives no hold, recovery or removal figures, so OpenSTA timed the
+same netlist against the same constraints with the slow views of the cells
+and SRAMs. That session has ideal clocks and no wires, only pin loads, so its
+setup slack is higher than the synthesis estimate. Every figure here is an
+estimate before layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check, slow corner
+     - Worst slack (ns)
+     - Failing endpoints
+     - Startpoint
+     - Endpoint
+   * - setup clk_det (synthesis)
+     - +2.823
+     - 0
+     - ``sample_valid``
+     - ``u_target_adapt/g_cross[1].g_used.accumulator_c[14]``
+   * - setup clk_sys (synthesis)
+     - +4.717
+     - 0
+     - ``stream_valid``
+     - ``u_stream_receiver/word_count[1]``
+   * - setup clk_det (OpenSTA)
+     - +4.663
+     - 0
+     - ``sample_start``
+     - ``u_target_adapt.g_cross[1].g_used.accumulator_c[14]``
+   * - setup clk_sys (OpenSTA)
+     - +6.141
+     - 0
+     - ``stream_valid``
+     - ``u_stream_receiver.word_count[2]``
+   * - crossings, max delay (OpenSTA)
+     - +8.598
+     - 0
+     - ``u_stream_receiver.g_tag[1].segment_reg[1]``
+     - ``u_neighbor_aligner.g_bank[1].age_reg[4]``
+   * - hold clk_det (OpenSTA)
+     - -0.615
+     - 236
+     - ``u_acs_array.dec_word[0]``
+     - ``u_survivor_ram0.g_256x32.u_macro/A_DIN[0]``
+   * - hold clk_sys (OpenSTA)
+     - -0.734
+     - 86
+     - ``u_stream_receiver.nram_wr_data[0]``
+     - ``u_neighbor_ram0.g_512x32.u_macro/A_DIN[0]``
+   * - reset recovery (OpenSTA)
+     - -11.879
+     - 1,585
+     - ``u_reset_det.stage2``
+     - ``u_acs_array.path_metric[0]/RESET_B``
+   * - reset removal (OpenSTA)
+     - +0.496
+     - 0
+     - ``u_reset_stream.stage2``
+     - ``u_stream_receiver.stream_ready/RESET_B``
+
+At the slow corner every hold failure is at an SRAM input (data, address,
+enables), because the IHP macros ask for 0.87 to 0.94 ns of hold there and a
+register drives them directly::
+
+   0.302    0.302 ^ u_acs_array.dec_word[0]$_DFF_P_/Q (sg13g2_dfrbpq_1)
+   0.000    0.302 ^ u_survivor_ram0.g_256x32.u_macro/A_DIN[0] (RM_IHPSG13_2P_256x32_c2_bm_bist)
+   0.868    0.918   library hold time
+           -0.615   slack (VIOLATED)
+
+At the fast corner hold is -0.254 ns on clk_det and -0.300 ns on clk_sys, and
+623 endpoints fail: 346 SRAM inputs, and 277 registers that the sample,
+stream and bus ports drive directly, with no clock latency to cover the 0 ns
+minimum input delay. Reset recovery and removal are met there (+1.621 and
++0.171 ns).
+
+The recovery failures come from the reset nets, which synthesis leaves
+unbuffered. One inverter drives 1,585 reset pins of the clk_det domain::
+
+   1585    8.421   26.127   19.189   19.674 ^ _2450_/Y (sg13g2_inv_2)
+                           -4.962    7.795   library recovery time
+                                   -11.879   slack (VIOLATED)
+
+The same nets put 1,874 pins over the 0.75 ns slew limit, 2 over the load
+limit and 3 over the fan-out limit. On sky130 the layout builds the reset
+trees and repairs hold. The IHP reference has no layout, so these failures
+stay open. The simulations below run without delays and cannot show them.
+
+Comparison with the sky130 routed netlist
+-----------------------------------------
+
+Each bench run of ``design.json`` is run on both netlists with a trace of the
+decision port, the pass-through bus and ``stream_ready``, and the traces are
+compared line by line. As the specification's clock section asks, the clocks
+run at a fixed ratio of 5 to 4 (clk_det 13.1568 ns, clk_sys 16.446 ns from
+4.934 ns), with rising edges at least 1.64 ns apart. The
+IHP cells run without delays and the sky130 cells with 0.1 ns unit delays.
+
+The decision latency is counted in clk_det cycles from the cycle in which the
+``sample_start`` that starts detection is on the inputs to the first cycle
+with ``decision_valid`` high. It starts again after each clk_det reset. The
+gaps are the cycles without ``sample_valid`` up to the last sample that the
+first decision waits for, so that latency less gaps is the pipeline's fixed
+latency, 1034 cycles in the specification. The bus latency is the
+clk_sys delay from ``bus_in`` to ``bus_out`` that matched in every cycle of
+the run. A figure that is not found fails the run.
+
+.. Generated by scripts/ihp_compare_record.tcl from the figures of make check-ihp-compare.
+.. End of the generated tables.
+
+What was not checked
+--------------------
+
+* No simulation with delays of either netlist, and no equivalence proof of
+  the IHP netlist against the RTL or the sky130 netlist. The comparison rests
+  on the bench runs alone.
+* No IHP layout, so no reset trees, hold repair, clock trees or parasitics
+  for IHP. The hold and recovery failures above are left to such a layout.
+* Timing at the IHP typical corner, and setup with wires in OpenSTA.
