@@ -1,6 +1,7 @@
 # Comparison tables of the IHP reference record
 
 package require json
+package require textutil::adjust
 
 set usage "usage: tclsh scripts/ihp_compare_record.tcl FIGURES.json RECORD.rst"
 if {[llength $argv] != 2} {
@@ -73,6 +74,11 @@ foreach row [dict get $figures runs] {
   }
 }
 
+# Lines of a paragraph, wrapped at 78 characters
+proc paragraph {text} {
+  return [split [textutil::adjust::adjust $text -length 78] \n]
+}
+
 # Build one list-table
 proc list_table {header rows} {
   set lines [list ".. list-table::" "   :header-rows: 1" ""]
@@ -93,10 +99,10 @@ set ihp [dict get $netlists ihp]
 set count [llength $runs]
 set verdict [dict get $figures verdict]
 set block [list $begin_marker ""]
-lappend block "The comparison ran at commit [dict get $figures commit], with the RTL of commit\
+lappend block {*}[paragraph "The comparison ran at commit [dict get $figures commit], with the RTL of commit\
   [dict get $figures rtl_commit], on ``[dict get $ihp path]`` (sha256\
   [string range [dict get $ihp sha256] 0 11]) and ``[dict get $sky130 path]`` (sha256\
-  [string range [dict get $sky130 sha256] 0 11]). Its verdict over the $count runs is $verdict." ""
+  [string range [dict get $sky130 sha256] 0 11]). Its verdict over the $count runs is $verdict."] ""
 
 set rows {}
 foreach row [dict get $figures runs] {
@@ -125,10 +131,10 @@ foreach row [dict get $figures runs] {
   }
 }
 if {[dict size $steps] == 1} {
-  lappend block "Decision latency less gaps is [dict keys $steps] clk_det cycles in every run on both netlists." ""
+  lappend block {*}[paragraph "Decision latency less gaps is [dict keys $steps] clk_det cycles in every run on both netlists."] ""
 } else {
   set parts [lmap {cycles where} $steps {string cat "$cycles cycles in " [join $where ", "]}]
-  lappend block "Decision latency less gaps is [join $parts {; }]." ""
+  lappend block {*}[paragraph "Decision latency less gaps is [join $parts {; }]."] ""
 }
 lappend block $end_marker
 
