@@ -264,6 +264,7 @@ class Detector:
         self.traceback = Traceback()
         self.configuration = Configuration()
         self.pending = None
+        self.dropped = None
         self.segment_known = False
         self.segment_number = 0
         self.segment = None
@@ -364,8 +365,10 @@ class Detector:
     # Link and crossings
 
     def link_drop(self, line):
+        self.model.link_drops.append(line)
         for held in list(self.held):
             self.held.remove(held)
+        self.dropped = self.pending
         self.pending = None
         self.segment_known = False
         if self.segment is not None:
@@ -441,6 +444,12 @@ class Detector:
                 if held.state == "use":
                     self.free(held, line)
 
+        # Commit at the edge that takes this start from the port. The link of
+        # this cycle is applied before the capture, so a drop seen in this
+        # cycle or earlier has already removed the pending configuration.
+        forced = self.model.choices.get("commit", {}).get(line)
+        if forced is not None:
+            self.pending = (self.pending or self.dropped) if forced else None
         if self.pending is not None:
             configuration, pending_line, retransfer = self.pending
             distance = line - (pending_line + LEAD_CYCLES)
@@ -595,6 +604,7 @@ class GimletVD:
         # Extra synchronizer stages into clk_det and clk_sys, extra prefetch cycles
         self.det_extra, self.sys_extra, self.prefetch_extra = extra
         self.outputs = []
+        self.link_drops = []
         self.collisions = []
         self.events = []
         self.segments = []
@@ -665,6 +675,13 @@ class GimletVD:
         self.events.append(LeadEvent(kind, line, distance, nominal, ambiguous, chosen, source))
         return chosen
 
+    def order_decision(self, time):
+        """Whether a header is taken while the configuration sent again after a link drop is in flight."""
+        index = sum(1 for event in self.events if event.ambiguous)
+        chosen = self.choices.get(index, 1) == 2
+        self.events.append(LeadEvent("order", self.first_det_edge_after(time), 0, False, True, chosen, "retransfer"))
+        return chosen
+
     # Detector output
 
     def emit(self, output):
@@ -714,7 +731,7 @@ class GimletVD:
                 self.sys_clock(self.sys_index)
                 self.sys_index += 1
 
-            # Clock clk_det
+            # Clock clk_det, with the link ahead of the capture
             if self.det_reset_low or line < self.det_rise_line + 2:
                 continue
             detector.end_step(line)
@@ -766,7 +783,11 @@ class GimletVD:
             detector.handshake = "wait1"
         elif detector.handshake == "wait1" and echo == 1:
             detector.handshake = "done"
-        link = detector.handshake == "done" and self.synced_det("alive_sys", line) == 1
+        # The flag of clk_sys falls with rst_sys_n itself, at a fixed time
+        # after a clk_det edge, so its drop is seen exactly two lines later
+        # whatever the synchronizer delay that the link needs to rise.
+        fallen = line < 2 or self.flag_at("alive_sys", self.det_edge(line - 2)) == 0
+        link = detector.handshake == "done" and self.synced_det("alive_sys", line) == 1 and not fallen
         if detector.link_up and not link:
             detector.link_drop(line)
         detector.link_up = link
@@ -803,6 +824,8 @@ class GimletVD:
         self.sys_handshake = "wait0"
         self.sys_link = False
         self.retransfer = False
+        self.header_window = False
+        self.config_due = False
 
     def drive_sys_reset(self, level, time):
         if not level and not self.sys_reset_low:
@@ -825,8 +848,15 @@ class GimletVD:
             return
         time = self.sys_edge(index)
 
-        # Take the offered word with the ready of the previous cycle
-        if self.ready and self.queue and self.offered(self.queue[0][0], index):
+        # Take the offered word with the ready of the previous cycle. In the
+        # other order a header is also taken in the first cycle after the
+        # link returns, while the configuration sent again is in flight.
+        offered = self.queue and self.offered(self.queue[0][0], index)
+        take = self.ready
+        if offered and not take and self.header_window and any(bank.state == "free" for bank in self.banks):
+            take = self.order_decision(time)
+        self.header_window = False
+        if take and offered:
             taken = self.queue.pop(0)[1]
             self.stream_log.append((index, taken))
             self.sys_word(taken, time)
@@ -848,8 +878,10 @@ class GimletVD:
                 self.packet["bank"] = None
             self.in_flight = False
             self.retransfer = self.last_configuration is not None
+            self.config_due = False
         elif link and not self.sys_link:
             self.sys_epoch += 1
+        rising = link and not self.sys_link
         self.sys_link = link
 
         for action in self.sys_events.pop(index, []):
@@ -864,7 +896,14 @@ class GimletVD:
         if link and self.retransfer and self.packet is None and not self.in_flight:
             self.retransfer = False
             self.in_flight = True
+            self.header_window = rising
             self.to_detector(time, ("configuration", self.last_configuration, self.sys_epoch, True))
+
+        # Send a configuration that ended while another was in flight
+        if link and self.config_due and self.packet is None and not self.in_flight:
+            self.config_due = False
+            self.in_flight = True
+            self.to_detector(time, ("configuration", self.last_configuration, self.sys_epoch, False))
 
         if not link:
             self.ready = False
@@ -892,8 +931,11 @@ class GimletVD:
                 self.packet = None
                 self.last_configuration = packet["words"]
                 self.retransfer = False
-                self.in_flight = True
-                self.to_detector(time, ("configuration", packet["words"], self.sys_epoch, False))
+                if self.in_flight:
+                    self.config_due = True
+                else:
+                    self.in_flight = True
+                    self.to_detector(time, ("configuration", packet["words"], self.sys_epoch, False))
             return
         if packet["offset"] is None:
             packet["offset"] = word & 0x3FF
