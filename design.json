@@ -25,8 +25,8 @@
       "+test=lead_sweep",
       "+test=reset_det",
       "+test=reset_sys",
-      "+test=reset_both",
       "+test=reset_cross",
+      "+test=reset_order",
       "+test=extremes",
       "+test=idle_start"
     ]

@@ -100,6 +100,8 @@ class Scenario:
         self.flags = 0
         self.junk_starts = False
         self.pulses = []
+        self.commit_checks = []
+        self.check_first_start = []
 
     # Port lines
 
@@ -567,8 +569,9 @@ def run_reset_det():
     scenario.emit(third)
     third.number = number
     scenario.expect(third, True)
+    scenario.check_first_start.append((reset_line + RESET_LINES, early.start_line, second.start_line))
+    both_resets(scenario, third.start_line + 600)
     scenario.idle(8)
-    scenario.check_first_start = (reset_line + RESET_LINES, early.start_line, second.start_line)
     return scenario
 
 
@@ -641,22 +644,54 @@ def run_reset_sys():
     scenario.send_page(segments[4], 0x430, begin=scenario.now() - 200)
     scenario.emit(segments[4])
     scenario.expect(segments[4], False)
+    commit_edge_starts(scenario)
     scenario.idle(8)
     return scenario
 
 
-def run_reset_both():
-    scenario = Scenario("reset_both", 909)
+def commit_edge_starts(scenario):
+    """Inverted taps loaded at starts that clk_det sees a clk_sys reset one cycle before, in and after."""
+    steps = 400
+    restore_steps = 300
+    frozen = dict(adapt_enable=False, set_segment=False)
+    scenario.send_configuration(default_configuration(segment_length=restore_steps, **frozen),
+                                begin=scenario.now() + 20)
+    scenario.idle(120)
+
+    # The edge that takes the start from the port commits the configuration,
+    # which is pending for about 260 cycles. A restoring configuration follows
+    # once the link is up again.
+    for distance in (-1, 0, 1):
+        restore = scenario.plan(restore_steps)
+        test = scenario.plan(steps)
+        start = scenario.now()
+        scenario.send_configuration(default_configuration(taps=INVERTED_TAPS, segment_length=steps, **frozen),
+                                    begin=start + 40)
+        scenario.emit(restore)
+        scenario.expect(restore, False)
+        start = scenario.now()
+        scenario.pulse("sys", start + distance - 2, RESET_LINES)
+        scenario.commit_checks.append((start, distance, distance > 0))
+        scenario.send_configuration(default_configuration(segment_length=restore_steps, **frozen),
+                                    begin=start + 60)
+        scenario.emit(test)
+        scenario.expect(test, False)
+    tail = scenario.plan(0, PADDING)
+    scenario.emit(tail, start=False)
+
+
+def both_resets(scenario, send_line):
+    """Both resets at the minimum length in mid-segment, then each port in its first allowed cycle."""
     number = 0x500
-    begin_run(scenario, default_configuration(segment_length=800, segment_number=number))
     first = scenario.plan(800, 0, 3)
-    scenario.send_page(first, number, begin=scenario.now() + 30)
-    scenario.idle(300)
+    scenario.send_configuration(default_configuration(segment_length=800, segment_number=number),
+                                begin=send_line)
+    scenario.send_page(first, number, begin=send_line + 40)
+    scenario.idle(200)
     scenario.emit(first, 0, 500)
     first.number = number
     scenario.expect(first, True)
 
-    # Reset both domains at the minimum length, then use each port in its first cycle
     reset_line = scenario.now()
     scenario.pulse("det", reset_line, RESET_LINES)
     scenario.pulse("sys", reset_line, RESET_LINES)
@@ -672,8 +707,74 @@ def run_reset_both():
     scenario.emit(third)
     third.number = number + 8
     scenario.expect(third, True)
+    scenario.check_first_start.append((release, None, second.start_line))
+
+
+def run_reset_order():
+    scenario = Scenario("reset_order", 1313)
+    number = 0x900
+    length = 600
+    tail = 1100
+    begin_run(scenario, default_configuration(segment_length=length, segment_number=number))
+    first = scenario.plan(length, tail, 20)
+    scenario.send_page(first, number, begin=scenario.now() + 30)
+    scenario.idle(300)
+
+    def reset_det(segment, queue):
+        """Reset clk_det once the pairs of the segment are out, queue(line) placing words in its last cycle."""
+        cut = segment.length + PADDING
+        scenario.emit(segment, 0, cut)
+        line = scenario.now()
+        scenario.pulse("det", line, RESET_LINES)
+        queue(line + RESET_LINES - 1)
+        scenario.emit(segment, cut, cut + RESET_LINES, start=False)
+        scenario.idle(250)
+
+    # Queue page 0 of the next segment in the last cycle of a clk_det reset,
+    # so that its header is offered when the configuration is sent again, and
+    # then ten cycles later, so that it waits for the acknowledgement. The
+    # page is used in both orders, under that configuration's number.
+    second = scenario.plan(length, tail, 45)
+    reset_det(first, lambda line: scenario.send_page(second, number, begin=line))
+    first.number = number
+    scenario.expect(first, True)
+    third = scenario.plan(length, tail, 90)
+    reset_det(second, lambda line: scenario.send_page(third, number, begin=line + 10))
+    second.number = number
+    scenario.expect(second, True)
+
+    # Queue a new configuration instead, which replaces the one sent again.
+    # Its number selects the page of the next segment.
+    fourth = scenario.plan(400, tail, 7)
+    replacing = default_configuration(segment_length=400, segment_number=number + 5)
+    def queue_replacing(line):
+        scenario.send_configuration(replacing, begin=line)
+        scenario.send_page(fourth, number + 5, begin=line + 60)
+    reset_det(third, queue_replacing)
+    third.number = number
+    scenario.expect(third, True)
+
+    # Queue a configuration of inverted taps whose last four words come 300
+    # lines later. The start between them takes the configuration sent again,
+    # in full, and the next start the new one.
+    fifth = scenario.plan(400)
+    sixth = scenario.plan(400, PADDING, 11)
+    packet = configuration_packet(default_configuration(taps=INVERTED_TAPS, segment_length=400,
+                                                        segment_number=number + 9))
+    def queue_paused(line):
+        scenario.send(packet[:2], begin=line, spacing=1)
+        scenario.send(packet[2:], begin=line + 300)
+        scenario.send_page(sixth, number + 9, begin=line + 340)
+    reset_det(fourth, queue_paused)
+    fourth.number = number + 5
+    scenario.expect(fourth, True)
+    scenario.emit(fifth)
+    fifth.number = number + 5
+    scenario.expect(fifth, False)
+    scenario.emit(sixth)
+    sixth.number = number + 9
+    scenario.expect(sixth, True)
     scenario.idle(8)
-    scenario.check_first_start = (release, None, second.start_line)
     return scenario
 
 
@@ -890,10 +991,10 @@ RUNS = {
     "lead_sweep": run_lead_sweep,
     "reset_det": run_reset_det,
     "reset_sys": run_reset_sys,
-    "reset_both": run_reset_both,
     "reset_cross": run_reset_cross,
     "extremes": run_extremes,
     "idle_start": run_idle_start,
+    "reset_order": run_reset_order,
 }
 
 
@@ -980,6 +1081,29 @@ def expected_outputs(scenario):
     return base, result, regions
 
 
+def check_commits(scenario, base):
+    """Each configuration judged against a link drop near its start is seen to decide pairs."""
+    for start_line, distance, committed in scenario.commit_checks:
+        drops = [line for line in base.link_drops if abs(line - start_line) <= 4]
+        if drops != [start_line + distance]:
+            raise ModelError(f"{scenario.name}: link drop near the start at line {start_line} seen at "
+                             f"{drops}, intended {start_line + distance}")
+        outcomes = {}
+        for forced in (True, False):
+            run = simulate(scenario.lines, scenario.words, CROSS_TAPS, choices={"commit": {start_line: forced}})
+            outcomes[forced] = [(output.cycle, output.flags) for output in run.outputs]
+        if outcomes[committed] != [(output.cycle, output.flags) for output in base.outputs]:
+            raise ModelError(f"{scenario.name}: the start at line {start_line} does not give the "
+                             f"{'committed' if committed else 'dropped'} outcome")
+        differ = [x[0] for x, y in zip(outcomes[True], outcomes[False]) if x != y]
+        if len(outcomes[True]) != len(outcomes[False]) or not differ:
+            raise ModelError(f"{scenario.name}: committed and dropped give the same pairs "
+                             f"for the start at line {start_line}")
+        print(f"  start at line {start_line}, link drop seen {distance:+d}: "
+              f"{'committed' if committed else 'dropped'}, {len(differ)} pairs differ from the other outcome "
+              f"from cycle {differ[0]}", flush=True)
+
+
 def throughput_window(scenario, base):
     if not scenario.flags & 1:
         return 0, 0
@@ -997,6 +1121,7 @@ def throughput_window(scenario, base):
 def write_case(scenario, directory):
     scenario.finish()
     base, exp, regions = expected_outputs(scenario)
+    check_commits(scenario, base)
     window = throughput_window(scenario, base)
     os.makedirs(directory, exist_ok=True)
     words = sorted(scenario.words, key=lambda item: item[0])
@@ -1045,8 +1170,7 @@ def main():
         base, exp, regions, window = write_case(scenario, os.path.join(arguments.out, name))
         if hasattr(scenario, "require_collision") and scenario.require_collision not in base.collisions:
             raise ModelError(f"{name}: no update collides with the load at line {scenario.require_collision}")
-        if hasattr(scenario, "check_first_start"):
-            release, early, accepted = scenario.check_first_start
+        for release, early, accepted in scenario.check_first_start:
             assert accepted == release + 2, f"{name}: first start at {accepted}, release at {release}"
             assert early is None or all(s.start_line != early for s in base.segments)
         total += len(scenario.lines)

@@ -176,7 +176,7 @@ if {!$test_mode} {
 set test_name "$name test"
 set work $repository/build/verify/ihp_compare_test
 file mkdir $work
-set run [lindex $runs [lsearch -exact $runs reset_both]]
+set run [lindex $runs [lsearch -exact $runs idle_start]]
 if {$run eq ""} {
   set run [lindex $runs 0]
 }
