@@ -71,7 +71,7 @@ the bench run or flow step that covers it. Bench runs are named by their
      - major
      - The bus stages have no reset; the interface document states the first
        accepted cycle of each port.
-     - ``reset_both``, ``reset_det``; the bus check in every run
+     - ``reset_det``; the bus check in every run
    * - DR9
      - In shift mode the two clocks were asynchronous, so a lockup latch
        between domains was not timed.
@@ -130,3 +130,23 @@ the bench run or flow step that covers it. Bench runs are named by their
      - Handover, prefetch, configuration capture and handshakes run in every
        clk_det cycle; lead times are counted in cycles.
      - ``idle_start``
+   * - R2.6
+     - clk_det sees a clk_sys reset one cycle after the start that commits a
+       pending configuration. "Seen before it takes effect" allows either
+       outcome, and the model and the RTL could differ by that cycle.
+     - minor
+     - The specification names the commit edge, the edge that takes the
+       start from the port, and the cycle in which clk_det sees the reset. A
+       drop seen in the cycle after that edge leaves the configuration in
+       effect.
+     - ``reset_sys`` (drop seen one cycle before, in and after that cycle)
+   * - R2.7
+     - After a reset of clk_det, clk_sys takes a configuration header in the
+       cycle in which it sends its last configuration again. The new word 1
+       overwrites the held word before clk_det captures it, and when the new
+       packet pauses, a start loads the new hA with the old other fields.
+     - major
+     - The interface leaves the order free but requires the configuration
+       sent again to reach clk_det first and in full. The RTL still loads the
+       mixture, and the run is listed as open.
+     - ``reset_order``

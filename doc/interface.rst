@@ -298,6 +298,12 @@ of that ``sample_start`` a tap written with ``load_taps`` replaces its
 accumulator, and an adaptation update of the same accumulator at that edge is
 discarded.
 
+A reset of clk_sys drops a configuration that has not yet taken effect. The
+rising edge of ``clk_det`` that takes the ``sample_start`` from the port
+decides: the configuration is dropped if clk_det has seen the link drop in the
+cycle that this edge ends or earlier, and it takes effect if the drop is seen
+later (:doc:`specification`, Configuration).
+
 Arrival in clk_det follows the last word of the packet by a synchronizer delay
 that differs by a cycle between netlists. Outside a window of 4 clk_det cycles
 on either side of the 32-cycle lead time the outcome is fixed. Inside it, the
@@ -398,6 +404,31 @@ handshake is complete and the other side's flag, as synchronized, is 1. While
 the link is down in a domain, that domain holds the bank handover, the
 configuration transfer and ``stream_ready`` in their reset state.
 
+Configuration sent again
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+After a reset of clk_det alone, clk_sys sends its last configuration again as
+soon as the link is up in clk_sys and no packet is in progress.
+``stream_ready`` can be high in the first clk_sys cycle after the link
+returns, and a header taken in that cycle is taken together with the
+configuration sent again. Otherwise ``stream_ready`` stays low until clk_sys
+has seen the acknowledgement of that transfer. The order is free, because the
+configuration sent again reaches clk_det first and in full in either order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Header taken with the configuration sent again
+     - Outcome
+   * - neighbor page
+     - the page is compared with the page needed next under the configuration
+       sent again; only its ready time is earlier, which matters inside its
+       lead-time window alone
+   * - configuration
+     - it replaces the configuration sent again when it arrives in clk_det; a
+       ``sample_start`` before that takes the configuration sent again if it
+       has been pending for 32 cycles
+
 Pass-through bus
 ----------------
 
@@ -418,6 +449,15 @@ Requests on one resource
    * - configuration arriving within 4 cycles of its lead time before a
        ``sample_start``
      - takes effect at that ``sample_start`` or the next one
+   * - ``rst_sys_n`` near the ``sample_start`` at which a pending
+       configuration takes effect
+     - dropped if clk_det sees the link drop in the cycle that the edge
+       taking the ``sample_start`` ends, or earlier; otherwise in effect, with
+       the segment number unknown
+   * - header offered while clk_sys sends its last configuration again after
+       a reset of clk_det
+     - order free; the configuration sent again reaches clk_det first and in
+       full (see Configuration sent again)
    * - page ready within 4 cycles of its lead time before its first step
      - used, or the segment runs without its neighbor from that step
    * - stream word offered while either domain is in reset or the link is down

@@ -324,13 +324,21 @@ Configuration
 
 A configuration packet is moved into clk_det as pending. It takes effect at
 the first accepted ``sample_start`` at which it has been pending for at least
-32 clk_det cycles. Its taps, if ``load_taps`` is set, are used from that
-sample on: s_N of that sample and the table used by its branch metrics
-already use the new taps. Its other fields apply to that segment. A pending
-configuration is dropped if a reset of clk_sys is seen before it takes effect,
-so that a transfer cut by that reset never loads a mixture of old and cleared
-bits. The 32-cycle lead time is longer than the three cycles in which clk_det
-sees that reset.
+32 clk_det cycles. The configuration is committed at the clk_det edge that
+takes that ``sample_start`` from the port. Its taps, if ``load_taps`` is set,
+are used from that sample on: s_N of that sample and the table used by its
+branch metrics already use the new taps. Its other fields apply to that
+segment.
+
+A reset of clk_sys drops a pending configuration, so that a transfer cut by
+that reset never loads a mixture of old and cleared bits. clk_det sees the
+reset as a link drop in the cycle that ends at the third clk_det edge after
+``rst_sys_n`` falls. The configuration is dropped if that cycle ends at the
+commit edge or earlier. If the drop is first seen in the cycle after the
+commit edge, the configuration stays in effect, and the segment number
+becomes unknown and the segment loses its neighbor, as after any later drop.
+The 32-cycle lead time is longer than the three cycles in which clk_det sees
+the reset.
 
 Clocks, resets and modes
 ------------------------

@@ -51,11 +51,18 @@ checks passed in the same run: the floorplan check, the four-state reset
 simulation, the scan shift through all eight chains of the routed netlist,
 the IHP against sky130 routed netlist comparison and the hand-off view check.
 Later commits change only documents, records and the checks, not the design
-or its layout. `signoff/pending` is empty and not present.
+or its layout.
 
 Open: nothing against the targets. The placed cell count (32,231) is below
 the plan's estimate of about 36,000, with CROSS_TAPS already at its largest
-value, 3 (`runs/trial_synthesis.rst`).
+value, 3 (`runs/trial_synthesis.rst`). The bench run `reset_order` fails on
+the RTL. After a reset of clk_det, the stream receiver can take a
+configuration header in the clk_sys cycle in which it sends its last
+configuration again, and clk_det then loads the first word of the new packet
+with the other words of the old one (design review R2.7). Until the RTL
+changes, `signoff/pending` lists that run and the mutants and coverage
+checks, which need every run to pass. The gate-level runs and the netlist
+comparison will fail on that run as well.
 
 Known weaknesses, found by reasoning or by a probe and left as they are:
 
@@ -70,11 +77,6 @@ Known weaknesses, found by reasoning or by a probe and left as they are:
 - The delay-line age assertion in `sample_delay` fires on a simulation that
   starts from all ones before the first reset. It is an assertion only, and
   gate-level simulation, which has none, passes from all ones.
-- A configuration whose 32 cycles complete in the same cycle in which clk_det
-  first sees a clk_sys link drop still takes effect, because the load is
-  decided a cycle ahead. The drop is seen within 3 cycles of `rst_sys_n`,
-  well inside the 32-cycle lead, so a transfer cut by that reset is always
-  dropped.
 
 ## Building and testing
 
