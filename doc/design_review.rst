@@ -146,7 +146,8 @@ the bench run or flow step that covers it. Bench runs are named by their
        overwrites the held word before clk_det captures it, and when the new
        packet pauses, a start loads the new hA with the old other fields.
      - major
-     - The interface leaves the order free but requires the configuration
-       sent again to reach clk_det first and in full. The RTL still loads the
-       mixture, and the run is listed as open.
+     - ``stream_ready`` is now held low in the cycle in which the link
+       returns (``stream_receiver``), so no header is taken before the
+       configuration sent again is acknowledged. The interface gives this
+       order as fixed, and the model follows it.
      - ``reset_order``

@@ -407,27 +407,28 @@ configuration transfer and ``stream_ready`` in their reset state.
 Configuration sent again
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-After a reset of clk_det alone, clk_sys sends its last configuration again as
-soon as the link is up in clk_sys and no packet is in progress.
-``stream_ready`` can be high in the first clk_sys cycle after the link
-returns, and a header taken in that cycle is taken together with the
-configuration sent again. Otherwise ``stream_ready`` stays low until clk_sys
-has seen the acknowledgement of that transfer. The order is free, because the
-configuration sent again reaches clk_det first and in full in either order:
+After a reset of clk_det alone, clk_sys sends its last configuration again in
+the first clk_sys cycle after the link is up in clk_sys, or at the end of a
+packet that is in progress then. ``stream_ready`` is low in the cycle in which
+the link returns and stays low until clk_sys has seen the acknowledgement of
+that transfer. The order is therefore fixed: no header is taken before the
+configuration sent again has reached clk_det in full.
 
 .. list-table::
    :header-rows: 1
 
-   * - Header taken with the configuration sent again
+   * - Header offered when the link returns
      - Outcome
    * - neighbor page
-     - the page is compared with the page needed next under the configuration
-       sent again; only its ready time is earlier, which matters inside its
-       lead-time window alone
+     - taken after the acknowledgement, and compared with the page needed
+       next under the configuration sent again
    * - configuration
-     - it replaces the configuration sent again when it arrives in clk_det; a
-       ``sample_start`` before that takes the configuration sent again if it
-       has been pending for 32 cycles
+     - taken after the acknowledgement, and replaces the configuration sent
+       again when it arrives in clk_det; a ``sample_start`` before that takes
+       the configuration sent again if it has been pending for 32 cycles
+
+If clk_sys has received no configuration since its own reset, nothing is sent
+again and ``stream_ready`` rises as after the reset.
 
 Pass-through bus
 ----------------
@@ -456,8 +457,8 @@ Requests on one resource
        the segment number unknown
    * - header offered while clk_sys sends its last configuration again after
        a reset of clk_det
-     - order free; the configuration sent again reaches clk_det first and in
-       full (see Configuration sent again)
+     - the configuration sent again first; the header waits for its
+       acknowledgement (see Configuration sent again)
    * - page ready within 4 cycles of its lead time before its first step
      - used, or the segment runs without its neighbor from that step
    * - stream word offered while either domain is in reset or the link is down

@@ -675,13 +675,6 @@ class GimletVD:
         self.events.append(LeadEvent(kind, line, distance, nominal, ambiguous, chosen, source))
         return chosen
 
-    def order_decision(self, time):
-        """Whether a header is taken while the configuration sent again after a link drop is in flight."""
-        index = sum(1 for event in self.events if event.ambiguous)
-        chosen = self.choices.get(index, 1) == 2
-        self.events.append(LeadEvent("order", self.first_det_edge_after(time), 0, False, True, chosen, "retransfer"))
-        return chosen
-
     # Detector output
 
     def emit(self, output):
@@ -824,7 +817,6 @@ class GimletVD:
         self.sys_handshake = "wait0"
         self.sys_link = False
         self.retransfer = False
-        self.header_window = False
         self.config_due = False
 
     def drive_sys_reset(self, level, time):
@@ -848,15 +840,9 @@ class GimletVD:
             return
         time = self.sys_edge(index)
 
-        # Take the offered word with the ready of the previous cycle. In the
-        # other order a header is also taken in the first cycle after the
-        # link returns, while the configuration sent again is in flight.
+        # Take the offered word with the ready of the previous cycle
         offered = self.queue and self.offered(self.queue[0][0], index)
-        take = self.ready
-        if offered and not take and self.header_window and any(bank.state == "free" for bank in self.banks):
-            take = self.order_decision(time)
-        self.header_window = False
-        if take and offered:
+        if self.ready and offered:
             taken = self.queue.pop(0)[1]
             self.stream_log.append((index, taken))
             self.sys_word(taken, time)
@@ -881,7 +867,6 @@ class GimletVD:
             self.config_due = False
         elif link and not self.sys_link:
             self.sys_epoch += 1
-        rising = link and not self.sys_link
         self.sys_link = link
 
         for action in self.sys_events.pop(index, []):
@@ -896,7 +881,6 @@ class GimletVD:
         if link and self.retransfer and self.packet is None and not self.in_flight:
             self.retransfer = False
             self.in_flight = True
-            self.header_window = rising
             self.to_detector(time, ("configuration", self.last_configuration, self.sys_epoch, True))
 
         # Send a configuration that ended while another was in flight
