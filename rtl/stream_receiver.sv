@@ -194,11 +194,16 @@ module stream_receiver (
   end
 
   // Offer ready between packets only with a free bank and no transfer in flight
+  // The configuration is due again from the cycle after the link returns, so
+  // ready stays low in the return cycle too. A header taken with the resend
+  // would otherwise overwrite the shadow while clk_det captures it.
   logic in_packet_next;
   logic between_ready;
+  logic link_return;
 
   assign in_packet_next = ((state != HEADER) | take_header) & ~packet_end;
-  assign between_ready = (|bank_open) & ~config_busy & ~config_due & ~config_end;
+  assign link_return = link_up & ~link_was_up & config_have;
+  assign between_ready = (|bank_open) & ~config_busy & ~config_due & ~config_end & ~link_return;
 
   always_ff @(posedge clk or negedge ready_rst_n) begin
     if (!ready_rst_n) begin
