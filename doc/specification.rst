@@ -396,7 +396,7 @@ be in flight. The outline was fixed from the frozen netlist.
 A later change of the RTL needs a reason from a sign-off report, a review or
 a failing test, and is recorded in ``runs/``.
 
-One change followed the freeze, at commit , for a failing bench run
+One change followed the freeze, at commit 7471a35, for a failing bench run
 (``reset_order``, design review R2.7): the stream receiver holds
 ``stream_ready`` low in the cycle in which the link returns with a
 configuration to send again. The outline stayed as it was.
