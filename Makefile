@@ -219,7 +219,8 @@ SCAN_NETLIST ?= $(PLACED_NETLIST)
 COMPARE_NETLIST ?= $(SYNTH_OUT)/gimlet_vd.v
 CHECK_SCRIPT = SIMULATE="$(SIM_CHECK)" tclsh
 
-.PHONY: check-reset-x check-scan-shift check-ihp-compare test-reset-x-check test-scan-shift-check test-ihp-compare-check
+.PHONY: check-reset-x check-scan-shift check-ihp-compare test-reset-x-check test-scan-shift-check test-ihp-compare-check \
+  test-delay-age-check
 
 check-reset-x:
 	$(CHECK_SCRIPT) scripts/check_reset_x.tcl $(RTL_FILES)
@@ -238,6 +239,10 @@ test-scan-shift-check: $(SCAN_NETLIST)
 
 test-ihp-compare-check: $(SYNTH_IHP_OUT)/gimlet_vd.v $(COMPARE_NETLIST)
 	$(CHECK_SCRIPT) scripts/check_ihp_compare.tcl --test $(SYNTH_IHP_OUT)/gimlet_vd.v $(COMPARE_NETLIST)
+
+# The delay-line age assertion of the RTL, on a copy with the write a step early
+test-delay-age-check:
+	$(CHECK_SCRIPT) tests/delay_age/run.tcl $(RTL_FILES)
 
 # Sign-off from an empty build folder
 # Every result is rebuilt from the committed files. The sign-off command and

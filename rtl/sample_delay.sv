@@ -123,15 +123,30 @@ module sample_delay (
   // Delay-line age
   // Writes run through the addresses in order, and each read finds its
   // address written exactly 1023 steps before, never 1024.
+  // The check starts at the end of the first reset and stays on. Before that
+  // reset the registers hold whatever the simulation started from. These two
+  // flags load nothing but the properties, so synthesis removes them.
+  logic reset_seen = 1'b0;
+  logic age_checked = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && rst_n) begin
+      age_checked <= 1'b1;
+    end
+  end
+
   property write_order;
     @(posedge step_clk)
-      (dl_wr_en && dl_wr_addr != 10'd0) |-> $past(dl_wr_en) && dl_wr_addr == $past(dl_wr_addr) + 10'd1;
+      (age_checked && dl_wr_en && dl_wr_addr != 10'd0) |-> $past(dl_wr_en) && dl_wr_addr == $past(dl_wr_addr) + 10'd1;
   endproperty
 
   // verilator lint_off TICKCOUNT
   property read_age;
     @(posedge step_clk)
-      dl_rd_en |-> $past({dl_wr_en, dl_wr_addr}, 1023) == {1'b1, dl_rd_addr};
+      (age_checked && dl_rd_en) |-> $past({dl_wr_en, dl_wr_addr}, 1023) == {1'b1, dl_rd_addr};
   endproperty
   // verilator lint_on TICKCOUNT
 
