@@ -25,7 +25,7 @@
       "+test=lead_sweep",
       "+test=reset_det",
       "+test=reset_sys",
-      "+test=reset_both",
+      "+test=reset_both +directed",
       "+test=reset_cross",
       "+test=extremes",
       "+test=idle_start"

@@ -40,10 +40,13 @@ close $channel
 set bench_top [dict get $design bench top]
 set bench_files [lmap path [dict get $design bench files] {string cat $repository/ $path}]
 set runs {}
-foreach plusarg [dict get $design bench plusargs] {
-  if {[regexp {^\+test=(\w+)$} $plusarg -> run]} {
-    lappend runs $run
+set run_plusargs {}
+foreach entry [dict get $design bench plusargs] {
+  if {![regexp {^\+test=(\w+)((?: \+\w+(?:=\S+)?)*)$} $entry -> run extra]} {
+    finish $name 0 "bench run '$entry' in $design_file has no +test=NAME the check can read"
   }
+  lappend runs $run
+  dict set run_plusargs $run [string trim $extra]
 }
 if {[llength $runs] == 0} {
   finish $name 0 "no bench runs in $design_file"
@@ -75,7 +78,7 @@ set clock_plusargs [list +period_ns=[expr {$det_period_ps / 1000.0}] +sys_period
 
 # Run the bench on one netlist with the trace beside it
 proc run_netlist {kit netlist run seed} {
-  global name work timeout bench_top bench_files trace_module clock_plusargs
+  global name work timeout bench_top bench_files trace_module clock_plusargs run_plusargs
   set folder $work/$kit
   file mkdir $folder
   if {$kit eq "sky130"} {
@@ -87,7 +90,8 @@ proc run_netlist {kit netlist run seed} {
   set trace $folder/$run.trace
   file delete -force $trace
   set status [simulate $name $log -top $bench_top -top stream_trace -netlist -seed $seed -timeout $timeout \
-    {*}$views $netlist {*}$bench_files $trace_module +test=$run +trace=$trace {*}$clock_plusargs]
+    {*}$views $netlist {*}$bench_files $trace_module +test=$run {*}[dict get $run_plusargs $run] +trace=$trace \
+    {*}$clock_plusargs]
   foreach line [log_lines $log {^(ERROR|pairs:|BENCH)}] {
     puts "  $kit $line"
   }

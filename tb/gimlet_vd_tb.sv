@@ -78,6 +78,8 @@ module gimlet_vd_tb;
   logic [20:0] det_line [0:DET_LINES-1];
   logic [64:0] word_line [0:WORD_LINES-1];
   logic [44:0] exp_line [0:EXP_LINES-1];
+  bit          line_scan [0:DET_LINES-1];
+  int          directed_first = -1;
 
   // Run settings
   string test_name;
@@ -138,8 +140,10 @@ module gimlet_vd_tb;
     folder = {"tests/cases/", test_name, "/"};
     foreach (info[i])
       info[i] = '0;
-    foreach (det_line[i])
+    foreach (det_line[i]) begin
       det_line[i] = 21'h100000;
+      line_scan[i] = 1'b0;
+    end
     foreach (word_line[i])
       word_line[i] = {1'b1, 64'h0};
     foreach (exp_line[i])
@@ -208,6 +212,57 @@ module gimlet_vd_tb;
       fail($sformatf("info.mem gives the window %0d to %0d in a run of %0d cycles", window_first, window_last, cycles));
   endtask
 
+  // Earliest stream_ready after rst_sys_n
+  // The link handshake bounds how soon stream_ready can rise once rst_sys_n
+  // ends: two clk_sys edges in the reset synchronizer (none in scan_mode),
+  // one to raise the alive flag, two clk_det edges to carry it over, two
+  // clk_sys edges to echo it back, one to complete the handshake and one for
+  // the stream_ready register. Crossings resolve at their first edge in
+  // simulation, so a rise before that point means a lost stage. In the
+  // directed sequence, where clk_det is up and no transfer is in flight, a
+  // pulse of rst_sys_n alone must give exactly that rise.
+  bit  ready_allowed = 1'b1;
+  bit  ready_pending = 1'b0;
+  bit  ready_exact = 1'b0;
+  int  ready_generation = 0;
+  real ready_allowed_ns = 0.0;
+  int  ready_rises = 0;
+  int  ready_least_slack = -1;
+
+  task automatic allow_ready(int generation, bit bypass);
+    repeat (bypass ? 1 : 3)
+      @(posedge clk_sys);
+    repeat (2)
+      @(posedge clk_det);
+    repeat (4)
+      @(posedge clk_sys);
+    if (generation == ready_generation) begin
+      ready_allowed = 1'b1;
+      ready_allowed_ns = $realtime;
+    end
+  endtask
+
+  // Check stream_ready against the earliest rise, and note the margin
+  function automatic void check_ready_rise(logic ready, real period);
+    int slack;
+
+    if (ready !== 1'b1 || !ready_pending)
+      return;
+    ready_pending = 1'b0;
+    if (!ready_allowed) begin
+      fail($sformatf("clk_sys cycle %0d: stream_ready rose before the link handshake could complete after rst_sys_n",
+                     sys_cycles));
+      return;
+    end
+    slack = int'($floor(($realtime - ready_allowed_ns) / period));
+    if (ready_exact && slack != 0)
+      fail($sformatf("clk_sys cycle %0d: stream_ready rose %0d clk_sys edges after the link handshake allowed",
+                     sys_cycles, slack));
+    ready_rises++;
+    if (ready_least_slack < 0 || slack < ready_least_slack)
+      ready_least_slack = slack;
+  endfunction
+
   // Drive one line of det.mem and release its stream words
   task automatic drive_line(int line);
     logic [19:0] value;
@@ -215,6 +270,19 @@ module gimlet_vd_tb;
     value = det_line[line][19:0];
     if (rst_det_n !== value[19] || rst_sys_n !== value[18])
       reset_changes++;
+    if (value[18] == 1'b0 && rst_sys_n !== 1'b0) begin
+      ready_generation++;
+      ready_allowed = 1'b0;
+      ready_pending = 1'b1;
+      ready_exact = directed_first >= 0 && line >= directed_first && value[19] == 1'b1;
+    end else if (value[18] == 1'b1 && rst_sys_n === 1'b0) begin
+      fork
+        allow_ready(ready_generation, line_scan[line]);
+      join_none
+    end
+    if (value[19] == 1'b0)
+      ready_exact = 1'b0;
+    scan_mode = line_scan[line];
     rst_det_n = value[19];
     rst_sys_n = value[18];
     sample_valid = value[17];
@@ -343,6 +411,7 @@ module gimlet_vd_tb;
                          sys_cycles, packet_left));
         if (edges_since_release >= 0 && ready_before_edge === 1'b1)
           edges_since_release = -1;
+        check_ready_rise(ready_before_edge, period);
         if (edges_since_release >= READY_RISE_CYCLES) begin
           fail($sformatf("clk_sys cycle %0d: stream_ready still low %0d cycles after the resets ended",
                          sys_cycles, edges_since_release));
@@ -383,6 +452,8 @@ module gimlet_vd_tb;
       resets_after_edge = reset_changes;
       if (sys_armed && ready_after_edge !== 1'b0 && either_reset())
         fail($sformatf("clk_sys cycle %0d: stream_ready high while a reset is held", sys_cycles));
+      if (sys_armed)
+        check_ready_rise(ready_after_edge, period);
 
       #(DRIVE_DELAY_NS / 2.0);
       drive_sys();
@@ -495,6 +566,161 @@ module gimlet_vd_tb;
     $display("FIGURE throughput_mbps %0.3f", mbps);
   endtask
 
+  // Directed sequence after the case
+  // It needs no model. The samples are the noiseless target of random bits
+  // at the reset taps, with c = 0 and adaptation off, so every decided pair
+  // is the pair that was sent. It runs a neighbor page into a segment after
+  // eleven without a segment number, pulses rst_sys_n alone at several
+  // phases of the clocks, and pulses each reset port in scan_mode.
+  localparam int PAIR_STEPS = 1032;
+  localparam int RESET_LINES = 12;
+  localparam int SEGMENT_STEPS = 256;
+  localparam int QUIET_SEGMENTS = 11;
+  localparam int NEIGHBOR_SEGMENT = 12'h5a3;
+  localparam int NEIGHBOR_OFFSET = 37;
+  localparam int NEIGHBOR_WORDS = 24;
+  localparam int LONG_STEPS = 900;
+  localparam int SCAN_FROM = 800;
+  localparam int SCAN_STEPS = 1200;
+  localparam int SCAN_UNTIL = 600;
+  localparam int SCAN_SYS_PULSE = 300;
+  localparam int SYS_PULSES [4] = '{100, 260, 430, 610};
+
+  int          tail_line;
+  logic [31:0] pattern;
+  bit   [1:0]  history_a;
+  bit   [1:0]  history_b;
+  int          epoch_line [$];
+  logic [3:0]  epoch_flags [$];
+
+  function automatic bit next_bit();
+    pattern ^= pattern << 13;
+    pattern ^= pattern >> 17;
+    pattern ^= pattern << 5;
+    return pattern[0];
+  endfunction
+
+  // Target value of one track at the reset taps 48, 32 and 8
+  function automatic logic [7:0] target(bit now, bit [1:0] history);
+    int value;
+    value = (now ? 48 : -48) + (history[0] ? 32 : -32) + (history[1] ? 8 : -8);
+    return 8'(value);
+  endfunction
+
+  function automatic void put_line(bit det_n, bit sys_n, bit valid, bit start, logic [7:0] a, logic [7:0] b, bit scan);
+    det_line[tail_line] = {1'b0, det_n, sys_n, valid, start, a, b};
+    line_scan[tail_line] = scan;
+    tail_line++;
+  endfunction
+
+  // One step: draw the bits and note the expected pair
+  function automatic void put_step(bit start, bit no_neighbor, bit scan, bit sys_n);
+    bit a;
+    bit b;
+
+    a = next_bit();
+    b = next_bit();
+    epoch_line.push_back(tail_line);
+    epoch_flags.push_back({start, no_neighbor, a, b});
+    put_line(1'b1, sys_n, 1'b1, start, target(a, history_a), target(b, history_b), scan);
+    history_a = {history_a[0], a};
+    history_b = {history_b[0], b};
+  endfunction
+
+  // Expect the pairs that leave before end_line. The pair of sample m is
+  // out two lines after sample m + 1032 entered, with no gaps.
+  function automatic void close_epoch(int end_line);
+    int cycle;
+
+    for (int m = 0; m + PAIR_STEPS < epoch_line.size(); m++) begin
+      cycle = epoch_line[m + PAIR_STEPS] + 2;
+      if (cycle >= end_line)
+        break;
+      exp_line[exp_count] = {1'b0, 32'(cycle), 8'd0, epoch_flags[m]};
+      exp_count++;
+    end
+    epoch_line.delete();
+    epoch_flags.delete();
+  endfunction
+
+  function automatic bit in_sys_pulse(int step);
+    foreach (SYS_PULSES[i])
+      if (step >= SYS_PULSES[i] && step < SYS_PULSES[i] + RESET_LINES)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void put_word(int line, logic [31:0] word);
+    word_line[word_count] = {1'b0, 32'(line), word};
+    word_count++;
+  endfunction
+
+  // Configuration with the segment number, and page 0 of that segment
+  function automatic void put_neighbor_packets(int line);
+    put_word(line, 32'h2000_0000);
+    put_word(line, {1'b0, 3'd4, 1'b0, 1'b1, 1'b0, 1'b0, 8'd8, 8'd32, 8'd48});
+    put_word(line, {8'd0, 8'd8, 8'd32, 8'd48});
+    put_word(line, 32'h0000_0000);
+    put_word(line, 32'h000f_ffff);
+    put_word(line, 32'(NEIGHBOR_SEGMENT));
+    put_word(line, {4'd1, 12'(NEIGHBOR_SEGMENT), 6'd0, 1'b0, 9'(NEIGHBOR_WORDS - 1)});
+    put_word(line, 32'(NEIGHBOR_OFFSET));
+    for (int word = 0; word < NEIGHBOR_WORDS; word++)
+      put_word(line, 32'h9e37_79b9 * 32'(word + 1));
+  endfunction
+
+  task automatic add_directed();
+    int first;
+
+    first = cycles;
+    directed_first = cycles;
+    tail_line = cycles;
+    pattern = 32'h2545_f491;
+    history_a = 2'b00;
+    history_b = 2'b00;
+
+    // Reset both domains. A start at the second edge after the release is
+    // dropped, and the one at the third edge starts detection.
+    repeat (RESET_LINES)
+      put_line(1'b0, 1'b0, 1'b0, 1'b0, 8'h00, 8'h00, 1'b0);
+    put_line(1'b1, 1'b1, 1'b0, 1'b0, 8'h00, 8'h00, 1'b0);
+    put_line(1'b1, 1'b1, 1'b1, 1'b1, 8'h00, 8'h00, 1'b0);
+
+    // Eleven segments while the segment number is unknown. The configuration
+    // and page sent in the last one give the twelfth segment its neighbor.
+    for (int segment = 0; segment < QUIET_SEGMENTS; segment++)
+      for (int step = 0; step < SEGMENT_STEPS; step++) begin
+        if (segment == QUIET_SEGMENTS - 1 && step == 20)
+          put_neighbor_packets(tail_line);
+        put_step(step == 0, 1'b1, 1'b0, 1'b1);
+      end
+    for (int step = 0; step < SEGMENT_STEPS; step++)
+      put_step(step == 0, 1'b0, 1'b0, 1'b1);
+
+    // A segment without its page. rst_sys_n is pulsed alone at four phases
+    // of the clocks, then scan_mode is set while the resets are high.
+    for (int step = 0; step < LONG_STEPS; step++)
+      put_step(step == 0, 1'b1, step >= SCAN_FROM, !in_sys_pulse(step));
+
+    // Reset clk_det in scan_mode while pairs leave. Every register behind the
+    // synchronizer follows the port, so the pairs stop at once, and a start
+    // in the cycle of the release is taken. rst_sys_n follows in scan_mode.
+    close_epoch(tail_line);
+    repeat (RESET_LINES)
+      put_line(1'b0, 1'b1, 1'b0, 1'b0, 8'h00, 8'h00, 1'b1);
+    for (int step = 0; step < SCAN_STEPS; step++)
+      put_step(step == 0, 1'b1, step < SCAN_UNTIL, !(step >= SCAN_SYS_PULSE && step < SCAN_SYS_PULSE + RESET_LINES));
+    repeat (3)
+      put_line(1'b1, 1'b1, 1'b0, 1'b0, 8'h00, 8'h00, 1'b0);
+    close_epoch(tail_line);
+    cycles = tail_line;
+    if (cycles > DET_LINES - WATCHDOG_CYCLES || word_count > WORD_LINES || exp_count > EXP_LINES)
+      fail($sformatf("the directed sequence does not fit: %0d lines, %0d words, %0d pairs", cycles, word_count,
+                     exp_count));
+    $display("directed: lines %0d to %0d, %0d stream words, %0d expected pairs in all", first, cycles - 1,
+             word_count, exp_count);
+  endtask
+
   // Print the verdict and stop. Verilator finishes the time step after
   // $finish, so later messages are held back by the finished flag.
   task automatic finish_run(string reason);
@@ -525,6 +751,8 @@ module gimlet_vd_tb;
     $display("run %s: clk_det %0.3f ns, clk_sys %0d ps from %0d ps", test_name, period_ns, sys_period_ps, sys_phase_ps);
 
     load_case();
+    if (errors == 0 && $test$plusargs("directed"))
+      add_directed();
     if (errors > 0 || period_ns < 4.0 || sys_period_ps < 4000 || sys_phase_ps < 2000) begin
       finish_run("the case or the clocks cannot be run");
       return;
@@ -562,6 +790,8 @@ module gimlet_vd_tb;
     $display("pairs: %0d seen, %0d checked against %0d lines", pairs_seen, pairs_checked, exp_count);
     $display("stream: %0d words, %0d released, %0d taken", word_count, words_released, words_taken);
     $display("bus: %0d beats checked", beats_checked);
+    $display("link: stream_ready rose %0d times after rst_sys_n, at least %0d clk_sys edges after the earliest",
+             ready_rises, ready_least_slack);
     if (print_throughput)
       report_throughput();
     finish_run("");
