@@ -50,8 +50,9 @@ frozen, rebuilt, levels and faults do not apply), and the project's own
 checks passed in the same run: the floorplan check, the four-state reset
 simulation, the scan shift through all eight chains of the routed netlist,
 the IHP against sky130 routed netlist comparison and the hand-off view check.
-Later commits change only documents, records and the checks, not the design
-or its layout. `signoff/pending` is empty and not present.
+Later commits change only documents, records, the checks and the enable of a
+simulation-only assertion, not the synthesized design or its layout.
+`signoff/pending` is empty and not present.
 
 Open: nothing against the targets. The placed cell count (32,231) is below
 the plan's estimate of about 36,000, with CROSS_TAPS already at its largest
@@ -59,17 +60,15 @@ value, 3 (`runs/trial_synthesis.rst`).
 
 Known weaknesses, found by reasoning or by a probe and left as they are:
 
-- Of the first mutant draw, 2 of 30 survive: an inverted `~seg_start` in
-  the aligner's advance, which no input sequence can make visible, and the
-  `scan_mode` bypass of `reset_sync`, which no functional run drives. Of the
-  control draw, 3 of 20 survive: a page age without reset (the link-down
-  state clears it in every reset), bit 5 of the segment count once it has
-  saturated at 2^20 steps, and a survivor write enable stuck on in gaps
-  (it rewrites the same word). Each is described in the bench's mutant
-  report; none was answered by a change of the design.
-- The delay-line age assertion in `sample_delay` fires on a simulation that
-  starts from all ones before the first reset. It is an assertion only, and
-  gate-level simulation, which has none, passes from all ones.
+- Since `signoff_4` the bench catches 29 of 30 mutants of the first draw
+  and 17 of 20 in control logic, and 28 of 30 and 20 of 20 of the second
+  (`--seed 2`). The survivors are an inverted `~seg_start` in the aligner's
+  advance, a page age without reset, bit 5 of the segment count once it has
+  saturated at 2^20 steps, a survivor write enable stuck on in gaps, an
+  inverted bit of the event queue and a shadow word written at the falling
+  edge of clk_sys. No input sequence shows any of them at the ports, the
+  last one only under the interface's input delay. `runs/mutants.rst` gives
+  each argument, and none was answered by a change of the design.
 - A configuration whose 32 cycles complete in the same cycle in which clk_det
   first sees a clk_sys link drop still takes effect, because the load is
   decided a cycle ahead. The drop is seen within 3 cycles of `rst_sys_n`,
@@ -92,6 +91,7 @@ sign-off. The kits are read from `$PDK_ROOT`.
 | `make handoff`, `make check-handoff` | GDS, LEF, Liberty, SPEF, netlist, SDC and pin order, and their check against flat timing |
 | `make check-floorplan`, `make check-final-layout` | the placed and routed layout against the floorplan and scan targets |
 | `make check-reset-x`, `make check-scan-shift`, `make check-ihp-compare` | the project's own checks; each has a `test-...` target that shows it failing |
+| `make test-delay-age-check` | shows the delay-line age assertion firing on a copy of the RTL that writes a step early |
 | `make signoff` | rebuilds everything from a clean build folder and runs the whole sign-off and the own checks |
 | `python3 model/generate_cases.py` | regenerates the bench cases from the reference model |
 
