@@ -267,7 +267,8 @@ SCAN_NETLIST ?= $(PLACED_NETLIST)
 COMPARE_NETLIST ?= $(SYNTH_OUT)/gimlet_vd.v
 CHECK_SCRIPT = SIMULATE="$(SIM_CHECK)" tclsh
 
-.PHONY: check-reset-x check-scan-shift check-ihp-compare test-reset-x-check test-scan-shift-check test-ihp-compare-check
+.PHONY: check-reset-x check-scan-shift check-ihp-compare test-reset-x-check test-scan-shift-check test-ihp-compare-check \
+  test-delay-age-check
 
 check-reset-x:
 	$(CHECK_SCRIPT) scripts/check_reset_x.tcl $(RTL_FILES)
@@ -303,6 +304,9 @@ timing-ihp: $(SYNTH_IHP_OUT)/gimlet_vd.v
 
 record-ihp-compare:
 	tclsh scripts/ihp_compare_record.tcl $(IHP_COMPARE_FIGURES) runs/ihp_reference.rst
+# The delay-line age assertion of the RTL, on a copy with the write a step early
+test-delay-age-check:
+	$(CHECK_SCRIPT) tests/delay_age/run.tcl $(RTL_FILES)
 
 # Sign-off from an empty build folder
 # Every result is rebuilt from the committed files. The sign-off command and

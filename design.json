@@ -23,8 +23,8 @@
       "+test=long_segment",
       "+test=config",
       "+test=lead_sweep",
-      "+test=reset_det",
       "+test=reset_sys",
+      "+test=reset_det +directed",
       "+test=reset_cross",
       "+test=reset_order",
       "+test=extremes",
