@@ -344,7 +344,9 @@ signoff:
 	  "make check-reset-x" \
 	  "make check-scan-shift $(FINAL_NETLISTS)" \
 	  "make check-ihp-compare $(FINAL_NETLISTS)" \
-	  "make check-handoff"
+	  "make check-handoff" \
+	  "make limiting-paths" \
+	  "make timing-ihp"
 
 .PHONY: signoff
 

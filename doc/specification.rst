@@ -463,35 +463,35 @@ The macros are placed as follows (lower-left corner, um):
      - y
    * - ``u_delay_ram_a``
      - MX
-     - 50.14
+     - 53.36
      - 51.14
    * - ``u_delay_ram_b``
      - R0
-     - 50.14
+     - 53.36
      - 948.14
    * - ``u_neighbor_ram0``
      - MX
-     - 50.14
+     - 53.36
      - 1461.06
    * - ``u_neighbor_ram1``
      - MX
-     - 793.04
+     - 796.26
      - 1461.06
    * - ``u_survivor_ram0``
      - R0
-     - 1170.24
+     - 1173.46
      - 51.80
    * - ``u_survivor_ram1``
      - R0
-     - 1709.82
+     - 1713.04
      - 51.80
    * - ``u_survivor_ram2``
      - MX
-     - 1170.24
+     - 1173.46
      - 569.30
    * - ``u_survivor_ram3``
      - MX
-     - 1709.82
+     - 1713.04
      - 569.30
 
 The survivor channel between the two rows is 120 um high and the bus
