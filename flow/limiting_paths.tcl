@@ -101,6 +101,16 @@ foreach clock [lmap object [all_clocks] {get_name $object}] {
   }
 }
 
+# Worst register-to-register setup path of each clock
+foreach clock [lmap object [all_clocks] {get_name $object}] {
+  set registers [all_registers -clock $clock -clock_pins]
+  set ends [find_timing_paths -path_delay max -from $registers -to [all_registers -clock $clock -data_pins] -group_path_count 1 \
+    -sort_by_slack]
+  foreach path_end $ends {
+    emit internal_$clock {*}[path_fields $path_end]
+  }
+}
+
 # Worst setup path of each kind into clk_det
 set kinds {}
 foreach path_end [find_timing_paths -path_delay max -to [get_clocks clk_det] -group_path_count 5000 \
