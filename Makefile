@@ -309,7 +309,8 @@ test-delay-age-check:
 	$(CHECK_SCRIPT) tests/delay_age/run.tcl $(RTL_FILES)
 
 # Limiting paths of the routed layout, timed on the parasitics that sign-off
-# extracted, in mode func at the slow and the fast corner
+# extracted, in both modes at the three corners, and each clock's worst
+# setup and hold slack
 PATHS_DIR = $(FLOW_DIR)/limiting_paths
 PATHS_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
 
@@ -317,11 +318,12 @@ PATHS_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
 
 limiting-paths: $(FLOW_DIR)/final.v
 	@mkdir -p $(PATHS_DIR)
-	for corner in ss_100C_1v60 ff_n40C_1v95; do \
-	  PATHS_CORNER=$$corner PATHS_MODE=func PATHS_NETLIST=$(FLOW_DIR)/final.v \
-	  PATHS_SPEF=$(PATHS_SPEF_DIR)/$$corner.spef PATHS_OUT=$(PATHS_DIR)/func_$$corner.tsv \
+	for mode in func shift; do for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
+	  PATHS_CORNER=$$corner PATHS_MODE=$$mode PATHS_NETLIST=$(FLOW_DIR)/final.v \
+	  PATHS_SPEF=$(PATHS_SPEF_DIR)/$$corner.spef PATHS_OUT=$(PATHS_DIR)/$${mode}_$$corner.tsv \
 	  sta -no_init -exit -threads 4 flow/limiting_paths.tcl || exit 1; \
-	done
+	done; done
+	tclsh scripts/clock_slack.tcl $(PATHS_DIR)
 
 # Sign-off from an empty build folder
 # Every result is rebuilt from the committed files. The sign-off command and
