@@ -10,7 +10,10 @@ Views
 -----
 
 ``make handoff`` builds every view under ``build/handoff`` from the routed
-database.
+database. The corners are ss (1.60 V, 100 C), tt (1.80 V, 25 C) and ff
+(1.95 V, -40 C) of sky130_fd_sc_hd. The figures in this note come from the
+whole sign-off run ``signoff_5`` (``runs/signoff_5.rst``) unless a paragraph
+names another run.
 
 .. list-table::
    :header-rows: 1
@@ -27,39 +30,102 @@ database.
    * - netlist
      - ``gimlet_vd.v``
    * - parasitics, per corner
-     - ``gimlet_vd_<corner>.spef``
+     - ``gimlet_vd_ss_100C_1v60.spef``, ``gimlet_vd_tt_025C_1v80.spef``,
+       ``gimlet_vd_ff_n40C_1v95.spef``
    * - constraints
      - ``func.sdc``, ``shift.sdc``
    * - pin order
      - ``gimlet_vd_pins.csv``
 
-The SRAM macros have only a typical timing model. Every figure that involves
-an SRAM path is an estimate, and the constraints derate the macros by 10 %
-to allow for it.
+The SRAM macros have only a typical timing model, which every corner reuses.
+Every figure that involves an SRAM path, the power and the IR drop are
+therefore estimates, and the constraints derate the macros' delays by 10 %
+to allow for it. The worst SRAM read path keeps +4.16 ns at ss, and the
+typical read delay of the tightest instance (``u_delay_ram_b``) could grow
+by a factor of 13.4 before its read path fails (``runs/limiting_paths.rst``).
+The SRAMs' setup and hold times rest on the same typical view.
 
 Placement in the SoC
 --------------------
 
-The sample pins are on the west edge and face the read channel's front end.
-The decision pins are on the east edge and face the ECC decoder. The buffer
-stream and ``bus_in`` are on the north edge, and ``bus_out`` and the scan
-ports on the south edge. The pass-through bus runs inside the block along its
-east edge, so ``bus_in`` enters at the north-east corner and ``bus_out`` leaves
-at the south-east corner. Keep the buffer manager north of the block and the
-next bus client south of it.
+The block is a rectangle of 2366.24 x 1972.00 um (1.2 to 1), whose core of
+2339.56 x 1950.24 um starts at (13.34, 10.88) um. Place it in R0, so that
+the pin sides below face their partners. ``gimlet_vd_pins.csv``
+lists every pin with its direction, use, edge, layer and position along
+that edge, from the final layout:
 
-Signals inside the block use met1 to met4. The block's supply straps are on
-met5, horizontal, and its supply pins are the west and east ends of those
-straps. Join them from the SoC grid on met5 at both ends. No SoC signal may
-cross the block below met5.
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+   * - west
+     - ``clk_det``, ``rst_det_n``, ``sample_*`` (20)
+     - met3
+   * - north
+     - ``clk_sys``, ``rst_sys_n``, ``stream_*``, ``bus_in_*`` (172)
+     - met2
+   * - east
+     - ``decision_*`` (5)
+     - met3
+   * - south
+     - ``bus_out_*``, ``scan_*`` (154)
+     - met2
+   * - west and east
+     - ``VDD`` and ``VSS``, 64 and 66 straps' ends
+     - met5
+
+The sample pins face the read channel's front end and the decision pins the
+ECC decoder. The pass-through bus runs inside the block along its east
+edge, so ``bus_in`` enters near the north-east corner and ``bus_out`` leaves
+near the south-east corner. Keep the buffer manager north of the block and
+the next bus client south of it.
+
+Nothing may route over the block: the abstract obstructs met1 to met5 over
+the whole die. Signals inside the block use met1 to met4, and its power
+grid uses met4 and met5.
+
+Power
+-----
+
+The supply pins ``VDD`` and ``VSS`` are the west and east ends of the
+block's horizontal met5 straps, 3.2 um wide at a pitch of 60 um, each end
+10 um long. Join every strap end on both sides to the SoC grid on met5, by
+abutting straps or a ring. The block has one supply, 1.8 V nominal.
+
+On the workload (bench run ``workload``, tt) the block takes 115.2 mW, of
+which 65.2 mW are in the eight SRAMs, counted as their Liberty power plus
+5 mW each. The static IR drop with the supply at the pins is 0.36 % on VDD
+and 0.37 % on VSS, against 3 % per rail, worst under ``u_survivor_ram2``.
+In the SoC the drop of the SoC grid adds to it, so set the SoC's share of
+the budget so that the two together stay within the chip's limit.
 
 Clocks and resets
 -----------------
 
-Both clocks enter as ports without a divider. The block's trees have about
-3.7 ns of insertion delay at the slow corner for clk_det and 2.6 ns for
-clk_sys. The Liberty views carry these latencies in their arcs, so balance
-the SoC's clock against them when you time the ports.
+Both clocks enter as ports without a divider, and each has its own tree.
+The insertion delay, the mean clock arrival at the block's registers, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ss
+     - tt
+     - ff
+   * - clk_det
+     - 4.40 ns
+     - 2.44 ns
+     - 1.63 ns
+   * - clk_sys
+     - 3.69 ns
+     - 2.05 ns
+     - 1.38 ns
+
+The registers at the ports lie within 0.18 ns of that mean at ss. The
+Liberty views carry these latencies in their arcs, so balance the SoC's
+clock against them when you time the ports.
 
 Hold each reset low for at least 128 ns with both clocks running. The resets
 may be asserted in any order and at any time. ``stream_ready`` stays low until
@@ -99,14 +165,11 @@ Test
 ----
 
 Drive ``scan_en`` and ``scan_mode`` low in functional use. In scan shift both
-clock ports must come from one test clock at 25 MHz. The eight chains run
-from ``scan_in[i]`` to ``scan_out[i]``, about 595 flops each, with one lockup
-latch where a chain passes from clk_sys flops to clk_det flops.
-
-Power
------
-
-The block's static IR drop is judged against 3 % of the supply with its own
-pins as the only sources. In the SoC the drop of the SoC grid adds to it, so
-the SoC's share of the budget must be set so that the two together stay
-within the chip's limit.
+clock ports must come from one test clock at 25 MHz, with ``scan_en`` and
+``scan_mode`` high and both reset ports held high. The eight chains run from
+``scan_in[i]`` to ``scan_out[i]``, about 627 flops each, with one lockup
+latch where a chain passes from clk_sys flops to clk_det flops. While
+``scan_mode`` is high the reset synchronizers pass ``rst_det_n`` and
+``rst_sys_n`` straight to the registers, so the tester controls every reset
+in the same cycle. ``make check-scan-shift`` shifts patterns through all
+eight chains of the routed netlist.
