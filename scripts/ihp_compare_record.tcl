@@ -36,9 +36,11 @@ set figures [read_json $figures_file]
 set design [read_json $repository/design.json]
 set runs {}
 foreach plusarg [dict get $design bench plusargs] {
-  if {[regexp {^\+test=(\w+)$} $plusarg -> run]} {
-    lappend runs $run
+  if {![regexp {^\+test=(\w+)(?: \+\w+(?:=\S+)?)*$} $plusarg -> run]} {
+    puts "ihp_compare_record: FAIL the bench run '$plusarg' has no +test=NAME that this script can read"
+    exit 1
   }
+  lappend runs $run
 }
 puts "ihp_compare_record: [llength $runs] runs in design.json, figures from $figures_file"
 
