@@ -89,6 +89,15 @@ of each run stands beside this table.
      - 0
      - 0
      - 2,153,860
+   * - ``signoff_5``
+     - 40e4733
+     - sign-off (PASS, 29 of 29, lock N/A in the clone)
+     - +0.688
+     - 0
+     - +0.124
+     - 0
+     - 0
+     - 2,156,637
    * - ``ihp_reference``
      - 1133499
      - IHP synthesis (reference)
