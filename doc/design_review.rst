@@ -151,3 +151,19 @@ the bench run or flow step that covers it. Bench runs are named by their
        configuration sent again is acknowledged. The interface gives this
        order as fixed, and the model follows it.
      - ``reset_order``
+   * - R2.8
+     - The die of the first full pass was 2359.80 x 1972.00 um, 1.197 to 1,
+       because its x and y margins differed (10.12 and 10.88 um), while the
+       hand-off abstract is the die and the outline is asked for at 1.2 to 1.
+     - minor
+     - The margins are whole rows above and below and whole sites beside the
+       unchanged core, chosen for 1.2 to 1: 10.88 and 13.34 um, a die of
+       2366.24 x 1972.00 um (1.19992 to 1).
+     - floorplan check (die and core ratio to 0.1 %)
+   * - R2.9
+     - The delay-line age assertion fires in an RTL simulation that starts
+       from all ones before the first reset.
+     - minor
+     - The assertion is enabled from the end of the first reset on and never
+       disabled after it. No change of the specification.
+     - every bench run; ``make test-delay-age-check``
