@@ -1,14 +1,23 @@
 IHP SG13G2 reference
 ====================
 
-The frozen RTL (commit 735f4cd) is synthesized for IHP SG13G2 with the IHP
-kit wrappers, at the kit's slow corner (cells and SRAMs at 1.08 V, 125 C),
+The RTL of commit 40e4733 is synthesized for IHP SG13G2 with the IHP kit
+wrappers, at the kit's slow corner (cells and SRAMs at 1.08 V, 125 C),
 against the functional constraints with ``sg13g2_buf_4`` as port driver.
 The netlist is not laid out. It serves as the reference of port requirement
 2, which asks that it and the sky130 routed netlist give bit-identical output
 streams with the same latency on the top-level testbench. This record gives
 its size and timing beside the sky130 synthesized netlist, and its bench
-results beside the sky130 routed netlist of the current layout.
+results beside the sky130 routed netlist of the same sign-off run.
+
+Every figure here comes from the whole sign-off run ``signoff_5``, in which
+``make signoff`` rebuilt both netlists from a clean build folder at commit
+40e4733. The logic of the RTL last changed after the freeze, at commit
+7471a35, so that the stream receiver holds ``stream_ready`` low while the
+link resends a configuration. Commit cede27f then added two simulation-only
+flags to the delay-line assertions, which synthesis removes. The comparison
+below names cede27f as the commit of its RTL because it is the last commit
+that touched the RTL files.
 
 You can repeat every figure with these commands:
 
@@ -39,9 +48,10 @@ Size
 Both netlists come from the same RTL and keep every register under its RTL
 name, so both hold 5,014 registers. The IHP library has no flop without a
 reset pin and no full adder. Every register is therefore an
-``sg13g2_dfrbpq`` of 49 um2, and the 3,667 full adders of the sky130 netlist
-are built from XOR and AND-OR gates. The IHP logic has 59 % more cells and
+``sg13g2_dfrbpq`` of 49 um2, and the 3,743 full adders of the sky130 netlist
+are built from XOR and AND-OR gates. The IHP logic has 61 % more cells and
 twice the area, while its SRAMs take 43 % less area than the sky130 macros.
+Logic is every cell but the SRAMs, the 32 clock gates included.
 
 .. list-table::
    :header-rows: 1
@@ -50,14 +60,14 @@ twice the area, while its SRAMs take 43 % less area than the sky130 macros.
      - IHP SG13G2
      - sky130 (synthesized)
    * - logic cells
-     - 40,023
-     - 25,124
+     - 40,005
+     - 24,923
    * - logic area (um2)
-     - 574,809
-     - 283,207
+     - 575,920
+     - 282,655
    * - registers, their area (um2)
      - 5,014, 245,661
-     - 5,014, 110,326
+     - 5,014, 110,340
    * - SRAM macros
      - 8
      - 8
@@ -65,8 +75,8 @@ twice the area, while its SRAMs take 43 % less area than the sky130 macros.
      - 996,674
      - 1,738,474
    * - total cells, area (um2)
-     - 40,031, 1,571,483
-     - 25,132, 2,021,680
+     - 40,013, 1,572,595
+     - 24,931, 2,021,128
 
 .. list-table::
    :header-rows: 1
@@ -98,11 +108,13 @@ Timing
 
 The synthesis report gives setup on data paths at the slow corner, with
 ideal clocks and its own wire estimate. It met both clocks with no negative
-slack. It gives no hold, recovery or removal figures, so OpenSTA timed the
-same netlist against the same constraints with the slow views of the cells
-and SRAMs. That session has ideal clocks and no wires, only pin loads, so its
-setup slack is higher than the synthesis estimate. Every figure here is an
-estimate before layout.
+slack. Its log adds a rougher estimate of the layout, with a clock tree and
+port buffers, which leaves 0.89 ns on clk_det. Synthesis gives no hold,
+recovery or removal figures, so OpenSTA timed the same netlist against the
+same constraints with the slow views of the cells and SRAMs, and again with
+the fast views. That session has ideal clocks and no wires, only pin loads,
+so its setup slack is higher than the synthesis estimate. Every figure here
+is an estimate before layout.
 
 .. list-table::
    :header-rows: 1
@@ -113,33 +125,33 @@ estimate before layout.
      - Startpoint
      - Endpoint
    * - setup clk_det (synthesis)
-     - +2.823
+     - +2.561
      - 0
-     - ``sample_valid``
-     - ``u_target_adapt/g_cross[1].g_used.accumulator_c[14]``
+     - ``u_target_adapt/g_cross[1].g_used.accumulator_c[9]``
+     - ``u_expected_table/eb[261]``
    * - setup clk_sys (synthesis)
-     - +4.717
+     - +4.507
      - 0
      - ``stream_valid``
-     - ``u_stream_receiver/word_count[1]``
+     - ``u_stream_receiver/g_tag[0].page_reg[5]``
    * - setup clk_det (OpenSTA)
-     - +4.663
+     - +4.700
      - 0
      - ``sample_start``
-     - ``u_target_adapt.g_cross[1].g_used.accumulator_c[14]``
+     - ``u_target_adapt.g_cross[1].g_used.accumulator_c[13]``
    * - setup clk_sys (OpenSTA)
-     - +6.141
+     - +6.103
      - 0
      - ``stream_valid``
-     - ``u_stream_receiver.word_count[2]``
+     - ``u_stream_receiver.g_tag[0].page_reg[5]``
    * - crossings, max delay (OpenSTA)
-     - +8.598
+     - +8.924
      - 0
      - ``u_stream_receiver.g_tag[1].segment_reg[1]``
-     - ``u_neighbor_aligner.g_bank[1].age_reg[4]``
+     - ``u_neighbor_aligner.g_bank[1].age_reg[2]``
    * - hold clk_det (OpenSTA)
      - -0.615
-     - 236
+     - 234
      - ``u_acs_array.dec_word[0]``
      - ``u_survivor_ram0.g_256x32.u_macro/A_DIN[0]``
    * - hold clk_sys (OpenSTA)
@@ -148,42 +160,90 @@ estimate before layout.
      - ``u_stream_receiver.nram_wr_data[0]``
      - ``u_neighbor_ram0.g_512x32.u_macro/A_DIN[0]``
    * - reset recovery (OpenSTA)
-     - -11.879
-     - 1,585
+     - -7.058
+     - 1,263
      - ``u_reset_det.stage2``
-     - ``u_acs_array.path_metric[0]/RESET_B``
+     - ``u_branch_metric.s2_valid/RESET_B``
    * - reset removal (OpenSTA)
      - +0.496
      - 0
      - ``u_reset_stream.stage2``
      - ``u_stream_receiver.stream_ready/RESET_B``
 
-At the slow corner every hold failure is at an SRAM input (data, address,
-enables), because the IHP macros ask for 0.87 to 0.94 ns of hold there and a
-register drives them directly::
+.. list-table::
+   :header-rows: 1
+
+   * - Check, fast corner (OpenSTA)
+     - Worst slack (ns)
+     - Failing endpoints
+     - Startpoint
+     - Endpoint
+   * - setup clk_det
+     - +6.028
+     - 0
+     - ``u_decision_output.decision_b``
+     - ``decision_b``
+   * - setup clk_sys
+     - +6.578
+     - 0
+     - ``u_passthrough_bus.bus_out_ctrl[0]``
+     - ``bus_out_ctrl[0]``
+   * - crossings, max delay
+     - +11.387
+     - 0
+     - ``u_stream_receiver.g_tag[0].segment_reg[0]``
+     - ``u_neighbor_aligner.g_bank[0].age_reg[2]``
+   * - hold clk_det
+     - -0.254
+     - 277
+     - ``u_acs_array.dec_word[0]``
+     - ``u_survivor_ram0.g_256x32.u_macro/A_DIN[0]``
+   * - hold clk_sys
+     - -0.300
+     - 346
+     - ``u_stream_receiver.nram_wr_data[0]``
+     - ``u_neighbor_ram0.g_512x32.u_macro/A_DIN[0]``
+   * - reset recovery
+     - +3.803
+     - 0
+     - ``u_reset_det.stage2``
+     - ``u_branch_metric.s2_valid/RESET_B``
+   * - reset removal
+     - +0.171
+     - 0
+     - ``u_reset_stream.stage2``
+     - ``u_stream_receiver.stream_ready/RESET_B``
+
+At both corners the worst hold path of each clock ends at an SRAM data
+input, because the IHP macros ask for 0.87 to 0.94 ns of hold at the slow
+corner (0.33 to 0.36 ns at the fast one) and a register drives them
+directly::
 
    0.302    0.302 ^ u_acs_array.dec_word[0]$_DFF_P_/Q (sg13g2_dfrbpq_1)
    0.000    0.302 ^ u_survivor_ram0.g_256x32.u_macro/A_DIN[0] (RM_IHPSG13_2P_256x32_c2_bm_bist)
    0.868    0.918   library hold time
            -0.615   slack (VIOLATED)
 
-At the fast corner hold is -0.254 ns on clk_det and -0.300 ns on clk_sys, and
-623 endpoints fail: 346 SRAM inputs, and 277 registers that the sample,
-stream and bus ports drive directly, with no clock latency to cover the 0 ns
-minimum input delay. Reset recovery and removal are met there (+1.621 and
-+0.171 ns).
+The reports keep only the worst path of each clock. They do not show how
+the 320 failing endpoints of the slow corner and the 623 of the fast corner
+divide between SRAM inputs and registers. Registers that the sample, stream
+and bus ports drive directly are candidates at the fast corner, since the
+0 ns minimum input delay has no clock latency to cover it.
 
-The recovery failures come from the reset nets, which synthesis leaves
-unbuffered. One inverter drives 1,585 reset pins of the clk_det domain::
+The recovery failures come from the clk_det reset net, which synthesis
+leaves unbuffered. Two inverters drive it, one with 1,263 reset pins and one
+with 563. The 1,263 failing endpoints match the fan-out of the larger, whose
+output slew is 20.8 ns at the slow corner::
 
-   1585    8.421   26.127   19.189   19.674 ^ _2450_/Y (sg13g2_inv_2)
-                           -4.962    7.795   library recovery time
-                                   -11.879   slack (VIOLATED)
+   1263    6.709   20.819   15.301   15.787 ^ _2444_/Y (sg13g2_inv_2)
+                            -4.028    8.729   library recovery time
+                                     -7.058   slack (VIOLATED)
 
-The same nets put 1,874 pins over the 0.75 ns slew limit, 2 over the load
-limit and 3 over the fan-out limit. On sky130 the layout builds the reset
-trees and repairs hold. The IHP reference has no layout, so these failures
-stay open. The simulations below run without delays and cannot show them.
+At both corners the same nets and the 45 pins of the clk_sys reset put
+1,874 pins over the 0.75 ns slew limit, 2 over the load limit and 3 over the
+fan-out limit. On sky130 the layout builds the reset trees and repairs hold.
+The IHP reference has no layout, so these failures stay open. The
+simulations below run without delays and cannot show them.
 
 Comparison with the sky130 routed netlist
 -----------------------------------------
@@ -388,4 +448,6 @@ What was not checked
   on the bench runs alone.
 * No IHP layout, so no reset trees, hold repair, clock trees or parasitics
   for IHP. The hold and recovery failures above are left to such a layout.
+* Which of the failing hold endpoints are SRAM inputs and which are
+  registers. The OpenSTA reports give only the worst path of each clock.
 * Timing at the IHP typical corner, and setup with wires in OpenSTA.
