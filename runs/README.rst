@@ -90,14 +90,14 @@ of each run stands beside this table.
      - 0
      - 2,153,860
    * - ``ihp_reference``
-     - 1133499
-     - IHP synthesis (reference)
-     - +2.823
+     - 40e4733
+     - IHP synthesis (reference, in ``signoff_5``)
+     - +2.561
      - 0
      - -0.734
      - n/a
      - n/a
-     - 1,571,483
+     - 1,572,595
 
 Area is the design area: standard cells, taps and macros (for sign-off runs,
 the utilization times the core area). Overflow is the number of global-route

@@ -37,7 +37,7 @@ The RTL is frozen at commit 735f4cd.
 | DRC, LVS | kit deck, no waiver | 0 markers, clean | `signoff_4` |
 | Coverage, mutants | 90 % lines and branches; 26 of 30, 14 of 20 | 100 %, 99.2 %; 28 of 30, 17 of 20 | `signoff_4` |
 | Port requirement 1 | kit mapping only in wrappers | only `rtl/kit/sky130` and `rtl/kit/ihp` differ | |
-| Port requirement 2 | IHP and sky130 netlists give the same streams and latency | IHP synthesized and sky130 routed netlists pass every bench run with identical streams and the same latency (1034 clk_det cycles to the first decision without gaps, 2 clk_sys edges on the bus) | `make check-ihp-compare`, `runs/ihp_reference.rst` |
+| Port requirement 2 | IHP and sky130 netlists give the same streams and latency | IHP synthesized and sky130 routed netlists pass every bench run with identical streams and the same latency (1034 clk_det cycles to the first decision without gaps, 2 clk_sys edges on the bus) | `signoff_5`, `runs/ihp_reference.rst` |
 
 Figures on SRAM paths, power and IR drop rest on the SRAMs' typical-only
 models and are estimates.
