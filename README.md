@@ -11,75 +11,83 @@ macros), and the same RTL is synthesized for IHP SG13G2 as a reference.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the signed-off routed layout (`signoff_4`), drawn by
+The picture shows the signed-off routed layout (`signoff_5`), drawn by
 `flow/picture.tcl`; `runs/placed.png` shows the same design after placement.
 
-**Status: signed off, SIGNOFF PASS.** The figures below come from the whole sign-off
-run `signoff_4` at commit 3b4893d, unless a row names another run.
-The RTL is frozen at commit 735f4cd.
+**Release 1.0: signed off, SIGNOFF PASS.** The figures below come from the
+whole sign-off run `signoff_5`, `make signoff` on a fresh clone of commit
+40e4733 with an empty build folder, unless a row names another run. The
+release run `release_1.0` repeats `make signoff` and adds `signoff run
+signoff/gimlet_vd.toml --release` on the release commit
+(`runs/release_1.0.rst`). The RTL was frozen at commit 735f4cd and changed
+once after that, at commit 7471a35, for a failing bench run (design review
+R2.7). The hand-off views (GDS, LEF, Liberty and SPEF at three corners,
+netlist, SDC and pin order) come from `make handoff`, and
+`doc/integration.rst` tells an integrator how to use them.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 152 Mb/s | 152.01 Mb/s over the workload window | bench `workload` |
-| clk_det setup, ss 1.60 V 100 C | 13.157 ns, 0.4 ns uncertainty, 5 % OCV | +0.542 ns worst slack | `signoff_4` |
-| clk_sys setup, ss | 16.0 ns, 0.5 ns uncertainty | met, not the worst path | `signoff_4` |
-| Hold, ss and ff | 50 ps uncertainty | +0.121 ns worst slack (ff) | `signoff_4` |
-| Scan shift, ss and ff | 25 MHz, both clock ports on one test clock | +16.599 ns setup, +0.121 ns hold | `signoff_4` |
-| Port budgets | samples 5.3 ns in, decisions 6.6 ns out, stream 7.2 ns, bus 8.8 ns | all met, from the mean clock arrival | `signoff_4` |
-| Pass-through bus | exactly two clk_sys stages | checked in every bench run | bench |
-| Outline | 1.2 : 1, 46 % utilization at the start | 2339.56 x 1950.24 um core, 46.3 % at the floorplan, 47.2 % routed | `signoff_4` |
-| Layers | signals met1 to met4, power met4 and met5 | as specified, 0 router violations | `signoff_4` |
-| Placed cells | about 36,000 (estimate) | 32,231, with CROSS_TAPS = 3 (the most allowed) | `signoff_4` |
-| Static IR drop | 3 % per rail, SRAMs at 5 mW each | 0.37 % worst rail (estimate) | `signoff_4` |
-| Power on the workload | not a target | 115.3 mW (estimate) | `signoff_4` |
-| DRC, LVS | kit deck, no waiver | 0 markers, clean | `signoff_4` |
-| Coverage, mutants | 90 % lines and branches; 26 of 30, 14 of 20 | 100 %, 99.2 %; 28 of 30, 17 of 20 | `signoff_4` |
+| Throughput | 152 Mb/s | 152.01 Mb/s over the workload window | `signoff_5`, bench `workload` |
+| clk_det setup, ss 1.60 V 100 C | 13.157 ns, 0.4 ns uncertainty, 5 % OCV | +0.757 ns worst slack | `signoff_5` |
+| ACS recursion, ss (first known risk) | closes in one clk_det cycle | +0.851 ns worst slack | `signoff_5`, `runs/limiting_paths.rst` |
+| clk_sys setup, ss | 16.0 ns, 0.5 ns uncertainty | +0.693 ns (a scan input port path), +6.251 ns register to register | `signoff_5` |
+| Hold, all corners | 50 ps uncertainty | +0.124 ns clk_det, +0.159 ns clk_sys (ff) | `signoff_5` |
+| Scan shift, ss to ff | 25 MHz, both clock ports on one test clock | +16.939 ns setup, +0.124 ns hold | `signoff_5` |
+| Port budgets | samples 5.3 ns in, decisions 6.6 ns out, stream 7.2 ns, bus 8.8 ns | functional ports +1.496 ns setup (samples, ss) and +0.166 ns hold (samples, ff); scan ports +0.693 ns and +0.152 ns | `signoff_5`, `runs/limiting_paths.rst` |
+| Pass-through bus | exactly two clk_sys stages | 2 clk_sys edges in every bench run | `signoff_5` |
+| Outline | 1.2 : 1, 46 % utilization at the start; die 4,640,000 to 4,670,000 um2 | die 2366.24 x 1972.00 um (1.19992 : 1, 4,666,225 um2), core 2339.56 x 1950.24 um, 46.3 % at the floorplan, 47.3 % routed | `signoff_5` |
+| Layers | signals met1 to met4, power met4 and met5 | as specified, 0 router violations | `signoff_5` |
+| Placed cells | about 36,000 (estimate) | 32,150, with CROSS_TAPS = 3 (the most allowed) | `signoff_5` |
+| Static IR drop | 3 % per rail, SRAMs at 5 mW each | 0.37 % worst rail (estimate) | `signoff_5` |
+| Power on the workload | not a target | 115.2 mW, 65.2 mW of it in the SRAMs (estimate) | `signoff_5` |
+| SRAM read paths | not a target | +4.16 ns worst; typical delays may grow 13.4 times (estimate) | `signoff_5`, `runs/limiting_paths.rst` |
+| DRC, LVS | kit deck, no waiver | 0 markers, clean | `signoff_5` |
+| Coverage | 90 % lines and branches | 100 %, 99.6 % | `signoff_5` |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20; second draw 28 of 30, 19 of 20 | `signoff_5`, `runs/mutants.rst` |
 | Port requirement 1 | kit mapping only in wrappers | only `rtl/kit/sky130` and `rtl/kit/ihp` differ | |
 | Port requirement 2 | IHP and sky130 netlists give the same streams and latency | IHP synthesized and sky130 routed netlists pass every bench run with identical streams and the same latency (1034 clk_det cycles to the first decision without gaps, 2 clk_sys edges on the bus) | `signoff_5`, `runs/ihp_reference.rst` |
+| Hand-off constraints | stand alone | no `source`, port slack equal to flat timing within 0.0001 ns, both modes, 3 corners | `signoff_5` |
 
 Figures on SRAM paths, power and IR drop rest on the SRAMs' typical-only
 models and are estimates.
 
 ## Closed and open
 
-Closed: every sign-off check. `make signoff` rebuilt the block from a clean
-build folder at commit 3b4893d and ended in SIGNOFF PASS (30 checks passed;
-frozen, rebuilt, levels and faults do not apply), and the project's own
-checks passed in the same run: the floorplan check, the four-state reset
-simulation, the scan shift through all eight chains of the routed netlist,
-the IHP against sky130 routed netlist comparison and the hand-off view check.
-Later commits change only documents, records and the checks, not the design
-or its layout.
+Closed: every sign-off check and every target. `make signoff` rebuilt the
+block from a clean build folder at commit 40e4733 and ended in SIGNOFF PASS
+(29 checks passed; frozen, rebuilt, levels and faults do not apply, and lock
+had no locked folder beside the clone, while the same commit's run in the
+working repository passed it). The project's own checks passed in the same
+run: the floorplan check on the placed and routed layout, the four-state
+reset simulation, the scan shift through all eight chains of the routed
+netlist, the IHP against sky130 routed netlist comparison, and the hand-off
+view and constraint check. `signoff/pending` is not present.
 
-Open: nothing against the targets. The placed cell count (32,231) is below
+Open: nothing against the targets. The placed cell count (32,150) is below
 the plan's estimate of about 36,000, with CROSS_TAPS already at its largest
-value, 3 (`runs/trial_synthesis.rst`). The bench run `reset_order` fails on
-the RTL. After a reset of clk_det, the stream receiver can take a
-configuration header in the clk_sys cycle in which it sends its last
-configuration again, and clk_det then loads the first word of the new packet
-with the other words of the old one (design review R2.7). Until the RTL
-changes, `signoff/pending` lists that run and the mutants and coverage
-checks, which need every run to pass. The gate-level runs and the netlist
-comparison will fail on that run as well.
+value, 3 (`runs/trial_synthesis.rst`).
 
 Known weaknesses, found by reasoning or by a probe and left as they are:
 
-- Since `signoff_4` the bench catches 29 of 30 mutants of the first draw
-  and 17 of 20 in control logic, and 28 of 30 and 20 of 20 of the second
-  (`--seed 2`). The survivors are an inverted `~seg_start` in the aligner's
-  advance, a page age without reset, bit 5 of the segment count once it has
-  saturated at 2^20 steps, a survivor write enable stuck on in gaps, an
-  inverted bit of the event queue and a shadow word written at the falling
-  edge of clk_sys. No input sequence shows any of them at the ports, the
-  last one only under the interface's input delay. `runs/mutants.rst` gives
-  each argument, and none was answered by a change of the design.
-- A configuration whose 32 cycles complete in the same cycle in which clk_det
-  first sees a clk_sys link drop still takes effect, because the load is
-  decided a cycle ahead. The drop is seen within 3 cycles of `rst_sys_n`,
-  well inside the 32-cycle lead, so a transfer cut by that reset is always
-  dropped.
+- Mutant survivors. Of the first draw, an inverted `~seg_start` in the
+  aligner's advance, a page age without reset, bit 5 of the segment count
+  once it has saturated at 2^20 steps, and a survivor write enable stuck on
+  in gaps survive. Of the second, an inverted bit of the event queue, a
+  shadow word written at the falling edge of clk_sys, and a page header
+  counted as a packet end in the stream receiver. `runs/mutants.rst` gives
+  each argument; none was answered by a change of the design.
+- The IHP reference netlist is not laid out. OpenSTA finds hold misses at
+  its SRAM inputs (-0.734 ns at the slow corner) and reset recovery misses
+  (-7.058 ns) that only a layout with reset trees and hold repair would
+  close (`runs/ihp_reference.rst`). Both netlists are compared without
+  delays.
+- The SRAMs have typical views only, so the SRAM paths, power and IR drop are
+  estimates, and the kit's density rules were not run since no fill is
+  drawn.
+- The worst clk_sys path in mode `func` is a scan input port path with its
+  6.6 ns budget, although scan is off in that mode.
 
 ## Building and testing
 
