@@ -308,6 +308,16 @@ record-ihp-compare:
 test-delay-age-check:
 	$(CHECK_SCRIPT) tests/delay_age/run.tcl $(RTL_FILES)
 
+# Proof of a free bank and no configuration transfer at each packet header,
+# which shows mutant 110 of the second draw to be equivalent
+.PHONY: prove-header-ready test-header-ready-proof
+
+prove-header-ready:
+	tclsh tests/header_ready/run.tcl
+
+test-header-ready-proof:
+	tclsh tests/header_ready/run.tcl --test
+
 # Limiting paths of the routed layout, timed on the parasitics that sign-off
 # extracted, in mode func at the slow and the fast corner
 PATHS_DIR = $(FLOW_DIR)/limiting_paths
