@@ -14,28 +14,37 @@ Results
 
 You repeat the draws with::
 
-    signoff run signoff/gimlet_vd.toml --only lock,design,bench,mutants --out build/signoff/mut1
-    signoff run signoff/gimlet_vd.toml --only lock,design,bench,mutants --seed 2 --out build/signoff/mut2
+    signoff run signoff/gimlet_vd.toml -j 4 --only lock,design,bench,mutants --out build/signoff/mut1
+    signoff run signoff/gimlet_vd.toml -j 4 --only lock,design,bench,mutants --seed 2 --out build/signoff/mut2
 
 .. list-table::
    :header-rows: 1
 
    * - Draw
-     - Before (all, control)
-     - After (all, control)
-     - Survivors after
+     - Before the new tests (all, control)
+     - After them
+     - After the change of the return cycle
+     - Survivors now
    * - first
      - 28 of 30, 17 of 20
+     - 29 of 30, 17 of 20
      - 29 of 30, 17 of 20
      - 3, 92, 93, 108
    * - second (``--seed 2``)
      - 27 of 30, 20 of 20
      - 28 of 30, 20 of 20
-     - 2, 6
+     - 28 of 30, 19 of 20
+     - 2, 6, 110
 
-In the second draw the control figure stays at 20 of 20 because the mutant
-that the new test catches is drawn over all modules. The proof of sign-off
-replaced one control mutant of that draw as equivalent.
+In the second draw the new tests leave the control figure at 20 of 20
+because the mutant that they catch is drawn over all modules. The RTL change
+that holds ``stream_ready`` low in the cycle in which the link returns
+(design review R2.7) leaves the first draw as it was and brings mutant 110
+into the control part of the second. No input shows mutant 110 at the ports
+(see below), so the control figure is now 19 of 20, against a bar of 14. The
+proof of sign-off replaces one control mutant of the second draw (number
+100, ``sys_echo`` stuck at 0 in ``sys_alive``) as equivalent. The last column
+comes from both draws run again on the RTL and bench of commit b46016d.
 
 The sign-off report lists each survivor like this::
 
@@ -194,6 +203,10 @@ Survivors of the second draw
      - ``rtl/kit/sky130/clock_gate.sv:10``, clk_sys inverted at the clock
        gate of shadow word 5 in ``stream_receiver``
      - equivalent under the interface's input timing, see below
+   * - 110
+     - ``rtl/stream_receiver.sv:64``, ``header_type != 4'd1`` stuck at 1 in
+       ``packet_end``
+     - equivalent, see below, with a proof of its key property
 
 Mutant 18 releases the clk_sys logic one edge early after ``rst_sys_n``. At
 one of the four directed pulses the clk_det edges absorb that edge, and at the
@@ -223,8 +236,144 @@ Mutant 6, shadow word 5 written at the falling edge
     new configuration header is taken only after the acknowledge has
     returned, so the earlier write never meets a capture.
 
+Mutant 110, a page header counted as the end of a packet
+    ``packet_end`` is read only by ``in_packet_next``, and that only by the D
+    input of ``stream_ready``. With the compare stuck at 1, ``packet_end`` is
+    also set in a cycle in which a page header is taken, and in no other. In
+    that cycle the original loads ``link_up`` into ``stream_ready`` and the
+    mutant loads ``link_up & between_ready``. Both designs take the same
+    words and hold the same state up to the first edge at which these loads
+    differ. The mutant is therefore invisible if ``between_ready`` is 1 in
+    every cycle in which a page header is taken with ``link_up`` at 1. Below,
+    cycle n runs from clk_sys edge n to edge n + 1, and n is such a cycle.
+
+    1. ``stream_ready`` is 1 and ``state`` is ``HEADER`` in cycle n.
+       ``stream_rst_n`` is low whenever ``sys_rst_n`` is, because its
+       synchronizer takes ``rst_det_n & rst_sys_n`` and cannot release
+       earlier (in ``scan_mode`` both follow the ports). So edge n loaded
+       ``stream_ready`` from cycle n - 1, with ``link_up`` at 1 and
+       ``in_packet_next | between_ready`` at 1. Had ``in_packet_next`` been
+       1, the parser would have been inside a packet or would have taken a
+       page or configuration header, and it leaves those only through
+       ``page_end``, ``config_end`` or ``sys_rst_n``, which clear
+       ``in_packet_next`` or ``stream_ready``. So ``between_ready`` was 1 in
+       cycle n - 1: a bank was open, and ``config_busy``, ``config_due``,
+       ``config_end`` and ``link_return`` were 0.
+    2. ``link_return`` is 0 in cycle n, because ``link_was_up`` holds the
+       ``link_up`` of cycle n - 1. ``config_end`` is 0, because it needs
+       ``state == CONFIG``.
+    3. ``config_send`` was 0 in cycle n - 1, because it needs ``config_end``
+       or ``config_due``. ``config_due`` is set only by ``config_end`` or by
+       ``link_return``, both 0 in cycle n - 1, so it is still 0.
+    4. ``config_request`` keeps its value at edge n, since nothing was sent
+       and the link was up. The request passes through ``u_request_sync`` to
+       ``config_ack`` and back through ``u_ack_sync`` to ``ack_at_sys``, each
+       stage copying the one before it, and a request is sent only while
+       ``config_request`` equals ``ack_at_sys``. At most one toggle is
+       therefore on its way, and while ``config_busy`` is 0 every stage
+       agrees and ``ack_at_sys`` cannot change. A reset of clk_det clears
+       ``config_ack`` together with ``det_alive``, whose synchronizer into
+       clk_sys also has two stages, so ``link_up`` falls at the edge at which
+       ``ack_at_sys`` first shows the reset. ``config_busy`` is therefore 0
+       in cycle n while ``link_up`` is 1.
+    5. The bank that was open in cycle n - 1 is still open. Its ``filling``
+       bit is set only by a page header, and one taken in cycle n - 1 would
+       have moved ``state`` to ``PAGE_OFFSET``. Its ``full_toggle`` changes
+       only with ``fill_done``, which comes in the cycle after the bank's
+       ``page_end``, while its ``filling`` bit is still set. Its
+       ``free_at_sys`` changes only when clk_det releases the bank, and
+       clk_det releases only a bank that it holds: every term of
+       ``bank_release`` needs ``bank_held``, directly through ``idle_held``
+       or through ``next_valid`` and ``cur_valid``, which are set only for a
+       held bank and cleared or moved when it is released. The bank toggles
+       (``full_toggle``, ``u_full_sync``, ``free_toggle``, ``u_free_sync``)
+       form a ring like the one in step 4. clk_sys fills only a bank that it
+       counts as free, by this same argument at every earlier header, and
+       clk_det releases only a bank that it holds. At most one toggle is
+       therefore on its way, and a bank that clk_sys counts as free is not
+       held in clk_det. A reset of clk_det clears ``free_toggle`` together
+       with ``det_alive``, as in step 4.
+
+    So ``between_ready`` is 1 whenever a page header is taken with the link
+    up, and both designs load the same value. In particular ``bank_open`` is
+    never empty then, and ``open_bank`` always names a free bank. With
+    ``link_up`` at 0 both designs load 0.
+
+    The argument needs each reset to last its specified minimum. With resets
+    of one clock edge the bank ring of step 5 breaks: clk_sys sees a short
+    ``rst_det_n`` late and clears ``full_toggle``, while clk_det has already
+    taken the old toggle again after its reset, holds the bank and releases
+    it, and the only open bank closes in a cycle in which ``stream_ready`` is
+    high at a header. ``make test-header-ready-proof`` shows this trace. The
+    argument also takes the two synchronizers of each pair in steps 4 and 5
+    to resolve at the same edge, as they do in RTL and in every netlist
+    simulation. In silicon a metastable stage can resolve a cycle after its
+    partner, and the mutant could then lower ``stream_ready`` one cycle
+    sooner than the original, while ``rst_det_n`` is low, where the interface
+    lets ``stream_ready`` fall.
+
+    The bench reaches the case that matters. A probe bound into the stream
+    receiver, in a separate Verilator build of the twelve runs that is not
+    kept, counted 100 page headers taken, 34 of them with only one bank
+    open and none with the link down, and ``between_ready`` was 1 at every
+    one.
+
+Proof of the header property
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make prove-header-ready`` proves steps 1 to 5 with SymbiYosys (abc pdr,
+unbounded) on the stream receiver, the domain crossing, the neighbor aligner
+and the three reset synchronizers, wired as in ``gimlet_vd``
+(``tests/header_ready``). Both clocks are free, which covers every order of
+their edges and every ratio. The run starts in both resets, and each reset is
+held for at least 10 clk_det and 8 clk_sys edges. The stream inputs are free,
+and so are the aligner's inputs from the detector (steps, starts, segment
+numbers and lengths). The whole target took 3.0 and 3.4 minutes in two runs
+with four processes, and a single task 0.5 to 3.5 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Property
+     - Result
+   * - ``header_func``
+     - whenever ``stream_ready`` is high, ``state`` is ``HEADER`` and
+       ``link_up`` is high, ``between_ready`` is high (``scan_mode`` 0, with
+       ``bank_release`` free but only on banks that ``bank_held`` shows)
+     - proved
+   * - ``header_scan``
+     - the same with ``scan_mode`` 1
+     - proved
+   * - ``release_func``
+     - ``bank_release`` only on banks that ``bank_held`` shows, with the
+       aligner's position in the page and the page ages left free
+       (``scan_mode`` 0)
+     - proved
+   * - ``release_scan``
+     - the same with ``scan_mode`` 1
+     - proved
+   * - ``reach``
+     - a page header taken with the link up, and the link's return with a
+       configuration to send again, reached from reset
+     - reached after 34 and 73 steps of the proof's clock model
+   * - ``header_short``
+     - the header property with resets of one edge
+     - fails, as ``make test-header-ready-proof`` expects
+
+Free inputs and free registers only add behaviour, so what is proved on this
+model holds for the design. The step from the property to the mutant is made
+by hand, in the first paragraph of the argument, because a direct miter of
+the two designs had not finished after 12 minutes.
+Scan shift is left out (``scan_en`` is held at 0), the clock gates are black
+boxes, since no register in the cone of either property has a gated clock,
+and no netlist was proved.
+
 Run time
 --------
+
+Mutant 110 needed no new stimulus. In the run of the second draw again, the
+twelve runs took 16.9 s of RTL simulation together.
 
 The directed sequence adds 5,201 clk_det cycles and about 0.3 s of RTL
 simulation to its run (measured when it followed the former ``reset_both``

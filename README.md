@@ -67,14 +67,17 @@ comparison will fail on that run as well.
 Known weaknesses, found by reasoning or by a probe and left as they are:
 
 - Since `signoff_4` the bench catches 29 of 30 mutants of the first draw
-  and 17 of 20 in control logic, and 28 of 30 and 20 of 20 of the second
+  and 17 of 20 in control logic, and 28 of 30 and 19 of 20 of the second
   (`--seed 2`). The survivors are an inverted `~seg_start` in the aligner's
   advance, a page age without reset, bit 5 of the segment count once it has
   saturated at 2^20 steps, a survivor write enable stuck on in gaps, an
-  inverted bit of the event queue and a shadow word written at the falling
-  edge of clk_sys. No input sequence shows any of them at the ports, the
-  last one only under the interface's input delay. `runs/mutants.rst` gives
-  each argument, and none was answered by a change of the design.
+  inverted bit of the event queue, a page header counted as the end of a
+  packet and a shadow word written at the falling edge of clk_sys. No input
+  sequence shows any of them at the ports, the last one only under the
+  interface's input delay. `runs/mutants.rst` gives each argument, and none
+  was answered by a change of the design. The page header case rests on a
+  property that `make prove-header-ready` proves on the stream side of the
+  block.
 - A configuration whose 32 cycles complete in the same cycle in which clk_det
   first sees a clk_sys link drop still takes effect, because the load is
   decided a cycle ahead. The drop is seen within 3 cycles of `rst_sys_n`,
@@ -85,8 +88,9 @@ Known weaknesses, found by reasoning or by a probe and left as they are:
 
 You need the installed tools listed in `tools/README.rst` (synthesis, the
 router, the simulator and the equivalence checker), OpenROAD, KLayout,
-Verilator, Python 3 and the `signoff` command, which is the project's
-sign-off. The kits are read from `$PDK_ROOT`.
+Verilator, SymbiYosys with Yosys's slang frontend, Python 3 and the
+`signoff` command, which is the project's sign-off. The kits are read from
+`$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
@@ -99,6 +103,7 @@ sign-off. The kits are read from `$PDK_ROOT`.
 | `make check-reset-x`, `make check-scan-shift`, `make check-ihp-compare` | the project's own checks; each has a `test-...` target that shows it failing |
 | `make timing-ihp`, `make record-ihp-compare` | OpenSTA timing of the IHP reference netlist, and the comparison tables of `runs/ihp_reference.rst` from the last `make check-ihp-compare` |
 | `make test-delay-age-check` | shows the delay-line age assertion firing on a copy of the RTL that writes a step early |
+| `make prove-header-ready`, `make test-header-ready-proof` | the proof that a free bank is open and no configuration transfer is in flight at every packet header (SymbiYosys), and the same property failing with resets shorter than the specification allows |
 | `make signoff` | rebuilds everything from a clean build folder and runs the whole sign-off and the own checks |
 | `python3 model/generate_cases.py` | regenerates the bench cases from the reference model |
 
