@@ -77,7 +77,9 @@ Known weaknesses, found by reasoning or by a probe and left as they are:
   in gaps survive. Of the second, an inverted bit of the event queue, a
   shadow word written at the falling edge of clk_sys, and a page header
   counted as a packet end in the stream receiver. `runs/mutants.rst` gives
-  each argument; none was answered by a change of the design.
+  each argument; none was answered by a change of the design. The page
+  header case rests on a property that `make prove-header-ready` proves on
+  the stream side of the block.
 - The IHP reference netlist is not laid out. OpenSTA finds hold misses at
   its SRAM inputs (-0.734 ns at the slow corner) and reset recovery misses
   (-7.058 ns) that only a layout with reset trees and hold repair would
@@ -93,8 +95,9 @@ Known weaknesses, found by reasoning or by a probe and left as they are:
 
 You need the installed tools listed in `tools/README.rst` (synthesis, the
 router, the simulator and the equivalence checker), OpenROAD, KLayout,
-Verilator, Python 3 and the `signoff` command, which is the project's
-sign-off. The kits are read from `$PDK_ROOT`.
+Verilator, SymbiYosys with Yosys's slang frontend, Python 3 and the
+`signoff` command, which is the project's sign-off. The kits are read from
+`$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
@@ -107,6 +110,7 @@ sign-off. The kits are read from `$PDK_ROOT`.
 | `make check-reset-x`, `make check-scan-shift`, `make check-ihp-compare` | the project's own checks; each has a `test-...` target that shows it failing |
 | `make timing-ihp`, `make record-ihp-compare` | OpenSTA timing of the IHP reference netlist, and the comparison tables of `runs/ihp_reference.rst` from the last `make check-ihp-compare` |
 | `make test-delay-age-check` | shows the delay-line age assertion firing on a copy of the RTL that writes a step early |
+| `make prove-header-ready`, `make test-header-ready-proof` | the proof that a free bank is open and no configuration transfer is in flight at every packet header (SymbiYosys), and the same property failing with resets shorter than the specification allows |
 | `make signoff` | rebuilds everything from a clean build folder and runs the whole sign-off and the own checks |
 | `python3 model/generate_cases.py` | regenerates the bench cases from the reference model |
 
