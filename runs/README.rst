@@ -98,6 +98,15 @@ of each run stands beside this table.
      - 0
      - 0
      - 2,156,637
+   * - ``release_1.0``
+     - 36520b2
+     - release (PASS, 30 of 30, and ``--release`` PASS)
+     - +0.688
+     - 0
+     - +0.124
+     - 0
+     - 0
+     - 2,156,637
    * - ``ihp_reference``
      - 40e4733
      - IHP synthesis (reference, in ``signoff_5``)

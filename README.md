@@ -16,10 +16,12 @@ The picture shows the signed-off routed layout (`signoff_5`), drawn by
 
 **Release 1.0: signed off, SIGNOFF PASS.** The figures below come from the
 whole sign-off run `signoff_5`, `make signoff` on a fresh clone of commit
-40e4733 with an empty build folder, unless a row names another run. The
-release run `release_1.0` repeats `make signoff` and adds `signoff run
-signoff/gimlet_vd.toml --release` on the release commit
-(`runs/release_1.0.rst`). The RTL was frozen at commit 735f4cd and changed
+40e4733 with an empty build folder, unless a row names another run. Release
+1.0 is commit 36520b2. On a fresh clone of it, `make signoff` ended in
+SIGNOFF PASS (30 checks passed, lock included) with every own check passing,
+and `signoff run signoff/gimlet_vd.toml --release` on that build ended in
+SIGNOFF PASS too, with the same figures (run `release_1.0`,
+`runs/release_1.0.rst`). The RTL was frozen at commit 735f4cd and changed
 once after that, at commit 7471a35, for a failing bench run (design review
 R2.7). The hand-off views (GDS, LEF, Liberty and SPEF at three corners,
 netlist, SDC and pin order) come from `make handoff`, and
