@@ -92,6 +92,13 @@ Known weaknesses, found by reasoning or by a probe and left as they are:
   drawn.
 - The worst clk_sys path in mode `func` is a scan input port path with its
   6.6 ns budget, although scan is off in that mode.
+- When the link drops in the middle of a segment while samples flow, the
+  RTL sets `decision_no_neighbor` one pair earlier than the reference model.
+  The specification does not name that step, and the bench cases avoid the
+  timing by pausing the samples, so no run checks it.
+- Resets shorter than the specified 128 ns can corrupt the bank and
+  configuration handshakes between the domains (seen in the failing variant
+  of `make prove-header-ready`); the block relies on the specified minimum.
 
 ## Building and testing
 
