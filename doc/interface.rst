@@ -179,7 +179,11 @@ for that one cycle. The front end therefore sends 1032 padding pairs after the
 last data of a burst to see all of its decisions. ``decision_start`` is high
 on the pair of a sample that was taken with ``sample_start``.
 ``decision_no_neighbor`` is high on each pair whose step ran without neighbor
-data. ``decision_a``, ``decision_b``, ``decision_start`` and
+data. After a reset of clk_sys in mid-segment, the first such pair is the one
+of the first sample taken from ``sample_a`` and ``sample_b`` at the second
+rising edge of ``clk_det`` after ``rst_sys_n`` falls, or at a later edge
+(:doc:`specification`, Segments); the pairs before it keep their neighbor.
+``decision_a``, ``decision_b``, ``decision_start`` and
 ``decision_no_neighbor`` hold their values while ``decision_valid`` is low.
 
 Buffer stream
@@ -365,7 +369,9 @@ at any time.
      - clk_sys logic returns to its reset state and ``stream_ready`` is low.
        clk_det sees the link drop within 3 cycles: it drops both banks and any
        pending configuration, marks the segment number unknown and sets
-       ``decision_no_neighbor`` for the rest of the segment. Detection goes
+       ``decision_no_neighbor`` for the rest of the segment, from the pair of
+       the first sample taken at the second ``clk_det`` edge after
+       ``rst_sys_n`` falls or later. Detection goes
        on. The pass-through bus is not affected.
    * - both low
      - both domains return to their reset state; the pass-through bus is not

@@ -282,6 +282,20 @@ Decisions for a segment start with the pair whose ``decision_start`` is set.
 ``decision_no_neighbor`` is set on each pair whose step ran without neighbor
 data.
 
+A link drop takes the neighbor from the segment at a fixed step. clk_det sees
+a reset of clk_sys as a link drop in the cycle that ends at the third clk_det
+edge after ``rst_sys_n`` falls (see Configuration), the drop cycle. The first
+step that runs without neighbor data is the step in the drop cycle when that
+cycle is a step, and otherwise the first step after it. It is therefore the
+step of the first sample taken from the port at the second clk_det edge after
+``rst_sys_n`` falls or later. That step's s_N is zero, every later step of
+the segment runs without its neighbor, and the steps before it keep theirs.
+The pair of that step, sample j, is the first pair with
+``decision_no_neighbor`` set; it shows in the cycle after the edge that ends
+step j + 1032 (see Pipeline). A ``rst_sys_n`` that falls closer to a clk_det
+edge than the synchronizer's setup time may be seen one edge later, and the
+drop cycle and the first step move with it.
+
 Neighbor pages
 ~~~~~~~~~~~~~~
 
