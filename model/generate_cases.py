@@ -101,6 +101,7 @@ class Scenario:
         self.junk_starts = False
         self.pulses = []
         self.commit_checks = []
+        self.drop_checks = []
         self.check_first_start = []
 
     # Port lines
@@ -575,13 +576,87 @@ def run_reset_det():
     return scenario
 
 
-def sys_reset_in_gap(scenario, segment, first, last, reset_offset, gap_before=4, gap_after=14):
-    """Samples first..last-1 with a gap around a clk_sys reset that starts reset_offset lines into the gap."""
-    scenario.emit(segment, first, last)
-    begin = scenario.idle(gap_before)
-    scenario.pulse("sys", begin - gap_before + reset_offset, RESET_LINES + 2)
-    scenario.idle(gap_after)
-    return begin - gap_before + reset_offset
+def first_lost_step(segment, drop_line):
+    """k_rel of the first step that runs without neighbor data, by the specification's rule.
+
+    Step j is the cycle after the line that puts sample j on the port. The
+    segment loses its neighbor from the first step whose cycle is the cycle in
+    which clk_det sees the link drop, or later: the first sample on a line at
+    or after the line before the drop."""
+    for k_rel, line in enumerate(segment.step_lines):
+        if line >= drop_line - 1:
+            return k_rel
+    return None
+
+
+def sys_reset_flowing(scenario, segment, drop_line, length=RESET_LINES + 2):
+    """Pulse rst_sys_n so that clk_det sees the link drop in the cycle of drop_line.
+
+    The samples of the segment are already on their lines and keep flowing
+    through the reset. Returns the k_rel from which the segment runs without
+    its neighbor."""
+    scenario.pulse("sys", drop_line - 2, length)
+    scenario.drop_checks.append(drop_line)
+    lost = first_lost_step(segment, drop_line)
+    assert lost is not None, f"{scenario.name}: no step after the drop at line {drop_line}"
+    return lost
+
+
+# Gaps before each step around the drop in the gapped sweep, from 8 steps
+# before the reference step on
+DROP_GAPS = (0, 1, 0, 0, 2, 0, 1, 1, 0, 3, 0, 0, 1, 0, 2, 0)
+
+
+def flowing_drops(scenario, number):
+    """rst_sys_n in mid-segment with samples flowing.
+
+    The drop lands on ten consecutive clk_det cycles against the steps of a
+    segment that has its neighbor, first with one sample per cycle and then
+    with gaps around the drop, and once at the first step of page 1. Each
+    segment has its own configuration with set_segment and its own page."""
+    length = 600
+    reference = 240
+    last_drop = None
+
+    def prepare(segment, number):
+        begin = scenario.now() + 20 if last_drop is None else max(scenario.now() + 20, last_drop + 80)
+        end = scenario.send_configuration(default_configuration(load_taps=False, segment_length=segment.length,
+                                                                segment_number=number), begin=begin)
+        end = scenario.send_page(segment, number, begin=end + 20)
+        if scenario.now() < end + 120:
+            scenario.idle(end + 120 - scenario.now())
+
+    for gapped in (False, True):
+        for shift in range(-4, 6):
+            number = (number + 1) % 4096
+            segment = scenario.plan(length, 0, scenario.rng.randrange(1024))
+            prepare(segment, number)
+            gap = None
+            if gapped:
+                gap = lambda k_rel: DROP_GAPS[k_rel - reference + 8] if 0 <= k_rel - reference + 8 < len(DROP_GAPS) else 0
+            scenario.emit(segment, gap=gap)
+            last_drop = segment.step_lines[reference] + shift
+            lost = sys_reset_flowing(scenario, segment, last_drop)
+            segment.number = number
+            scenario.expect(segment, ("lost", lost))
+
+    # Drop in the cycle of the first step on page 1, whose switch was judged
+    # in the step before
+    number = (number + 1) % 4096
+    offset = 1023
+    judged = PAGE_BITS - 1 - offset
+    segment = scenario.plan(judged + 300, 0, offset)
+    prepare(segment, number)
+    start = scenario.now()
+    scenario.send_page(segment, number, 1, begin=start + 2000)
+    scenario.emit(segment)
+    last_drop = segment.step_lines[judged + 1] + 1
+    lost = sys_reset_flowing(scenario, segment, last_drop)
+    assert lost == judged + 1
+    segment.number = number
+    scenario.expect(segment, ("lost", lost))
+    scenario.idle(100)
+    return number
 
 
 def run_reset_sys():
@@ -593,15 +668,12 @@ def run_reset_sys():
     scenario.send_page(segments[0], number, begin=scenario.now() + 30)
     scenario.idle(300)
 
-    # Reset clk_sys in mid-segment
+    # Reset clk_sys in mid-segment with the samples flowing
     start = scenario.now()
-    scenario.emit(segments[0], 0, 700)
-    line = scenario.idle(4)
-    scenario.pulse("sys", line - 2, RESET_LINES + 2)
-    scenario.idle(14)
-    scenario.emit(segments[0], 700, 1500, start=False)
+    scenario.emit(segments[0])
+    lost = sys_reset_flowing(scenario, segments[0], segments[0].step_lines[700])
     segments[0].number = number
-    scenario.expect(segments[0], ("lost", 700))
+    scenario.expect(segments[0], ("lost", lost))
 
     # Free a page unread while the segment number is unknown
     start = scenario.now()
@@ -620,30 +692,26 @@ def run_reset_sys():
     packet = page_packet(0x420, 0, segments[3].offset, segments[3].payload(0))
     line = scenario.now()
     scenario.send(packet[:len(packet) // 2], begin=line - 20)
-    reset_line = line + 4
-    scenario.idle(4)
-    scenario.pulse("sys", reset_line - 2, RESET_LINES + 2)
-    scenario.idle(14)
     scenario.emit(segments[2], 900, 1500, start=False)
+    lost = sys_reset_flowing(scenario, segments[2], line + 4)
     segments[2].number = 0x410
-    scenario.expect(segments[2], ("lost", 900))
+    scenario.expect(segments[2], ("lost", lost))
     scenario.send_configuration(default_configuration(load_taps=False, segment_length=800,
                                                       segment_number=0x420), begin=scenario.now() - 400)
     scenario.send_page(segments[3], 0x420, begin=scenario.now() - 350)
 
     # Drop a configuration cut by the reset, so its inverted taps and number never apply
     start = scenario.emit(segments[3], 0, 500)
-    segments[3].number = 0x420
-    scenario.expect(segments[3], ("lost", 500))
     scenario.send_configuration(default_configuration(taps=INVERTED_TAPS, segment_length=600,
                                                       segment_number=0x430), end=start + 2)
-    scenario.idle(3)
-    scenario.pulse("sys", start + 5, RESET_LINES + 2)
-    scenario.idle(20)
     scenario.emit(segments[3], 500, 800, start=False)
+    lost = sys_reset_flowing(scenario, segments[3], start + 7)
+    segments[3].number = 0x420
+    scenario.expect(segments[3], ("lost", lost))
     scenario.send_page(segments[4], 0x430, begin=scenario.now() - 200)
     scenario.emit(segments[4])
     scenario.expect(segments[4], False)
+    flowing_drops(scenario, 0x440)
     commit_edge_starts(scenario)
     scenario.idle(8)
     return scenario
@@ -982,6 +1050,17 @@ def run_idle_start():
     return scenario
 
 
+def run_flowing_drops():
+    """The flowing-drop cases of reset_sys alone, for the test that breaks the flag."""
+    scenario = Scenario("flowing_drops", 1414)
+    begin_run(scenario)
+    flowing_drops(scenario, 0x440)
+    tail = scenario.plan(0, PADDING)
+    scenario.emit(tail, start=False)
+    scenario.idle(8)
+    return scenario
+
+
 RUNS = {
     "workload": run_workload,
     "gaps": run_gaps,
@@ -995,6 +1074,11 @@ RUNS = {
     "extremes": run_extremes,
     "idle_start": run_idle_start,
     "reset_order": run_reset_order,
+}
+
+# Runs that the bench does not hold, written only when named
+EXTRA_RUNS = {
+    "flowing_drops": run_flowing_drops,
 }
 
 
@@ -1104,6 +1188,14 @@ def check_commits(scenario, base):
               f"from cycle {differ[0]}", flush=True)
 
 
+def check_drops(scenario, base):
+    """Each intended link drop is seen by the model in the cycle that the case names."""
+    for drop_line in scenario.drop_checks:
+        if drop_line not in base.link_drops:
+            near = [line for line in base.link_drops if abs(line - drop_line) <= 4]
+            raise ModelError(f"{scenario.name}: link drop intended at line {drop_line}, seen at {near}")
+
+
 def throughput_window(scenario, base):
     if not scenario.flags & 1:
         return 0, 0
@@ -1122,6 +1214,7 @@ def write_case(scenario, directory):
     scenario.finish()
     base, exp, regions = expected_outputs(scenario)
     check_commits(scenario, base)
+    check_drops(scenario, base)
     window = throughput_window(scenario, base)
     os.makedirs(directory, exist_ok=True)
     words = sorted(scenario.words, key=lambda item: item[0])
@@ -1161,12 +1254,15 @@ def main():
     parser.add_argument("--cross-taps", type=int, choices=(1, 2, 3), default=3)
     parser.add_argument("runs", nargs="*", default=list(RUNS))
     arguments = parser.parse_args()
+    unknown = [name for name in arguments.runs if name not in RUNS and name not in EXTRA_RUNS]
+    if unknown:
+        parser.error(f"unknown runs {', '.join(unknown)}; choose from {', '.join(list(RUNS) + list(EXTRA_RUNS))}")
     global CROSS_TAPS
     CROSS_TAPS = arguments.cross_taps
     total = 0
     for name in arguments.runs:
         began = time.time()
-        scenario = RUNS[name]()
+        scenario = {**RUNS, **EXTRA_RUNS}[name]()
         base, exp, regions, window = write_case(scenario, os.path.join(arguments.out, name))
         if hasattr(scenario, "require_collision") and scenario.require_collision not in base.collisions:
             raise ModelError(f"{name}: no update collides with the load at line {scenario.require_collision}")

@@ -364,6 +364,19 @@ class Detector:
 
     # Link and crossings
 
+    def drop_neighbor(self):
+        """The segment runs without its neighbor from the step now captured on.
+
+        The banks stay as they are until the link drop itself, one line
+        later, removes them all."""
+        segment = self.segment
+        if segment is None or not segment.has_neighbor:
+            return
+        segment.has_neighbor = False
+        if segment.lost_step is None:
+            segment.lost_step = self.step_count
+        segment.switch_pending = False
+
     def link_drop(self, line):
         self.model.link_drops.append(line)
         for held in list(self.held):
@@ -436,7 +449,7 @@ class Detector:
             accumulators[6 + j] = sat(accumulators[6 + j] + sign_b * bipolar(a[j]) * size, 16)
         return sign_a != 0 or sign_b != 0
 
-    def start_segment(self, line):
+    def start_segment(self, line, drop_in_step=False):
         step = self.step_count
         previous = self.segment
         if previous is not None:
@@ -481,9 +494,11 @@ class Detector:
         self.neighbor_history = []
         self.model.segments.append(segment)
 
-        # Judge page 0 as the page after page -1, before the needed page moves on
+        # Judge page 0 as the page after page -1, before the needed page moves
+        # on. A link drop seen in the cycle of the start's step leaves the
+        # segment without its neighbor, and no page is judged.
         held = None
-        if self.segment_known:
+        if self.segment_known and not drop_in_step:
             segment.page = -1
             segment.has_neighbor = True
             held = self.judge_page(line, "page")
@@ -544,6 +559,9 @@ class Detector:
     def capture(self, line, valid, start, sample_a, sample_b):
         if not valid:
             return
+        # The step of this sample is the cycle of the next line. A link drop
+        # that clk_det sees in that cycle takes the neighbor from this step on.
+        drop_in_step = self.model.link_drop_next(line)
         accepted_start = False
         if start and (self.last_start_step is None
                       or self.step_count - self.last_start_step >= START_SPACING):
@@ -555,7 +573,9 @@ class Detector:
         step = self.step_count
         if accepted_start:
             self.last_start_step = step
-            self.start_segment(line)
+            self.start_segment(line, drop_in_step)
+        if drop_in_step:
+            self.drop_neighbor()
         neighbor_term, no_neighbor = self.neighbor_step(line)
         taps = self.tap_values()
         y_a = sat(signed8(sample_a) - neighbor_term, 8)
@@ -784,6 +804,20 @@ class GimletVD:
         if detector.link_up and not link:
             detector.link_drop(line)
         detector.link_up = link
+
+    def link_drop_next(self, line):
+        """Whether clk_det sees the link drop in the cycle of the next line.
+
+        The sample on this line is held by the input registers in that cycle,
+        so its step is the first one that runs without the neighbor. The
+        flags that decide it changed at or before the clk_det edge that
+        begins this line's cycle, so they are known here."""
+        detector = self.detector
+        if not detector.link_up:
+            return False
+        following = line + 1
+        fallen = self.flag_at("alive_sys", self.det_edge(following - 2)) == 0
+        return fallen or self.synced_det("alive_sys", following) == 0
 
     def det_action(self, action, line):
         kind = action[0]
