@@ -308,6 +308,16 @@ record-ihp-compare:
 test-delay-age-check:
 	$(CHECK_SCRIPT) tests/delay_age/run.tcl $(RTL_FILES)
 
+# No-neighbor flag: the probe on every bench run of the RTL, and the
+# flowing-drop cases on copies whose flag rises one pair late or early
+.PHONY: check-no-neighbor test-no-neighbor-check
+
+check-no-neighbor:
+	$(CHECK_SCRIPT) tests/no_neighbor/run.tcl $(RTL_FILES)
+
+test-no-neighbor-check:
+	$(CHECK_SCRIPT) tests/no_neighbor/run.tcl --test $(RTL_FILES)
+
 # Proof of a free bank and no configuration transfer at each packet header,
 # which shows mutant 110 of the second draw to be equivalent
 .PHONY: prove-header-ready test-header-ready-proof
