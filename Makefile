@@ -364,6 +364,7 @@ signoff:
 	  "make check-floorplan" \
 	  "make check-final-layout" \
 	  "make check-reset-x" \
+	  "make check-no-neighbor" \
 	  "make check-scan-shift $(FINAL_NETLISTS)" \
 	  "make check-ihp-compare $(FINAL_NETLISTS)" \
 	  "make check-handoff" \

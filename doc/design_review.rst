@@ -167,3 +167,22 @@ the bench run or flow step that covers it. Bench runs are named by their
      - The assertion is enabled from the end of the first reset on and never
        disabled after it. No change of the specification.
      - every bench run; ``make test-delay-age-check``
+   * - R2.10
+     - Samples keep flowing through a clk_sys reset in mid-segment. The RTL
+       sets ``decision_no_neighbor`` from the step held in the cycle in which
+       clk_det sees the link drop, and its s_N is zero from that same step;
+       the reference model dropped the neighbor one sample later, so it
+       expected the flag one pair late. The specification named no step,
+       and every bench case paused the samples around the reset, so no run
+       checked the flag there (listed as a weakness of release 1.0).
+     - major
+     - The specification names the step (Segments): the step in the drop
+       cycle, or the first step after it, so the first flagged pair is the
+       one of the first sample taken at the second clk_det edge after
+       ``rst_sys_n`` falls or later; the interface repeats it. The model
+       follows the rule, and the generator no longer pauses the samples.
+       The RTL already set the flag on exactly the steps whose s_N it
+       zeroed; it is unchanged.
+     - ``reset_sys`` (the drop on ten consecutive cycles without and with
+       gaps, and at the first step of page 1); ``make check-no-neighbor``;
+       ``make test-no-neighbor-check``
