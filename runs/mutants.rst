@@ -24,15 +24,18 @@ You repeat the draws with::
      - Before the new tests (all, control)
      - After them
      - After the change of the return cycle
+     - With the flowing-drop cases
      - Survivors now
    * - first
      - 28 of 30, 17 of 20
+     - 29 of 30, 17 of 20
      - 29 of 30, 17 of 20
      - 29 of 30, 17 of 20
      - 3, 92, 93, 108
    * - second (``--seed 2``)
      - 27 of 30, 20 of 20
      - 28 of 30, 20 of 20
+     - 28 of 30, 19 of 20
      - 28 of 30, 19 of 20
      - 2, 6, 110
 
@@ -43,8 +46,15 @@ that holds ``stream_ready`` low in the cycle in which the link returns
 into the control part of the second. No input shows mutant 110 at the ports
 (see below), so the control figure is now 19 of 20, against a bar of 14. The
 proof of sign-off replaces one control mutant of the second draw (number
-100, ``sys_echo`` stuck at 0 in ``sys_alive``) as equivalent. The last column
-comes from both draws run again on the RTL and bench of commit b46016d.
+100, ``sys_echo`` stuck at 0 in ``sys_alive``) as equivalent. The column after it
+comes from both draws run again on the RTL and bench of commit b46016d. The
+last figures come from both draws run again after ``reset_sys`` gained the
+cases in which samples flow through each clk_sys reset (design review
+R2.10), on the RTL and bench of commit 074144c: the same mutants are drawn,
+since the RTL is unchanged, and the same ones survive, so no survivor is new
+and none called for a better test. Coverage in that run: 100 % of lines
+(698 of 698) and 99.6 % of branches (267 of 268; the one left is the
+``else`` at ``rtl/input_stage.sv:160``, the segment count at saturation).
 
 The sign-off report lists each survivor like this::
 
