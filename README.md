@@ -14,17 +14,19 @@ macros), and the same RTL is synthesized for IHP SG13G2 as a reference.
 The picture shows the signed-off routed layout (`signoff_5`), drawn by
 `flow/picture.tcl`; `runs/placed.png` shows the same design after placement.
 
-**Release 1.0: signed off, SIGNOFF PASS.** The figures below come from the
-whole sign-off run `signoff_5`, `make signoff` on a fresh clone of commit
-40e4733 with an empty build folder, unless a row names another run. Release
-1.0 is commit 36520b2. On a fresh clone of it, `make signoff` ended in
-SIGNOFF PASS (30 checks passed, lock included) with every own check passing,
-and `signoff run signoff/gimlet_vd.toml --release` on that build ended in
-SIGNOFF PASS too, with the same figures (run `release_1.0`,
-`runs/release_1.0.rst`). The RTL was frozen at commit 735f4cd and changed
-once after that, at commit 7471a35, for a failing bench run (design review
-R2.7). The hand-off views (GDS, LEF, Liberty and SPEF at three corners,
-netlist, SDC and pin order) come from `make handoff`, and
+**Release 1.0.1, the release commit; its sign-off is recorded in the next
+commit.** Release 1.0.1 changes the specification, the interface, the
+reference model and the bench, not the design: the specification now names
+the step from which a segment runs without its neighbor after a clk_sys
+reset, the model follows it, and `reset_sys` keeps samples flowing through
+every such reset (design review R2.10, `runs/no_neighbor.rst`). Until that
+record lands, the figures below are those of release 1.0 (commit 36520b2,
+run `release_1.0`, `runs/release_1.0.rst`) and of the whole sign-off run
+`signoff_5`, `make signoff` on a fresh clone of commit 40e4733 with an empty
+build folder, unless a row names another run. The RTL was frozen at commit
+735f4cd and changed once after that, at commit 7471a35, for a failing bench
+run (design review R2.7). The hand-off views (GDS, LEF, Liberty and SPEF at
+three corners, netlist, SDC and pin order) come from `make handoff`, and
 `doc/integration.rst` tells an integrator how to use them.
 
 ## Targets and results
@@ -92,10 +94,11 @@ Known weaknesses, found by reasoning or by a probe and left as they are:
   drawn.
 - The worst clk_sys path in mode `func` is a scan input port path with its
   6.6 ns budget, although scan is off in that mode.
-- When the link drops in the middle of a segment while samples flow, the
-  RTL sets `decision_no_neighbor` one pair earlier than the reference model.
-  The specification does not name that step, and the bench cases avoid the
-  timing by pausing the samples, so no run checks it.
+- The probe behind `make check-no-neighbor` reads nets inside the block, so
+  it runs on the RTL only. A `rst_sys_n` that falls within the synchronizer's
+  setup time of a clk_det edge may be seen one edge later, which moves the
+  first flagged pair by one; the bench drives resets 1 ns after an edge, so
+  no run shows that case (`runs/no_neighbor.rst`).
 - Resets shorter than the specified 128 ns can corrupt the bank and
   configuration handshakes between the domains (seen in the failing variant
   of `make prove-header-ready`); the block relies on the specified minimum.
@@ -118,6 +121,7 @@ Verilator, SymbiYosys with Yosys's slang frontend, Python 3 and the
 | `make check-floorplan`, `make check-final-layout` | the placed and routed layout against the floorplan and scan targets |
 | `make check-reset-x`, `make check-scan-shift`, `make check-ihp-compare` | the project's own checks; each has a `test-...` target that shows it failing |
 | `make timing-ihp`, `make record-ihp-compare` | OpenSTA timing of the IHP reference netlist, and the comparison tables of `runs/ihp_reference.rst` from the last `make check-ihp-compare` |
+| `make check-no-neighbor`, `make test-no-neighbor-check` | the probe that compares every pair's `decision_no_neighbor` with the neighbor term of its own step on all bench runs of the RTL and traces each link drop, and the flowing-drop cases failing on RTL copies whose flag rises one pair late or early |
 | `make test-delay-age-check` | shows the delay-line age assertion firing on a copy of the RTL that writes a step early |
 | `make prove-header-ready`, `make test-header-ready-proof` | the proof that a free bank is open and no configuration transfer is in flight at every packet header (SymbiYosys), and the same property failing with resets shorter than the specification allows |
 | `make signoff` | rebuilds everything from a clean build folder and runs the whole sign-off and the own checks |
