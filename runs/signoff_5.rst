@@ -73,7 +73,10 @@ Outline
 Slack
 -----
 
-Sign-off's worst slack in each mode and corner, over both clocks (ns):
+Sign-off's worst slack in each mode and corner, over both clocks (ns). Two
+cells were corrected at release 1.0.1 against this run's report: func ss
+hold read +0.533 (the shift figure) for +0.506, and func tt setup +3.323 for
++3.322.
 
 .. list-table::
    :header-rows: 1
@@ -83,9 +86,9 @@ Sign-off's worst slack in each mode and corner, over both clocks (ns):
      - Hold
    * - func, ss_100C_1v60
      - +0.688
-     - +0.533
+     - +0.506
    * - func, tt_025C_1v80
-     - +3.323
+     - +3.322
      - +0.249
    * - func, ff_n40C_1v95
      - +4.408
