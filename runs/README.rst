@@ -107,6 +107,24 @@ of each run stands beside this table.
      - 0
      - 0
      - 2,156,637
+   * - ``signoff_6``
+     - bc2fbea
+     - sign-off (PASS, 30 of 30; release 1.0.1, bench and model changed)
+     - +0.688
+     - 0
+     - +0.124
+     - 0
+     - 0
+     - 2,156,637
+   * - ``release_1.0.1``
+     - bc2fbea
+     - release (``make signoff`` as ``signoff_6``, and ``--release`` PASS)
+     - +0.688
+     - 0
+     - +0.124
+     - 0
+     - 0
+     - 2,156,637
    * - ``ihp_reference``
      - 40e4733
      - IHP synthesis (reference, in ``signoff_5``)
@@ -125,3 +143,9 @@ Its WNS is the synthesis estimate on data paths, its hold is from OpenSTA
 with ideal clocks at the IHP slow corner, and its area is that of the cells
 and SRAMs. Its reset recovery, which only a layout can close, is in its
 record.
+
+Records of checks that are not layout runs stand beside them as well:
+``mutants.rst`` (mutant survivors of both draws), ``delay_age_assertion.rst``
+(the delay-line age assertion), ``no_neighbor.rst`` (the no-neighbor step
+after a clk_sys reset, release 1.0.1), ``limiting_paths.rst`` and
+``trial_synthesis.rst``.

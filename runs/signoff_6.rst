@@ -110,6 +110,10 @@ by capturing clock from ``make limiting-paths`` of the same run:
      - +18.580 / +0.124
      - +18.672 / +0.159
 
+The limiting paths of this run give the figures of ``runs/limiting_paths.rst``
+(written from ``signoff_5``): the ACS recursion +0.851 ns, the worst sample
+port paths +1.496 ns setup and +0.166 ns hold, the worst SRAM read +4.164 ns.
+
 Before and after
 ----------------
 

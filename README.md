@@ -11,48 +11,56 @@ macros), and the same RTL is synthesized for IHP SG13G2 as a reference.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the signed-off routed layout (`signoff_5`), drawn by
+The picture shows the signed-off routed layout (`signoff_5`; `signoff_6` routed the same DEF), drawn by
 `flow/picture.tcl`; `runs/placed.png` shows the same design after placement.
 
-**Release 1.0.1, the release commit; its sign-off is recorded in the next
-commit.** Release 1.0.1 changes the specification, the interface, the
-reference model and the bench, not the design: the specification now names
-the step from which a segment runs without its neighbor after a clk_sys
-reset, the model follows it, and `reset_sys` keeps samples flowing through
-every such reset (design review R2.10, `runs/no_neighbor.rst`). Until that
-record lands, the figures below are those of release 1.0 (commit 36520b2,
-run `release_1.0`, `runs/release_1.0.rst`) and of the whole sign-off run
-`signoff_5`, `make signoff` on a fresh clone of commit 40e4733 with an empty
-build folder, unless a row names another run. The RTL was frozen at commit
-735f4cd and changed once after that, at commit 7471a35, for a failing bench
-run (design review R2.7). The hand-off views (GDS, LEF, Liberty and SPEF at
-three corners, netlist, SDC and pin order) come from `make handoff`, and
-`doc/integration.rst` tells an integrator how to use them.
+**Release 1.0.1: signed off, SIGNOFF PASS.** Release 1.0.1 is commit
+bc2fbea. It changes the specification, the interface, the reference model
+and the bench, not the design: the specification now names the step from
+which a segment runs without its neighbor after a clk_sys reset (the step in
+the cycle in which clk_det sees the link drop, or the first step after it, so
+the first flagged pair is that of the first sample taken at the second
+clk_det edge after `rst_sys_n` falls or later), the model follows it, and the
+bench run `reset_sys` keeps samples flowing through every such reset (design
+review R2.10, `runs/no_neighbor.rst`). On a fresh clone of bc2fbea beside the
+locked specification, with an empty build folder, `make signoff` ended in
+SIGNOFF PASS (30 checks passed) with every own check passing (run
+`signoff_6`, `runs/signoff_6.rst`), and `signoff run signoff/gimlet_vd.toml
+--release` on that build ended in SIGNOFF PASS (run `release_1.0.1`,
+`runs/release_1.0.1.rst`). Every figure of the sign-off report equals that of
+release 1.0 (commit 36520b2, runs `signoff_5` and `release_1.0`) except the
+bench's simulation time. The figures below come from `signoff_6` unless a
+row names another run. The RTL was frozen at commit 735f4cd and changed once
+after that, at commit 7471a35, for a failing bench run (design review R2.7).
+The hand-off views (GDS, LEF, Liberty and SPEF at three corners, netlist, SDC
+and pin order) come from `make handoff`, and `doc/integration.rst` tells an
+integrator how to use them.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 152 Mb/s | 152.01 Mb/s over the workload window | `signoff_5`, bench `workload` |
-| clk_det setup, ss 1.60 V 100 C | 13.157 ns, 0.4 ns uncertainty, 5 % OCV | +0.757 ns worst slack | `signoff_5` |
-| ACS recursion, ss (first known risk) | closes in one clk_det cycle | +0.851 ns worst slack | `signoff_5`, `runs/limiting_paths.rst` |
-| clk_sys setup, ss | 16.0 ns, 0.5 ns uncertainty | +0.693 ns (a scan input port path), +6.251 ns register to register | `signoff_5` |
-| Hold, all corners | 50 ps uncertainty | +0.124 ns clk_det, +0.159 ns clk_sys (ff) | `signoff_5` |
-| Scan shift, ss to ff | 25 MHz, both clock ports on one test clock | +16.939 ns setup, +0.124 ns hold | `signoff_5` |
-| Port budgets | samples 5.3 ns in, decisions 6.6 ns out, stream 7.2 ns, bus 8.8 ns | functional ports +1.496 ns setup (samples, ss) and +0.166 ns hold (samples, ff); scan ports +0.693 ns and +0.152 ns | `signoff_5`, `runs/limiting_paths.rst` |
-| Pass-through bus | exactly two clk_sys stages | 2 clk_sys edges in every bench run | `signoff_5` |
-| Outline | 1.2 : 1, 46 % utilization at the start; die 4,640,000 to 4,670,000 um2 | die 2366.24 x 1972.00 um (1.19992 : 1, 4,666,225 um2), core 2339.56 x 1950.24 um, 46.3 % at the floorplan, 47.3 % routed | `signoff_5` |
-| Layers | signals met1 to met4, power met4 and met5 | as specified, 0 router violations | `signoff_5` |
-| Placed cells | about 36,000 (estimate) | 32,150, with CROSS_TAPS = 3 (the most allowed) | `signoff_5` |
-| Static IR drop | 3 % per rail, SRAMs at 5 mW each | 0.37 % worst rail (estimate) | `signoff_5` |
-| Power on the workload | not a target | 115.2 mW, 65.2 mW of it in the SRAMs (estimate) | `signoff_5` |
-| SRAM read paths | not a target | +4.16 ns worst; typical delays may grow 13.4 times (estimate) | `signoff_5`, `runs/limiting_paths.rst` |
-| DRC, LVS | kit deck, no waiver | 0 markers, clean | `signoff_5` |
-| Coverage | 90 % lines and branches | 100 %, 99.6 % | `signoff_5` |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20; second draw 28 of 30, 19 of 20 | `signoff_5`, `runs/mutants.rst` |
+| Throughput | 152 Mb/s | 152.01 Mb/s over the workload window | `signoff_6`, bench `workload` |
+| clk_det setup, ss 1.60 V 100 C | 13.157 ns, 0.4 ns uncertainty, 5 % OCV | +0.757 ns worst slack | `signoff_6` |
+| ACS recursion, ss (first known risk) | closes in one clk_det cycle | +0.851 ns worst slack | `signoff_6`, `runs/limiting_paths.rst` |
+| clk_sys setup, ss | 16.0 ns, 0.5 ns uncertainty | +0.693 ns (a scan input port path), +6.251 ns register to register | `signoff_6` |
+| Hold, all corners | 50 ps uncertainty | +0.124 ns clk_det, +0.159 ns clk_sys (ff) | `signoff_6` |
+| Scan shift, ss to ff | 25 MHz, both clock ports on one test clock | +16.939 ns setup, +0.124 ns hold | `signoff_6` |
+| Port budgets | samples 5.3 ns in, decisions 6.6 ns out, stream 7.2 ns, bus 8.8 ns | functional ports +1.496 ns setup (samples, ss) and +0.166 ns hold (samples, ff); scan ports +0.693 ns and +0.152 ns | `signoff_6`, `runs/limiting_paths.rst` |
+| Pass-through bus | exactly two clk_sys stages | 2 clk_sys edges in every bench run | `signoff_6` |
+| Outline | 1.2 : 1, 46 % utilization at the start; die 4,640,000 to 4,670,000 um2 | die 2366.24 x 1972.00 um (1.19992 : 1, 4,666,225 um2), core 2339.56 x 1950.24 um, 46.3 % at the floorplan, 47.3 % routed | `signoff_6` |
+| Layers | signals met1 to met4, power met4 and met5 | as specified, 0 router violations | `signoff_6` |
+| Placed cells | about 36,000 (estimate) | 32,150, with CROSS_TAPS = 3 (the most allowed) | `signoff_6` |
+| Static IR drop | 3 % per rail, SRAMs at 5 mW each | 0.37 % worst rail (estimate) | `signoff_6` |
+| Power on the workload | not a target | 115.2 mW, 65.2 mW of it in the SRAMs (estimate) | `signoff_6` |
+| SRAM read paths | not a target | +4.16 ns worst; typical delays may grow 13.4 times (estimate) | `signoff_6`, `runs/limiting_paths.rst` |
+| DRC, LVS | kit deck, no waiver | 0 markers, clean | `signoff_6` |
+| Coverage | 90 % lines and branches | 100 %, 99.6 % | `signoff_6` |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20; second draw 28 of 30, 19 of 20 | `signoff_6` (first draw); second draw at commit 074144c, `runs/mutants.rst` |
 | Port requirement 1 | kit mapping only in wrappers | only `rtl/kit/sky130` and `rtl/kit/ihp` differ | |
-| Port requirement 2 | IHP and sky130 netlists give the same streams and latency | IHP synthesized and sky130 routed netlists pass every bench run with identical streams and the same latency (1034 clk_det cycles to the first decision without gaps, 2 clk_sys edges on the bus) | `signoff_5`, `runs/ihp_reference.rst` |
-| Hand-off constraints | stand alone | no `source`, port slack equal to flat timing within 0.0001 ns, both modes, 3 corners | `signoff_5` |
+| Port requirement 2 | IHP and sky130 netlists give the same streams and latency | IHP synthesized and sky130 routed netlists pass every bench run with identical streams and the same latency (1034 clk_det cycles to the first decision without gaps, 2 clk_sys edges on the bus) | `signoff_6`, `runs/ihp_reference.rst` |
+| No-neighbor flag after a clk_sys reset | set on exactly the pairs whose step ran without neighbor data, from the step that the specification names (Segments) | every pair of the 12 bench runs equals the neighbor term of its own step; 24 drops of `reset_sys`, on 10 consecutive cycles without and with gaps and at a page boundary, each first flagged at the named pair | `signoff_6` (`make check-no-neighbor`), `runs/no_neighbor.rst` |
+| Hand-off constraints | stand alone | no `source`, port slack equal to flat timing within 0.0001 ns, both modes, 3 corners | `signoff_6` |
 
 Figures on SRAM paths, power and IR drop rest on the SRAMs' typical-only
 models and are estimates.
@@ -60,14 +68,14 @@ models and are estimates.
 ## Closed and open
 
 Closed: every sign-off check and every target. `make signoff` rebuilt the
-block from a clean build folder at commit 40e4733 and ended in SIGNOFF PASS
-(29 checks passed; frozen, rebuilt, levels and faults do not apply, and lock
-had no locked folder beside the clone, while the same commit's run in the
-working repository passed it). The project's own checks passed in the same
+block from a clean build folder at commit bc2fbea, beside the locked
+specification, and ended in SIGNOFF PASS (30 checks passed; frozen, rebuilt,
+levels and faults do not apply). The project's own checks passed in the same
 run: the floorplan check on the placed and routed layout, the four-state
-reset simulation, the scan shift through all eight chains of the routed
-netlist, the IHP against sky130 routed netlist comparison, and the hand-off
-view and constraint check. `signoff/pending` is not present.
+reset simulation, the no-neighbor probe on all bench runs of the RTL, the
+scan shift through all eight chains of the routed netlist, the IHP against
+sky130 routed netlist comparison, and the hand-off view and constraint
+check. `signoff/pending` is not present.
 
 Open: nothing against the targets. The placed cell count (32,150) is below
 the plan's estimate of about 36,000, with CROSS_TAPS already at its largest
