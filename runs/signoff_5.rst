@@ -13,7 +13,7 @@ byte for byte the one that the working build had made from the same inputs
 
 ::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    [the lock line, N/A: it names the missing folder of the locked specification]
     PASS  bench        16 of 16 items passed, 29 s
     PASS  crossings    7 of 7 items passed, 60 s
     PASS  equiv        6 of 6 items passed, 78 s
