@@ -1,7 +1,15 @@
 # Gimlet-VD functional mode
 
+# Grade
+# The 84 MHz grade sets DET_PERIOD in the environment, and the 76 MHz block
+# is the default.
+set det_period 13.157
+if {[info exists ::env(DET_PERIOD)]} {
+  set det_period $::env(DET_PERIOD)
+}
+
 # clk_det
-create_clock -name clk_det -period 13.157 [get_ports clk_det]
+create_clock -name clk_det -period $det_period [get_ports clk_det]
 set_clock_uncertainty -setup 0.4 [get_clocks clk_det]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_det]
 
@@ -67,18 +75,20 @@ set_output_delay {*}$outside -min 0.0 [get_ports bus_out_*]
 
 # Scan chains
 # The chains shift only in shift mode, but their ports keep a budget here so
-# that every port is constrained. Half the clk_det period lies outside.
+# that every port is constrained. Half the clk_det period, rounded up to
+# 0.1 ns, lies outside.
+set scan_budget [expr {ceil($det_period * 5.0) / 10.0}]
 set outside [at_mean_arrival clk_det]
-set_input_delay {*}$outside -max 6.6 [get_ports scan_in*]
+set_input_delay {*}$outside -max $scan_budget [get_ports scan_in*]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 6.6 [get_ports scan_out*]
+set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 
 # Crossing bound
 # A word that a two-stage synchronizer qualifies must settle within one
 # period of the faster clock, clk_det, to be stable before its flag is seen in
 # either domain.
-set crossing_bound 13.157
+set crossing_bound $det_period
 
 # Resets
 # Both resets assert asynchronously and release through a synchronizer in
