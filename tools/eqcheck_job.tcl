@@ -23,8 +23,12 @@ if {[info exists env(EQCHECK)]} {
 set removed {scan_out}
 
 # Work in the real folder, because eqcheck refuses a path through a link
-file mkdir build/eqcheck
-set work [exec realpath build/eqcheck]
+set work_dir build/eqcheck
+if {[info exists env(EQCHECK_DIR)]} {
+  set work_dir $env(EQCHECK_DIR)
+}
+file mkdir $work_dir
+set work [exec realpath $work_dir]
 file delete -force $work/$name
 file mkdir $work/$name
 puts "eqcheck_job: $name in $work"

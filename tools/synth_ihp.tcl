@@ -6,6 +6,9 @@ if {![llength $sources]} {
   error "synth_ihp.tcl: no RTL files given"
 }
 set out build/synth_ihp
+if {[info exists env(SYNTH_IHP_OUT)]} {
+  set out $env(SYNTH_IHP_OUT)
+}
 file mkdir $out
 puts "synth_ihp: [llength $sources] RTL files, results in $out"
 

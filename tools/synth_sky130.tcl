@@ -6,6 +6,9 @@ if {![llength $sources]} {
   error "synth_sky130.tcl: no RTL files given"
 }
 set out build/synth
+if {[info exists env(SYNTH_OUT)]} {
+  set out $env(SYNTH_OUT)
+}
 file mkdir $out
 puts "synth_sky130: [llength $sources] RTL files, results in $out"
 

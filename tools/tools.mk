@@ -1,10 +1,11 @@
 # Tool commands
 
 # Synthesis
-# The including Makefile sets RTL_FILES to the sky130 file list of design.json.
+# The including Makefile sets RTL_FILES to the sky130 file list of design.json,
+# and BUILD to the grade's build folder.
 SYNTH ?= gatesyn
-SYNTH_OUT = build/synth
-SYNTH_IHP_OUT = build/synth_ihp
+export SYNTH_OUT = $(BUILD)/synth
+export SYNTH_IHP_OUT = $(BUILD)/synth_ihp
 RTL_FILES_IHP = $(subst rtl/kit/sky130/,rtl/kit/ihp/,$(RTL_FILES))
 
 # Layout, through OpenROAD-flow-scripts
@@ -30,7 +31,7 @@ SKY130_LIBS = \
   $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
   $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
   $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib
-EQCHECK_JOB = SYNTH="$(SYNTH)" EQCHECK="$(EQCHECK)" tclsh tools/eqcheck_job.tcl
+EQCHECK_JOB = SYNTH="$(SYNTH)" EQCHECK="$(EQCHECK)" EQCHECK_DIR=$(BUILD)/eqcheck tclsh tools/eqcheck_job.tcl
 
 .PHONY: synth synth-ihp equivalence-synth equivalence-placed
 
