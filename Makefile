@@ -7,14 +7,35 @@ SHELL := bash
 # A stage that fails its checks leaves no result behind
 .DELETE_ON_ERROR:
 
-# Design sources, as design.json lists them
-RTL_FILES := $(shell python3 -c 'import glob, json; print(" ".join(sorted(f for p in json.load(open("design.json"))["files"] for f in glob.glob(p))))')
-FLOW_DIR ?= build/flow
+# Grade
+# GRADE=84 builds the 84 MHz grade gimlet_vd_84 in build/84, from the same
+# RTL. Both grades read the same constraints, which take the detector clock
+# period from DET_PERIOD.
+GRADE ?= 76
+ifeq ($(GRADE),76)
+LEVEL = gimlet_vd
+BUILD = build
+DET_PERIOD = 13.157
+DESIGN_FILE = design.json
+else ifeq ($(GRADE),84)
+LEVEL = gimlet_vd_84
+BUILD = build/84
+DET_PERIOD = 11.904
+DESIGN_FILE = designs/gimlet_vd_84.json
+else
+$(error GRADE is 76 or 84, not $(GRADE))
+endif
+export DET_PERIOD
+CONFIG = signoff/$(LEVEL).toml
+
+# Design sources, as the design file lists them
+RTL_FILES := $(shell python3 -c 'import glob, json; print(" ".join(sorted(f for p in json.load(open("$(DESIGN_FILE)"))["files"] for f in glob.glob(p))))')
+FLOW_DIR ?= $(BUILD)/flow
 PLACED_NETLIST = $(FLOW_DIR)/place.v
 include tools/tools.mk
 
 # Layout inputs and results
-SYNTH_NETLIST ?= build/synth/gimlet_vd.v
+SYNTH_NETLIST ?= $(SYNTH_OUT)/gimlet_vd.v
 SDC_FILE ?= constraints/func.sdc
 STAMPS = $(FLOW_DIR)/stamps
 LOGS = $(FLOW_DIR)/logs
@@ -119,7 +140,7 @@ routed-picture: $(FLOW_DIR)/final.png
 # timing models and the parasitics are written from the final database, the
 # constraints from the clock arrival on the final netlist, and the pin order
 # is read from the final DEF.
-HANDOFF_DIR ?= build/handoff
+HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_SDC = $(FLOW_DIR)/handoff.sdc
 HANDOFF_VIEW_SCRIPTS = flow/config.tcl flow/stages.tcl flow/handoff_view.tcl

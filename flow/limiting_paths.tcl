@@ -4,8 +4,6 @@ source [file join [file dirname [info script]] config.tcl]
 
 set corner $::env(PATHS_CORNER)
 set mode $::env(PATHS_MODE)
-set netlist [setting_from_env PATHS_NETLIST $RESULTS_DIR/final.v]
-set spef_file [setting_from_env PATHS_SPEF $RESULTS_DIR/final_$corner.spef]
 set out_file $::env(PATHS_OUT)
 set sdc_file [expr {$mode eq "shift" ? $::env(SHIFT_SDC_FILE) : $SDC_FILE}]
 
@@ -14,23 +12,48 @@ proc fail {message} {
   exit 1
 }
 
-foreach path [list $netlist $spef_file $sdc_file] {
-  if {![file isfile $path]} {
-    fail "missing $path"
-  }
-}
-
 # Load the corner
 read_liberty $SC_LIB_DIR/sky130_fd_sc_hd__$corner.lib
 foreach lib $SRAM_LIBS {
   read_liberty $lib
 }
-read_verilog $netlist
-link_design $DESIGN_NAME
-read_spef $spef_file
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
+
+# Read the routed netlist with extracted parasitics, or a placed DEF with
+# wires estimated from the placement (openroad only)
+if {[info exists ::env(PATHS_DEF)]} {
+  foreach path [list $::env(PATHS_DEF) $sdc_file] {
+    if {![file isfile $path]} {
+      fail "missing $path"
+    }
+  }
+  read_lef $TECH_LEF
+  read_lef $SC_LEF
+  foreach lef $ADDITIONAL_LEFS {
+    read_lef $lef
+  }
+  read_def $::env(PATHS_DEF)
+  set ::clock_tree_built [setting_from_env PATHS_TREE 1]
+  read_sdc $sdc_file
+  source $RC_FILE
+  estimate_parasitics -placement
+  puts "limiting_paths: [file tail $::env(PATHS_DEF)] with wires estimated from the placement"
+} else {
+  set netlist [setting_from_env PATHS_NETLIST $RESULTS_DIR/final.v]
+  set spef_file [setting_from_env PATHS_SPEF $RESULTS_DIR/final_$corner.spef]
+  foreach path [list $netlist $spef_file $sdc_file] {
+    if {![file isfile $path]} {
+      fail "missing $path"
+    }
+  }
+  read_verilog $netlist
+  link_design $DESIGN_NAME
+  read_spef $spef_file
+  set ::clock_tree_built 1
+  read_sdc $sdc_file
+}
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 
 set out [open $out_file w]
 puts "limiting_paths: $mode at $corner, writing $out_file"
@@ -54,8 +77,16 @@ proc is_macro_pin {pin} {
   string match sky130_sram_* [get_property [$pin instance] ref_name]
 }
 
-# Sort a path into the ACS recursion, an SRAM read, a port path or other
-proc path_kind {start end} {
+# Sort a path into the kinds of the budget table: a crossing between the
+# clocks, reset recovery, a port path, an SRAM read or write, the ACS
+# recursion, the adaptation sum into the expected table, or other
+proc path_kind {start end launch capture role} {
+  if {$launch ne $capture} {
+    return crossing
+  }
+  if {[string match recovery* $role] || [string match removal* $role]} {
+    return recovery
+  }
   if {[$start is_top_level_port] || [$end is_top_level_port]} {
     return port
   }
@@ -67,6 +98,9 @@ proc path_kind {start end} {
   }
   if {[unit_of $start] eq "u_acs_array" && [unit_of $end] eq "u_acs_array"} {
     return acs
+  }
+  if {[unit_of $start] eq "u_target_adapt" && [unit_of $end] eq "u_expected_table"} {
+    return adaptation
   }
   return other
 }
@@ -82,7 +116,8 @@ proc path_fields {path_end} {
   set end [get_property $path_end endpoint]
   set launch [clock_name [get_property $path_end startpoint_clock]]
   set capture [clock_name [get_property $path_end endpoint_clock]]
-  list [format %.3f [get_property $path_end slack]] [path_kind $start $end] \
+  set role [$path_end check_role]
+  list [format %.3f [get_property $path_end slack]] [path_kind $start $end $launch $capture $role] \
     [unit_of $start] [unit_of $end] $launch $capture \
     [get_full_name $start] [get_full_name $end]
 }
@@ -111,9 +146,9 @@ foreach clock [lmap object [all_clocks] {get_name $object}] {
   }
 }
 
-# Worst setup path of each kind into clk_det
+# Worst setup path of each kind into either clock
 set kinds {}
-foreach path_end [find_timing_paths -path_delay max -to [get_clocks clk_det] -group_path_count 5000 \
+foreach path_end [find_timing_paths -path_delay max -group_path_count 20000 \
     -endpoint_path_count 1 -sort_by_slack] {
   set fields [path_fields $path_end]
   set kind [lindex $fields 1]
@@ -121,6 +156,22 @@ foreach path_end [find_timing_paths -path_delay max -to [get_clocks clk_det] -gr
     dict set kinds $kind 1
     emit worst_kind {*}$fields
   }
+}
+
+# Clock arrival at the registers of each clock: earliest, mean and latest
+# late arrival, and their spread, which bounds the skew
+foreach clock [lmap object [all_clocks] {get_name $object}] {
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  if {![llength $arrivals]} {
+    fail "no register clock pins of $clock"
+  }
+  set arrivals [lsort -real $arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  emit clock_arrival $clock [llength $arrivals] [format %.3f [lindex $arrivals 0]] [format %.3f $mean] \
+    [format %.3f [lindex $arrivals end]] [format %.3f [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
 }
 
 # Worst hold endpoints of each clock
