@@ -189,7 +189,7 @@ $(HANDOFF_DIR)/gimlet_vd.lef: $(STAMPS)/handoff_lef.sha256
 	$(HANDOFF_ENV) $(PNR) -exit flow/handoff_lef.tcl 2>&1 | tee $(LOGS)/handoff_lef.log
 
 # Pin order
-$(eval $(call content_stamp,handoff_pins,$(FLOW_DIR)/final.def scripts/pin_order.tcl))
+$(eval $(call content_stamp,handoff_pins,$(FLOW_DIR)/final.def scripts/pin_order.tcl scripts/def_pins.tcl))
 $(HANDOFF_DIR)/gimlet_vd_pins.csv: $(STAMPS)/handoff_pins.sha256
 	tclsh scripts/pin_order.tcl $(FLOW_DIR)/final.def $@
 
@@ -236,6 +236,16 @@ check-final-layout: $(FLOW_DIR)/final.def
 
 test-floorplan-check: $(FLOW_DIR)/place.def
 	tclsh tests/floorplan_check/run.tcl $(FLOW_DIR)/place.def $(FLOW_DIR)/floorplan_check
+
+# Pin list of release 1.0.1, which every grade keeps. RELEASE_DEF is the
+# final DEF that make signoff builds in a fresh clone of commit bc2fbea.
+RELEASE_DEF ?=
+release-pins:
+	@test -n "$(RELEASE_DEF)" || { echo "release-pins: give RELEASE_DEF, the final DEF of release 1.0.1"; exit 1; }
+	tclsh scripts/release_pins.tcl $(RELEASE_DEF) flow/release_pins.csv \
+	  "the final DEF of release 1.0.1 (commit bc2fbea, make signoff on a fresh clone)"
+
+.PHONY: release-pins
 
 # Layout picture
 $(eval $(call content_stamp,picture,$(FLOW_DIR)/place.def flow/picture.tcl))

@@ -11,59 +11,13 @@ proc fail {message} {
   exit 1
 }
 
-# Read the units, the die and the statements of the PINS section
-set channel [open $def_file r]
-set units ""
-set die {}
-set statements {}
-set statement ""
-set in_pins 0
-while {[gets $channel line] >= 0} {
-  if {!$in_pins} {
-    if {[regexp {^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)} $line -> units]} {
-      continue
-    }
-    if {[regexp {^\s*DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)} $line -> x0 y0 x1 y1]} {
-      set die [list $x0 $y0 $x1 $y1]
-      continue
-    }
-    if {[regexp {^\s*PINS\s+\d+} $line]} {
-      set in_pins 1
-    }
-    continue
-  }
-  if {[regexp {^\s*END\s+PINS} $line]} {
-    break
-  }
-  append statement " $line"
-  if {[regexp {;\s*$} $line]} {
-    lappend statements $statement
-    set statement ""
-  }
+# Read the units, the die and the pin shapes
+source [file join [file dirname [info script]] def_pins.tcl]
+if {[catch {def_pins_read $def_file} layout]} {
+  fail $layout
 }
-close $channel
-if {$units eq "" || [llength $die] != 4} {
-  fail "no UNITS or DIEAREA in $def_file"
-}
-if {![llength $statements]} {
-  fail "no PINS section in $def_file"
-}
-lassign $die die_x0 die_y0 die_x1 die_y1
-
-# Rotate a corner of a shape by the pin's orientation
-proc oriented {orientation x y} {
-  switch -- $orientation {
-    N  { list $x $y }
-    S  { list [expr {-$x}] [expr {-$y}] }
-    W  { list [expr {-$y}] $x }
-    E  { list $y [expr {-$x}] }
-    FN { list [expr {-$x}] $y }
-    FS { list $x [expr {-$y}] }
-    FW { list $y $x }
-    FE { list [expr {-$y}] [expr {-$x}] }
-    default { fail "unknown orientation $orientation" }
-  }
-}
+set units [dict get $layout units]
+lassign [dict get $layout die] die_x0 die_y0 die_x1 die_y1
 
 # Find the edge that a shape touches, and the place of its center along that
 # edge
@@ -80,33 +34,15 @@ proc edge_of {x0 y0 x1 y1} {
 # One row for every shape of every port
 set rows {}
 set edge_limit [expr {$units / 2}]
-foreach text $statements {
-  if {![regexp {^\s*-\s+(\S+)} $text -> name]} {
-    fail "unreadable pin statement: [string range $text 0 80]"
-  }
-  set direction INPUT
-  regexp {\+\s+DIRECTION\s+(\S+)} $text -> direction
-  set use SIGNAL
-  regexp {\+\s+USE\s+(\S+)} $text -> use
-  set shapes [regexp -all -inline \
-    {\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)} $text]
-  set places [regexp -all -inline \
-    {\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)} $text]
-  if {![llength $shapes] || [llength $shapes] / 6 != [llength $places] / 4} {
-    fail "port $name is not placed"
-  }
-  foreach {- layer sx0 sy0 sx1 sy1} $shapes {- px py orientation} $places {
-    lassign [oriented $orientation $sx0 $sy0] ax ay
-    lassign [oriented $orientation $sx1 $sy1] bx by
-    set x0 [expr {$px + min($ax, $bx)}]
-    set y0 [expr {$py + min($ay, $by)}]
-    set x1 [expr {$px + max($ax, $bx)}]
-    set y1 [expr {$py + max($ay, $by)}]
+dict for {name pin} [dict get $layout pins] {
+  foreach shape [dict get $pin shapes] {
+    lassign [pin_shape_box $shape] x0 y0 x1 y1
     lassign [edge_of $x0 $y0 $x1 $y1] edge gap along
     if {$gap > $edge_limit} {
       fail "port $name lies [format %.2f [expr {$gap / double($units)}]] um inside the $edge edge"
     }
-    lappend rows [list $name [string tolower $direction] [string tolower $use] $edge $layer \
+    lappend rows [list $name [string tolower [dict get $pin direction]] [string tolower [dict get $pin use]] \
+      $edge [lindex $shape 0] \
       [expr {$along / double($units)}] [expr {($x0 + $x1) / 2.0 / $units}] [expr {($y0 + $y1) / 2.0 / $units}]]
   }
 }
@@ -133,7 +69,7 @@ foreach row $rows {
   dict incr counts $edge
 }
 close $channel
-puts "pin_order: [llength $statements] ports, [llength $rows] shapes to $csv_file"
+puts "pin_order: [dict size [dict get $layout pins]] ports, [llength $rows] shapes to $csv_file"
 dict for {edge count} $counts {
   puts "pin_order: $edge $count"
 }
