@@ -28,7 +28,7 @@ SRAM_KIT = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_MASTERS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8
 VIEW_SOURCES = $(foreach master,$(SRAM_MASTERS),$(SRAM_KIT)/lef/$(master).lef $(SRAM_KIT)/lib/$(master)_TT_1p8V_25C.lib)
 FLOORPLAN_SCRIPTS = flow/config.tcl flow/netlist.tcl flow/floorplan.tcl flow/scan.tcl flow/macros.tcl \
-  flow/fence.tcl flow/pdn.tcl flow/pins.tcl
+  flow/fence.tcl flow/pdn.tcl flow/pins.tcl flow/release_pins.csv scripts/def_pins.tcl
 PLACE_SCRIPTS = flow/config.tcl flow/netlist.tcl flow/place.tcl flow/scan.tcl
 
 # Content stamps

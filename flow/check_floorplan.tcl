@@ -21,8 +21,6 @@ proc judge {ok what} {
 judge [expr {$MIN_ROUTING_LAYER eq "met1" && $MAX_ROUTING_LAYER eq "met4"}] \
   "signal layers $MIN_ROUTING_LAYER to $MAX_ROUTING_LAYER (met1 to met4)"
 judge [expr {$POWER_LAYERS eq {met4 met5}}] "power straps on $POWER_LAYERS (met4 met5)"
-judge [expr {$IO_PLACER_H in {met2 met3 met4} && $IO_PLACER_V in {met2 met3 met4}}] \
-  "pin layers $IO_PLACER_H and $IO_PLACER_V"
 judge [expr {$CORE_UTILIZATION == 46 && $CORE_ASPECT_RATIO == 1.2}] \
   "outline settings $CORE_UTILIZATION % at $CORE_ASPECT_RATIO to 1 (46 % at 1.2 to 1)"
 judge [expr {$MACRO_EDGE_SPACING >= 40 && $MACRO_CHANNEL >= 40}] \

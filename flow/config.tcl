@@ -81,10 +81,9 @@ set SRAM_ROW_PITCH 6.9
 set SRAM_TOP_OFFSET 0.8
 
 # Pins
-set IO_PLACER_H met3
-set IO_PLACER_V met2
-set PIN_MIN_DISTANCE 2
-set PIN_CORNER_AVOIDANCE 10
+# Every grade keeps the die and the pins of release 1.0.1, whose final DEF
+# gave this list.
+set PIN_LIST $FLOW_ROOT/flow/release_pins.csv
 
 # Power grid
 set PDN_RAIL_WIDTH 0.48

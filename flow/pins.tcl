@@ -1,68 +1,65 @@
 # Pin placement
 
+source $FLOW_ROOT/scripts/def_pins.tcl
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
+set tech [[ord::get_db] getTech]
+set release [pin_list_read $PIN_LIST]
+
+# Hold the die to the list's
 set die [$block getDieArea]
-set die_x1 [expr {[$die xMax] / double($dbu)}]
+set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+if {[$block getDefUnits] != [dict get $release units] || $die_box ne [dict get $release die]} {
+  error "pins: die $die_box in [$block getDefUnits] units per um differs from the list's\
+    [dict get $release die] in [dict get $release units]"
+}
 
-proc ports {args} {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    foreach pattern $args {
-      if {[string match $pattern [$bterm getName]] && [$bterm getSigType] eq "SIGNAL"} {
-        lappend names [$bterm getName]
-      }
-    }
+# Match the netlist's signal ports with the list
+set ports {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] eq "SIGNAL"} {
+    lappend ports [$bterm getName]
   }
-  return $names
 }
-
-proc stretch {from to} {
-  format "%.2f-%.2f" $from $to
-}
-
-# Bus bits in bit order, so that bus_in and bus_out bits face each other
-# across the corridor
-proc bus_ports {prefix} {
-  set names {}
-  foreach field {data ctrl} width {128 8} {
-    for {set bit 0} {$bit < $width} {incr bit} {
-      lappend names "${prefix}_$field\[$bit\]"
-    }
+set listed {}
+dict for {name pin} [dict get $release pins] {
+  if {[dict get $pin use] eq "SIGNAL"} {
+    lappend listed $name
   }
-  return $names
+}
+set unlisted {}
+foreach name $ports {
+  if {$name ni $listed} {
+    lappend unlisted $name
+  }
+}
+set absent {}
+foreach name $listed {
+  if {$name ni $ports} {
+    lappend absent $name
+  }
+}
+if {[llength $unlisted] || [llength $absent]} {
+  error "pins: ports missing from $PIN_LIST: [join $unlisted ", "]; listed pins missing from the netlist: [join $absent ", "]"
 }
 
-# West: detector clock, reset and samples beside the input stage
-lassign [sram_box u_delay_ram_a] - - - delay_a_top
-lassign [sram_box u_delay_ram_b] - delay_b_bottom - -
-set_io_pin_constraint -pin_names [ports clk_det rst_det_n sample_*] \
-  -region left:[stretch $delay_a_top $delay_b_bottom]
-
-# North: system clock, reset and stream over the neighbor RAMs' write edges
-lassign [sram_box u_neighbor_ram0] neighbor_x0 - - -
-lassign [sram_box u_neighbor_ram1] - - neighbor_x1 -
-set_io_pin_constraint -pin_names [ports clk_sys rst_sys_n stream_*] \
-  -region top:[stretch $neighbor_x0 $neighbor_x1]
-
-# East: decisions at the survivor channel
-lassign [sram_box u_survivor_ram1] - - - channel_bottom
-lassign [sram_box u_survivor_ram3] - channel_top - -
-set_io_pin_constraint -pin_names [ports decision_*] \
-  -region right:[stretch $channel_bottom $channel_top]
-
-# North and south ends of the bus corridor
-set corridor [stretch [expr {$core_x1 - $BUS_CORRIDOR_WIDTH}] [expr {$die_x1 - $PIN_CORNER_AVOIDANCE}]]
-set_io_pin_constraint -pin_names [bus_ports bus_in] -region top:$corridor
-set_io_pin_constraint -pin_names [bus_ports bus_in] -group -order
-set_io_pin_constraint -pin_names [bus_ports bus_out] -region bottom:$corridor
-set_io_pin_constraint -pin_names [bus_ports bus_out] -group -order
-
-# South: scan ports under the fence column
-lassign [sram_box u_delay_ram_a] - - scan_x0 -
-lassign [sram_box u_survivor_ram0] scan_x1 - - -
-set_io_pin_constraint -pin_names [ports scan_*] -region bottom:[stretch $scan_x0 $scan_x1]
-
-place_pins -hor_layers $IO_PLACER_H -ver_layers $IO_PLACER_V \
-  -corner_avoidance $PIN_CORNER_AVOIDANCE \
-  -min_distance $PIN_MIN_DISTANCE -min_distance_in_tracks
+# Put each signal pin on its listed shape
+foreach name $listed {
+  set pin [dict get $release pins $name]
+  set bterm [$block findBTerm $name]
+  if {[$bterm getIoType] ne [dict get $pin direction]} {
+    error "pins: $name is [$bterm getIoType] in the netlist and [dict get $pin direction] in the list"
+  }
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  foreach shape [dict get $pin shapes] {
+    set layer [$tech findLayer [lindex $shape 0]]
+    if {$layer eq "NULL"} {
+      error "pins: $name lies on [lindex $shape 0], which the technology does not have"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer {*}[pin_shape_box $shape]
+    $bpin setPlacementStatus [lindex $shape end]
+  }
+}
+puts "pins: [llength $listed] signal pins placed from $PIN_LIST"
