@@ -162,6 +162,69 @@ foreach bterm [$block getBTerms] {
 judge [expr {[info exists pins_on_side] && $pins_on_side > 0}] \
   "[expr {[info exists pins_on_side] ? $pins_on_side : 0}] signal pins on their interface's edge"
 
+# Pins against release 1.0.1's list
+# Compare the DEF's own text, so that the layer, the rectangle, the
+# location and the orientation are held exactly as the release wrote them.
+source $FLOW_ROOT/scripts/def_pins.tcl
+if {[catch {pin_list_read $PIN_LIST} release]} {
+  judge 0 "pin list read: $release"
+} elseif {[catch {def_pins_read $def_file} layout]} {
+  judge 0 "pins of the layout read: $layout"
+} else {
+  judge [expr {[dict get $layout units] == [dict get $release units] && [dict get $layout die] eq [dict get $release die]}] \
+    "die ( [dict get $layout die] ) in [dict get $layout units] units per um, as in the pin list"
+  set matched 0
+  set matched_shapes 0
+  set layout_pins [dict get $layout pins]
+  set release_pins [dict get $release pins]
+  dict for {name pin} $layout_pins {
+    if {![dict exists $release_pins $name]} {
+      judge 0 "pin $name is in the pin list"
+      continue
+    }
+    set wanted [dict get $release_pins $name]
+    set problems {}
+    foreach key {direction use} {
+      if {[dict get $pin $key] ne [dict get $wanted $key]} {
+        lappend problems "$key [dict get $pin $key] (list [dict get $wanted $key])"
+      }
+    }
+    set have [lsort [lmap shape [dict get $pin shapes] {lrange $shape 0 end-1}]]
+    set want [lsort [lmap shape [dict get $wanted shapes] {lrange $shape 0 end-1}]]
+    if {$have ne $want} {
+      if {[llength $have] == 1 && [llength $want] == 1} {
+        lappend problems "[pin_shape_text [lindex $have 0]] (list [pin_shape_text [lindex $want 0]])"
+      } else {
+        set extra {}
+        foreach shape $have {
+          if {$shape ni $want} {
+            lappend extra [pin_shape_text $shape]
+          }
+        }
+        lappend problems "[llength $extra] of [llength $have] shapes not among the list's [llength $want], first [lindex $extra 0]"
+      }
+    }
+    set statuses [lsort -unique [lmap shape [dict get $pin shapes] {lindex $shape end}]]
+    set wanted_statuses [lsort -unique [lmap shape [dict get $wanted shapes] {lindex $shape end}]]
+    if {$statuses ne $wanted_statuses} {
+      puts "check: note  pin $name is $statuses, $wanted_statuses in the list"
+    }
+    if {[llength $problems]} {
+      judge 0 "pin $name: [join $problems {, }]"
+    } else {
+      incr matched
+      incr matched_shapes [llength $have]
+    }
+  }
+  foreach name [dict keys $release_pins] {
+    if {![dict exists $layout_pins $name]} {
+      judge 0 "listed pin $name is in the layout"
+    }
+  }
+  judge [expr {$matched == [dict size $release_pins] && $matched == [dict size $layout_pins]}] \
+    "$matched of [dict size $release_pins] listed pins ($matched_shapes shapes) at their layer, rectangle, location and orientation in $PIN_LIST"
+}
+
 # Supply pins, and signal wires above met4
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {

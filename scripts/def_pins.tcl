@@ -93,10 +93,10 @@ proc pin_shape_box {shape} {
     [expr {$x + max($ax, $bx)}] [expr {$y + max($ay, $by)}]
 }
 
-# Write a shape as the DEF does
+# Write a shape for a message
 proc pin_shape_text {shape} {
-  lassign $shape layer x0 y0 x1 y1 x y orientation status
-  return "$layer ( $x0 $y0 ) ( $x1 $y1 ) $status ( $x $y ) $orientation"
+  lassign $shape layer x0 y0 x1 y1 x y orientation
+  return "$layer ( $x0 $y0 ) ( $x1 $y1 ) at ( $x $y ) $orientation"
 }
 
 # Read a pin list that release_pins.tcl wrote, into the form of def_pins_read

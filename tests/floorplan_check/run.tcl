@@ -1,14 +1,14 @@
-# Floorplan check on a broken layout
+# Floorplan check on broken layouts
 
-# The DEF that this test writes is wrong on purpose: the floorplan check must
-# reject it, and the test fails if the check passes or misses a fault.
+# The DEFs that this test writes are wrong on purpose: the floorplan check
+# must reject each, and the test fails if the check passes or misses a fault.
 lassign $argv source_def work_dir
 if {$source_def eq "" || $work_dir eq ""} {
   error "usage: tclsh run.tcl PLACED_DEF WORK_DIR"
 }
 file mkdir $work_dir
-set bad_def [file join $work_dir bad.def]
 set flow_dir [file normalize [file join [file dirname [info script]] .. .. flow]]
+set missed 0
 
 # Read the placed layout
 set in [open $source_def]
@@ -18,6 +18,58 @@ foreach line $lines {
   if {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> - - die_x1 -]} {
     break
   }
+}
+set met2_pitch ""
+foreach line $lines {
+  if {[regexp {^TRACKS X -?\d+ DO \d+ STEP (\d+) LAYER met2 ;} $line -> met2_pitch]} {
+    break
+  }
+}
+if {$met2_pitch eq ""} {
+  error "test: no met2 tracks in $source_def"
+}
+
+# Run the check on a DEF and hold its report to the expected failures
+proc expect_rejection {def_file expected {only 0}} {
+  global env flow_dir work_dir missed
+  set env(CHECK_DEF) $def_file
+  set env(CHECK_STAGE) place
+  set status [catch {exec openroad -no_init -exit $flow_dir/check_floorplan.tcl 2>@1} output]
+  set log [open [file rootname $def_file].log w]
+  puts $log $output
+  close $log
+  set report [split $output \n]
+  foreach pattern $expected {
+    if {[lsearch -glob $report "check: $pattern"] < 0} {
+      puts "test: FAIL the check did not report: $pattern"
+      incr missed
+    } else {
+      puts "test: ok   the check reported: $pattern"
+    }
+  }
+  foreach line [lsearch -all -inline -glob $report "check: FAIL*"] {
+    set known 0
+    foreach pattern $expected {
+      if {[string match "check: $pattern" $line]} {
+        set known 1
+      }
+    }
+    if {$only && !$known} {
+      puts "test: FAIL the check also reported: [string range $line 7 end]"
+      incr missed
+    }
+  }
+  if {$status == 0} {
+    puts "test: FAIL the check passed [file tail $def_file]"
+    incr missed
+  }
+}
+
+# Write a copy of the layout with some lines changed
+proc write_def {def_file lines} {
+  set out [open $def_file w]
+  puts -nonewline $out [join $lines \n]
+  close $out
 }
 
 # Break it in four ways: the die of the first full pass (margins of 10.12
@@ -48,38 +100,44 @@ foreach line $lines {
 if {$faults != 4} {
   error "test: made $faults of 4 faults in $source_def"
 }
-set out [open $bad_def w]
-puts -nonewline $out [join $broken \n]
-close $out
+set bad_def [file join $work_dir bad.def]
+write_def $bad_def $broken
 puts "test: wrote $bad_def with 4 faults"
-
-# Run the check and expect it to fail on each fault
-set env(CHECK_DEF) $bad_def
-set env(CHECK_STAGE) place
-set status [catch {exec openroad -no_init -exit $flow_dir/check_floorplan.tcl 2>@1} output]
-set log [open [file join $work_dir check.log] w]
-puts $log $output
-close $log
-set expected {
+expect_rejection $bad_def {
   {FAIL  die 2359.80 x 1972.00 um, 1.19665 to 1*}
   {FAIL  u_neighbor_ram0* read edge faces south*}
   {FAIL  u_survivor_ram1* of bus corridor*}
   {FAIL  pin sample_a?0? on the right edge*}
+  {FAIL  die ( 3220 0 * ) in * as in the pin list}
+  {FAIL  pin sample_a?0?: met3 *}
 }
-set missed 0
-foreach pattern $expected {
-  if {[lsearch -glob [split $output \n] "check: $pattern"] < 0} {
-    puts "test: FAIL the check did not report: $pattern"
-    incr missed
-  } else {
-    puts "test: ok   the check reported: $pattern"
+
+# Shift one bus_in pin by one met2 track along the north edge. It stays on
+# its edge and layer, so that only the comparison with the pin list sees it.
+set moved {}
+set in_pin ""
+set faults 0
+foreach line $lines {
+  if {[regexp {^\s+- (\S+) \+ NET } $line -> name]} {
+    set in_pin $name
+  } elseif {$in_pin eq "bus_in_data\[0\]" && [regexp {^(\s+\+ PLACED \( )(\d+) (\d+ \) N ;)$} $line -> head x tail]} {
+    set line "$head[expr {$x + $met2_pitch}] $tail"
+    set in_pin ""
+    incr faults
   }
+  lappend moved $line
 }
-if {$status == 0} {
-  puts "test: FAIL the check passed the broken layout"
-  incr missed
+if {$faults != 1} {
+  error "test: found no placed bus_in_data\[0\] pin in $source_def"
 }
+set moved_def [file join $work_dir moved_pin.def]
+write_def $moved_def $moved
+puts "test: wrote $moved_def with bus_in_data\[0\] moved by $met2_pitch DEF units"
+expect_rejection $moved_def [list \
+  "FAIL  pin bus_in_data?0?: met2 * at ( * ) N (list met2 * at ( * ) N)" \
+  "FAIL  352 of 353 listed pins *"] 1
+
 if {$missed > 0} {
   exit 1
 }
-puts "test: the check rejected the broken layout as it should"
+puts "test: the check rejected both broken layouts as it should"
