@@ -50,7 +50,11 @@ Placement in the SoC
 
 The block is a rectangle of 2366.24 x 1972.00 um (1.2 to 1), whose core of
 2339.56 x 1950.24 um starts at (13.34, 10.88) um. Place it in R0, so that
-the pin sides below face their partners. ``gimlet_vd_pins.csv``
+the pin sides below face their partners. Both grades (``gimlet_vd`` and
+``gimlet_vd_84``) have this die and every pin of release 1.0.1 at the same
+position and on the same layer, so either drops into the same place. The
+pins are placed from a list of that release's pins, which the
+specification's floorplan section describes. ``gimlet_vd_pins.csv``
 lists every pin with its direction, use, edge, layer and position along
 that edge, from the final layout:
 

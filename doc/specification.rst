@@ -514,6 +514,29 @@ corridor 160 um wide. The fence of ``branch_metric`` and ``acs_array`` is
 region 120 um deep at its end of the corridor. The top edge of every SRAM
 lies 0.8 um above a multiple of 6.9 um, where their pins route cleanly.
 
+Pins
+~~~~
+
+Every pin keeps the position and layer that it has in the routed layout of
+release 1.0.1, and the die keeps that release's size, so that both grades of
+the block (``gimlet_vd`` at 76 MHz and ``gimlet_vd_84`` at 84 MHz) fit the
+same place on the SoC floorplan. The pins are therefore not derived from the
+macro positions, which may move with the fences and the clock tree of a
+grade.
+
+``flow/release_pins.csv`` lists each signal pin and each supply strap end
+with its direction, layer, rectangle, location and orientation, in DEF units
+exactly as the final DEF of release 1.0.1 (commit bc2fbea, built by
+``make signoff`` on a fresh clone) gives them. Its generator is
+``scripts/release_pins.tcl``, and you can write the list again from that DEF
+with ``make release-pins RELEASE_DEF=path/to/final.def``. The floorplan stage
+places every signal pin on its listed shape, and stops when a port of the
+netlist is missing from the list or a listed pin is missing from the
+netlist. The supply pins are made by the power grid at the ends of the met5
+straps, and match the list because the die and the grid are those of the
+release. The floorplan check compares every pin of the floorplan, the placed
+layout and the routed layout with the list, and fails on any difference.
+
 Power grid
 ~~~~~~~~~~
 

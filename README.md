@@ -126,7 +126,8 @@ Verilator, SymbiYosys with Yosys's slang frontend, Python 3 and the
 | `make synth`, `make synth-ihp` | sky130 and IHP netlists |
 | `make floorplan place cts route finish` | the layout stages, each saved in `build/flow` |
 | `make handoff`, `make check-handoff` | GDS, LEF, Liberty, SPEF, netlist, SDC and pin order, and their check against flat timing; `make test-handoff-sdc-check` shows the SDC check failing |
-| `make check-floorplan`, `make check-final-layout` | the placed and routed layout against the floorplan and scan targets |
+| `make check-floorplan`, `make check-final-layout` | the placed and routed layout against the floorplan and scan targets, and every pin against release 1.0.1's pin list; `make test-floorplan-check` shows the check failing, on one moved `bus_in` pin among others |
+| `make release-pins RELEASE_DEF=...` | writes `flow/release_pins.csv`, the pin list that the floorplan places every pin from, from release 1.0.1's final DEF |
 | `make check-reset-x`, `make check-scan-shift`, `make check-ihp-compare` | the project's own checks; each has a `test-...` target that shows it failing |
 | `make timing-ihp`, `make record-ihp-compare` | OpenSTA timing of the IHP reference netlist, and the comparison tables of `runs/ihp_reference.rst` from the last `make check-ihp-compare` |
 | `make check-no-neighbor`, `make test-no-neighbor-check` | the probe that compares every pair's `decision_no_neighbor` with the neighbor term of its own step on all bench runs of the RTL and traces each link drop, and the flowing-drop cases failing on RTL copies whose flag rises one pair late or early |
