@@ -278,25 +278,34 @@ picture: $(FLOW_DIR)/place.png
 
 # Testbench on the RTL
 bench:
-	signoff run signoff/gimlet_vd.toml --only lock,design,bench --out build/signoff/bench
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench_$(LEVEL)
 
 # Checks that run on every landing
 # Each sign-off run gets its own folder, since a run empties the folder first.
+# The function checks and the layout through placement run for both grades.
 SIGNOFF_CI = build/signoff/ci
 ci: tools-check
 	signoff run signoff/gimlet_vd.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_CI)/function
-	$(MAKE) synth
-	$(MAKE) place check-floorplan test-floorplan-check picture
-	signoff run signoff/gimlet_vd.toml --early $(FLOW_DIR)/place.def --out $(SIGNOFF_CI)/early
-	$(MAKE) equivalence-placed
+	signoff run signoff/gimlet_vd_84.toml --only lock,design,bench --out $(SIGNOFF_CI)/function_84
+	$(MAKE) GRADE=76 ci-layout test-floorplan-check
+	$(MAKE) GRADE=84 ci-layout
 	@echo "ci: all landing checks passed"
+
+ci-layout:
+	$(MAKE) synth
+	$(MAKE) place check-floorplan picture
+	signoff run $(CONFIG) --early $(FLOW_DIR)/place.def --out $(SIGNOFF_CI)/early_$(LEVEL)
+	$(MAKE) equivalence-placed
+
+.PHONY: ci-layout
 
 # Own check scripts: reset from an unknown state, scan shift through every
 # chain, and the IHP and sky130 netlists on the same bench runs. Each has a
 # test target that shows it failing on a deliberately broken input.
 SCAN_NETLIST ?= $(PLACED_NETLIST)
 COMPARE_NETLIST ?= $(SYNTH_OUT)/gimlet_vd.v
-CHECK_SCRIPT = SIMULATE="$(SIM_CHECK)" tclsh
+VERIFY_DIR = $(BUILD)/verify
+CHECK_SCRIPT = SIMULATE="$(SIM_CHECK)" VERIFY_DIR=$(VERIFY_DIR) tclsh
 
 .PHONY: check-reset-x check-scan-shift check-ihp-compare test-reset-x-check test-scan-shift-check test-ihp-compare-check \
   test-delay-age-check
@@ -323,8 +332,8 @@ test-ihp-compare-check: $(SYNTH_IHP_OUT)/gimlet_vd.v $(COMPARE_NETLIST)
 # OpenSTA times the synthesized netlist at the slow and fast corners. The
 # record's comparison tables are written from the figures of the last
 # check-ihp-compare, which must have run on a clean checkout.
-IHP_TIMING_DIR = build/timing_ihp
-IHP_COMPARE_FIGURES = build/verify/ihp_compare/figures.json
+IHP_TIMING_DIR = $(BUILD)/timing_ihp
+IHP_COMPARE_FIGURES = $(VERIFY_DIR)/ihp_compare/figures.json
 
 .PHONY: timing-ihp record-ihp-compare
 
@@ -377,32 +386,39 @@ limiting-paths: $(FLOW_DIR)/final.v
 	tclsh scripts/clock_slack.tcl $(PATHS_DIR)
 
 # Sign-off from an empty build folder
-# Every result is rebuilt from the committed files. The sign-off command and
-# the own check scripts then run, each of them even after another failed,
-# and the target fails on any failure or on a verdict other than SIGNOFF
-# PASS or SIGNOFF OPEN. The steps name make plainly, so that make -n prints
-# them rather than starting a sign-off run.
-SIGNOFF_OUT = build/signoff/gimlet_vd
+# Both grades are rebuilt from the committed files, one after the other,
+# each in its own build folder. For each, the sign-off command and the own
+# check scripts then run, each of them even after another failed, and the
+# level fails on any failure or on a verdict other than SIGNOFF PASS or
+# SIGNOFF OPEN. The steps name make plainly, so that make -n prints them
+# rather than starting a sign-off run.
+SIGNOFF_OUT = build/signoff/$(LEVEL)
 FINAL_NETLISTS = SCAN_NETLIST=$(FLOW_DIR)/final.v COMPARE_NETLIST=$(FLOW_DIR)/final.v
 
 signoff:
-	@test "$(FLOW_DIR)" = build/flow || { echo "signoff: the configuration reads build/flow, not $(FLOW_DIR)"; exit 1; }
-	rm -rf $(SYNTH_OUT) $(SYNTH_IHP_OUT) $(FLOW_DIR) $(HANDOFF_DIR)
+	status=0; \
+	$(MAKE) GRADE=76 signoff-level || status=1; \
+	$(MAKE) GRADE=84 signoff-level || status=1; \
+	exit $$status
+
+signoff-level:
+	@test "$(FLOW_DIR)" = $(BUILD)/flow || { echo "signoff: the configuration reads $(BUILD)/flow, not $(FLOW_DIR)"; exit 1; }
+	rm -rf $(SYNTH_OUT) $(SYNTH_IHP_OUT) $(FLOW_DIR) $(HANDOFF_DIR) $(VERIFY_DIR)
 	$(MAKE) synth synth-ihp
 	$(MAKE) picture routed-picture handoff
 	tclsh scripts/signoff_steps.tcl --verdict $(SIGNOFF_OUT)/report.json \
-	  "signoff run signoff/gimlet_vd.toml --out $(SIGNOFF_OUT)" \
-	  "make check-floorplan" \
-	  "make check-final-layout" \
-	  "make check-reset-x" \
-	  "make check-no-neighbor" \
-	  "make check-scan-shift $(FINAL_NETLISTS)" \
-	  "make check-ihp-compare $(FINAL_NETLISTS)" \
-	  "make check-handoff" \
-	  "make limiting-paths" \
-	  "make timing-ihp"
+	  "signoff run $(CONFIG) --out $(SIGNOFF_OUT)" \
+	  "make GRADE=$(GRADE) check-floorplan" \
+	  "make GRADE=$(GRADE) check-final-layout" \
+	  "make GRADE=$(GRADE) check-reset-x" \
+	  "make GRADE=$(GRADE) check-no-neighbor" \
+	  "make GRADE=$(GRADE) check-scan-shift $(FINAL_NETLISTS)" \
+	  "make GRADE=$(GRADE) check-ihp-compare $(FINAL_NETLISTS)" \
+	  "make GRADE=$(GRADE) check-handoff" \
+	  "make GRADE=$(GRADE) limiting-paths" \
+	  "make GRADE=$(GRADE) timing-ihp"
 
-.PHONY: signoff
+.PHONY: signoff signoff-level
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

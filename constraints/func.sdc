@@ -3,10 +3,7 @@
 # Grade
 # The 84 MHz grade sets DET_PERIOD in the environment, and the 76 MHz block
 # is the default.
-set det_period 13.157
-if {[info exists ::env(DET_PERIOD)]} {
-  set det_period $::env(DET_PERIOD)
-}
+set det_period [expr {[info exists ::env(DET_PERIOD)] ? $::env(DET_PERIOD) : 13.157}]
 
 # clk_det
 create_clock -name clk_det -period $det_period [get_ports clk_det]

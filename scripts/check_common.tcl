@@ -2,6 +2,12 @@
 
 set repository [file normalize [file join [file dirname [info script]] ..]]
 
+# Work in the grade's own folder, which make passes in VERIFY_DIR
+set verify_root $repository/build/verify
+if {[info exists env(VERIFY_DIR)] && $env(VERIFY_DIR) ne ""} {
+  set verify_root [file normalize $env(VERIFY_DIR)]
+}
+
 # Print the verdict and stop. A check that cannot run fails.
 proc finish {name passed {reason ""}} {
   set verdict [expr {$passed ? "PASS" : "FAIL"}]

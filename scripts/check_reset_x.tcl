@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] check_common.tcl]
 set name check-reset-x
 set bench $repository/tests/reset_x/reset_x_tb.sv
 set fault $repository/tests/reset_x/no_accumulator_reset.patch
-set work $repository/build/verify/reset_x
+set work $verify_root/reset_x
 set timeout 900
 
 # Read the arguments

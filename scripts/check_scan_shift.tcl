@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] check_common.tcl]
 set name check-scan-shift
 set bench $repository/tests/scan_shift/scan_shift_tb.sv
-set work $repository/build/verify/scan_shift
+set work $verify_root/scan_shift
 set chains 8
 set timeout 1800
 

@@ -109,6 +109,17 @@ foreach command $commands {
     set kept [linsert $kept $heading {*}$table ""]
     continue
   }
+  if {[regexp {::env\(} $command]} {
+    if {![regexp {^\s*set\s+(\w+)\s+(.*)$} $command -> name expression]} {
+      fail "unparsed line: $command"
+    }
+    if {[catch {uplevel #0 [list set $name [subst $expression]]} value]} {
+      fail "cannot resolve $command: $value"
+    }
+    lappend kept "# Resolved from the environment of the build"
+    lappend kept "set $name $value"
+    continue
+  }
   if {[regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$} $command -> name clock]} {
     if {$clock ni $clocks} {
       fail "no arrival of $clock"
@@ -121,10 +132,11 @@ foreach command $commands {
   }]
   if {[llength $budget_names]} {
     if {![regexp {^(\s*)(set_input_delay|set_output_delay) \{\*\}\$\w+ -(max|min) (\S+) (.+)$} $command \
-        -> indent delay_command side value ports] || ![string is double -strict $value]} {
+        -> indent delay_command side value ports] ||
+        !([string is double -strict $value] || [regexp {^\$\w+$} $value])} {
       fail "unparsed port delay: $command"
     }
-    set clock [dict get $budget_clock $name]
+    set clock [dict get $budget_clock [lindex $budget_names 0]]
     set arrival [expr {$side eq "max" ? "${clock}_late" : "${clock}_early"}]
     set sign [expr {$delay_command eq "set_input_delay" ? "+" : "-"}]
     lappend kept "$indent$delay_command -clock $clock -$side \[expr \{$value $sign \$$arrival\}\] $ports"

@@ -6,7 +6,7 @@
 source [file join [file dirname [info script]] .. .. scripts check_common.tcl]
 set name test-delay-age-check
 set fault $repository/tests/delay_age/write_k6.patch
-set work $repository/build/verify/delay_age
+set work $verify_root/delay_age
 set run reset_det
 set timeout 600
 
