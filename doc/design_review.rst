@@ -186,3 +186,74 @@ the bench run or flow step that covers it. Bench runs are named by their
      - ``reset_sys`` (the drop on ten consecutive cycles without and with
        gaps, and at the first step of page 1); ``make check-no-neighbor``;
        ``make test-no-neighbor-check``
+
+84 MHz grade
+------------
+
+The plan of the grade ``gimlet_vd_84`` was reviewed once, by reading it
+against the released project. Each finding below changed the plan before the
+grade was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SG1
+     - The generated cases hold each reset ten clk_det lines, 131.6 ns at
+       76 MHz but 119.0 ns at 84 MHz, below the 128 ns minimum, so the reset
+       runs at 84 MHz test resets out of specification and never the real
+       minimum.
+     - major
+     - Every generated reset lasts eleven lines (130.9 ns at 84 MHz,
+       144.7 ns at 76 MHz). The interface gives the minimum in clk_det
+       cycles for each grade, and the generator fails on a reset shorter
+       than 128 ns at the period that it is run for.
+     - ``reset_det``, ``reset_sys``, ``reset_order`` and ``reset_cross`` at
+       both periods on the RTL and the netlists (``signoff_7``,
+       ``signoff_84_1``); the generator's short-reset test
+   * - SG2
+     - The plan's fix for the ACS recursion at 84 MHz, a carry-save compare,
+       was already in ``acs_cell``, so the grade had no fix for its main
+       known risk (about -0.40 ns expected).
+     - major
+     - A carry-select add and compare was planned, to be made only if the
+       grade's limiting paths show the recursion short, and then proven
+       equal to release 1.0.1's RTL.
+     - ``place_84_0`` and ``signoff_84_1``: the recursion meets 84 MHz with
+       the released RTL, so the RTL is unchanged and no proof is needed
+   * - SG3
+     - The crossings are bounded by one clk_det period of 13.157 ns. The
+       worst ``func`` setup path of release 1.0.1, ``scan_in[0]`` into
+       clk_sys at +0.688 ns, lies under that bound; scaled to 11.904 ns it
+       drops to about -0.57 ns, and with the bound left at 13.157 ns
+       crossing words could settle after their flag.
+     - major
+     - The bound is the grade's period, read from ``DET_PERIOD`` by the
+       constraints, and the scan ports' ``func`` budget is half the period
+       rounded up to 0.1 ns (6.0 ns at 84 MHz). The grade's configuration
+       bounds the longest set_max_delay at 11.904 ns.
+     - sign-off figure ``max_delays_ns`` = 11.904 and ``func`` setup at ss
+       in ``signoff_84_1``; ``place_84_0``
+   * - SG4
+     - Pins were placed in regions derived from the macro boxes, so a moved
+       macro or a changed netlist moves pins, and a grade with moved pins
+       still passes sign-off but no longer fits the SoC.
+     - major
+     - Every pin of both grades is placed from ``flow/release_pins.csv``,
+       generated from release 1.0.1's final DEF, and the floorplan check
+       compares each pin with it.
+     - ``make check-floorplan`` and ``make check-final-layout`` on both
+       grades; ``make test-floorplan-check`` (one ``bus_in`` pin moved by a
+       track fails)
+   * - SG5
+     - The pending row ``*`` of the bench lets a change for the grade that
+       breaks the 76 MHz level land as SIGNOFF OPEN.
+     - minor
+     - Kept, because a failing run must stay in as a listed miss. Release
+       1.1 needs SIGNOFF PASS on both levels under ``--release``.
+     - ``signoff run ... --release`` on both configurations at release 1.1
