@@ -5,6 +5,7 @@ import math
 from dataclasses import dataclass
 
 DET_PERIOD_NS = 13.157
+GRADE_PERIODS_NS = (13.157, 11.904)
 SYS_PERIOD_NS = 16.0
 SYS_PHASE_NS = 3.01
 DRIVE_DELAY_NS = 1.0
@@ -611,9 +612,12 @@ class GimletVD:
     """Whole block on a clk_det cycle grid, with clk_sys edges placed in time."""
 
     def __init__(self, cross_taps=3, choices=None, margins=None,
-                 sys_period_ns=SYS_PERIOD_NS, sys_phase_ns=SYS_PHASE_NS, extra=(0, 0, 0)):
+                 sys_period_ns=SYS_PERIOD_NS, sys_phase_ns=SYS_PHASE_NS, extra=(0, 0, 0),
+                 det_period_ns=DET_PERIOD_NS):
         assert 1 <= cross_taps <= 3
+        assert det_period_ns > 2 * DRIVE_DELAY_NS
         self.cross_taps = cross_taps
+        self.det_period = det_period_ns
         self.choices = dict(choices or {})
         self.margins = {"packet": 8, "page": 8, "retransfer": 16}
         if margins:
@@ -636,13 +640,11 @@ class GimletVD:
 
     # Time grid
 
-    @staticmethod
-    def det_edge(line):
-        return DET_PERIOD_NS / 2 + DET_PERIOD_NS * line
+    def det_edge(self, line):
+        return self.det_period / 2 + self.det_period * line
 
-    @staticmethod
-    def drive_time(line):
-        return 0.0 if line == 0 else GimletVD.det_edge(line - 1) + DRIVE_DELAY_NS
+    def drive_time(self, line):
+        return 0.0 if line == 0 else self.det_edge(line - 1) + DRIVE_DELAY_NS
 
     def sys_edge(self, index):
         return self.sys_phase + self.sys_period * index
@@ -659,7 +661,7 @@ class GimletVD:
         return index
 
     def first_det_edge_after(self, time):
-        return max(0, math.floor((time - DET_PERIOD_NS / 2) / DET_PERIOD_NS) + 1)
+        return max(0, math.floor((time - self.det_period / 2) / self.det_period) + 1)
 
     def first_sys_edge_after(self, time):
         return max(0, math.floor((time - self.sys_phase) / self.sys_period) + 1)
@@ -971,5 +973,5 @@ class GimletVD:
                                     packet["data"], self.sys_epoch))
 
 
-def simulate(det_lines, words, cross_taps=3, choices=None, margins=None):
-    return GimletVD(cross_taps, choices, margins).run(det_lines, words)
+def simulate(det_lines, words, cross_taps=3, choices=None, margins=None, det_period_ns=DET_PERIOD_NS):
+    return GimletVD(cross_taps, choices, margins, det_period_ns=det_period_ns).run(det_lines, words)
