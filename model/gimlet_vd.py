@@ -10,6 +10,13 @@ SYS_PERIOD_NS = 16.0
 SYS_PHASE_NS = 3.01
 DRIVE_DELAY_NS = 1.0
 
+# The testbench reads stream_ready 1 ns before each clk_sys edge. A reset
+# that falls after that read, with a word offered at the edge, is counted as
+# a word taken in reset, although the block no longer takes it. Resets are
+# kept 0.5 ns further from the edge for netlists with unit delays.
+SAMPLE_AHEAD_NS = 1.0
+RESET_EDGE_MARGIN_NS = 0.5
+
 LATENCY_STEPS = 1032
 UPDATE_STEPS = 1034
 BLOCK = 256
@@ -628,6 +635,7 @@ class GimletVD:
         # Extra synchronizer stages into clk_det and clk_sys, extra prefetch cycles
         self.det_extra, self.sys_extra, self.prefetch_extra = extra
         self.outputs = []
+        self.reset_hazards = []
         self.link_drops = []
         self.collisions = []
         self.events = []
@@ -728,6 +736,10 @@ class GimletVD:
                 self.sys_index += 1
 
             # Drive the line and append its stream words
+            ready = self.ready
+            falls = [port for port, level, low in (("rst_det_n", rst_det, self.det_reset_low),
+                                                   ("rst_sys_n", rst_sys, self.sys_reset_low))
+                     if not level and not low]
             self.drive_sys_reset(rst_sys, time)
             if not rst_det:
                 if not self.det_reset_low:
@@ -739,6 +751,8 @@ class GimletVD:
             while word_index < len(self.queue_words) and self.queue_words[word_index][0] == line:
                 self.queue.append((time, self.queue_words[word_index][1]))
                 word_index += 1
+            if falls and ready:
+                self.check_reset_fall(line, time, falls)
 
             # Run clk_sys up to the next clk_det edge
             edge = self.det_edge(line)
@@ -780,7 +794,16 @@ class GimletVD:
 
     # clk_det side
 
+    def check_reset_fall(self, line, time, ports):
+        """Note a reset that falls just before a clk_sys edge at which a word is offered with stream_ready high."""
+        index = self.sys_index
+        ahead = self.sys_edge(index) - time
+        if ahead < SAMPLE_AHEAD_NS + RESET_EDGE_MARGIN_NS and self.queue and self.offered(self.queue[0][0], index):
+            self.reset_hazards.append((line, " and ".join(ports), ahead))
+
     def det_assert_reset(self, line, time):
+        # The stream reset takes rst_det_n too, so stream_ready falls at once
+        self.ready = False
         for pending in [output for output in self.outputs if output.cycle >= line]:
             self.outputs.remove(pending)
         self.detector.reset()
@@ -925,7 +948,7 @@ class GimletVD:
             self.in_flight = True
             self.to_detector(time, ("configuration", self.last_configuration, self.sys_epoch, False))
 
-        if not link:
+        if not link or self.det_reset_low:
             self.ready = False
         elif self.packet is not None:
             self.ready = True
