@@ -276,8 +276,11 @@ check-reset-x:
 check-scan-shift: $(SCAN_NETLIST)
 	$(CHECK_SCRIPT) scripts/check_scan_shift.tcl $(SCAN_NETLIST)
 
+# The comparison's clocks follow the grade's clk_det period
+DET_PERIOD ?= 13.157
+
 check-ihp-compare: $(SYNTH_IHP_OUT)/gimlet_vd.v $(COMPARE_NETLIST)
-	$(CHECK_SCRIPT) scripts/check_ihp_compare.tcl $(SYNTH_IHP_OUT)/gimlet_vd.v $(COMPARE_NETLIST)
+	$(CHECK_SCRIPT) scripts/check_ihp_compare.tcl --period $(DET_PERIOD) $(SYNTH_IHP_OUT)/gimlet_vd.v $(COMPARE_NETLIST)
 
 test-reset-x-check:
 	$(CHECK_SCRIPT) scripts/check_reset_x.tcl --test $(RTL_FILES)
@@ -286,7 +289,7 @@ test-scan-shift-check: $(SCAN_NETLIST)
 	$(CHECK_SCRIPT) scripts/check_scan_shift.tcl --test $(SCAN_NETLIST)
 
 test-ihp-compare-check: $(SYNTH_IHP_OUT)/gimlet_vd.v $(COMPARE_NETLIST)
-	$(CHECK_SCRIPT) scripts/check_ihp_compare.tcl --test $(SYNTH_IHP_OUT)/gimlet_vd.v $(COMPARE_NETLIST)
+	$(CHECK_SCRIPT) scripts/check_ihp_compare.tcl --test --period $(DET_PERIOD) $(SYNTH_IHP_OUT)/gimlet_vd.v $(COMPARE_NETLIST)
 
 # IHP reference record
 # OpenSTA times the synthesized netlist at the slow and fast corners. The

@@ -9,22 +9,101 @@ set trace_module $repository/tests/ihp_compare/stream_trace.sv
 set work $repository/build/verify/ihp_compare
 set timeout 1800
 
-# Clocks at a fixed ratio of 5 to 4 in period. clk_det is 0.2 ps short of
-# 13.157 ns so that clk_sys comes out in whole picoseconds, and the phase
-# keeps every clk_sys rising edge 1.64 ns or more from a clk_det rising edge.
-set det_period_ps 13156.8
-set sys_period_ps 16446
-set sys_phase_ps 4934
+# Clocks of each grade, at a fixed ratio in period, as clk_det and clk_sys
+# cycles of one pattern, their periods in ps and the clk_sys phase in ps.
+# At 13.157 ns the ratio is 5 to 4, with clk_det 0.2 ps short so that clk_sys
+# comes out in whole picoseconds, and every clk_sys rising edge lies 1.64 ns
+# or more from a clk_det rising edge. At 11.904 ns it is 4 to 3, and every
+# clk_sys edge lies 1.23 ns or more from a clk_det edge and 1.73 ns or more
+# after the bench changes its inputs, 1 ns after a clk_det edge, so that no
+# reset falls inside the 1 ns before a clk_sys edge in which the bench reads
+# stream_ready. The model runs every case with these clocks in its latitude
+# self-check.
+set clock_setups {
+  13.157 {5 4 13156.8 16446 4934}
+  11.904 {4 3 11904 15872 4718}
+}
 set edge_margin_ns 1.0
 
 # Read the arguments
 set test_mode 0
-if {[lindex $argv 0] eq "--test"} {
-  set test_mode 1
+set clocks_only 0
+set period 13.157
+set phase_override ""
+while {[string match --* [lindex $argv 0]]} {
+  switch -- [lindex $argv 0] {
+    --test {set test_mode 1}
+    --clocks {set clocks_only 1}
+    --period {
+      set period [lindex $argv 1]
+      set argv [lrange $argv 1 end]
+    }
+    --sys-phase-ps {
+      set phase_override [lindex $argv 1]
+      set argv [lrange $argv 1 end]
+    }
+    default {break}
+  }
   set argv [lrange $argv 1 end]
 }
+set usage "usage: tclsh scripts/check_ihp_compare.tcl ?--test? ?--period NS? IHP_NETLIST SKY130_NETLIST\n\
+  or: tclsh scripts/check_ihp_compare.tcl --clocks ?--period NS? ?--sys-phase-ps PS?"
+set name "$name at clk_det $period ns"
+
+# Keep the results at 13.157 ns in the folder that the record reads
+if {$period ne "13.157"} {
+  set work ${work}_$period
+}
+
+# Set up the grade's clocks
+if {![dict exists $clock_setups $period]} {
+  finish $name 0 "no clock set-up for clk_det '$period' ns, only for [join [dict keys $clock_setups] { and }] ns"
+}
+lassign [dict get $clock_setups $period] det_cycles sys_cycles det_period_ps sys_period_ps sys_phase_ps
+if {$phase_override ne ""} {
+  if {!$clocks_only} {
+    finish $name 0 "--sys-phase-ps is only for --clocks"
+  }
+  if {![string is double -strict $phase_override]} {
+    finish $name 0 "the clk_sys phase '$phase_override' is not a number of ps"
+  }
+  set sys_phase_ps $phase_override
+}
+if {abs($det_period_ps - 1000.0 * $period) > 0.01 * 1000.0 * $period} {
+  finish $name 0 "clk_det of $det_period_ps ps is more than 1 % from $period ns"
+}
+
+# Check the clock edges over one whole pattern. The bench moves clk_sys 0.2 ps later still.
+set pattern_ps [expr {$det_cycles * $det_period_ps}]
+if {abs($sys_cycles * $sys_period_ps - $pattern_ps) > 0.001} {
+  finish $name 0 "the clock periods are not at $det_cycles to $sys_cycles"
+}
+set closest $pattern_ps
+for {set det 0} {$det < $det_cycles} {incr det} {
+  for {set sys 0} {$sys < $sys_cycles} {incr sys} {
+    set det_edge [expr {$det_period_ps / 2.0 + $det * $det_period_ps}]
+    set sys_edge [expr {$sys_phase_ps + 0.2 + $sys * $sys_period_ps}]
+    set apart [expr {fmod(abs($sys_edge - $det_edge), $pattern_ps)}]
+    set apart [expr {min($apart, $pattern_ps - $apart)}]
+    set closest [expr {min($closest, $apart)}]
+  }
+}
+puts [format "%s: clk_det %.4f ns, clk_sys %.3f ns from %.3f ns, %d to %d, rising edges at least %.3f ns apart" \
+  $name [expr {$det_period_ps / 1000.0}] [expr {$sys_period_ps / 1000.0}] [expr {$sys_phase_ps / 1000.0}] \
+  $det_cycles $sys_cycles [expr {$closest / 1000.0}]]
+if {$closest < 1000.0 * $edge_margin_ns} {
+  finish $name 0 "clock edges closer than $edge_margin_ns ns"
+}
+if {$sys_phase_ps < 2000} {
+  finish $name 0 "the bench needs a clk_sys phase of 2000 ps or more"
+}
+set clock_plusargs [list +period_ns=[expr {$det_period_ps / 1000.0}] +sys_period_ps=$sys_period_ps +sys_phase_ps=$sys_phase_ps]
+if {$clocks_only} {
+  finish $name 1 "clock set-up for clk_det $period ns"
+}
+
 if {[llength $argv] != 2} {
-  puts "usage: tclsh scripts/check_ihp_compare.tcl ?--test? IHP_NETLIST SKY130_NETLIST"
+  puts $usage
   finish $name 0 "two netlists are needed"
 }
 lassign $argv ihp_name sky130_name
@@ -53,30 +132,6 @@ foreach entry [dict get $design bench plusargs] {
 if {[llength $runs] == 0} {
   finish $name 0 "no bench runs in $design_file"
 }
-
-# Check the clock edges over one whole pattern of 5 clk_det and 4 clk_sys
-# cycles. The bench moves clk_sys 0.2 ps later still.
-set pattern_ps [expr {5 * $det_period_ps}]
-if {abs(4 * $sys_period_ps - $pattern_ps) > 0.001} {
-  finish $name 0 "the clock periods are not at 5 to 4"
-}
-set closest $pattern_ps
-for {set det 0} {$det < 5} {incr det} {
-  for {set sys 0} {$sys < 4} {incr sys} {
-    set det_edge [expr {$det_period_ps / 2.0 + $det * $det_period_ps}]
-    set sys_edge [expr {$sys_phase_ps + 0.2 + $sys * $sys_period_ps}]
-    set apart [expr {fmod(abs($sys_edge - $det_edge), $pattern_ps)}]
-    set apart [expr {min($apart, $pattern_ps - $apart)}]
-    set closest [expr {min($closest, $apart)}]
-  }
-}
-puts [format "%s: clk_det %.4f ns, clk_sys %.3f ns from %.3f ns, rising edges at least %.3f ns apart" \
-  $name [expr {$det_period_ps / 1000.0}] [expr {$sys_period_ps / 1000.0}] [expr {$sys_phase_ps / 1000.0}] \
-  [expr {$closest / 1000.0}]]
-if {$closest < 1000.0 * $edge_margin_ns} {
-  finish $name 0 "clock edges closer than $edge_margin_ns ns"
-}
-set clock_plusargs [list +period_ns=[expr {$det_period_ps / 1000.0}] +sys_period_ps=$sys_period_ps +sys_phase_ps=$sys_phase_ps]
 
 # Run the bench on one netlist with the trace beside it. Returns the bench
 # verdict (PASS, FAIL or none), the trace and the reason for a failure.
@@ -283,6 +338,7 @@ proc write_figures {path results verdict} {
   set channel [open $path w]
   puts $channel [json::write object \
     commit [json::write string [commit_of]] \
+    det_period_ns [json::write string $period] \
     clean [expr {$clean ? "true" : "false"}] \
     rtl_commit [json::write string [commit_of rtl]] \
     netlists [json::write object {*}$netlists] \
@@ -331,7 +387,7 @@ if {!$test_mode} {
 # one short run. Both benches still pass with equal latencies, and the
 # comparison must fail on the bus alone.
 set test_name "$name test"
-set work $repository/build/verify/ihp_compare_test
+set work ${work}_test
 file mkdir $work
 set run [lindex $runs [lsearch -exact $runs idle_start]]
 if {$run eq ""} {
