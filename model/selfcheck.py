@@ -4,16 +4,39 @@ import argparse
 import filecmp
 import os
 import random
+import re
+import subprocess
 import sys
 import tempfile
 
 if __package__ in (None, ""):
     sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
-from model.gimlet_vd import (AcsArray, AmbiguityError, Configuration, ExpectedTable, GimletVD, TRELLIS,
-                             bipolar, configuration_packet, page_packet, simulate)
+from model.gimlet_vd import (AcsArray, Configuration, ExpectedTable, GRADE_PERIODS_NS, GimletVD, ModelError,
+                             TRELLIS, bipolar, configuration_packet, page_packet, simulate)
 
 CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+
+# clk_det period of each speed grade, 76 and 84 MHz
+PERIODS = GRADE_PERIODS_NS
+COMPARE_SCRIPT = os.path.join(os.path.dirname(os.path.dirname(CASES)), "scripts", "check_ihp_compare.tcl")
+
+
+def compare_clocks(period):
+    """clk_det period, clk_sys period and clk_sys phase in ns of the netlist comparison at a grade's period.
+
+    They are read from the comparison script itself. The bench moves clk_sys
+    0.2 ps later than the phase that the script gives."""
+    command = ["tclsh", COMPARE_SCRIPT, "--clocks", "--period", str(period)]
+    try:
+        done = subprocess.run(command, capture_output=True, text=True, timeout=60)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        raise RuntimeError(f"the comparison's clock set-up did not run: {error}") from None
+    found = re.search(r"clk_det ([0-9.]+) ns, clk_sys ([0-9.]+) ns from ([0-9.]+) ns", done.stdout)
+    if done.returncode != 0 or not found:
+        raise RuntimeError(f"the comparison's clock set-up for {period} ns failed: {done.stdout.strip()}")
+    det, sys_period, phase = (float(value) for value in found.groups())
+    return det, sys_period, phase + 0.0002
 
 
 def check_modulo_compare():
@@ -51,7 +74,7 @@ def check_modulo_compare():
     return None
 
 
-def noiseless_run(taps_configured, channel, cross_taps=3, length=3000, offset=7, seed=2):
+def noiseless_run(taps_configured, channel, cross_taps=3, length=3000, offset=7, seed=2, period=PERIODS[0]):
     """One segment of a noiseless channel, with its neighbor page on time."""
     rng = random.Random(seed)
     padding = 1040
@@ -76,7 +99,7 @@ def noiseless_run(taps_configured, channel, cross_taps=3, length=3000, offset=7,
     for index in range((offset + length + 31) // 32):
         payload.append(sum(n[32 * index + bit] << bit for bit in range(32) if 32 * index + bit < len(n)))
     words += [(100 + 2 * i, word) for i, word in enumerate(page_packet(5, 0, offset, payload))]
-    result = simulate(lines, words, cross_taps)
+    result = simulate(lines, words, cross_taps, det_period_ns=period)
     errors = 0
     for output in result.outputs:
         k = output.cycle - 1034 - first
@@ -91,27 +114,32 @@ def check_noiseless(bad=False):
     configured = channel
     if bad:
         configured = (-channel[0],) + channel[1:]
-    for cross_taps in (1, 2, 3):
-        result, first, total, errors = noiseless_run(configured, channel, cross_taps)
-        if len(result.outputs) != total - 1032:
-            return f"CROSS_TAPS={cross_taps}: {len(result.outputs)} pairs for {total} samples"
-        if errors:
-            return f"CROSS_TAPS={cross_taps}: {errors} bit errors in {total} pairs"
-        if any(output.no_neighbor for output in result.outputs):
-            return f"CROSS_TAPS={cross_taps}: pairs flagged without neighbor"
-        print(f"  CROSS_TAPS={cross_taps}: {len(result.outputs)} pairs, no error", flush=True)
+    for period in PERIODS:
+        for cross_taps in (1, 2, 3):
+            label = f"clk_det {period} ns, CROSS_TAPS={cross_taps}"
+            result, first, total, errors = noiseless_run(configured, channel, cross_taps, period=period)
+            if len(result.outputs) != total - 1032:
+                return f"{label}: {len(result.outputs)} pairs for {total} samples"
+            if errors:
+                return f"{label}: {errors} bit errors in {total} pairs"
+            if any(output.no_neighbor for output in result.outputs):
+                return f"{label}: pairs flagged without neighbor"
+            print(f"  {label}: {len(result.outputs)} pairs, no error", flush=True)
     return None
 
 
 def check_latency():
     """With one sample per cycle, the pair of line c is seen at cycle c + 1034, starting with the start flag."""
     channel = (40, 26, 10, 38, 24, 9, 14, 7, 3)
-    result, first, total, errors = noiseless_run(channel, channel)
-    cycles = [output.cycle for output in result.outputs]
-    if cycles != list(range(first + 1034, first + total + 2)):
-        return f"first pair at cycle {cycles[0]}, expected {first + 1034}"
-    if result.outputs[0].start != 1 or any(output.start for output in result.outputs[1:]):
-        return "decision_start is not on the first pair alone"
+    for period in PERIODS:
+        result, first, total, errors = noiseless_run(channel, channel, period=period)
+        cycles = [output.cycle for output in result.outputs]
+        if cycles != list(range(first + 1034, first + total + 2)):
+            return f"clk_det {period} ns: first pair at cycle {cycles[0]}, expected {first + 1034}"
+        if result.outputs[0].start != 1 or any(output.start for output in result.outputs[1:]):
+            return f"clk_det {period} ns: decision_start is not on the first pair alone"
+        print(f"  clk_det {period} ns: first pair 1034 cycles after its sample, {len(cycles)} pairs in a row",
+              flush=True)
     return None
 
 
@@ -154,21 +182,56 @@ def check_case_files():
 
 
 def check_regenerated():
-    """The generator writes exactly the committed cases."""
+    """The generator, run for each grade's clk_det period, writes exactly the committed cases."""
     from model import generate_cases
-    with tempfile.TemporaryDirectory() as directory:
+    for period in PERIODS:
+        with tempfile.TemporaryDirectory() as directory:
+            saved = sys.argv
+            sys.argv = ["generate_cases", "--out", directory, "--period", str(period)]
+            try:
+                status = generate_cases.main()
+            finally:
+                sys.argv = saved
+                generate_cases.PERIOD = generate_cases.DET_PERIOD_NS
+            if status != 0:
+                return f"the generator failed for clk_det {period} ns (exit code {status})"
+            for run in sorted(os.listdir(directory)):
+                for name in ("info", "det", "words", "exp"):
+                    fresh = os.path.join(directory, run, name + ".mem")
+                    committed = os.path.join(CASES, run, name + ".mem")
+                    if not os.path.exists(committed) or not filecmp.cmp(fresh, committed, shallow=False):
+                        return f"{run}/{name}.mem differs from a fresh generation for clk_det {period} ns"
+        print(f"  generated for clk_det {period} ns: every file equals the committed one", flush=True)
+    return None
+
+
+# Each deliberately wrong run of the generator and the failure that it must give
+BAD_RUNS = {
+    "short_reset": "below the minimum of 128 ns",
+    "late_send": "inside the margin of 8 (at clk_det 11.904 ns)",
+    "late_page": "expected pairs at clk_det 11.904 ns differ",
+    "reset_at_edge": "before a clk_sys edge at which a word is offered",
+}
+
+
+def check_bad_runs():
+    """The generator rejects a reset below 128 ns, a send too late at one period, and pairs that differ."""
+    import contextlib
+    import io
+    from model import generate_cases
+    for name, reason in BAD_RUNS.items():
         saved = sys.argv
-        sys.argv = ["generate_cases", "--out", directory]
+        sys.argv = ["generate_cases", "--bad", name]
+        errors = io.StringIO()
         try:
-            generate_cases.main()
+            with contextlib.redirect_stderr(errors), contextlib.redirect_stdout(io.StringIO()):
+                status = generate_cases.main()
         finally:
             sys.argv = saved
-        for run in sorted(os.listdir(directory)):
-            for name in ("info", "det", "words", "exp"):
-                fresh = os.path.join(directory, run, name + ".mem")
-                committed = os.path.join(CASES, run, name + ".mem")
-                if not os.path.exists(committed) or not filecmp.cmp(fresh, committed, shallow=False):
-                    return f"{run}/{name}.mem differs from a fresh generation"
+        message = errors.getvalue().strip()
+        if status == 0 or reason not in message:
+            return f"{name}: exit code {status}, '{message}'"
+        print(f"  {name}: {message}", flush=True)
     return None
 
 
@@ -193,26 +256,72 @@ def matches_expected(outputs, expected):
     return None
 
 
-def check_latitude():
-    """The cases hold for other clk_sys phases and for crossings or prefetches a few cycles longer or shorter."""
+def latitude_variants(compare):
+    """Clocks and extra cycles of the latitude check, as (clk_det period, clk_sys period, phase, extra, bench).
+
+    At each grade's clk_det period these are other clk_sys phases, crossings
+    up to two cycles slower, prefetches three cycles slower or two faster,
+    and the fixed ratio and phase of the netlist comparison. The testbench
+    runs only the last, so only there must no reset fall just before a
+    clk_sys edge that offers a word."""
+    variants = []
+    for period in PERIODS:
+        for phase, extra in [(0.5, (0, 0, 0)), (10.5, (0, 0, 0)), (3.01, (1, 0, 0)), (3.01, (2, 2, 2)),
+                             (7.5, (0, 0, 3)), (12.5, (0, 0, -2))]:
+            variants.append((period, 16.0, phase, extra, False))
+        variants.append(compare[period] + ((0, 0, 0), True))
+    return variants
+
+
+def latitude_run(job):
+    """One case in every latitude variant. Returns the failure or None, and the number of variants."""
     from model import generate_cases
-    variants = [(0.5, (0, 0, 0)), (10.5, (0, 0, 0)), (3.01, (1, 0, 0)), (3.01, (2, 2, 2)),
-                (7.5, (0, 0, 3)), (12.5, (0, 0, -2))]
-    for name, build in generate_cases.RUNS.items():
-        scenario = build()
-        scenario.finish()
-        expected = generate_cases.expected_outputs(scenario)[1]
-        for phase, extra in variants:
-            model = GimletVD(generate_cases.CROSS_TAPS, {"tolerate": True}, sys_phase_ns=phase, extra=extra)
-            label = f"{name}, clk_sys phase {phase} ns, extra cycles {extra}"
-            try:
-                result = model.run(scenario.lines, scenario.words)
-            except AmbiguityError as error:
-                return f"{label}: {error}"
-            problem = matches_expected(result.outputs, expected)
-            if problem:
-                return f"{label}: {problem}"
-        print(f"  {name}: same pairs in {len(variants)} variants", flush=True)
+    name, variants = job
+    scenario = generate_cases.RUNS[name]()
+    scenario.finish()
+    expected = generate_cases.expected_outputs(scenario, PERIODS[0])[1]
+    for det, sys_period, phase, extra, bench in variants:
+        model = GimletVD(generate_cases.CROSS_TAPS, {"tolerate": True}, sys_period_ns=sys_period,
+                         sys_phase_ns=phase, extra=extra, det_period_ns=det)
+        label = f"{name}, clk_det {det} ns, clk_sys {sys_period} ns from {phase:.4f} ns, extra cycles {extra}"
+        try:
+            result = model.run(scenario.lines, scenario.words)
+        except ModelError as error:
+            return f"{label}: {error}", len(variants)
+        problem = matches_expected(result.outputs, expected)
+        if problem:
+            return f"{label}: {problem}", len(variants)
+        if bench and result.reset_hazards:
+            line, ports, ahead = result.reset_hazards[0]
+            return (f"{label}: {ports} falls on line {line}, {ahead:.3f} ns before a clk_sys edge that offers "
+                    f"a word with stream_ready high"), len(variants)
+    return None, len(variants)
+
+
+def check_latitude(jobs=1):
+    """The cases hold at both grades' clk_det periods, at other clk_sys phases, with the netlist comparison's
+    clocks, and with crossings or prefetches a few cycles longer or shorter."""
+    from model import generate_cases
+    try:
+        compare = {period: compare_clocks(period) for period in PERIODS}
+    except RuntimeError as error:
+        return str(error)
+    for period, (det, sys_period, phase) in compare.items():
+        print(f"  netlist comparison at {period} ns: clk_det {det} ns, clk_sys {sys_period} ns from {phase:.4f} ns",
+              flush=True)
+    variants = latitude_variants(compare)
+    names = list(generate_cases.RUNS)
+    work = [(name, variants) for name in names]
+    if jobs > 1:
+        import multiprocessing
+        with multiprocessing.Pool(jobs) as pool:
+            outcomes = pool.map(latitude_run, work)
+    else:
+        outcomes = map(latitude_run, work)
+    for name, (problem, count) in zip(names, outcomes):
+        if problem:
+            return problem
+        print(f"  {name}: same pairs in {count} variants", flush=True)
     return None
 
 
@@ -224,6 +333,8 @@ def main():
                         help="also run every case at other clk_sys phases and crossing delays")
     parser.add_argument("--regenerate", action="store_true",
                         help="also regenerate every case and compare it with the committed files")
+    parser.add_argument("--jobs", type=int, default=1, choices=range(1, 5),
+                        help="processes for the latitude check (1 to 4)")
     arguments = parser.parse_args()
     checks = [
         ("modulo compare against unbounded metrics", check_modulo_compare),
@@ -233,9 +344,11 @@ def main():
         ("case files", check_case_files),
     ]
     if arguments.latitude:
-        checks.append(("cases hold at other phases and crossing delays", check_latitude))
+        checks.append(("cases hold at both periods, other phases and crossing delays",
+                       lambda: check_latitude(arguments.jobs)))
     if arguments.regenerate:
         checks.append(("cases match the generator", check_regenerated))
+        checks.append(("the generator rejects wrong runs", check_bad_runs))
     failures = 0
     for name, check in checks:
         print(f"check: {name}", flush=True)
