@@ -316,10 +316,14 @@ test-delay-age-check:
 .PHONY: check-no-neighbor test-no-neighbor-check
 
 check-no-neighbor:
-	$(CHECK_SCRIPT) tests/no_neighbor/run.tcl $(RTL_FILES)
+	failed=0; for period in 13.157 11.904; do \
+	  $(CHECK_SCRIPT) tests/no_neighbor/run.tcl --period $$period $(RTL_FILES) || failed=1; \
+	done; exit $$failed
 
 test-no-neighbor-check:
-	$(CHECK_SCRIPT) tests/no_neighbor/run.tcl --test $(RTL_FILES)
+	failed=0; for period in 13.157 11.904; do \
+	  $(CHECK_SCRIPT) tests/no_neighbor/run.tcl --test --period $$period $(RTL_FILES) || failed=1; \
+	done; exit $$failed
 
 # Proof of a free bank and no configuration transfer at each packet header,
 # which shows mutant 110 of the second draw to be equivalent

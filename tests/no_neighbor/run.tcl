@@ -12,22 +12,39 @@
 # pass, and on two copies that are wrong on purpose, whose flag rises one
 # pair late (late_flag.patch) or one pair early (early_flag.patch). On each
 # copy the bench must fail on decision_no_neighbor and the probe must fail.
+#
+# --period gives the clk_det period in ns of the runs, 13.157 by default.
 source [file join [file dirname [info script]] .. .. scripts check_common.tcl]
 
-set test_mode [expr {[lindex $argv 0] eq "--test"}]
-if {$test_mode} {
+# Read the options
+set test_mode 0
+set period 13.157
+while {[string match --* [lindex $argv 0]]} {
+  switch -- [lindex $argv 0] {
+    --test {set test_mode 1}
+    --period {
+      set period [lindex $argv 1]
+      set argv [lrange $argv 1 end]
+    }
+    default {break}
+  }
   set argv [lrange $argv 1 end]
-  set name test-no-neighbor-check
-} else {
-  set name check-no-neighbor
 }
-set work $repository/build/verify/no_neighbor
+set name [expr {$test_mode ? "test-no-neighbor-check" : "check-no-neighbor"}]
+if {![string is double -strict $period] || $period < 4.0 || $period > 100.0} {
+  finish $name 0 "the clk_det period '$period' is not a number of ns from 4 to 100"
+}
+set name "$name at clk_det $period ns"
+puts "$name: runs with +period_ns=$period"
+
+# Keep each period's logs and trace apart
+set work $repository/build/verify/no_neighbor/clk_det_$period
 set probe $repository/tests/no_neighbor/probe.sv
 set bench $repository/tb/gimlet_vd_tb.sv
 set timeout 900
 
 if {[llength $argv] == 0} {
-  puts "usage: tclsh tests/no_neighbor/run.tcl ?--test? RTL_FILE.."
+  puts "usage: tclsh tests/no_neighbor/run.tcl ?--test? ?--period NS? RTL_FILE.."
   finish $name 0 "no RTL files given"
 }
 set rtl_files [lmap path $argv {file normalize $path}]
@@ -47,7 +64,7 @@ if {[info exists env(SIMULATE)]} {
 # tests/cases is the given case folder. Returns exit code, bench verdict,
 # probe verdict, the bench's no_neighbor error count and the probe's lines.
 proc run_probe {label files cases run plusargs} {
-  global name work views probe bench timeout
+  global name work views probe bench timeout period
   set folder $work/$label
   file delete -force $folder
   file mkdir $folder/tests
@@ -56,7 +73,7 @@ proc run_probe {label files cases run plusargs} {
   set here [pwd]
   cd $folder
   set status [simulate $name $log -top no_neighbor_probe -timeout $timeout {*}$views {*}$files $bench $probe \
-    +test=$run +period_ns=13.157 {*}$plusargs]
+    +test=$run +period_ns=$period {*}$plusargs]
   cd $here
   if {![file isfile $log]} {
     return [list 2 "" "" 0 {} $log]
@@ -131,7 +148,7 @@ if {!$test_mode} {
 set cases $work/cases
 file delete -force $cases
 puts "$name: generating run flowing_drops"
-if {[catch {exec python3 $repository/model/generate_cases.py --out $cases flowing_drops 2>@stderr} message]} {
+if {[catch {exec python3 $repository/model/generate_cases.py --period $period --out $cases flowing_drops 2>@stderr} message]} {
   puts $message
   finish $name 0 "the generator failed"
 }
