@@ -173,3 +173,19 @@ latch where a chain passes from clk_sys flops to clk_det flops. While
 ``rst_sys_n`` straight to the registers, so the tester controls every reset
 in the same cycle. ``make check-scan-shift`` shifts patterns through all
 eight chains of the routed netlist.
+
+Speed grade gimlet_vd_84
+------------------------
+
+``gimlet_vd_84`` is the same block with clk_det at 84.005 MHz (11.904 ns),
+168 Mb/s. Its die, pins, pin layers and the order in ``gimlet_vd_pins.csv``
+are those of release 1.0.1, so it drops into the same place on the SoC
+floorplan. clk_sys stays at 62.5 MHz, and the port budgets are the same in
+ns.
+
+The decisions, flags and latencies are those of ``gimlet_vd`` in clk_det
+cycles. The 32-cycle lead times of configurations and pages therefore last
+381 ns at this clock instead of 421 ns. Hold each reset low for at least 128 ns and 11 clk_det cycles
+(:doc:`interface`, Resets). The figures earlier in this note (insertion
+delay, power and IR drop) are those of ``gimlet_vd``. Time and check the
+grade with its own views and constraints, built from its own layout.

@@ -22,7 +22,7 @@ Ports
      - 1
      -
      - west
-     - detector clock, 76.006 MHz
+     - detector clock, 76.006 MHz, or 84.005 MHz in ``gimlet_vd_84``
    * - ``rst_det_n``
      - in
      - 1
@@ -161,7 +161,8 @@ Timing at the ports
      - output delay 8.8 ns
 
 Inputs are driven by sky130_fd_sc_hd__buf_4 and outputs carry 10 fF. Delays
-count from the mean arrival of the clock at the block's registers.
+count from the mean arrival of the clock at the block's registers. Both speed
+grades have these budgets.
 
 Samples and decisions
 ---------------------
@@ -351,9 +352,27 @@ header, configuration packets included.
 Resets
 ------
 
-Each reset must be held low for at least 128 ns (8 clk_sys cycles, 10 clk_det
-cycles) with both clocks running. Both ports may be reset together or apart,
-at any time.
+Each reset must be held low with both clocks running for at least 128 ns and
+for the number of clk_det cycles that the table gives for the grade. Both
+ports may be reset together or apart, at any time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - clk_det period
+     - Minimum reset length
+   * - ``gimlet_vd``
+     - 13.157 ns
+     - 10 clk_det cycles (131.6 ns), 8 clk_sys cycles
+   * - ``gimlet_vd_84``
+     - 11.904 ns
+     - 11 clk_det cycles (130.9 ns), 8 clk_sys cycles
+
+Such a reset spans at least ten clk_det edges and eight clk_sys edges, which
+the reset synchronizers and the link handshake between the domains need to
+clear every bank and configuration transfer in flight. A shorter reset can
+corrupt those transfers.
 
 .. list-table::
    :header-rows: 1

@@ -8,7 +8,9 @@ lies next to an outer neighbor track N that was detected on an earlier pass.
 The decisions of N arrive as pages on the buffer stream (clk_sys), so the block
 has two asynchronous clock domains. The block is implemented flat as one level,
 ``gimlet_vd``, on sky130_fd_sc_hd with eight sky130 SRAM macros. The same RTL is
-synthesized for IHP SG13G2 as a reference.
+synthesized for IHP SG13G2 as a reference. A second speed grade,
+``gimlet_vd_84``, runs the same block at 84.005 MHz, 168 Mb/s (see Speed grade
+gimlet_vd_84).
 
 Ports, packets, configuration fields and reset behaviour are given in
 :doc:`interface`. This document gives the function that the reference model in
@@ -365,7 +367,7 @@ Clocks, resets and modes
      - Setup / hold uncertainty
      - Source
    * - clk_det
-     - 13.157 ns (76.006 MHz)
+     - 13.157 ns (76.006 MHz); 11.904 ns (84.005 MHz) in ``gimlet_vd_84``
      - 0.4 / 0.05 ns
      - port ``clk_det``, read channel
    * - clk_sys
@@ -554,3 +556,43 @@ Timing budgets at the slow corner
    * - bus stage 1 to stage 2
      - 15.5 ns for about 1.9 mm
      - buffered corridor route
+
+Speed grade gimlet_vd_84
+------------------------
+
+``gimlet_vd_84`` is the same RTL built with clk_det at 11.904 ns
+(84.005 MHz). It decides two bits, one per track, in every cycle, 168 Mb/s. clk_sys, the scan clock, the die and every pin's position
+and layer are those of release 1.0.1, so either grade fits the same place on
+the SoC floorplan.
+
+The function is that of ``gimlet_vd`` cycle for cycle. Every lead time,
+window and pipeline stage counts clk_det cycles, so the first decision
+follows its sample by 1034 clk_det cycles when there are no gaps, and
+``bus_out`` gives ``bus_in`` two clk_sys edges later. One set of bench cases
+serves both grades. The 32-cycle lead times of configurations and pages
+last 381 ns instead of 421 ns. The netlist comparison runs this grade at
+four clk_det cycles to three clk_sys cycles (11.904 and 15.872 ns).
+
+The port budgets are those of ``gimlet_vd`` in ns, because the front end,
+the ECC decoder and the buffer manager keep their delays. The paths of
+clk_det inside the block lose 1.253 ns at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - ``gimlet_vd``
+     - ``gimlet_vd_84``
+   * - ACS loop, 5 % derate
+     - 13.157 - 0.4 = 12.76 ns
+     - 11.904 - 0.4 = 11.50 ns
+   * - sample input to S0
+     - 13.157 - 5.3 - 0.4 = 7.46 ns
+     - 11.904 - 5.3 - 0.4 = 6.20 ns
+   * - output register to decision port
+     - 13.157 - 6.6 - 0.4 = 6.16 ns
+     - 11.904 - 6.6 - 0.4 = 4.90 ns
+
+The stream and bus budgets on clk_sys are unchanged. The minimum reset
+length stays 128 ns, which is 11 clk_det cycles at 11.904 ns
+(:doc:`interface`, Resets).
