@@ -147,5 +147,6 @@ record.
 Records of checks that are not layout runs stand beside them as well:
 ``mutants.rst`` (mutant survivors of both draws), ``delay_age_assertion.rst``
 (the delay-line age assertion), ``no_neighbor.rst`` (the no-neighbor step
-after a clk_sys reset, release 1.0.1), ``limiting_paths.rst`` and
+after a clk_sys reset, release 1.0.1), ``bench_two_periods.rst`` (the bench
+cases at both grades' clk_det periods), ``limiting_paths.rst`` and
 ``trial_synthesis.rst``.
