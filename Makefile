@@ -316,8 +316,11 @@ check-reset-x:
 check-scan-shift: $(SCAN_NETLIST)
 	$(CHECK_SCRIPT) scripts/check_scan_shift.tcl $(SCAN_NETLIST)
 
+# The comparison's clocks follow the grade's clk_det period
+DET_PERIOD ?= 13.157
+
 check-ihp-compare: $(SYNTH_IHP_OUT)/gimlet_vd.v $(COMPARE_NETLIST)
-	$(CHECK_SCRIPT) scripts/check_ihp_compare.tcl $(SYNTH_IHP_OUT)/gimlet_vd.v $(COMPARE_NETLIST)
+	$(CHECK_SCRIPT) scripts/check_ihp_compare.tcl --period $(DET_PERIOD) $(SYNTH_IHP_OUT)/gimlet_vd.v $(COMPARE_NETLIST)
 
 test-reset-x-check:
 	$(CHECK_SCRIPT) scripts/check_reset_x.tcl --test $(RTL_FILES)
@@ -326,7 +329,7 @@ test-scan-shift-check: $(SCAN_NETLIST)
 	$(CHECK_SCRIPT) scripts/check_scan_shift.tcl --test $(SCAN_NETLIST)
 
 test-ihp-compare-check: $(SYNTH_IHP_OUT)/gimlet_vd.v $(COMPARE_NETLIST)
-	$(CHECK_SCRIPT) scripts/check_ihp_compare.tcl --test $(SYNTH_IHP_OUT)/gimlet_vd.v $(COMPARE_NETLIST)
+	$(CHECK_SCRIPT) scripts/check_ihp_compare.tcl --test --period $(DET_PERIOD) $(SYNTH_IHP_OUT)/gimlet_vd.v $(COMPARE_NETLIST)
 
 # IHP reference record
 # OpenSTA times the synthesized netlist at the slow and fast corners. The
@@ -353,10 +356,14 @@ test-delay-age-check:
 .PHONY: check-no-neighbor test-no-neighbor-check
 
 check-no-neighbor:
-	$(CHECK_SCRIPT) tests/no_neighbor/run.tcl $(RTL_FILES)
+	failed=0; for period in 13.157 11.904; do \
+	  $(CHECK_SCRIPT) tests/no_neighbor/run.tcl --period $$period $(RTL_FILES) || failed=1; \
+	done; exit $$failed
 
 test-no-neighbor-check:
-	$(CHECK_SCRIPT) tests/no_neighbor/run.tcl --test $(RTL_FILES)
+	failed=0; for period in 13.157 11.904; do \
+	  $(CHECK_SCRIPT) tests/no_neighbor/run.tcl --test --period $$period $(RTL_FILES) || failed=1; \
+	done; exit $$failed
 
 # Proof of a free bank and no configuration transfer at each packet header,
 # which shows mutant 110 of the second draw to be equivalent
