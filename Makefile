@@ -317,8 +317,6 @@ check-scan-shift: $(SCAN_NETLIST)
 	$(CHECK_SCRIPT) scripts/check_scan_shift.tcl $(SCAN_NETLIST)
 
 # The comparison's clocks follow the grade's clk_det period
-DET_PERIOD ?= 13.157
-
 check-ihp-compare: $(SYNTH_IHP_OUT)/gimlet_vd.v $(COMPARE_NETLIST)
 	$(CHECK_SCRIPT) scripts/check_ihp_compare.tcl --period $(DET_PERIOD) $(SYNTH_IHP_OUT)/gimlet_vd.v $(COMPARE_NETLIST)
 
@@ -353,9 +351,13 @@ test-delay-age-check:
 
 # No-neighbor flag: the probe on every bench run of the RTL, and the
 # flowing-drop cases on copies whose flag rises one pair late or early
-.PHONY: check-no-neighbor test-no-neighbor-check
+.PHONY: check-no-neighbor check-no-neighbor-both test-no-neighbor-check
 
+# Each grade runs the probe at its own period, and check-no-neighbor-both at both.
 check-no-neighbor:
+	$(CHECK_SCRIPT) tests/no_neighbor/run.tcl --period $(DET_PERIOD) $(RTL_FILES)
+
+check-no-neighbor-both:
 	failed=0; for period in 13.157 11.904; do \
 	  $(CHECK_SCRIPT) tests/no_neighbor/run.tcl --period $$period $(RTL_FILES) || failed=1; \
 	done; exit $$failed
@@ -400,6 +402,8 @@ limiting-paths: $(FLOW_DIR)/final.v
 # SIGNOFF OPEN. The steps name make plainly, so that make -n prints them
 # rather than starting a sign-off run.
 SIGNOFF_OUT = build/signoff/$(LEVEL)
+# SIGNOFF_FLAGS=--record writes the figures of both runs to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 FINAL_NETLISTS = SCAN_NETLIST=$(FLOW_DIR)/final.v COMPARE_NETLIST=$(FLOW_DIR)/final.v
 
 signoff:
@@ -414,7 +418,7 @@ signoff-level:
 	$(MAKE) synth synth-ihp
 	$(MAKE) picture routed-picture handoff
 	tclsh scripts/signoff_steps.tcl --verdict $(SIGNOFF_OUT)/report.json \
-	  "signoff run $(CONFIG) --out $(SIGNOFF_OUT)" \
+	  "signoff run $(CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)" \
 	  "make GRADE=$(GRADE) check-floorplan" \
 	  "make GRADE=$(GRADE) check-final-layout" \
 	  "make GRADE=$(GRADE) check-reset-x" \

@@ -188,8 +188,8 @@ floorplan. clk_sys stays at 62.5 MHz, and the port budgets are the same in
 ns.
 
 The decisions, flags and latencies are those of ``gimlet_vd`` in clk_det
-cycles. The 32-cycle lead times of configurations and pages therefore last
-381 ns at this clock instead of 421 ns. Hold each reset low for at least 128 ns and 11 clk_det cycles
-(:doc:`interface`, Resets). The figures earlier in this note (insertion
-delay, power and IR drop) are those of ``gimlet_vd``. Time and check the
-grade with its own views and constraints, built from its own layout.
+cycles. The 32-cycle lead times of configurations and pages therefore last 381
+ns at this clock instead of 421 ns. Hold each reset low for at least 128 ns
+and 11 clk_det cycles (:doc:`interface`, Resets). The figures earlier in this
+note (insertion delay, power and IR drop) are those of ``gimlet_vd``. Time and
+check the grade with its own views and constraints, built from its own layout.

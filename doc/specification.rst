@@ -583,10 +583,10 @@ Timing budgets at the slow corner
 Speed grade gimlet_vd_84
 ------------------------
 
-``gimlet_vd_84`` is the same RTL built with clk_det at 11.904 ns
-(84.005 MHz). It decides two bits, one per track, in every cycle, 168 Mb/s. clk_sys, the scan clock, the die and every pin's position
-and layer are those of release 1.0.1, so either grade fits the same place on
-the SoC floorplan.
+``gimlet_vd_84`` is the same RTL built with clk_det at 11.904 ns (84.005 MHz).
+It decides two bits, one per track, in every cycle, 168 Mb/s. clk_sys, the
+scan clock, the die and every pin's position and layer are those of release
+1.0.1, so either grade fits the same place on the SoC floorplan.
 
 The function is that of ``gimlet_vd`` cycle for cycle. Every lead time,
 window and pipeline stage counts clk_det cycles, so the first decision

@@ -6,7 +6,7 @@ package require json::write
 source [file join [file dirname [info script]] check_common.tcl]
 set name check-ihp-compare
 set trace_module $repository/tests/ihp_compare/stream_trace.sv
-set work $repository/build/verify/ihp_compare
+set work $verify_root/ihp_compare
 set timeout 1800
 
 # Clocks of each grade, at a fixed ratio in period, as clk_det and clk_sys

@@ -38,7 +38,7 @@ set name "$name at clk_det $period ns"
 puts "$name: runs with +period_ns=$period"
 
 # Keep each period's logs and trace apart
-set work $repository/build/verify/no_neighbor/clk_det_$period
+set work $verify_root/no_neighbor/clk_det_$period
 set probe $repository/tests/no_neighbor/probe.sv
 set bench $repository/tb/gimlet_vd_tb.sv
 set timeout 900
