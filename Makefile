@@ -334,7 +334,7 @@ test-ihp-compare-check: $(SYNTH_IHP_OUT)/gimlet_vd.v $(COMPARE_NETLIST)
 # record's comparison tables are written from the figures of the last
 # check-ihp-compare, which must have run on a clean checkout.
 IHP_TIMING_DIR = $(BUILD)/timing_ihp
-IHP_COMPARE_FIGURES = $(VERIFY_DIR)/ihp_compare/figures.json
+IHP_COMPARE_FIGURES = $(VERIFY_DIR)/ihp_compare_$(DET_PERIOD)/figures.json
 
 .PHONY: timing-ihp record-ihp-compare
 

@@ -310,7 +310,7 @@ proc commit_of {args} {
 
 # Write the figures of every run for the record
 proc write_figures {path results verdict} {
-  global repository ihp_netlist sky130_netlist ihp_name sky130_name
+  global repository ihp_netlist sky130_netlist ihp_name sky130_name period
   set rows {}
   foreach figures $results {
     set kits {}
