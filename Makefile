@@ -35,7 +35,9 @@ PLACED_NETLIST = $(FLOW_DIR)/place.v
 include tools/tools.mk
 
 # Layout inputs and results
-SYNTH_NETLIST ?= $(SYNTH_OUT)/gimlet_vd.v
+# The netlist is set, not defaulted, because it is exported: a grade's make
+# called from another grade's would otherwise inherit that grade's netlist.
+SYNTH_NETLIST = $(SYNTH_OUT)/gimlet_vd.v
 SDC_FILE ?= constraints/func.sdc
 STAMPS = $(FLOW_DIR)/stamps
 LOGS = $(FLOW_DIR)/logs
