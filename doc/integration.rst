@@ -188,8 +188,28 @@ floorplan. clk_sys stays at 62.5 MHz, and the port budgets are the same in
 ns.
 
 The decisions, flags and latencies are those of ``gimlet_vd`` in clk_det
-cycles. The 32-cycle lead times of configurations and pages therefore last 381
-ns at this clock instead of 421 ns. Hold each reset low for at least 128 ns
-and 11 clk_det cycles (:doc:`interface`, Resets). The figures earlier in this
-note (insertion delay, power and IR drop) are those of ``gimlet_vd``. Time and
-check the grade with its own views and constraints, built from its own layout.
+cycles. The 32-cycle lead times of configurations and pages therefore last
+381 ns at this clock instead of 421 ns. Hold each reset low for at least
+128 ns and 11 clk_det cycles (:doc:`interface`, Resets).
+
+The figures earlier in this note (insertion delay, power and IR drop) are
+those of ``gimlet_vd``. The grade's own are these, from its sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ss
+     - tt
+     - ff
+   * - clk_det insertion delay
+     - 3.62 ns
+     - 1.99 ns
+     - 1.32 ns
+
+On the workload the grade takes 127.1 mW, of which 72.3 mW are in the eight
+SRAMs, counted as their Liberty power plus 5.6 mW each, and its static IR
+drop is 0.42 % on the worst rail. These rest on the SRAMs' typical views and
+are estimates. Time and check the grade with its own views and constraints
+(``make GRADE=84 handoff``, in ``build/84/handoff``), built from its own
+layout.

@@ -125,6 +125,51 @@ of each run stands beside this table.
      - 0
      - 0
      - 2,156,637
+   * - ``place_84_0``
+     - 524e1a8
+     - clock tree, 84 MHz grade (then routed, timing checks only)
+     - +0.377
+     - 0
+     - +0.109
+     - n/a
+     - 0
+     - 2,164,196
+   * - ``signoff_84_1``
+     - c57c277
+     - sign-off of the grade (FAIL, 25 passed; old cases)
+     - +0.822
+     - 0
+     - +0.123
+     - 0
+     - 0
+     - 2,160,080
+   * - ``signoff_84_2``
+     - 4f6a047
+     - sign-off of the grade (PASS, but laid out from the 76 MHz netlist)
+     - +0.450
+     - 0
+     - +0.124
+     - 0
+     - 0
+     - n/a
+   * - ``signoff_7``
+     - 4f6a047
+     - sign-off of ``gimlet_vd`` (PASS, 29 passed, record written)
+     - +0.688
+     - 0
+     - +0.124
+     - 0
+     - 0
+     - 2,156,637
+   * - ``signoff_84_3``
+     - f1869af
+     - sign-off of the grade (PASS, 29 passed, record written)
+     - +0.822
+     - 0
+     - +0.123
+     - 0
+     - 0
+     - 2,160,080
    * - ``ihp_reference``
      - 40e4733
      - IHP synthesis (reference, in ``signoff_5``)
@@ -147,6 +192,7 @@ record.
 Records of checks that are not layout runs stand beside them as well:
 ``mutants.rst`` (mutant survivors of both draws), ``delay_age_assertion.rst``
 (the delay-line age assertion), ``no_neighbor.rst`` (the no-neighbor step
-after a clk_sys reset, release 1.0.1), ``bench_two_periods.rst`` (the bench
+after a clk_sys reset, release 1.0.1), ``cts_84.rst`` (clock tree variants
+of the grade), ``bench_two_periods.rst`` (the bench
 cases at both grades' clk_det periods), ``limiting_paths.rst`` and
 ``trial_synthesis.rst``.
