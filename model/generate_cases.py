@@ -116,6 +116,7 @@ class Scenario:
         self.pulses = []
         self.commit_checks = []
         self.drop_checks = []
+        self.unneeded_checks = []
         self.check_first_start = []
 
     # Port lines
@@ -963,6 +964,25 @@ def run_reset_cross():
             scenario.emit(probe)
             probe.number = number
             scenario.expect(probe, kind == "configuration")
+
+    # Reset clk_sys, which leaves the segment number unknown and no
+    # configuration to send again, then hand over page 0 of the next segment
+    # before the configuration that numbers it. No page is needed when the
+    # page arrives, so it is freed unread, and the segment runs without its
+    # neighbor although its configuration names the page's segment.
+    number += 1
+    scenario.pulse("sys", scenario.now(), RESET_LINES)
+    scenario.idle(RESET_LINES + 60)
+    unneeded = scenario.plan(steps, 0, 9)
+    end = scenario.send_page(unneeded, number, begin=scenario.now())
+    scenario.idle(scenario.taken_line(end) - scenario.now() + 60)
+    scenario.send_configuration(default_configuration(segment_length=steps, segment_number=number),
+                                begin=scenario.now())
+    scenario.idle(200)
+    scenario.emit(unneeded)
+    unneeded.number = number
+    scenario.expect(unneeded, False)
+    scenario.unneeded_checks.append((number, 0))
     tail = scenario.plan(0, PADDING)
     scenario.emit(tail, start=False)
     scenario.idle(8)
@@ -1331,6 +1351,16 @@ def check_drops(scenario, base):
             raise ModelError(f"{scenario.name}: link drop intended at line {drop_line}, seen at {near}")
 
 
+def check_unneeded(scenario, base, period):
+    """Each page that the case hands over while no page is needed is freed unread in the cycle it arrives."""
+    for segment, page in scenario.unneeded_checks:
+        arrivals = [line for kind, line, tag in base.transfers if kind == "bank" and tag[:2] == (segment, page)]
+        freed = [line for line, *tag in base.unneeded_frees if tuple(tag) == (segment, page)]
+        if not arrivals or arrivals[-1] not in freed:
+            raise ModelError(f"{scenario.name}: page {page} of segment {segment:#05x} arrives at lines {arrivals} "
+                             f"and is freed while no page is needed at {freed}, at clk_det {period} ns")
+
+
 def throughput_window(scenario, base):
     if not scenario.flags & 1:
         return 0, 0
@@ -1411,6 +1441,7 @@ def write_case(scenario, directory, write_files=True):
             base, exp, regions = expected_outputs(scenario, period)
             check_commits(scenario, base, period)
             check_drops(scenario, base)
+            check_unneeded(scenario, base, period)
             check_run(scenario, base, period)
         except ModelError as error:
             text = str(error)

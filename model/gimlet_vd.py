@@ -331,6 +331,9 @@ class Detector:
             if held.state == "use":
                 continue
             if needed is None:
+                # No page is needed while the segment number is unknown and
+                # no pending configuration sets it: the page is freed unread
+                self.model.unneeded_frees.append((line, held.segment, held.page))
                 self.free(held, line)
                 continue
             order = self.compare((held.segment, held.page), needed)
@@ -641,6 +644,7 @@ class GimletVD:
         self.events = []
         self.segments = []
         self.transfers = []
+        self.unneeded_frees = []
         self.stream_log = []
         self.detector = Detector(self)
         self.detector_events = {}
