@@ -967,14 +967,16 @@ def run_reset_cross():
 
     # Reset clk_sys, which leaves the segment number unknown and no
     # configuration to send again, then hand over page 0 of the next segment
-    # before the configuration that numbers it. No page is needed when the
-    # page arrives, so it is freed unread, and the segment runs without its
-    # neighbor although its configuration names the page's segment.
+    # twice, into each bank, before the configuration that numbers it. No
+    # page is needed when they arrive, so both are freed unread, and the
+    # segment runs without its neighbor although its configuration names the
+    # page's segment.
     number += 1
     scenario.pulse("sys", scenario.now(), RESET_LINES)
     scenario.idle(RESET_LINES + 60)
     unneeded = scenario.plan(steps, 0, 9)
     end = scenario.send_page(unneeded, number, begin=scenario.now())
+    end = scenario.send_page(unneeded, number, begin=end + 1)
     scenario.idle(scenario.taken_line(end) - scenario.now() + 60)
     scenario.send_configuration(default_configuration(segment_length=steps, segment_number=number),
                                 begin=scenario.now())
@@ -1352,13 +1354,14 @@ def check_drops(scenario, base):
 
 
 def check_unneeded(scenario, base, period):
-    """Each page that the case hands over while no page is needed is freed unread in the cycle it arrives."""
+    """Each page that the case hands over while no page is needed is freed unread from both banks."""
     for segment, page in scenario.unneeded_checks:
         arrivals = [line for kind, line, tag in base.transfers if kind == "bank" and tag[:2] == (segment, page)]
-        freed = [line for line, *tag in base.unneeded_frees if tuple(tag) == (segment, page)]
-        if not arrivals or arrivals[-1] not in freed:
+        freed = {bank: line for line, bank, *tag in base.unneeded_frees if tuple(tag) == (segment, page)}
+        if sorted(freed) != [0, 1] or not set(freed.values()) <= set(arrivals):
             raise ModelError(f"{scenario.name}: page {page} of segment {segment:#05x} arrives at lines {arrivals} "
-                             f"and is freed while no page is needed at {freed}, at clk_det {period} ns")
+                             f"and is freed while no page is needed at {freed} (bank: line), not from both "
+                             f"banks on arrival, at clk_det {period} ns")
 
 
 def throughput_window(scenario, base):

@@ -333,7 +333,7 @@ class Detector:
             if needed is None:
                 # No page is needed while the segment number is unknown and
                 # no pending configuration sets it: the page is freed unread
-                self.model.unneeded_frees.append((line, held.segment, held.page))
+                self.model.unneeded_frees.append((line, held.bank, held.segment, held.page))
                 self.free(held, line)
                 continue
             order = self.compare((held.segment, held.page), needed)
