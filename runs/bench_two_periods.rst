@@ -91,3 +91,38 @@ release 1.0.1.
 Every run holds the same number of pairs at both periods, for example
 71,908 in ``long_segment`` and 14,464 in ``reset_cross``. The netlist
 comparison itself was not run, because its netlists are built elsewhere.
+
+Page freed while none is needed
+-------------------------------
+
+Counting the reset positions of ``reset_cross`` from the line after the last
+word is taken also removed the page through which the run caught mutant 24 of
+the first draw, a page that arrived in bank 1 while no page was needed and
+whose segment the configuration sent again then named. The mutant survived
+(see Mutant survivors).
+The run now ends with ``rst_sys_n`` and two copies of page 0 of the next
+segment, one in each bank, handed over before the configuration that numbers
+that segment. The specification frees both unread, so the segment runs
+without its neighbor, and the generator checks that both are freed as they
+arrive at both periods. ``reset_cross`` grows to 34,793 cycles and 14,764
+pairs at both periods, and the other eleven runs are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run on commit f667e5c
+     - Result
+   * - ``build/signoff/bench76``
+     - lock, design and bench pass (16 of 16 items), 152.01 Mb/s
+   * - ``build/signoff/bench84``
+     - lock, design and bench pass (16 of 16 items), 168.01 Mb/s
+   * - ``build/signoff/mut76`` (mutants and coverage)
+     - 29 of 30 and 17 of 20 caught, mutant 24 by ``reset_cross``; lines
+       100 %, branches 99.6 %
+   * - ``make check-no-neighbor-both``
+     - pass at both periods
+   * - ``python3 -m model.selfcheck``, and with ``--latitude --regenerate``
+     - 5 of 5 and 8 of 8 checks pass
+
+The netlist comparison and the gate-level simulation were not run for this
+change.

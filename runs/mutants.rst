@@ -123,6 +123,10 @@ Survivors of the first draw
        ``scan_mode ? rst_async_n : stage2``
      - killed by the directed sequence: pairs go on while ``rst_det_n`` is
        low in ``scan_mode``
+   * - 24
+     - ``rtl/neighbor_aligner.sv:102``, ``~need_valid`` stuck at 0 in
+       ``tag_stale``
+     - killed by ``reset_cross`` again, see below
    * - 93
      - ``rtl/input_stage.sv:161``, bit 5 of ``rel_next`` inverted at the hold
        input (pin B) of the saturation multiplexer
@@ -192,6 +196,25 @@ Mutant 108, survivor write enable in gaps
     is followed by another step without a gap, and every run passes that
     way. A reset inside the gap leaves the word behind, but the bank is not
     read again before its block has been written after the reset.
+
+Mutant 24, a page kept while no page is needed
+    Synthesis keeps one ``~need_valid`` inverter per bank, and the mutant
+    sticks the one of bank 1. That bank then keeps a page that arrives while
+    the segment number is unknown and no pending configuration sets it, and
+    takes the page once a configuration numbers its segment, where the
+    specification frees it unread. The former ``reset_cross`` reached this
+    with a page still being sent when clk_det was reset, which arrived in
+    bank 1 before the configuration was sent again. Counting its reset
+    positions from the line after the last word is taken (commit b4f1323)
+    removed that page, and the mutant survived the first draw (28 of 30).
+    ``reset_cross`` now ends with ``rst_sys_n`` and two copies of page 0 of
+    the next segment, one in each bank, sent before the configuration that
+    numbers it. The RTL frees both and runs the segment without its
+    neighbor, while the mutant uses the copy in bank 1 and clears
+    ``decision_no_neighbor`` on the segment's pairs. On commit f667e5c the
+    first draw gives 29 of 30 and 17 of 20, with survivors 3, 92, 93 and
+    108, line coverage 100 % (698 of 698) and branch coverage 99.6 % (267 of
+    268).
 
 Survivors of the second draw
 ----------------------------
