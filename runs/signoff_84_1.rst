@@ -37,7 +37,7 @@ checks passed, with every own check passing, but its floorplan log shows
 that the layout read ``build/synth/gimlet_vd.v``, the netlist synthesized
 for 13.157 ns::
 
-    read build/synth/gimlet_vd.v generated-by: gatesyn 0.19.0 source=058d8684d804
+    read build/synth/gimlet_vd.v
     outline: standard cells C = 314066 um2, macros M = 1738474 um2
 
 The Makefile exports the layout's netlist to the layout scripts and gave it
