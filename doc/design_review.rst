@@ -214,8 +214,8 @@ grade was built.
        cycles for each grade, and the generator fails on a reset shorter
        than 128 ns at the period that it is run for.
      - ``reset_det``, ``reset_sys``, ``reset_order`` and ``reset_cross`` at
-       both periods on the RTL and the netlists (``signoff_7``,
-       ``signoff_84_3``); the generator's short-reset test
+       both periods on the RTL and the netlists (``signoff_8``,
+       ``signoff_84_4``); the generator's short-reset test
    * - SG2
      - The plan's fix for the ACS recursion at 84 MHz, a carry-save compare,
        was already in ``acs_cell``, so the grade had no fix for its main
@@ -224,7 +224,7 @@ grade was built.
      - A carry-select add and compare was planned, to be made only if the
        grade's limiting paths show the recursion short, and then proven
        equal to release 1.0.1's RTL.
-     - ``place_84_0`` and ``signoff_84_3``: the recursion meets 84 MHz with
+     - ``place_84_0`` and ``signoff_84_4``: the recursion meets 84 MHz with
        the released RTL, so the RTL is unchanged and no proof is needed
    * - SG3
      - The crossings are bounded by one clk_det period of 13.157 ns. The
@@ -238,7 +238,7 @@ grade was built.
        rounded up to 0.1 ns (6.0 ns at 84 MHz). The grade's configuration
        bounds the longest set_max_delay at 11.904 ns.
      - sign-off figure ``max_delays_ns`` = 11.904 and ``func`` setup at ss
-       in ``signoff_84_3``; ``place_84_0``
+       in ``signoff_84_4``; ``place_84_0``
    * - SG4
      - Pins were placed in regions derived from the macro boxes, so a moved
        macro or a changed netlist moves pins, and a grade with moved pins
@@ -257,3 +257,4 @@ grade was built.
      - Kept, because a failing run must stay in as a listed miss. Release
        1.1 needs SIGNOFF PASS on both levels under ``--release``.
      - ``signoff run ... --release`` on both configurations at release 1.1
+       (``release_1.1``, both SIGNOFF PASS)

@@ -170,6 +170,34 @@ of each run stands beside this table.
      - 0
      - 0
      - 2,160,080
+   * - ``signoff_8``
+     - eb67668
+     - sign-off of ``gimlet_vd``, release 1.1 (PASS, 30 of 30)
+     - +0.688
+     - 0
+     - +0.124
+     - 0
+     - 0
+     - 2,156,637
+   * - ``signoff_84_4``
+     - eb67668
+     - sign-off of ``gimlet_vd_84``, release 1.1 (PASS, 30 of 30)
+     - +0.822
+     - 0
+     - +0.123
+     - 0
+     - 0
+     - 2,160,080
+   * - ``release_1.1``
+     - eb67668
+     - release (``make signoff`` as ``signoff_8`` and ``signoff_84_4``, and
+       ``--release`` PASS on both)
+     - +0.688, +0.822
+     - 0
+     - +0.124, +0.123
+     - 0
+     - 0
+     - 2,156,637, 2,160,080
    * - ``ihp_reference``
      - 40e4733
      - IHP synthesis (reference, in ``signoff_5``)
@@ -194,5 +222,6 @@ Records of checks that are not layout runs stand beside them as well:
 (the delay-line age assertion), ``no_neighbor.rst`` (the no-neighbor step
 after a clk_sys reset, release 1.0.1), ``cts_84.rst`` (clock tree variants
 of the grade), ``bench_two_periods.rst`` (the bench
-cases at both grades' clk_det periods), ``limiting_paths.rst`` and
+cases at both grades' clk_det periods), ``release_1.1.rst``,
+``limiting_paths.rst`` and
 ``trial_synthesis.rst``.

@@ -13,27 +13,35 @@ cycles. The same RTL is synthesized for IHP SG13G2 as a reference.
 
 ![Routed layout of gimlet_vd_84](doc/layout_84.png)
 
-The picture shows the routed layout of `gimlet_vd_84` (`signoff_84_3`),
+The picture shows the routed layout of `gimlet_vd_84` (`signoff_84_4`),
 drawn by `flow/picture.tcl`; `doc/layout.png` shows that of `gimlet_vd`
-(`signoff_7`), whose routed DEF is byte for byte that of release 1.0.1.
+(`signoff_8`), whose routed DEF is byte for byte that of release 1.0.1.
 
-**Release 1.1, in preparation: both levels SIGNOFF PASS at commit f1869af.**
-`make signoff` built and signed off both levels at that commit and ended in
-SIGNOFF PASS for `gimlet_vd` (run `signoff_7`, 29 checks passed, every own
-check passing) and for `gimlet_vd_84` (run `signoff_84_3`, 29 checks passed,
-every own check passing); `record` did not apply, since those runs wrote
-`runs/signoff.csv`. The RTL is that of release 1.0.1: the grade meets
+**Release 1.1: both levels signed off, SIGNOFF PASS.** Release 1.1 is
+commit eb67668. On a fresh clone of it beside the locked specification, with
+an empty build folder, `make signoff` built and signed off both levels and
+ended in SIGNOFF PASS for `gimlet_vd` (run `signoff_8`, 30 checks passed)
+and for `gimlet_vd_84` (run `signoff_84_4`, 30 checks passed), with every own
+check of each level passing, and `signoff run --release` on that build ended
+in SIGNOFF PASS for both configurations (run `release_1.1`,
+`runs/release_1.1.rst`). The RTL is that of release 1.0.1: the grade meets
 84 MHz with it (`runs/place_84_0.rst`), so the planned RTL changes for the
 grade had no cause and were not made. What changed for the grade is the
 constraints (the detector period, the crossing bound and the scan port
 budget follow `DET_PERIOD`), the pin placement (every pin from the list of
 release 1.0.1's pins), the model and bench cases (one set for both periods,
-resets of eleven clk_det cycles) and the build of both levels.
+resets of eleven clk_det cycles) and the build of both levels. The hand-off
+views of each level (GDS, LEF with the same pins, Liberty and SPEF at three
+corners, netlist, SDC and pin order) come from `make handoff` and `make
+GRADE=84 handoff`, and `doc/integration.rst` tells an integrator how to use
+them.
 
 ## Targets and results
 
-Figures come from `signoff_7` (`gimlet_vd`) and `signoff_84_3`
-(`gimlet_vd_84`) unless a row names another run.
+Figures come from `signoff_8` (`gimlet_vd`) and `signoff_84_4`
+(`gimlet_vd_84`) of release 1.1 unless a row names another run. Their routed
+layouts are byte for byte those of `signoff_7` and `signoff_84_3`, whose
+records give the details.
 
 | Target | Specification | `gimlet_vd` | `gimlet_vd_84` |
 |---|---|---|---|
@@ -57,7 +65,7 @@ Figures come from `signoff_7` (`gimlet_vd`) and `signoff_84_3`
 | SRAM read paths, half cycle | not a target | +4.16 ns, growth factor 13.4 (estimate) | +3.79 ns, growth factor 9.9 (estimate) |
 | DRC, LVS | kit deck, no waiver | 0 markers, clean | 0 markers, clean |
 | Coverage | 90 % lines and branches | 100 %, 99.6 % | 100 %, 99.6 % |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 |
 | Port requirement 1 | kit mapping only in wrappers | only `rtl/kit/sky130` and `rtl/kit/ihp` differ | the same RTL |
 | Port requirement 2 | IHP and sky130 netlists give the same streams and latency | IHP synthesized and sky130 routed netlists identical on all 12 runs, 1034 clk_det cycles to the first decision | the same at 11.904 ns |
 | Hand-off constraints | stand alone | port slack equal to flat timing within 0.0001 ns | the same |
@@ -65,32 +73,32 @@ Figures come from `signoff_7` (`gimlet_vd`) and `signoff_84_3`
 Figures on SRAM paths, power and IR drop rest on the SRAMs' typical-only
 models and are estimates. The `gimlet_vd` figures of the ACS recursion, the
 ports and the SRAM reads are those of `runs/limiting_paths.rst`, whose
-layout `signoff_7` reproduced byte for byte.
+layout `signoff_8` reproduced byte for byte.
 
 ## Closed and open
 
-Closed: every sign-off check and every target of both levels, at commit
-f1869af (`signoff_7`, `signoff_84_3`). The project's own checks passed for
-each level in the same runs: the floorplan check with every pin against the
-release 1.0.1 list, the four-state reset simulation, the no-neighbor probe
-at the level's period, the scan shift through all eight chains of the
-routed netlist, the IHP against sky130 routed netlist comparison, and the
-hand-off view and constraint check. `signoff/pending` is not present.
+Closed: every sign-off check and every target of both levels, and release
+1.1 (`signoff_8`, `signoff_84_4`, `release_1.1`). The project's own checks
+passed for each level in the same run: the floorplan check with every pin
+against the release 1.0.1 list, the four-state reset simulation, the
+no-neighbor probe at the level's period, the scan shift through all eight
+chains of the routed netlist, the IHP against sky130 routed netlist
+comparison, and the hand-off view and constraint check. `signoff/pending` is
+not present.
 
-Open: release 1.1 itself, `make signoff` on a fresh clone and `signoff run
---release` on both configurations. The placed cell count of both grades is
+Open: nothing against the targets. The placed cell count of both grades is
 below the plan's estimate of about 36,000, with CROSS_TAPS already at its
 largest value, 3 (`runs/trial_synthesis.rst`).
 
 Known weaknesses, found by reasoning or by a probe and left as they are:
 
 - Mutant survivors. Of the first draw, an inverted `~seg_start` in the
-  aligner's advance, `~need_valid` stuck at 0 in the aligner's stale-tag
-  term (caught by `reset_cross` before the cases were regenerated for both
-  periods), a page age without reset, bit 5 of the segment count once it has
-  saturated at 2^20 steps, and a survivor write enable stuck on in gaps
-  survive. `runs/mutants.rst` gives each argument; none was answered by a
-  change of the design.
+  aligner's advance, a page age without reset, bit 5 of the segment count
+  once it has saturated at 2^20 steps, and a survivor write enable stuck on
+  in gaps survive. `runs/mutants.rst` gives each argument; none was answered
+  by a change of the design. The second draw was not run again on the
+  cases of release 1.1. One draw's mutant can sit in one of the two per-bank
+  copies of an aligner line, so a case that uses only one bank can miss it.
 - The IHP reference netlist is not laid out. OpenSTA finds hold misses at
   its SRAM inputs and reset recovery misses that only a layout with reset
   trees and hold repair would close (`runs/ihp_reference.rst`). Both
