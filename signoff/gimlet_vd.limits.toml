@@ -81,3 +81,8 @@ min = 152.0
 figure = "die_area_um2"
 min = 4640000
 max = 4670000
+
+# workload power at least 10 % below release 1.1's 115.2 mW, SRAM allowance included
+[[goal]]
+figure = "power_mw"
+max = 103.6

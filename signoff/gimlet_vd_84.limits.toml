@@ -86,3 +86,8 @@ min = 168.0
 figure = "die_area_um2"
 min = 4640000
 max = 4670000
+
+# workload power at least 10 % below release 1.1's 127.1 mW, SRAM allowance included
+[[goal]]
+figure = "power_mw"
+max = 114.4
