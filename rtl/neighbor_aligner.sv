@@ -373,6 +373,18 @@ module neighbor_aligner (
       word2 <= rd_data[bank];
     end
 
+    // Capture exactly at the edge after a read of the bank, unless a reset
+    // or a lost window drops it
+    edge_check #(
+      .ON_ACCESS    (1'b0),
+      .AFTER_ACCESS (1'b1)
+    ) u_capture_edges (
+      .clk       (clk),
+      .gated_clk (top_clk),
+      .access    (rd_en_reg),
+      .discard   (!rst_n || lose[bank])
+    );
+
     assign low_enable = (cap_reg & ~ready_reg) | word_change[bank];
 
     clock_gate u_low_gate (

@@ -102,6 +102,18 @@ module sample_delay (
       sample <= {dl_rd_data_a, dl_rd_data_b};
     end
 
+    // Capture exactly at the edge after a read with this parity, unless a
+    // reset drops it
+    edge_check #(
+      .ON_ACCESS    (1'b0),
+      .AFTER_ACCESS (1'b1)
+    ) u_capture_edges (
+      .clk       (clk),
+      .gated_clk (capture_clk[parity]),
+      .access    (dl_rd_en && write_address[0] == 1'(parity)),
+      .discard   (!rst_n)
+    );
+
     assign captured_sample[parity] = sample;
   end
 

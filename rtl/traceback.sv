@@ -119,6 +119,18 @@ module traceback (
       word <= read_data[slot / 2];
     end
 
+    // Capture exactly at the edge after a read of the bank with this parity,
+    // unless a reset drops it
+    edge_check #(
+      .ON_ACCESS    (1'b0),
+      .AFTER_ACCESS (1'b1)
+    ) u_capture_edges (
+      .clk       (clk),
+      .gated_clk (capture_clk[slot]),
+      .access    (surv_rd_en[slot / 2] && write_address[0] == 1'(slot % 2)),
+      .discard   (!rst_n)
+    );
+
     assign capture_word[slot] = word;
   end
 

@@ -27,11 +27,44 @@ module sram_2p #(
   assign write_word = MACRO_BITS'(wr_data);
   assign rd_data = read_word[BITS-1:0];
 
+  // Port clock gates
+  // Each port clock runs in the cycle of an access and in the cycle after
+  // it. The macro latches its chip select at the clock edge and keeps the
+  // selected row open while the clock stays low, so the deselected edge
+  // after an access is needed to close the row before the other port can
+  // write it.
+  logic wr_en_last;
+  logic rd_en_last;
+  logic wr_gated_clk;
+  logic rd_gated_clk;
+
+  always_ff @(posedge wr_clk) begin
+    wr_en_last <= wr_en;
+  end
+
+  always_ff @(posedge rd_clk) begin
+    rd_en_last <= rd_en;
+  end
+
+  clock_gate u_wr_gate (
+    .clk         (wr_clk),
+    .enable      (wr_en || wr_en_last),
+    .test_enable (1'b0),
+    .gated_clk   (wr_gated_clk)
+  );
+
+  clock_gate u_rd_gate (
+    .clk         (rd_clk),
+    .enable      (rd_en || rd_en_last),
+    .test_enable (1'b0),
+    .gated_clk   (rd_gated_clk)
+  );
+
   // Port A writes only and port B reads only. DLY is tied high as the kit
   // requires, and the BIST inputs are held off.
   if (WORDS == 256 && BITS == 32) begin : g_256x32
     RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
-      .A_CLK       (wr_clk),
+      .A_CLK       (wr_gated_clk),
       .A_MEN       (wr_en),
       .A_WEN       (wr_en),
       .A_REN       (1'b0),
@@ -48,7 +81,7 @@ module sram_2p #(
       .A_BIST_ADDR ({ADDR_BITS{1'b0}}),
       .A_BIST_DIN  ({MACRO_BITS{1'b0}}),
       .A_BIST_BM   ({MACRO_BITS{1'b0}}),
-      .B_CLK       (rd_clk),
+      .B_CLK       (rd_gated_clk),
       .B_MEN       (rd_en),
       .B_WEN       (1'b0),
       .B_REN       (rd_en),
@@ -68,7 +101,7 @@ module sram_2p #(
     );
   end else if (WORDS == 512 && BITS == 32) begin : g_512x32
     RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
-      .A_CLK       (wr_clk),
+      .A_CLK       (wr_gated_clk),
       .A_MEN       (wr_en),
       .A_WEN       (wr_en),
       .A_REN       (1'b0),
@@ -85,7 +118,7 @@ module sram_2p #(
       .A_BIST_ADDR ({ADDR_BITS{1'b0}}),
       .A_BIST_DIN  ({MACRO_BITS{1'b0}}),
       .A_BIST_BM   ({MACRO_BITS{1'b0}}),
-      .B_CLK       (rd_clk),
+      .B_CLK       (rd_gated_clk),
       .B_MEN       (rd_en),
       .B_WEN       (1'b0),
       .B_REN       (rd_en),
@@ -105,7 +138,7 @@ module sram_2p #(
     );
   end else if (WORDS == 1024 && BITS == 8) begin : g_1024x8
     RM_IHPSG13_2P_1024x16_c2_bm_bist u_macro (
-      .A_CLK       (wr_clk),
+      .A_CLK       (wr_gated_clk),
       .A_MEN       (wr_en),
       .A_WEN       (wr_en),
       .A_REN       (1'b0),
@@ -122,7 +155,7 @@ module sram_2p #(
       .A_BIST_ADDR ({ADDR_BITS{1'b0}}),
       .A_BIST_DIN  ({MACRO_BITS{1'b0}}),
       .A_BIST_BM   ({MACRO_BITS{1'b0}}),
-      .B_CLK       (rd_clk),
+      .B_CLK       (rd_gated_clk),
       .B_MEN       (rd_en),
       .B_WEN       (1'b0),
       .B_REN       (rd_en),
@@ -151,5 +184,21 @@ module sram_2p #(
   endproperty
 
   assert property (no_same_address);
+
+  // Port clock edges at the macro: one in every cycle with an access and
+  // one in the cycle after it, and none in any other cycle
+  edge_check u_wr_edges (
+    .clk       (wr_clk),
+    .gated_clk (wr_gated_clk),
+    .access    (wr_en),
+    .discard   (1'b0)
+  );
+
+  edge_check u_rd_edges (
+    .clk       (rd_clk),
+    .gated_clk (rd_gated_clk),
+    .access    (rd_en),
+    .discard   (1'b0)
+  );
 
 endmodule

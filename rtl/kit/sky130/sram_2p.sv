@@ -14,47 +14,80 @@ module sram_2p #(
   output logic [BITS-1:0]          rd_data
 );
 
+  // Port clock gates
+  // Each port clock runs in the cycle of an access and in the cycle after
+  // it. The macro latches its chip select at the clock edge and keeps the
+  // selected row open while the clock stays low, so the deselected edge
+  // after an access is needed to close the row before the other port can
+  // write it.
+  logic wr_en_last;
+  logic rd_en_last;
+  logic wr_gated_clk;
+  logic rd_gated_clk;
+
+  always_ff @(posedge wr_clk) begin
+    wr_en_last <= wr_en;
+  end
+
+  always_ff @(posedge rd_clk) begin
+    rd_en_last <= rd_en;
+  end
+
+  clock_gate u_wr_gate (
+    .clk         (wr_clk),
+    .enable      (wr_en || wr_en_last),
+    .test_enable (1'b0),
+    .gated_clk   (wr_gated_clk)
+  );
+
+  clock_gate u_rd_gate (
+    .clk         (rd_clk),
+    .enable      (rd_en || rd_en_last),
+    .test_enable (1'b0),
+    .gated_clk   (rd_gated_clk)
+  );
+
   // Port 0 writes only and port 1 reads only. Read data appears after the
   // falling edge and turns unknown just after the next rising edge, so the
   // caller must capture it exactly at that edge.
   if (WORDS == 256 && BITS == 32) begin : g_256x32
     sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
-      .clk0   (wr_clk),
+      .clk0   (wr_gated_clk),
       .csb0   (~wr_en),
       .web0   (1'b0),
       .wmask0 (4'hf),
       .addr0  (wr_addr),
       .din0   (wr_data),
       .dout0  (),
-      .clk1   (rd_clk),
+      .clk1   (rd_gated_clk),
       .csb1   (~rd_en),
       .addr1  (rd_addr),
       .dout1  (rd_data)
     );
   end else if (WORDS == 512 && BITS == 32) begin : g_512x32
     sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
-      .clk0   (wr_clk),
+      .clk0   (wr_gated_clk),
       .csb0   (~wr_en),
       .web0   (1'b0),
       .wmask0 (4'hf),
       .addr0  (wr_addr),
       .din0   (wr_data),
       .dout0  (),
-      .clk1   (rd_clk),
+      .clk1   (rd_gated_clk),
       .csb1   (~rd_en),
       .addr1  (rd_addr),
       .dout1  (rd_data)
     );
   end else if (WORDS == 1024 && BITS == 8) begin : g_1024x8
     sky130_sram_1kbyte_1rw1r_8x1024_8 u_macro (
-      .clk0   (wr_clk),
+      .clk0   (wr_gated_clk),
       .csb0   (~wr_en),
       .web0   (1'b0),
       .wmask0 (1'b1),
       .addr0  (wr_addr),
       .din0   (wr_data),
       .dout0  (),
-      .clk1   (rd_clk),
+      .clk1   (rd_gated_clk),
       .csb1   (~rd_en),
       .addr1  (rd_addr),
       .dout1  (rd_data)
@@ -70,5 +103,21 @@ module sram_2p #(
   endproperty
 
   assert property (no_same_address);
+
+  // Port clock edges at the macro: one in every cycle with an access and
+  // one in the cycle after it, and none in any other cycle
+  edge_check u_wr_edges (
+    .clk       (wr_clk),
+    .gated_clk (wr_gated_clk),
+    .access    (wr_en),
+    .discard   (1'b0)
+  );
+
+  edge_check u_rd_edges (
+    .clk       (rd_clk),
+    .gated_clk (rd_gated_clk),
+    .access    (rd_en),
+    .discard   (1'b0)
+  );
 
 endmodule
