@@ -52,7 +52,7 @@ SRAM_MASTERS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256
 VIEW_SOURCES = $(foreach master,$(SRAM_MASTERS),$(SRAM_KIT)/lef/$(master).lef $(SRAM_KIT)/lib/$(master)_TT_1p8V_25C.lib)
 FLOORPLAN_SCRIPTS = flow/config.tcl flow/netlist.tcl flow/floorplan.tcl flow/scan.tcl flow/macros.tcl \
   flow/fence.tcl flow/pdn.tcl flow/pins.tcl flow/release_pins.csv scripts/def_pins.tcl
-PLACE_SCRIPTS = flow/config.tcl flow/netlist.tcl flow/place.tcl flow/scan.tcl
+PLACE_SCRIPTS = flow/config.tcl flow/netlist.tcl flow/place.tcl flow/scan.tcl flow/reset_tree.tcl
 
 # Content stamps
 # A stage runs again only when the content of its inputs changes. Its stamp

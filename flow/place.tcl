@@ -35,6 +35,7 @@ save_stage global_place
 # Stitch the scan chains by location
 set SCAN_STEP stitch
 source $FLOW_ROOT/flow/scan.tcl
+source $FLOW_ROOT/flow/reset_tree.tcl
 global_connect
 save_stage scan
 
