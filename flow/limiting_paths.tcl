@@ -223,6 +223,32 @@ foreach inst $srams {
     [get_full_name $inst] $capture $start_name $end_name
 }
 
+# SRAM inputs and port clock gates, by instance
+# Each macro's inputs are judged for hold, and the enable of each of its
+# port clock gates for setup, since the gates sit ahead of the macro's
+# clock pins.
+foreach inst $srams {
+  set name [get_full_name $inst]
+  set inputs [get_pins -of $inst -filter "direction == input"]
+  set ends [find_timing_paths -path_delay min -to $inputs -group_path_count 1 -sort_by_slack]
+  if {![llength $ends]} {
+    fail "no hold path into $name"
+  }
+  emit sram_hold {*}[path_fields [lindex $ends 0]]
+  regexp {^(u_[a-z_0-9]+)\.} $name -> wrapper
+  foreach port {wr rd} {
+    set enable [get_pins -quiet $wrapper.u_${port}_gate.u_cell/GATE]
+    if {![llength $enable]} {
+      fail "no clock gate on the $port port of $name"
+    }
+    set ends [find_timing_paths -path_delay max -to $enable -group_path_count 1]
+    if {![llength $ends]} {
+      fail "no setup path to the $port gate of $name"
+    }
+    emit gate_setup {*}[path_fields [lindex $ends 0]]
+  }
+}
+
 # Worst port path of each interface, setup and hold
 set interfaces {
   samples      input  {sample_valid sample_start sample_a* sample_b*}
