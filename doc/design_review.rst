@@ -258,3 +258,77 @@ grade was built.
        1.1 needs SIGNOFF PASS on both levels under ``--release``.
      - ``signoff run ... --release`` on both configurations at release 1.1
        (``release_1.1``, both SIGNOFF PASS)
+
+Power recovery, release 1.2
+---------------------------
+
+The plan of release 1.2 was reviewed once against release 1.1's layout and
+sign-off reports, before any measure was built. Each finding below changed the
+plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PR1
+     - Gating every register that keeps its value in most steps picks the
+       expected table (648 flip-flops, loaded in every step by release 1.1).
+       Its only useful enable is a change of a tap, which release 1.1 lacks,
+       so an equivalence check with gates taken as enables cannot close.
+       After reset the table is 0 while the taps reset to nonzero values, so
+       a table gated on tap changes alone would stay 0 and every branch
+       metric would differ.
+     - major
+     - A register with a load condition is gated by that condition. A
+       register loaded in every step may be gated only by an enable that is
+       high whenever its next value can differ (for the table: any tap
+       change, a configuration load and the first step after each reset),
+       proven by a sequential equivalence check from reset against release
+       1.1's RTL.
+     - the register-gating table of ``runs/power_0.rst``; the reset runs of
+       the locked bench at both periods (``reset_det``, ``reset_sys``,
+       ``reset_cross``, ``reset_order``)
+   * - PR2
+     - The macro latches its chip select on the port clock and keeps the row
+       open while the clock is low. A gate that passes only the access edges
+       leaves the last row of a read open while the gated clock rests low,
+       and port 0 can then write that row (the decode reads row 0 of a
+       survivor bank in the last step of a block, and port 0 writes row 0 of
+       that bank in the next step). The macro's model and the same-address
+       assertion do not show it.
+     - major
+     - Each port clock gate is enabled in the access cycle and in the cycle
+       after it (the port enable OR that enable registered on the ungated
+       port clock), so every access is followed by a deselected edge, as in
+       release 1.1.
+     - ``edge_check`` instances ``u_wr_edges`` and ``u_rd_edges`` of every
+       ``sram_2p`` in every bench run of both levels; ``make
+       test-sram-gate-check`` (a copy without the deselected edge fails);
+       the SRAM power per port before and after in ``runs/signoff_9.rst``
+       and ``runs/signoff_84_5.rst``
+   * - PR3
+     - The wrapper sees only clocks, enables, addresses and read data. The
+       capture registers are in ``traceback``, ``sample_delay`` and
+       ``neighbor_aligner``, so the rule that a read's data is captured at
+       the edge after the read cannot be asserted in the wrapper.
+     - minor
+     - The wrapper asserts its edge rule (PR2). An ``edge_check`` at each
+       capture register asserts that it is clocked exactly at the edge after
+       a read of its bank, unless a reset or a lost neighbor window drops
+       the read.
+     - the ``u_capture_edges`` assertions in every bench run of both
+       levels; ``make test-sram-gate-check`` (a copy that captures one edge
+       late fails)
+   * - PR4
+     - A goal of 103.7 mW for ``gimlet_vd`` passes 103.69 mW, which is only
+       9.99 % below release 1.1's 115.207 mW.
+     - minor
+     - The goal is 103.6 mW, 90 % of 115.207 mW rounded down. The grade's
+       goal of 114.4 mW lies below 90 % of 127.13 mW and stays.
+     - the ``power_mw`` goal in the sign-off of ``gimlet_vd``
+       (``signoff_9``) and of ``gimlet_vd_84`` (``signoff_84_5``)
