@@ -244,6 +244,30 @@ register would be overwritten when two reads in consecutive steps are followed
 by a gap. The neighbor reads are at most one per 32 steps per bank and need one
 capture register.
 
+SRAM port clocks
+~~~~~~~~~~~~~~~~
+
+Each port clock of each macro passes through a clock gate of the kit in
+``sram_2p``, so that a port draws clock power only where it is used. The
+gate is enabled in every cycle with an access on its port and in the cycle
+after it: its enable is the port enable OR that enable registered on the
+ungated port clock. The macro latches its chip select at the clock edge and
+keeps the selected row open while the clock is low, so the deselected edge
+after every access closes the row, as it did when the ports were clocked in
+every cycle. Without it the row of the last read would stay open while the
+gated clock rests low, and a write of the same row on the other port could
+disturb it. Read data is still captured at the rising edge after the read,
+which the gate passes, and no register samples a macro output in a cycle in
+which its port clock was gated.
+
+The same gating is in the IHP wrapper, so the RTL above the wrappers is the
+same for both kits. The gated SRAM clock pins are sinks of the same clock
+trees as the registers, balanced through their gates. Two assertions check
+the rule in every simulation of the RTL: at each macro, an edge in every
+cycle with an access and in the cycle after it and in no other cycle, and
+at each capture register, an edge exactly in the cycle after a read of its
+bank, unless a reset or a lost neighbor window drops that read.
+
 Delay lines
 ~~~~~~~~~~~
 
