@@ -433,5 +433,14 @@ signoff-level:
 
 .PHONY: signoff signoff-level
 
+# Power breakdown of a sign-off run folder, also written as tables to
+# $(BUILD)/power
+SIGNOFF_RUN ?= $(SIGNOFF_OUT)
+
+.PHONY: power-breakdown
+
+power-breakdown:
+	python3 scripts/power_breakdown.py $(SIGNOFF_RUN) --rst $(BUILD)/power/$(notdir $(SIGNOFF_RUN)).rst
+
 clean-flow:
 	rm -rf $(FLOW_DIR)

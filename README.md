@@ -149,6 +149,7 @@ Verilator, SymbiYosys with Yosys's slang frontend, Python 3 and the
 | `make check-no-neighbor`, `make test-no-neighbor-check` | the probe that compares every pair's `decision_no_neighbor` with the neighbor term of its own step on all bench runs of the RTL and traces each link drop, and the flowing-drop cases failing on RTL copies whose flag rises one pair late or early |
 | `make test-delay-age-check` | shows the delay-line age assertion firing on a copy of the RTL that writes a step early |
 | `make prove-header-ready`, `make test-header-ready-proof` | the proof that a free bank is open and no configuration transfer is in flight at every packet header (SymbiYosys), and the same property failing with resets shorter than the specification allows |
+| `make power-breakdown SIGNOFF_RUN=...` | the power of a sign-off run folder by group, unit, SRAM port, clock, repair cell and register gating (`runs/power_0.rst`) |
 | `make signoff` | rebuilds both levels from clean build folders, one after the other, and runs the whole sign-off and the own checks of each |
 | `GRADE=84` | on any target above, works on `gimlet_vd_84` in `build/84` instead of `gimlet_vd` in `build` |
 | `make check-no-neighbor-both` | the no-neighbor probe at both periods |
