@@ -198,6 +198,16 @@ of each run stands beside this table.
      - 0
      - 0
      - 2,156,637, 2,160,080
+   * - ``power_0``
+     - eb67668
+     - power breakdown of ``signoff_8`` and ``signoff_84_4`` on the workload
+       (no new run, 115.2 and 127.1 mW)
+     - +0.688, +0.822
+     - 0
+     - +0.124, +0.123
+     - 0
+     - 0
+     - 2,156,637, 2,160,080
    * - ``ihp_reference``
      - 40e4733
      - IHP synthesis (reference, in ``signoff_5``)
