@@ -289,6 +289,7 @@ SIGNOFF_CI = build/signoff/ci
 ci: tools-check
 	signoff run signoff/gimlet_vd.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_CI)/function
 	signoff run signoff/gimlet_vd_84.toml --only lock,design,bench --out $(SIGNOFF_CI)/function_84
+	$(MAKE) GRADE=76 test-sram-gate-check
 	$(MAKE) GRADE=76 ci-layout test-floorplan-check
 	$(MAKE) GRADE=84 ci-layout
 	@echo "ci: all landing checks passed"
@@ -310,7 +311,7 @@ VERIFY_DIR = $(BUILD)/verify
 CHECK_SCRIPT = SIMULATE="$(SIM_CHECK)" VERIFY_DIR=$(VERIFY_DIR) tclsh
 
 .PHONY: check-reset-x check-scan-shift check-ihp-compare test-reset-x-check test-scan-shift-check test-ihp-compare-check \
-  test-delay-age-check
+  test-delay-age-check test-sram-gate-check
 
 check-reset-x:
 	$(CHECK_SCRIPT) scripts/check_reset_x.tcl $(RTL_FILES)
@@ -350,6 +351,11 @@ record-ihp-compare:
 # The delay-line age assertion of the RTL, on a copy with the write a step early
 test-delay-age-check:
 	$(CHECK_SCRIPT) tests/delay_age/run.tcl $(RTL_FILES)
+
+# The SRAM port edge and capture edge assertions, on a copy whose port gates
+# drop the deselected edge and on one that captures a survivor word late
+test-sram-gate-check:
+	$(CHECK_SCRIPT) tests/sram_gate/run.tcl $(RTL_FILES)
 
 # No-neighbor flag: the probe on every bench run of the RTL, and the
 # flowing-drop cases on copies whose flag rises one pair late or early

@@ -137,7 +137,7 @@ Verilator, SymbiYosys with Yosys's slang frontend, Python 3 and the
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: function sign-off of `gimlet_vd` (lock, design, bench, mutants, coverage) and of `gimlet_vd_84` (lock, design, bench), then for each level synthesis, floorplan and placement with their checks, early sign-off of the placed layout and equivalence of the placed netlist |
+| `make ci` | the landing checks: function sign-off of `gimlet_vd` (lock, design, bench, mutants, coverage) and of `gimlet_vd_84` (lock, design, bench), the SRAM edge assertion test, then for each level synthesis, floorplan and placement with their checks, early sign-off of the placed layout and equivalence of the placed netlist |
 | `make bench` | the testbench on the RTL, through `signoff` |
 | `make synth`, `make synth-ihp` | sky130 and IHP netlists |
 | `make floorplan place cts route finish` | the layout stages, each saved in `build/flow` |
@@ -148,6 +148,7 @@ Verilator, SymbiYosys with Yosys's slang frontend, Python 3 and the
 | `make timing-ihp`, `make record-ihp-compare` | OpenSTA timing of the IHP reference netlist, and the comparison tables of `runs/ihp_reference.rst` from the last `make check-ihp-compare` |
 | `make check-no-neighbor`, `make test-no-neighbor-check` | the probe that compares every pair's `decision_no_neighbor` with the neighbor term of its own step on all bench runs of the RTL and traces each link drop, and the flowing-drop cases failing on RTL copies whose flag rises one pair late or early |
 | `make test-delay-age-check` | shows the delay-line age assertion firing on a copy of the RTL that writes a step early |
+| `make test-sram-gate-check` | shows the SRAM port edge assertions firing on a copy whose port gates drop the deselected edge, and the capture edge assertion firing on a copy that captures a survivor word one edge late |
 | `make prove-header-ready`, `make test-header-ready-proof` | the proof that a free bank is open and no configuration transfer is in flight at every packet header (SymbiYosys), and the same property failing with resets shorter than the specification allows |
 | `make signoff` | rebuilds both levels from clean build folders, one after the other, and runs the whole sign-off and the own checks of each |
 | `GRADE=84` | on any target above, works on `gimlet_vd_84` in `build/84` instead of `gimlet_vd` in `build` |
