@@ -402,6 +402,43 @@ Scan shift is left out (``scan_en`` is held at 0), the clock gates are black
 boxes, since no register in the cone of either property has a gated clock,
 and no netlist was proved.
 
+The proof was not run again for release 1.1. On release 1.2's RTL the first
+run stopped at elaboration, because the neighbor aligner now holds the
+capture edge assertion, which the proof did not read::
+
+    neighbor_aligner.sv:378:5: error: unknown module 'edge_check'
+
+The proof now reads ``edge_check`` as a black box
+(``tests/header_ready/edge_check.sv``), as it does the clock gates. The
+checker drives nothing, and its own assertion would fail on the free
+outputs of those gates. With that change every task passed on three cores,
+in 3.2 minutes for the whole target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Release 1.2 RTL
+     - Time
+   * - ``header_func``
+     - proved
+     - 66 s
+   * - ``header_scan``
+     - proved
+     - 20 s
+   * - ``release_func``
+     - proved
+     - 190 s
+   * - ``release_scan``
+     - proved
+     - 72 s
+   * - ``reach``
+     - reached after 34 and 73 steps
+     - 73 s
+   * - ``header_short`` (``make test-header-ready-proof``)
+     - fails at step 56, as expected
+     - 4 s
+
 Run time
 --------
 
