@@ -25,9 +25,11 @@ You repeat the draws with::
      - After them
      - After the change of the return cycle
      - With the flowing-drop cases
+     - Release 1.2
      - Survivors now
    * - first
      - 28 of 30, 17 of 20
+     - 29 of 30, 17 of 20
      - 29 of 30, 17 of 20
      - 29 of 30, 17 of 20
      - 29 of 30, 17 of 20
@@ -37,6 +39,7 @@ You repeat the draws with::
      - 28 of 30, 20 of 20
      - 28 of 30, 19 of 20
      - 28 of 30, 19 of 20
+     - 28 of 30, 19 of 20 (one set aside)
      - 2, 6, 110
 
 In the second draw the new tests leave the control figure at 20 of 20
@@ -55,6 +58,42 @@ since the RTL is unchanged, and the same ones survive, so no survivor is new
 and none called for a better test. Coverage in that run: 100 % of lines
 (698 of 698) and 99.6 % of branches (267 of 268; the one left is the
 ``else`` at ``rtl/input_stage.sv:160``, the segment count at saturation).
+
+Release 1.2
+-----------
+
+Release 1.2 gates the SRAM port clocks in ``sram_2p`` and adds the
+simulation-only ``edge_check`` in the wrappers and at the capture registers
+(``runs/edge_assertions.rst``). Both draws ran again on the RTL and bench of
+commit a6b767b, each with ``-j 3`` in its own folder, the first with
+``coverage`` added to ``--only``. They took 4.0 and 3.5 minutes. The same
+mutants survive, with the same changes, so no survivor is new and none
+called for a better test.
+
+Two mutants fall in the new wrapper logic. In the first draw, ``rd_en``
+inverted in the read gate enable of ``u_neighbor_ram0`` (6) is caught by
+``idle_start``. In the second, mutant 10 was set aside by sign-off's rule
+for changes that touch only a RAM's pins while idle, and another was drawn
+in its place::
+
+    note: all: set aside by rule, without proof, and redrawn: 10. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+
+Mutant 10 inverts ``wr_en_last`` of ``u_survivor_ram1``, so the gate passes
+the access edge but drops the deselected edge after it, the fault of design
+review PR2. The mutant check simulates the RTL without assertions, and the
+kit's SRAM model does not show the row left open, so no bench run can fail
+on it there. The bench with its assertions catches it. A copy of the RTL
+with ``wr_en_last`` inverted in every wrapper, run once on ``idle_start``
+in the simulator, ended in BENCH PASS with ``u_wr_edges`` failing in all
+eight wrappers (32,132 extra edges in idle cycles and 65 lost deselected
+edges). ``make test-sram-gate-check`` keeps that kind of fault under test,
+on a copy whose gates drop every deselected edge.
+
+No mutant can be drawn inside ``edge_check``. Its logic loads only its
+assertion, and the mutant check reads the RTL without assertions, so its
+netlist holds no part of the checker. Coverage on the same run: 100 % of lines
+(720 of 720) and 99.6 % of branches (270 of 271). The branch left is still
+the ``else`` at ``rtl/input_stage.sv:160``.
 
 The sign-off report lists each survivor like this::
 
