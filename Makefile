@@ -32,6 +32,15 @@ CONFIG = signoff/$(LEVEL).toml
 RTL_FILES := $(shell python3 -c 'import glob, json; print(" ".join(sorted(f for p in json.load(open("$(DESIGN_FILE)"))["files"] for f in glob.glob(p))))')
 FLOW_DIR ?= $(BUILD)/flow
 PLACED_NETLIST = $(FLOW_DIR)/place.v
+
+# Release 1.1's sky130 RTL, the reference of release 1.2's proofs
+# The second list takes release 1.2's SRAM wrapper in place of release
+# 1.1's, so that it differs from release 1.1 only inside the wrappers.
+RELEASE_COMMIT = eb67668
+RELEASE_RTL_DIR = $(BUILD)/release_1.1
+RELEASE_RTL_STAMP = $(RELEASE_RTL_DIR)/extracted
+RELEASE_RTL_FILES := $(addprefix $(RELEASE_RTL_DIR)/,$(shell git ls-tree -r --name-only $(RELEASE_COMMIT) rtl | grep -v '^rtl/kit/ihp/'))
+RELEASE_OUTSIDE_FILES = $(filter-out %/kit/sky130/sram_2p.sv,$(RELEASE_RTL_FILES)) rtl/kit/sky130/sram_2p.sv rtl/edge_check.sv
 include tools/tools.mk
 
 # Layout inputs and results
@@ -374,6 +383,23 @@ test-no-neighbor-check:
 	failed=0; for period in 13.157 11.904; do \
 	  $(CHECK_SCRIPT) tests/no_neighbor/run.tcl --test --period $$period $(RTL_FILES) || failed=1; \
 	done; exit $$failed
+
+# Release 1.1's RTL, taken from git
+$(RELEASE_RTL_STAMP):
+	rm -rf $(RELEASE_RTL_DIR)
+	mkdir -p $(RELEASE_RTL_DIR)
+	git archive $(RELEASE_COMMIT) rtl | tar -x -C $(RELEASE_RTL_DIR)
+	touch $@
+
+# Edge rule of the sky130 SRAM wrapper for all inputs, with every other
+# macro pin equal to release 1.1's, and both proofs failing on broken inputs
+.PHONY: prove-sram-edges test-sram-edges-proof
+
+prove-sram-edges: $(RELEASE_RTL_STAMP)
+	RELEASE_RTL_DIR=$(RELEASE_RTL_DIR) tclsh tests/sram_edges/run.tcl
+
+test-sram-edges-proof: $(RELEASE_RTL_STAMP)
+	RELEASE_RTL_DIR=$(RELEASE_RTL_DIR) tclsh tests/sram_edges/run.tcl --test
 
 # Proof of a free bank and no configuration transfer at each packet header,
 # which shows mutant 110 of the second draw to be equivalent

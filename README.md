@@ -150,6 +150,8 @@ Verilator, SymbiYosys with Yosys's slang frontend, Python 3 and the
 | `make test-delay-age-check` | shows the delay-line age assertion firing on a copy of the RTL that writes a step early |
 | `make test-sram-gate-check` | shows the SRAM port edge assertions firing on a copy whose port gates drop the deselected edge, and the capture edge assertion firing on a copy that captures a survivor word one edge late |
 | `make prove-header-ready`, `make test-header-ready-proof` | the proof that a free bank is open and no configuration transfer is in flight at every packet header (SymbiYosys), and the same property failing with resets shorter than the specification allows |
+| `make prove-sram-edges`, `make test-sram-edges-proof` | the proof that each port clock of the sky130 SRAM wrapper has an edge exactly in every enabled cycle and the one after (SymbiYosys), with every other macro pin equal to release 1.1's wrapper, and both proofs failing on broken inputs |
+| `make equivalence-release` | the synthesized netlist against release 1.1's RTL with release 1.2's SRAM wrapper, each clock gate taken as an enable (`make equivalence-release-whole` shows why release 1.1's wrapper cannot be used: the macro clock pins differ) |
 | `make signoff` | rebuilds both levels from clean build folders, one after the other, and runs the whole sign-off and the own checks of each |
 | `GRADE=84` | on any target above, works on `gimlet_vd_84` in `build/84` instead of `gimlet_vd` in `build` |
 | `make check-no-neighbor-both` | the no-neighbor probe at both periods |
