@@ -1,9 +1,20 @@
 # eqcheck job, a netlist against the RTL
 
 # Read the arguments
+# -clock_gates as_enables lets each library clock gate of the netlist stand
+# for an enable of what it clocks, for a reference whose clocks are not gated.
+set clock_gates ""
+if {[lindex $argv 0] eq "-clock_gates"} {
+  set clock_gates [lindex $argv 1]
+  set argv [lrange $argv 2 end]
+  if {$clock_gates ni {as_cells as_enables}} {
+    puts stderr "eqcheck_job: -clock_gates takes as_cells or as_enables, not '$clock_gates'"
+    exit 2
+  }
+}
 set split [lsearch -exact $argv --]
 if {[llength $argv] < 5 || $split < 4} {
-  puts stderr "usage: tclsh tools/eqcheck_job.tcl NAME NETLIST HINTS LIBERTY.. -- RTL.."
+  puts stderr "usage: tclsh tools/eqcheck_job.tcl ?-clock_gates as_cells|as_enables? NAME NETLIST HINTS LIBERTY.. -- RTL.."
   exit 2
 }
 lassign $argv name netlist hints
@@ -97,6 +108,9 @@ puts $channel "coarse_cells: true"
 puts $channel "clock: \[clk_det, clk_sys\]"
 puts $channel "control_rule: off"
 puts $channel "constants: {scan_en: 0}"
+if {$clock_gates ne ""} {
+  puts $channel "clock_gates: $clock_gates"
+}
 puts $channel "hints: \[$hint_list\]"
 puts $channel "threads: 4"
 puts $channel "budget_wall_s: 3600"

@@ -73,6 +73,22 @@ equivalence-placed: $(PLACED_NETLIST)
 	@test -n "$(PLACED_NETLIST)" || { echo "tools.mk: PLACED_NETLIST is empty"; exit 1; }
 	$(EQCHECK_JOB) placed $(PLACED_NETLIST) $(SYNTH_OUT)/stages $(SKY130_LIBS) -- $(RTL_FILES)
 
+# Proofs against release 1.1
+# The including Makefile sets RELEASE_RTL_FILES to release 1.1's RTL, and
+# RELEASE_OUTSIDE_FILES to the same with release 1.2's SRAM wrapper. Each
+# clock gate stands for the enable of the flip-flops behind it. The whole
+# design cannot pass, because the SRAM clock pins are now gated and the
+# macros are compared at their pins; its job shows where it differs.
+.PHONY: equivalence-release equivalence-release-whole
+
+equivalence-release: $(SYNTH_OUT)/gimlet_vd.v $(RELEASE_RTL_STAMP)
+	$(EQCHECK_JOB) -clock_gates as_enables release_outside $< $(SYNTH_OUT)/stages $(SKY130_LIBS) \
+	  -- $(RELEASE_OUTSIDE_FILES)
+
+equivalence-release-whole: $(SYNTH_OUT)/gimlet_vd.v $(RELEASE_RTL_STAMP)
+	$(EQCHECK_JOB) -clock_gates as_enables release_whole $< $(SYNTH_OUT)/stages $(SKY130_LIBS) \
+	  -- $(RELEASE_RTL_FILES)
+
 # Installed tools
 .PHONY: tools-check
 tools-check:
