@@ -220,7 +220,9 @@ record.
 Records of checks that are not layout runs stand beside them as well:
 ``mutants.rst`` (mutant survivors of both draws), ``delay_age_assertion.rst``
 (the delay-line age assertion), ``edge_assertions.rst`` (the SRAM port and
-capture edge assertions of release 1.2), ``no_neighbor.rst`` (the no-neighbor step
+capture edge assertions of release 1.2), ``equivalence_1.2.rst`` (the
+netlist of release 1.2 against release 1.1's RTL, and the proofs on the
+SRAM wrapper), ``no_neighbor.rst`` (the no-neighbor step
 after a clk_sys reset, release 1.0.1), ``cts_84.rst`` (clock tree variants
 of the grade), ``bench_two_periods.rst`` (the bench
 cases at both grades' clk_det periods), ``release_1.1.rst``,
