@@ -443,6 +443,42 @@ netlists.
 
 .. End of the generated tables.
 
+Release 1.2 on synthesized netlists
+-----------------------------------
+
+Release 1.2 gates the SRAM port clocks in both kits' wrappers. Before any
+layout of it, ``make check-ihp-compare`` and ``make GRADE=84
+check-ihp-compare`` compared the IHP netlist with the sky130 synthesized
+netlist (the default of ``COMPARE_NETLIST``), both synthesized from the RTL
+of commit a6b767b. Both passed::
+
+    check-ihp-compare at clk_det 13.157 ns: PASS (12 runs with passing benches, identical decision, bus and stream_ready streams and equal latencies)
+    check-ihp-compare at clk_det 11.904 ns: PASS (12 runs with passing benches, identical decision, bus and stream_ready streams and equal latencies)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Runs passing on both netlists
+     - Streams
+     - Decision latency, gaps included (clk_det cycles)
+     - Bus latency (clk_sys cycles)
+   * - ``gimlet_vd``, 13.157 ns
+     - 12 of 12
+     - decision, bus and ``stream_ready`` identical
+     - 1034 in nine runs, 1763 in ``gaps``, 1380 in ``reset_cross``, 1884 in
+       ``idle_start``, equal on both netlists
+     - 2 in every run
+   * - ``gimlet_vd_84``, 11.904 ns
+     - 12 of 12
+     - decision, bus and ``stream_ready`` identical
+     - the same as at 13.157 ns
+     - 2 in every run
+
+The tables above are those of release 1.0.1's routed netlist and were not
+written again, because the comparison of port requirement 2 takes the
+routed sky130 netlist, which release 1.2 does not have yet.
+
 What was not checked
 --------------------
 
