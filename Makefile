@@ -32,6 +32,15 @@ CONFIG = signoff/$(LEVEL).toml
 RTL_FILES := $(shell python3 -c 'import glob, json; print(" ".join(sorted(f for p in json.load(open("$(DESIGN_FILE)"))["files"] for f in glob.glob(p))))')
 FLOW_DIR ?= $(BUILD)/flow
 PLACED_NETLIST = $(FLOW_DIR)/place.v
+
+# Release 1.1's sky130 RTL, the reference of release 1.2's proofs
+# The second list takes release 1.2's SRAM wrapper in place of release
+# 1.1's, so that it differs from release 1.1 only inside the wrappers.
+RELEASE_COMMIT = eb67668
+RELEASE_RTL_DIR = $(BUILD)/release_1.1
+RELEASE_RTL_STAMP = $(RELEASE_RTL_DIR)/extracted
+RELEASE_RTL_FILES := $(addprefix $(RELEASE_RTL_DIR)/,$(shell git ls-tree -r --name-only $(RELEASE_COMMIT) rtl | grep -v '^rtl/kit/ihp/'))
+RELEASE_OUTSIDE_FILES = $(filter-out %/kit/sky130/sram_2p.sv,$(RELEASE_RTL_FILES)) rtl/kit/sky130/sram_2p.sv rtl/edge_check.sv
 include tools/tools.mk
 
 # Layout inputs and results
@@ -289,6 +298,7 @@ SIGNOFF_CI = build/signoff/ci
 ci: tools-check
 	signoff run signoff/gimlet_vd.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_CI)/function
 	signoff run signoff/gimlet_vd_84.toml --only lock,design,bench --out $(SIGNOFF_CI)/function_84
+	$(MAKE) GRADE=76 test-sram-gate-check
 	$(MAKE) GRADE=76 ci-layout test-floorplan-check
 	$(MAKE) GRADE=84 ci-layout
 	@echo "ci: all landing checks passed"
@@ -310,7 +320,7 @@ VERIFY_DIR = $(BUILD)/verify
 CHECK_SCRIPT = SIMULATE="$(SIM_CHECK)" VERIFY_DIR=$(VERIFY_DIR) tclsh
 
 .PHONY: check-reset-x check-scan-shift check-ihp-compare test-reset-x-check test-scan-shift-check test-ihp-compare-check \
-  test-delay-age-check
+  test-delay-age-check test-sram-gate-check
 
 check-reset-x:
 	$(CHECK_SCRIPT) scripts/check_reset_x.tcl $(RTL_FILES)
@@ -351,6 +361,11 @@ record-ihp-compare:
 test-delay-age-check:
 	$(CHECK_SCRIPT) tests/delay_age/run.tcl $(RTL_FILES)
 
+# The SRAM port edge and capture edge assertions, on a copy whose port gates
+# drop the deselected edge and on one that captures a survivor word late
+test-sram-gate-check:
+	$(CHECK_SCRIPT) tests/sram_gate/run.tcl $(RTL_FILES)
+
 # No-neighbor flag: the probe on every bench run of the RTL, and the
 # flowing-drop cases on copies whose flag rises one pair late or early
 .PHONY: check-no-neighbor check-no-neighbor-both test-no-neighbor-check
@@ -368,6 +383,23 @@ test-no-neighbor-check:
 	failed=0; for period in 13.157 11.904; do \
 	  $(CHECK_SCRIPT) tests/no_neighbor/run.tcl --test --period $$period $(RTL_FILES) || failed=1; \
 	done; exit $$failed
+
+# Release 1.1's RTL, taken from git
+$(RELEASE_RTL_STAMP):
+	rm -rf $(RELEASE_RTL_DIR)
+	mkdir -p $(RELEASE_RTL_DIR)
+	git archive $(RELEASE_COMMIT) rtl | tar -x -C $(RELEASE_RTL_DIR)
+	touch $@
+
+# Edge rule of the sky130 SRAM wrapper for all inputs, with every other
+# macro pin equal to release 1.1's, and both proofs failing on broken inputs
+.PHONY: prove-sram-edges test-sram-edges-proof
+
+prove-sram-edges: $(RELEASE_RTL_STAMP)
+	RELEASE_RTL_DIR=$(RELEASE_RTL_DIR) tclsh tests/sram_edges/run.tcl
+
+test-sram-edges-proof: $(RELEASE_RTL_STAMP)
+	RELEASE_RTL_DIR=$(RELEASE_RTL_DIR) tclsh tests/sram_edges/run.tcl --test
 
 # Proof of a free bank and no configuration transfer at each packet header,
 # which shows mutant 110 of the second draw to be equivalent
