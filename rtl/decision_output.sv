@@ -65,16 +65,29 @@ module decision_output (
   assign head_match = rev_valid && !queue_empty && head.index == rev_index;
   assign pop = step && head_match;
 
-  always_ff @(posedge step_clk) begin
-    if (push) begin
-      queue[write_pointer[4:0]] <= '{
-        index:    ev_index,
-        start:    ev_start,
-        start_nn: ev_start_nn,
-        cfg:      ev_cfg,
-        nn_rise:  ev_nn_rise,
-        pad:      ev_pad
-      };
+  // Clock each group of four entries only in a step that pushes into it,
+  // since events come a few times a segment
+  for (genvar group = 0; group < 8; group++) begin : g_queue_group
+    logic group_clk;
+
+    clock_gate u_group_gate (
+      .clk         (clk),
+      .enable      (push && write_pointer[4:2] == 3'(group)),
+      .test_enable (scan_en),
+      .gated_clk   (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      if (push) begin
+        queue[4 * group + 32'(write_pointer[1:0])] <= '{
+          index:    ev_index,
+          start:    ev_start,
+          start_nn: ev_start_nn,
+          cfg:      ev_cfg,
+          nn_rise:  ev_nn_rise,
+          pad:      ev_pad
+        };
+      end
     end
   end
 

@@ -33,13 +33,27 @@ module output_reversal (
   assign entry = dec_block_odd ? ~dec_index : dec_index;
 
   // Pair buffer
+  // Each group of sixteen entries has its own clock gate, enabled only in
+  // a step that writes one of its entries, since an entry is written once
+  // in 256 steps.
   logic [255:0][1:0] pairs;
 
-  always_ff @(posedge step_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pairs <= '0;
-    end else if (dec_valid) begin
-      pairs[entry] <= {dec_a, dec_b};
+  for (genvar group = 0; group < 16; group++) begin : g_pair_group
+    logic group_clk;
+
+    clock_gate u_group_gate (
+      .clk         (clk),
+      .enable      (step && dec_valid && entry[7:4] == 4'(group)),
+      .test_enable (scan_en),
+      .gated_clk   (group_clk)
+    );
+
+    always_ff @(posedge group_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pairs[16 * group +: 16] <= '0;
+      end else if (dec_valid) begin
+        pairs[16 * group + 32'(entry[3:0])] <= {dec_a, dec_b};
+      end
     end
   end
 
