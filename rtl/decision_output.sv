@@ -68,7 +68,8 @@ module decision_output (
   // Clock each group of four entries only in a step that pushes into it,
   // since events come a few times a segment
   for (genvar group = 0; group < 8; group++) begin : g_queue_group
-    logic group_clk;
+    logic         group_clk;
+    event_t [3:0] group_entries;
 
     clock_gate u_group_gate (
       .clk         (clk),
@@ -79,7 +80,7 @@ module decision_output (
 
     always_ff @(posedge group_clk) begin
       if (push) begin
-        queue[4 * group + 32'(write_pointer[1:0])] <= '{
+        group_entries[write_pointer[1:0]] <= '{
           index:    ev_index,
           start:    ev_start,
           start_nn: ev_start_nn,
@@ -89,6 +90,8 @@ module decision_output (
         };
       end
     end
+
+    assign queue[4 * group +: 4] = group_entries;
   end
 
   always_ff @(posedge step_clk or negedge rst_n) begin

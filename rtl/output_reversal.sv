@@ -39,7 +39,8 @@ module output_reversal (
   logic [255:0][1:0] pairs;
 
   for (genvar group = 0; group < 16; group++) begin : g_pair_group
-    logic group_clk;
+    logic             group_clk;
+    logic [15:0][1:0] group_pairs;
 
     clock_gate u_group_gate (
       .clk         (clk),
@@ -50,11 +51,13 @@ module output_reversal (
 
     always_ff @(posedge group_clk or negedge rst_n) begin
       if (!rst_n) begin
-        pairs[16 * group +: 16] <= '0;
+        group_pairs <= '0;
       end else if (dec_valid) begin
-        pairs[16 * group + 32'(entry[3:0])] <= {dec_a, dec_b};
+        group_pairs[entry[3:0]] <= {dec_a, dec_b};
       end
     end
+
+    assign pairs[16 * group +: 16] = group_pairs;
   end
 
   // Valid from the second decoded block
