@@ -25,7 +25,8 @@ You repeat the draws with::
      - After them
      - After the change of the return cycle
      - With the flowing-drop cases
-     - Release 1.2
+     - Release 1.2, SRAM gates
+     - Release 1.2, with the register groups
      - Survivors now
    * - first
      - 28 of 30, 17 of 20
@@ -33,14 +34,16 @@ You repeat the draws with::
      - 29 of 30, 17 of 20
      - 29 of 30, 17 of 20
      - 29 of 30, 17 of 20
-     - 3, 92, 93, 108
+     - 28 of 30, 18 of 20
+     - 4, 20, 93, 94
    * - second (``--seed 2``)
      - 27 of 30, 20 of 20
      - 28 of 30, 20 of 20
      - 28 of 30, 19 of 20
      - 28 of 30, 19 of 20
      - 28 of 30, 19 of 20 (one set aside)
-     - 2, 6, 110
+     - 29 of 30, 20 of 20 (one set aside)
+     - 8
 
 In the second draw the new tests leave the control figure at 20 of 20
 because the mutant that they catch is drawn over all modules. The RTL change
@@ -94,6 +97,30 @@ assertion, and the mutant check reads the RTL without assertions, so its
 netlist holds no part of the checker. Coverage on the same run: 100 % of lines
 (720 of 720) and 99.6 % of branches (270 of 271). The branch left is still
 the ``else`` at ``rtl/input_stage.sv:160``.
+
+The last column comes from both draws on the RTL and bench of commit
+80c1dba, in which the pair buffer of ``output_reversal`` and the
+event queue of ``decision_output`` are clocked in groups by their own load
+conditions (runs ``mut1_rg2`` and ``mut2_rg2``, ``-j 3``, 4.6 and 3.2
+minutes). The changed lines change the draws, and the numbers of the same
+mutants shift by one. The first draw's 4, 93 and 94 are the earlier 3, 92
+and 93, with the same changes and the same answers below. Mutant 108 of
+``traceback`` is no longer drawn. The new survivor 20 takes away the reset
+of ``g_pair_group[9].group_pairs``. Its entries are read with
+``rev_valid`` set only from the second decoded block after a reset, and
+every entry is written once in the first block, so no reset value of the
+buffer reaches a port, as for any pair entry of release 1.1. The second
+draw's 8 is the earlier 6. Its 2 and 110 are no longer drawn, and mutant
+10 is set aside by the rule quoted above (``wr_en_last`` of a wrapper
+inverted). Coverage in the first run: 100 % of lines and 98.9 % of
+branches. A first version of the groups (commit 7487ee4, writing slices of one
+vector) drew a survivor in the second draw that the final RTL does not
+draw: ``write_pointer[4:2] == group`` stuck at 1 in the enable of the
+queue's gate of group 0, which clocks group 0 at every push. By reading
+the queue, a bench run can show it only when an event is pushed into
+another group while an entry of group 0 still waits for its pair, and the
+cases were not shown to do that. It is listed as a weakness of the cases,
+not answered by a test.
 
 The sign-off report lists each survivor like this::
 
