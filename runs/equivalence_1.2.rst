@@ -54,7 +54,10 @@ on the synthesized netlist of ``gimlet_vd`` and, where marked, of
        register and port outside the wrappers, and every pin that drives a
        wrapper, behaves as release 1.1
      - EQUIVALENT, both grades, 11 s; 142 outputs and 414 macro pins,
-       5,078 storage cells (registers and gate latches) in each design
+       5,078 storage cells (registers and gate latches) in each design.
+       On the final RTL, whose pair buffer and event queue are clocked in
+       groups by their own load conditions (24 more gates, commit
+       80c1dba): EQUIVALENT, both grades, 76 s and 74 s
    * - the same job without the enable reading
      - equivalence checker, clock gates as cells
      - the same claim with no gate read as an enable
@@ -125,8 +128,11 @@ Not covered
 * Every proof here runs with ``control_rule: off`` or ideal clocks, so
   glitches on the gated clocks are left to timing, the setup of each gate's
   enable at sign-off.
-* No placed or routed netlist of release 1.2 was built or proven in this
-  work.
+* The placed and routed netlists are proven equal to the synthesized one
+  by the flow's own proof and by sign-off's equivalence check, not against
+  release 1.1 directly.
 * No register of release 1.2 is gated by a new enable, so no sequential
-  proof from reset was needed. ``wr_en_last`` and ``rd_en_last`` are new
+  proof from reset was needed. The groups of the pair buffer and of the
+  event queue are gated by their existing load conditions, which the
+  enable reading covers. ``wr_en_last`` and ``rd_en_last`` are new
   registers, and they drive only the gates.
