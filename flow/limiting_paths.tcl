@@ -223,6 +223,26 @@ foreach inst $srams {
     [get_full_name $inst] $capture $start_name $end_name
 }
 
+# Hold at the inputs of each SRAM, with its port clocks behind their gates
+foreach inst $srams {
+  set inputs [get_pins -of $inst -filter "direction == input"]
+  set ends [find_timing_paths -path_delay min -to $inputs -group_path_count 1 -sort_by_slack]
+  if {![llength $ends]} {
+    fail "no hold check at the inputs of [get_full_name $inst]"
+  }
+  emit sram_hold [get_full_name $inst] {*}[path_fields [lindex $ends 0]]
+}
+
+# Setup of each clock gate's enable
+foreach gate [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*"] {
+  set ends [find_timing_paths -path_delay max -to [get_pins -of $gate -filter "lib_pin_name == GATE"] \
+    -group_path_count 1 -sort_by_slack]
+  if {![llength $ends]} {
+    fail "no setup check at the enable of [get_full_name $gate]"
+  }
+  emit gate_setup [get_full_name $gate] {*}[path_fields [lindex $ends 0]]
+}
+
 # Worst port path of each interface, setup and hold
 set interfaces {
   samples      input  {sample_valid sample_start sample_a* sample_b*}
