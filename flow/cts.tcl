@@ -54,21 +54,85 @@ join_fences
 detailed_placement
 puts "cts: $port_buffers input ports buffered"
 
+# Place each clock gate at the mean of its sinks, which puts an SRAM port
+# gate at its macro clock pin. Placement leaves a gate near the logic of its
+# enable, 300 to 450 um from the registers of the ACS and branch-metric
+# gates, and the tree then spends a trunk and extra levels on every gated
+# branch and pads the rest of the tree to match it.
+set gates_placed 0
+foreach inst [$block getInsts] {
+  if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set sinks 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      incr sum_x $x
+      incr sum_y $y
+      incr sinks
+    }
+  }
+  if {$sinks == 0} {
+    continue
+  }
+  set master [$inst getMaster]
+  $inst setLocation [expr {$sum_x / $sinks - [$master getWidth] / 2}] \
+    [expr {$sum_y / $sinks - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  incr gates_placed
+}
+join_fences
+detailed_placement
+puts "cts: $gates_placed clock gates placed at their sinks"
+
 # Build one tree per clock port, through the clock gates to every register
 # and SRAM clock pin. The skew bound keeps the port registers near the mean
 # arrival that the port budgets count from, and the sink slew is aimed at
-# the slow corner so that the typical corner stays under 0.15 ns.
+# the slow corner so that the typical corner stays under 0.15 ns. A leaf
+# takes up to 24 sinks within 100 um: within 60 um the leaves in the fence
+# found 8 registers each, which took three times the leaf buffers and one
+# more level. Without clkbuf_16 the trees were three levels deeper and 0.6
+# ns later.
 set CTS_BUFFERS {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set CTS_ROOT_BUFFER sky130_fd_sc_hd__clkbuf_16
 set CTS_MAX_SKEW 0.20
 set CTS_MAX_SINK_SLEW 0.30
 set CTS_CLUSTER_SIZE 24
-set CTS_CLUSTER_DIAMETER 60
+set CTS_CLUSTER_DIAMETER 100
 estimate_parasitics -placement
+
+# Lift the fences while the tree is built, and set them again after it. The
+# tree's cells belong to no group, and the builder keeps them out of an
+# exclusive region even when it is made inclusive, so the 1,450 registers of
+# the branch-metric and ACS fence were clocked from cells on its edge, over
+# long leaf wires.
+set fences {}
+foreach region [$block getRegions] {
+  if {[$region getRegionType] ne "EXCLUSIVE"} {
+    continue
+  }
+  set box [lindex [$region getBoundaries] 0]
+  lappend fences [list [$region getName] [lindex [$region getGroups] 0] \
+    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  odb::dbRegion_destroy $region
+}
 clock_tree_synthesis -buf_list $CTS_BUFFERS -root_buf $CTS_ROOT_BUFFER \
   -max_skew $CTS_MAX_SKEW -max_sink_slew $CTS_MAX_SINK_SLEW \
   -sink_clustering_size $CTS_CLUSTER_SIZE -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER
 report_cts -out_file $REPORTS_DIR/cts_tree.rpt
+foreach fence $fences {
+  lassign $fence name group x0 y0 x1 y1
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  $region addGroup $group
+}
 join_fences
 detailed_placement
 save_stage cts_tree
