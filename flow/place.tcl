@@ -22,6 +22,17 @@ read_db $RESULTS_DIR/floorplan.odb
 tee -variable sdc_messages [list read_sdc $SDC_FILE]
 source $RC_FILE
 set_dont_use $DONT_USE_CELLS
+
+# Keep the largest inverters and buffers out of placement's buffering. It
+# put inv_8 and inv_12 chains on long nets with 8 ns of slack, where a
+# smaller cell meets the slew limit, and the later setup repair may still
+# choose them where a path needs them.
+set PLACE_DONT_USE {
+  sky130_fd_sc_hd__inv_12 sky130_fd_sc_hd__inv_16 sky130_fd_sc_hd__clkinv_16
+  sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__bufinv_16
+  sky130_fd_sc_hd__bufbuf_16
+}
+set_dont_use $PLACE_DONT_USE
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER \
   -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
 
