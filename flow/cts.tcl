@@ -21,6 +21,33 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER \
 set_placement_padding -masters $NPC_PADDED_MASTERS -left 1 -right 1
 set block [ord::get_db_block]
 
+# Hold the reset trees as placement built them until the wires are
+# extracted. Each repair_design cuts the nets ahead of the reset pins again
+# against crosstalk, which no limit asks for, and the repairs of the tree and
+# global route stacked 30 to 45 buffers in series into the reset recovery
+# paths (10 ns at ss, and -1.37 ns of recovery slack once routed).
+set held_nets [dict create]
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {RESET_B SET_B}} {
+      continue
+    }
+    set net [$iterm getNet]
+    while {$net ne "NULL" && ![dict exists $held_nets [$net getName]]} {
+      dict set held_nets [$net getName] $net
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![regexp {__(clk)?(buf|inv)_[0-9]+$} [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+  }
+}
+dict for {name net} $held_nets {
+  $net setDoNotTouch 1
+}
+puts "cts: [dict size $held_nets] reset nets held"
+
 # Buffer the data inputs that still drive logic directly, because sign-off
 # wants a buffer at every port that switches
 set PORT_BUFFER sky130_fd_sc_hd__buf_4

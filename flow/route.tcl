@@ -69,8 +69,15 @@ foreach scene [sta::scenes] {
 report_check_types -max_slew -max_capacitance -violators
 
 # Repair those nets, and route again every net whose cells were added,
-# resized or moved
+# resized or moved. The reset nets that the clock tree stage held are
+# released for this one repair, which fixes their slew on the extracted
+# wires.
 set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+  }
+}
 set places {}
 foreach inst [$block getInsts] {
   dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
