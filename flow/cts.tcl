@@ -72,6 +72,23 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Buffer the outputs that a register or gate drives directly. Until now a
+# placement or hold buffer happened to stand at each of them, and a layout
+# of the 84 MHz grade left 21 bus_out ports without one.
+set output_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getSigType] ne "SIGNAL" || [$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [regexp {__(clk)?buf_[0-9]+$} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  insert_buffer -load_pins [get_ports [$bterm getName]] -buffer_cell $PORT_BUFFER -buffer_name port_buffer
+  incr output_buffers
+}
+
 # Keep the port buffers through repair, which would otherwise remove the one
 # on a critical input such as stream_valid
 foreach inst [get_cells port_buffer*] {
@@ -79,7 +96,7 @@ foreach inst [get_cells port_buffer*] {
 }
 join_fences
 detailed_placement
-puts "cts: $port_buffers input ports buffered"
+puts "cts: $port_buffers input ports and $output_buffers output ports buffered"
 
 # Place each clock gate at the mean of its sinks, which puts an SRAM port
 # gate at its macro clock pin. Placement leaves a gate near the logic of its
