@@ -7,6 +7,12 @@ set MODES [list func $SDC_FILE shift $SHIFT_SDC_FILE]
 # estimates that it works on and the extracted wires
 set HOLD_MARGIN 0.15
 
+# Setup repair aims this far past zero, in ns. The routed and extracted
+# wires read up to 0.26 ns slower than the global routes in the 84 MHz grade,
+# and the margin that release 1.1 signed off (+0.69 ns and +0.82 ns) came
+# from repairs that sized far more than their target asked.
+set SETUP_MARGIN 0.5
+
 # Slew and load repair keeps this share of each limit in hand, in percent,
 # for the same reason, and a smaller share once the wires are extracted
 set SLEW_MARGIN 25
@@ -79,7 +85,7 @@ proc report_scenes {stage} {
 # corners, then the slew that resizing for timing took back
 proc repair_stage {} {
   repair_design -slew_margin $::SLEW_MARGIN -cap_margin $::SLEW_MARGIN
-  repair_timing -setup -repair_tns 100
+  repair_timing -setup -repair_tns 100 -setup_margin $::SETUP_MARGIN
   repair_timing -hold -hold_margin $::HOLD_MARGIN
   repair_design -slew_margin $::SLEW_MARGIN -cap_margin $::SLEW_MARGIN
 }
