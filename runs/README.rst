@@ -198,6 +198,25 @@ of each run stands beside this table.
      - 0
      - 0
      - 2,156,637, 2,160,080
+   * - ``cts_power_12``
+     - 4066ea9
+     - routed, power and timing checks of sign-off (gated SRAM clocks, tree
+       rebuilt for power)
+     - +0.923
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 2,169,113
+   * - ``cts_power_84_12``
+     - 4066ea9
+     - the same for ``gimlet_vd_84``
+     - +0.443
+     - 0
+     - +0.095
+     - 0
+     - 0
+     - 2,177,571
    * - ``ihp_reference``
      - 40e4733
      - IHP synthesis (reference, in ``signoff_5``)
