@@ -223,30 +223,24 @@ foreach inst $srams {
     [get_full_name $inst] $capture $start_name $end_name
 }
 
-# SRAM inputs and port clock gates, by instance
-# Each macro's inputs are judged for hold, and the enable of each of its
-# port clock gates for setup, since the gates sit ahead of the macro's
-# clock pins.
+# Hold at the inputs of each SRAM, with its port clocks behind their gates
 foreach inst $srams {
-  set name [get_full_name $inst]
   set inputs [get_pins -of $inst -filter "direction == input"]
   set ends [find_timing_paths -path_delay min -to $inputs -group_path_count 1 -sort_by_slack]
   if {![llength $ends]} {
-    fail "no hold path into $name"
+    fail "no hold check at the inputs of [get_full_name $inst]"
   }
-  emit sram_hold {*}[path_fields [lindex $ends 0]]
-  regexp {^(u_[a-z_0-9]+)\.} $name -> wrapper
-  foreach port {wr rd} {
-    set enable [get_pins -quiet $wrapper.u_${port}_gate.u_cell/GATE]
-    if {![llength $enable]} {
-      fail "no clock gate on the $port port of $name"
-    }
-    set ends [find_timing_paths -path_delay max -to $enable -group_path_count 1]
-    if {![llength $ends]} {
-      fail "no setup path to the $port gate of $name"
-    }
-    emit gate_setup {*}[path_fields [lindex $ends 0]]
+  emit sram_hold [get_full_name $inst] {*}[path_fields [lindex $ends 0]]
+}
+
+# Setup of each clock gate's enable
+foreach gate [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*"] {
+  set ends [find_timing_paths -path_delay max -to [get_pins -of $gate -filter "lib_pin_name == GATE"] \
+    -group_path_count 1 -sort_by_slack]
+  if {![llength $ends]} {
+    fail "no setup check at the enable of [get_full_name $gate]"
   }
+  emit gate_setup [get_full_name $gate] {*}[path_fields [lindex $ends 0]]
 }
 
 # Worst port path of each interface, setup and hold
