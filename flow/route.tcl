@@ -58,57 +58,68 @@ detailed_route -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_
 check_antennas -report_file $REPORTS_DIR/route_antennas.rpt
 save_stage detailed_route
 
-# Judge slew once more on the routed metal at maximum RC. The estimates
-# read some long nets that timing repair gave small inverters as faster
-# than they are.
-extract_parasitics -ext_model_file $RCX_RULES(ss_100C_1v60)
-write_spef $RESULTS_DIR/detailed_route.spef
-foreach scene [sta::scenes] {
-  read_spef -corner [$scene name] $RESULTS_DIR/detailed_route.spef
-}
-report_check_types -max_slew -max_capacitance -violators
-
-# Repair those nets, and route again every net whose cells were added,
-# resized or moved. The reset nets that the clock tree stage held are
-# released for this one repair, which fixes their slew on the extracted
-# wires.
+# Judge slew on the routed metal at maximum RC, repair what misses and
+# route again every net whose cells were added, resized or moved. The
+# estimates read some long nets that timing repair gave small inverters as
+# faster than they are, and a net routed again can take a longer way than
+# before, so the check runs again after each round, up to three.
+set SLEW_ROUNDS 3
 set block [ord::get_db_block]
-foreach net [$block getNets] {
-  if {[$net isDoNotTouch]} {
-    $net setDoNotTouch 0
+for {set round 1} {1} {incr round} {
+  extract_parasitics -ext_model_file $RCX_RULES(ss_100C_1v60)
+  write_spef $RESULTS_DIR/detailed_route.spef
+  foreach scene [sta::scenes] {
+    read_spef -corner [$scene name] $RESULTS_DIR/detailed_route.spef
   }
-}
-set places {}
-foreach inst [$block getInsts] {
-  dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-global_route -start_incremental
-repair_design -slew_margin $ROUTED_SLEW_MARGIN -cap_margin $ROUTED_SLEW_MARGIN
-join_fences
-detailed_placement
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set place [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $places $name] && [dict get $places $name] eq $place} {
-    continue
+  tee -variable violators {report_check_types -max_slew -max_capacitance -violators}
+  set misses [regexp -all {VIOLATED} $violators]
+  puts "route: slew round $round, $misses pins over their limits"
+  if {$misses == 0 && $round > 1} {
+    break
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set touched [$net getName] $net
+  if {$round > $SLEW_ROUNDS} {
+    error "route: $misses pins still over their slew or load limits after $SLEW_ROUNDS rounds"
+  }
+
+  # Release the reset nets that the clock tree stage held, so that this
+  # repair fixes their slew on the extracted wires
+  foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+      $net setDoNotTouch 0
     }
   }
-}
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  set places {}
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
+  global_route -start_incremental
+  repair_design -slew_margin $ROUTED_SLEW_MARGIN -cap_margin $ROUTED_SLEW_MARGIN
+  join_fences
+  detailed_placement
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set place [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $places $name] && [dict get $places $name] eq $place} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "route: [dict size $touched] nets routed again after slew repair"
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER \
+    -output_drc $REPORTS_DIR/route_drc.rpt -verbose 1
 }
-puts "route: [dict size $touched] nets routed again after slew repair"
-global_route -end_incremental
-detailed_route -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER \
-  -output_drc $REPORTS_DIR/route_drc.rpt -verbose 1
 set antenna_violations [check_antennas -report_file $REPORTS_DIR/route_antennas.rpt]
 
 # Fill the rows
