@@ -573,6 +573,38 @@ enters at the west and east ends of the met5 straps, which are the block's
 supply pins. The static drop limit is 3 % per rail, with each SRAM counted as
 5 mW on top of its Liberty power.
 
+Power
+~~~~~
+
+The power on the workload (bench run ``workload``, the routed netlist with
+its extracted wires at tt, each SRAM counted as its Liberty power plus 5 mW,
+5.6 mW in ``gimlet_vd_84``) must be at most 103.6 mW for ``gimlet_vd`` and
+114.4 mW for ``gimlet_vd_84``, 10 % below release 1.1. The block gets there
+with the same function, clocks, port budgets, die and pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Where
+   * - each SRAM port clock gated, enabled in the access cycle and the cycle
+       after it (see SRAM port clocks)
+     - ``sram_2p`` of both kits
+   * - the pair buffer clocked in 16 groups and the event queue in 8, each
+       group only in a step that writes one of its entries
+     - ``output_reversal``, ``decision_output``
+   * - clock gates placed at their sinks, leaves of up to 24 sinks within
+       100 um, fences lifted while the tree is built
+     - layout, clock tree stage
+   * - reset trees built after global placement and held until the wires
+       are extracted
+     - layout, placement and clock tree stages
+
+Registers that release 1.1 loads in every step, such as the expected table,
+stay clocked in every step. A gate for them needs an enable that is high
+whenever the next value can differ, and that is proven only by a sequential
+equivalence check from reset.
+
 Timing budgets at the slow corner
 ---------------------------------
 
