@@ -12,8 +12,8 @@ Views
 ``make handoff`` builds every view under ``build/handoff`` from the routed
 database. The corners are ss (1.60 V, 100 C), tt (1.80 V, 25 C) and ff
 (1.95 V, -40 C) of sky130_fd_sc_hd. The figures in this note come from the
-whole sign-off run ``signoff_5`` (``runs/signoff_5.rst``) unless a paragraph
-names another run.
+whole sign-off run ``signoff_9`` of release 1.2 (``runs/signoff_9.rst``)
+unless a paragraph names another run.
 
 .. list-table::
    :header-rows: 1
@@ -40,9 +40,9 @@ names another run.
 The SRAM macros have only a typical timing model, which every corner reuses.
 Every figure that involves an SRAM path, the power and the IR drop are
 therefore estimates, and the constraints derate the macros' delays by 10 %
-to allow for it. The worst SRAM read path keeps +4.16 ns at ss, and the
-typical read delay of the tightest instance (``u_delay_ram_b``) could grow
-by a factor of 13.4 before its read path fails (``runs/limiting_paths.rst``).
+to allow for it. The worst SRAM read path keeps +4.48 ns at ss, and the
+typical read delay of every instance could grow by a factor of 14.8 or more
+before its read path fails (``runs/signoff_9.rst``).
 The SRAMs' setup and hold times rest on the same typical view.
 
 Placement in the SoC
@@ -98,10 +98,12 @@ block's horizontal met5 straps, 3.2 um wide at a pitch of 60 um, each end
 10 um long. Join every strap end on both sides to the SoC grid on met5, by
 abutting straps or a ring. The block has one supply, 1.8 V nominal.
 
-On the workload (bench run ``workload``, tt) the block takes 115.2 mW, of
-which 65.2 mW are in the eight SRAMs, counted as their Liberty power plus
-5 mW each. The static IR drop with the supply at the pins is 0.36 % on VDD
-and 0.37 % on VSS, against 3 % per rail, worst under ``u_survivor_ram2``.
+On the workload (bench run ``workload``, tt) the block takes 94.3 mW, of
+which 50.1 mW are in the eight SRAMs, counted as their Liberty power plus
+5 mW each. Each SRAM port clock is gated inside the block and runs only in
+the cycle of an access and the cycle after it, so the neighbor banks draw
+little more than their allowance. The static IR drop with the supply at the
+pins is 0.31 % on the worst rail, against 3 % per rail.
 In the SoC the drop of the SoC grid adds to it, so set the SoC's share of
 the budget so that the two together stay within the chip's limit.
 
@@ -119,15 +121,15 @@ The insertion delay, the mean clock arrival at the block's registers, is:
      - tt
      - ff
    * - clk_det
-     - 4.40 ns
-     - 2.44 ns
-     - 1.63 ns
+     - 4.30 ns
+     - 2.39 ns
+     - 1.60 ns
    * - clk_sys
-     - 3.69 ns
-     - 2.05 ns
-     - 1.38 ns
+     - 3.63 ns
+     - 2.02 ns
+     - 1.35 ns
 
-The registers at the ports lie within 0.18 ns of that mean at ss. The
+The registers at the ports lie within 0.29 ns of that mean at ss. The
 Liberty views carry these latencies in their arcs, so balance the SoC's
 clock against them when you time the ports.
 
@@ -171,7 +173,7 @@ Test
 Drive ``scan_en`` and ``scan_mode`` low in functional use. In scan shift both
 clock ports must come from one test clock at 25 MHz, with ``scan_en`` and
 ``scan_mode`` high and both reset ports held high. The eight chains run from
-``scan_in[i]`` to ``scan_out[i]``, about 627 flops each, with one lockup
+``scan_in[i]`` to ``scan_out[i]``, about 629 flops each, with one lockup
 latch where a chain passes from clk_sys flops to clk_det flops. While
 ``scan_mode`` is high the reset synchronizers pass ``rst_det_n`` and
 ``rst_sys_n`` straight to the registers, so the tester controls every reset
@@ -203,13 +205,17 @@ those of ``gimlet_vd``. The grade's own are these, from its sign-off:
      - tt
      - ff
    * - clk_det insertion delay
-     - 3.62 ns
-     - 1.99 ns
+     - 3.33 ns
+     - 1.85 ns
+     - 1.22 ns
+   * - clk_sys insertion delay
+     - 3.55 ns
+     - 1.98 ns
      - 1.32 ns
 
-On the workload the grade takes 127.1 mW, of which 72.3 mW are in the eight
+On the workload the grade takes 103.1 mW, of which 55.9 mW are in the eight
 SRAMs, counted as their Liberty power plus 5.6 mW each, and its static IR
-drop is 0.42 % on the worst rail. These rest on the SRAMs' typical views and
+drop is 0.34 % on the worst rail. These rest on the SRAMs' typical views and
 are estimates. Time and check the grade with its own views and constraints
 (``make GRADE=84 handoff``, in ``build/84/handoff``), built from its own
 layout.

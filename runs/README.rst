@@ -227,6 +227,60 @@ of each run stands beside this table.
      - 0
      - 0
      - 2,177,571
+   * - ``gate76_b``
+     - d229832
+     - routed, power and timing checks of sign-off (SRAM clocks gated, reset tree, release 1.1 tree settings), in ``signoff_9.rst``
+     - +0.461
+     - 0
+     - +0.123
+     - 0
+     - n/a
+     - n/a
+   * - ``gate84_b``
+     - d229832
+     - the same for ``gimlet_vd_84``
+     - +0.161
+     - 0
+     - +0.081
+     - 0
+     - n/a
+     - n/a
+   * - ``rg76``
+     - 7487ee4
+     - routed, power and timing checks of sign-off (pair buffer and event queue in groups), in ``signoff_9.rst``
+     - +0.773
+     - 0
+     - +0.112
+     - 0
+     - n/a
+     - n/a
+   * - ``rg84``
+     - 7487ee4
+     - the same for ``gimlet_vd_84``
+     - +0.179
+     - 0
+     - +0.126
+     - 0
+     - n/a
+     - n/a
+   * - ``signoff_9``
+     - 05a7cb4
+     - whole sign-off of ``gimlet_vd``, release 1.2 (94.30 mW), SIGNOFF PASS
+     - +0.837
+     - 0
+     - +0.136
+     - 0
+     - 0
+     - 2,161,253
+   * - ``signoff_84_5``
+     - 05a7cb4
+     - whole sign-off of ``gimlet_vd_84``, release 1.2 (103.14 mW), SIGNOFF PASS
+     - +0.753
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 2,160,961
    * - ``ihp_reference``
      - 40e4733
      - IHP synthesis (reference, in ``signoff_5``)
@@ -255,5 +309,6 @@ SRAM wrapper), ``no_neighbor.rst`` (the no-neighbor step
 after a clk_sys reset, release 1.0.1), ``cts_84.rst`` (clock tree variants
 of the grade), ``bench_two_periods.rst`` (the bench
 cases at both grades' clk_det periods), ``release_1.1.rst``,
-``limiting_paths.rst`` and
+``limiting_paths.rst``, ``power_0.rst`` (where release 1.1's power went),
+``cts_power.rst`` (clock tree and repair cells for power) and
 ``trial_synthesis.rst``.

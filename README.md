@@ -13,115 +13,135 @@ cycles. The same RTL is synthesized for IHP SG13G2 as a reference.
 
 ![Routed layout of gimlet_vd_84](doc/layout_84.png)
 
-The picture shows the routed layout of `gimlet_vd_84` (`signoff_84_4`),
+The picture shows the routed layout of `gimlet_vd_84` (`signoff_84_5`),
 drawn by `flow/picture.tcl`; `doc/layout.png` shows that of `gimlet_vd`
-(`signoff_8`), whose routed DEF is byte for byte that of release 1.0.1.
+(`signoff_9`).
 
-**Release 1.1: both levels signed off, SIGNOFF PASS.** Release 1.1 is
-commit eb67668. On a fresh clone of it beside the locked specification, with
-an empty build folder, `make signoff` built and signed off both levels and
-ended in SIGNOFF PASS for `gimlet_vd` (run `signoff_8`, 30 checks passed)
-and for `gimlet_vd_84` (run `signoff_84_4`, 30 checks passed), with every own
-check of each level passing, and `signoff run --release` on that build ended
-in SIGNOFF PASS for both configurations (run `release_1.1`,
-`runs/release_1.1.rst`). The RTL is that of release 1.0.1: the grade meets
-84 MHz with it (`runs/place_84_0.rst`), so the planned RTL changes for the
-grade had no cause and were not made. What changed for the grade is the
-constraints (the detector period, the crossing bound and the scan port
-budget follow `DET_PERIOD`), the pin placement (every pin from the list of
-release 1.0.1's pins), the model and bench cases (one set for both periods,
-resets of eleven clk_det cycles) and the build of both levels. The hand-off
-views of each level (GDS, LEF with the same pins, Liberty and SPEF at three
-corners, netlist, SDC and pin order) come from `make handoff` and `make
-GRADE=84 handoff`, and `doc/integration.rst` tells an integrator how to use
-them.
+**Release 1.2: both levels signed off, SIGNOFF PASS, with the power goals
+met.** Release 1.2 is commit 09239b5. It cuts the power on the workload by
+18 % on `gimlet_vd` (115.2 to 94.3 mW, goal 103.6 mW) and by 19 % on
+`gimlet_vd_84` (127.1 to 103.1 mW, goal 114.4 mW), with the same streams
+cycle for cycle, the same clocks, port budgets, die and pins. `make signoff`
+at that commit built and signed off both levels and ended in SIGNOFF PASS
+for `gimlet_vd` (`signoff_9`) and `gimlet_vd_84` (`signoff_84_5`), with every
+own check of each level passing. @FRESH@
+
+What changed, in order of gain:
+
+- The SRAM port clocks pass through the kit's clock gate in `sram_2p` of
+  both kits, enabled in the access cycle and the cycle after it, so every
+  access is still followed by a deselected edge (design review PR2). This
+  saves 15.1 mW of SRAM power at 76 MHz and 16.4 mW at 84 MHz.
+- The pair buffer of `output_reversal` and the event queue of
+  `decision_output` are clocked in groups, each group only in a step that
+  writes one of its entries, their existing load condition (5.7 and 7.6 mW).
+- The clock gates are placed at their sinks, the fences are lifted while the
+  tree is built and the leaves are wider (`runs/cts_power.rst`, 0.7 and 1.6
+  mW on top of the register groups).
+- The reset of clk_det gets its own buffer tree after placement and keeps it
+  until the wires are extracted, since repair had strung it 57 buffers deep
+  and its recovery paths had become the limit. The routed stage judges slew
+  again after each repair round.
+
+`runs/power_0.rst` gives where the power of release 1.1 went, and
+`runs/signoff_9.rst` and `runs/signoff_84_5.rst` give each measure's saving
+and the before-and-after tables. `doc/integration.rst` tells an integrator
+how to use the hand-off views of each level (`make handoff`, `make GRADE=84
+handoff`).
 
 ## Targets and results
 
-Figures come from `signoff_8` (`gimlet_vd`) and `signoff_84_4`
-(`gimlet_vd_84`) of release 1.1 unless a row names another run. Their routed
-layouts are byte for byte those of `signoff_7` and `signoff_84_3`, whose
-records give the details.
+Figures come from `signoff_9` (`gimlet_vd`) and `signoff_84_5`
+(`gimlet_vd_84`) of release 1.2, with the limiting paths of `make
+limiting-paths` on their parasitics, unless a row names another run.
 
 | Target | Specification | `gimlet_vd` | `gimlet_vd_84` |
 |---|---|---|---|
 | Throughput | 152 Mb/s; 168 Mb/s for the grade | 152.01 Mb/s | 168.01 Mb/s |
-| clk_det setup, ss 1.60 V 100 C | 13.157 ns; 11.904 ns; 0.4 ns uncertainty, 5 % OCV | +0.757 ns | +0.823 ns (sample port) |
-| ACS recursion, ss | one clk_det cycle | +0.851 ns | +1.297 ns |
-| Adaptation sum into the table, ss | one clk_det cycle | +0.757 ns | +1.056 ns |
-| clk_sys setup, ss | 16.0 ns, 0.5 ns uncertainty | +0.693 ns (scan input port path) | +1.067 ns (scan input port path) |
+| Power on the workload, tt | at most 103.6 mW; 114.4 mW for the grade | 94.30 mW (estimate) | 103.14 mW (estimate) |
+| clk_det setup, ss 1.60 V 100 C | 13.157 ns; 11.904 ns; 0.4 ns uncertainty, 5 % OCV | +1.562 ns (adaptation sum) | +0.957 ns (ACS recursion) |
+| ACS recursion, ss | one clk_det cycle | above +1.562 ns (not among the worst paths) | +0.957 ns |
+| Adaptation sum into the table, ss | one clk_det cycle | +1.562 ns | above +0.957 ns (not among the worst paths) |
+| clk_sys setup, ss | 16.0 ns, 0.5 ns uncertainty | +0.837 ns (scan input port path) | +0.754 ns (scan input port path) |
 | Crossing bound | one clk_det period | 13.157 ns | 11.904 ns |
-| Hold, all corners | 50 ps uncertainty | +0.124 ns (ff) | +0.123 ns (ff) |
-| Scan shift, ss to ff | 25 MHz, both clock ports on one test clock | +16.939 ns setup, +0.124 ns hold | +16.755 ns setup, +0.123 ns hold |
-| Port budgets | samples 5.3 ns in, decisions 6.6 ns out, stream 7.2 ns, bus 8.8 ns | samples +1.496 ns setup, +0.166 ns hold | samples +0.823 ns setup, +0.187 ns hold |
+| Hold, all corners | 50 ps uncertainty | +0.136 ns (ff) | +0.096 ns (ff) |
+| Scan shift, ss to ff | 25 MHz, both clock ports on one test clock | +17.143 ns setup, +0.136 ns hold | +16.753 ns setup, +0.096 ns hold |
+| Port budgets | samples 5.3 ns in, decisions 6.6 ns out, stream 7.2 ns, bus 8.8 ns | samples +1.975 ns setup, +0.151 ns hold | samples +1.536 ns setup, +0.164 ns hold |
 | Pass-through bus | exactly two clk_sys stages | 2 clk_sys edges in every bench run | 2 clk_sys edges in every bench run |
-| Outline | 1.2 : 1, 46 % at the start; die 4,640,000 to 4,670,000 um2 | die 2366.24 x 1972.00 um (4,666,225 um2), 46.3 % at the floorplan, 47.3 % routed | the same die, 47.3 % routed |
+| Outline | 1.2 : 1, 46 % at the start; die 4,640,000 to 4,670,000 um2 | die 2366.24 x 1972.00 um (4,666,225 um2), 47.4 % routed | the same die, 47.4 % routed |
 | Pins | release 1.0.1's positions and layers | 353 of 353 | 353 of 353 |
 | Layers | signals met1 to met4, power met4 and met5 | 0 router violations | 0 router violations |
-| Placed cells | about 36,000 (estimate), at most 72,000 | 32,150 | 32,516 |
-| Static IR drop | 3 % per rail; SRAMs at 5 mW, 5.6 mW in the grade | 0.37 % (estimate) | 0.42 % (estimate) |
-| clk_det insertion delay, ss / tt / ff | not a target | 4.40 / 2.44 / 1.63 ns, skew 0.476 ns | 3.62 / 1.99 / 1.32 ns, skew 0.338 ns |
-| Power on the workload | not a target | 115.2 mW (estimate) | 127.1 mW (estimate) |
-| SRAM read paths, half cycle | not a target | +4.16 ns, growth factor 13.4 (estimate) | +3.79 ns, growth factor 9.9 (estimate) |
+| Placed cells | about 36,000 (estimate), at most 72,000 | 32,963 | 32,946 |
+| Static IR drop | 3 % per rail; SRAMs at 5 mW, 5.6 mW in the grade | 0.31 % (estimate) | 0.34 % (estimate) |
+| clk_det insertion delay, ss / tt / ff | not a target | 4.30 / 2.39 / 1.60 ns, skew 0.494 ns | 3.33 / 1.85 / 1.22 ns, skew 0.385 ns |
+| SRAM read paths, half cycle | not a target | +4.48 ns, growth factor 14.8 or more (estimate) | +3.67 ns, growth factor 16.7 or more (estimate) |
+| SRAM input hold, ff | not a target | +0.163 ns | +0.223 ns |
 | DRC, LVS | kit deck, no waiver | 0 markers, clean | 0 markers, clean |
-| Coverage | 90 % lines and branches | 100 %, 99.6 % | 100 %, 99.6 % |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 |
-| Port requirement 1 | kit mapping only in wrappers | only `rtl/kit/sky130` and `rtl/kit/ihp` differ | the same RTL |
+| Coverage | 90 % lines and branches | 100 %, 98.9 % | 100 %, 98.9 % |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (second draw 29 of 30, 20 of 20) | 28 of 30, 18 of 20 |
+| Port requirement 1 | kit mapping only in wrappers | only `rtl/kit/sky130` and `rtl/kit/ihp` differ, both with the SRAM port gates | the same RTL |
 | Port requirement 2 | IHP and sky130 netlists give the same streams and latency | IHP synthesized and sky130 routed netlists identical on all 12 runs, 1034 clk_det cycles to the first decision | the same at 11.904 ns |
-| Hand-off constraints | stand alone | port slack equal to flat timing within 0.0001 ns | the same |
+| Hand-off constraints | stand alone | checked against flat timing by `make check-handoff` | the same |
 
 Figures on SRAM paths, power and IR drop rest on the SRAMs' typical-only
-models and are estimates. The `gimlet_vd` figures of the ACS recursion, the
-ports and the SRAM reads are those of `runs/limiting_paths.rst`, whose
-layout `signoff_8` reproduced byte for byte.
+models and are estimates. The insertion delays are sign-off's clock
+arrival figures.
 
 ## Closed and open
 
-Closed: every sign-off check and every target of both levels, and release
-1.1 (`signoff_8`, `signoff_84_4`, `release_1.1`). The project's own checks
-passed for each level in the same run: the floorplan check with every pin
-against the release 1.0.1 list, the four-state reset simulation, the
-no-neighbor probe at the level's period, the scan shift through all eight
-chains of the routed netlist, the IHP against sky130 routed netlist
-comparison, and the hand-off view and constraint check. `signoff/pending` is
-not present.
+Closed: every sign-off check and every target of both levels, the power
+goals included, and release 1.2 (`signoff_9`, `signoff_84_5`@FRESHRUNS@).
+The project's own checks passed for each level in the same run: the
+floorplan check with every pin against the release 1.0.1 list, the
+four-state reset simulation, the no-neighbor probe at the level's period,
+the scan shift through all eight chains of the routed netlist, the IHP
+against sky130 routed netlist comparison, and the hand-off view and
+constraint check. The SRAM edge assertions run in every bench run of both
+levels and fail on broken copies (`make test-sram-gate-check`,
+`runs/edge_assertions.rst`). `signoff/pending` is not present.
 
-Open: nothing against the targets. The placed cell count of both grades is
-below the plan's estimate of about 36,000, with CROSS_TAPS already at its
-largest value, 3 (`runs/trial_synthesis.rst`).
+Open: nothing against the targets.
 
 Known weaknesses, found by reasoning or by a probe and left as they are:
 
-- Mutant survivors. Of the first draw, an inverted `~seg_start` in the
+- Equivalence with release 1.1 is proven by the equivalence checker outside
+  the SRAM wrappers only, with the clock gates taken as enables, and the
+  wrapper's edge rule by a formal proof of its own. That a macro behind the
+  gated clock behaves as one on the free clock rests on an argument from the
+  kit's model and design review PR2 (`runs/equivalence_1.2.rst`). The IHP
+  wrapper has no proof of its own.
+- The expected table (648 flip-flops) stays clocked in every step. A gate
+  for it needs an enable that is high whenever its next value can differ,
+  proven by a sequential check from reset, and the goals were met without
+  it (design review PR1).
+- The 5,000 `rebuffer*` cells of placement's own buffering still draw about
+  10 mW, mostly in the wires that they drive. The tries to place without
+  them or to recover power cost more than they saved (`runs/cts_power.rst`).
+- The tree builder's result moves with small changes of the placement:
+  among runs with the same settings, clock power spanned 9.70 to 10.24 mW
+  and 10.69 to 11.53 mW on the SRAM-gated netlist (`runs/cts_power.rst`).
+- The grade's worst setup at ss is +0.753 ns against release 1.1's +0.822
+  ns. It is the scan input port path into clk_sys, whose `func` budget
+  counts from the mean clk_det arrival while the clk_sys tree is now 0.22 ns
+  later than the clk_det tree at ss. The clk_det paths gained slack.
+- Mutant survivors. The first draw leaves an inverted `~seg_start` in the
   aligner's advance, a page age without reset, bit 5 of the segment count
-  once it has saturated at 2^20 steps, and a survivor write enable stuck on
-  in gaps survive. `runs/mutants.rst` gives each argument; none was answered
-  by a change of the design. The second draw was not run again on the
-  cases of release 1.1. One draw's mutant can sit in one of the two per-bank
-  copies of an aligner line, so a case that uses only one bank can miss it.
+  once it has saturated, and a pair group without reset; the second draw a
+  clock inversion at an idle shadow gate. `runs/mutants.rst` gives each
+  argument; none was answered by a change of the design. The mutant check
+  reads the RTL without assertions, so a wrapper whose deselected edge is
+  dropped is caught only by the edge assertions. A queue mutant drawn on an
+  intermediate version of the groups is listed there as a weakness of the
+  cases.
 - The IHP reference netlist is not laid out. OpenSTA finds hold misses at
   its SRAM inputs and reset recovery misses that only a layout with reset
   trees and hold repair would close (`runs/ihp_reference.rst`). Both
   netlists are compared without delays.
 - The SRAMs have typical views only, so the SRAM paths, power and IR drop are
-  estimates, and the kit's density rules were not run since no fill is
-  drawn.
-- The worst clk_sys path in mode `func` is a scan input port path with the
-  scan budget of half the clk_det period, although scan is off in that mode.
-- The clock tree settings tried for lower insertion delay in the grade all
-  made the tree deeper or its spread larger (`runs/cts_84.rst`); the grade
-  keeps the tree settings of `gimlet_vd`, and its lower insertion comes with
-  its own netlist and placement.
-- The grade's layout moves with small changes of its database.
-  `place_84_0`, whose pins the pin placer put at the same positions that the
-  list now gives, placed differently from `signoff_84_1` and `signoff_84_3`
-  and had less setup slack after routing (+0.326 ns against +0.822 ns). The
-  two builds with pins from the list gave the same figures.
+  estimates, the power leaves out glitches, and the kit's density rules were
+  not run since no fill is drawn.
 - The probe behind `make check-no-neighbor` reads nets inside the block, so
-  it runs on the RTL only. A `rst_sys_n` that falls within the synchronizer's
-  setup time of a clk_det edge may be seen one edge later, which moves the
-  first flagged pair by one; the bench drives resets 1 ns after an edge, so
-  no run shows that case (`runs/no_neighbor.rst`).
+  it runs on the RTL only (`runs/no_neighbor.rst`).
 - Resets shorter than the specified minimum (128 ns, and 10 clk_det cycles
   at 76 MHz or 11 at 84 MHz) can corrupt the bank and configuration
   handshakes between the domains (seen in the failing variant of `make
