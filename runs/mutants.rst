@@ -505,6 +505,10 @@ in 3.2 minutes for the whole target.
      - fails at step 56, as expected
      - 4 s
 
+On the final RTL of release 1.2 (commit 80c1dba and later, with the
+register groups) ``make prove-header-ready`` passed every task again, in
+1.4 minutes for the whole target on the machine's free cores.
+
 Run time
 --------
 
