@@ -281,6 +281,33 @@ of each run stands beside this table.
      - 0
      - 0
      - 2,160,961
+   * - ``signoff_10``
+     - 09239b5
+     - whole sign-off of ``gimlet_vd`` on a fresh clone of release 1.2, SIGNOFF PASS, DEF equal to ``signoff_9``
+     - +0.837
+     - 0
+     - +0.136
+     - 0
+     - 0
+     - 2,161,253
+   * - ``signoff_84_6``
+     - 09239b5
+     - the same for ``gimlet_vd_84``, DEF equal to ``signoff_84_5``
+     - +0.753
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 2,160,961
+   * - ``release_1.2``
+     - 09239b5
+     - ``--release`` on both configurations of that build, in ``release_1.2.rst``
+     - +0.837, +0.753
+     - 0
+     - +0.136, +0.096
+     - 0
+     - 0
+     - as above
    * - ``ihp_reference``
      - 40e4733
      - IHP synthesis (reference, in ``signoff_5``)
@@ -308,7 +335,7 @@ netlist of release 1.2 against release 1.1's RTL, and the proofs on the
 SRAM wrapper), ``no_neighbor.rst`` (the no-neighbor step
 after a clk_sys reset, release 1.0.1), ``cts_84.rst`` (clock tree variants
 of the grade), ``bench_two_periods.rst`` (the bench
-cases at both grades' clk_det periods), ``release_1.1.rst``,
+cases at both grades' clk_det periods), ``release_1.1.rst``, ``release_1.2.rst``,
 ``limiting_paths.rst``, ``power_0.rst`` (where release 1.1's power went),
 ``cts_power.rst`` (clock tree and repair cells for power) and
 ``trial_synthesis.rst``.

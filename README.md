@@ -24,7 +24,12 @@ met.** Release 1.2 is commit 09239b5. It cuts the power on the workload by
 cycle for cycle, the same clocks, port budgets, die and pins. `make signoff`
 at that commit built and signed off both levels and ended in SIGNOFF PASS
 for `gimlet_vd` (`signoff_9`) and `gimlet_vd_84` (`signoff_84_5`), with every
-own check of each level passing. @FRESH@
+own check of each level passing. On a fresh clone of
+09239b5 beside the locked specification, with an empty build folder, `make
+signoff` reproduced both routed layouts byte for byte and ended in SIGNOFF
+PASS, 30 checks passed, for both levels (`signoff_10`, `signoff_84_6`), and
+`signoff run --release` on that build ended in SIGNOFF PASS for both
+configurations (`release_1.2`, `runs/release_1.2.rst`).
 
 What changed, in order of gain:
 
@@ -90,7 +95,7 @@ arrival figures.
 ## Closed and open
 
 Closed: every sign-off check and every target of both levels, the power
-goals included, and release 1.2 (`signoff_9`, `signoff_84_5`@FRESHRUNS@).
+goals included, and release 1.2 (`signoff_9`, `signoff_84_5`, `signoff_10`, `signoff_84_6`, `release_1.2`).
 The project's own checks passed for each level in the same run: the
 floorplan check with every pin against the release 1.0.1 list, the
 four-state reset simulation, the no-neighbor probe at the level's period,
