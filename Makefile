@@ -8,9 +8,11 @@ SHELL := bash
 .DELETE_ON_ERROR:
 
 # Grade
-# GRADE=84 builds the 84 MHz grade gimlet_vd_84 in build/84, from the same
-# RTL. Both grades read the same constraints, which take the detector clock
-# period from DET_PERIOD.
+# GRADE=84 builds the 84 MHz grade gimlet_vd_84 in build/84, and GRADE=c the
+# compact derivative gimlet_vd_c in build/c, from the same RTL. Every level
+# reads the same constraints, which take the detector clock period from
+# DET_PERIOD. The derivative runs at 76 MHz on an outline and floorplan of
+# its own.
 GRADE ?= 76
 ifeq ($(GRADE),76)
 LEVEL = gimlet_vd
@@ -22,10 +24,17 @@ LEVEL = gimlet_vd_84
 BUILD = build/84
 DET_PERIOD = 11.904
 DESIGN_FILE = designs/gimlet_vd_84.json
+else ifeq ($(GRADE),c)
+LEVEL = gimlet_vd_c
+BUILD = build/c
+DET_PERIOD = 13.157
+DESIGN_FILE = designs/gimlet_vd_c.json
 else
-$(error GRADE is 76 or 84, not $(GRADE))
+$(error GRADE is 76, 84 or c, not $(GRADE))
 endif
 export DET_PERIOD
+# The layout scripts take the level's floorplan from flow/config.tcl
+export FLOW_LEVEL = $(LEVEL)
 CONFIG = signoff/$(LEVEL).toml
 
 # Design sources, as the design file lists them
@@ -59,9 +68,14 @@ export SDC_FILE := $(abspath $(SDC_FILE))
 SRAM_KIT = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_MASTERS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8
 VIEW_SOURCES = $(foreach master,$(SRAM_MASTERS),$(SRAM_KIT)/lef/$(master).lef $(SRAM_KIT)/lib/$(master)_TT_1p8V_25C.lib)
-FLOORPLAN_SCRIPTS = flow/config.tcl flow/netlist.tcl flow/floorplan.tcl flow/scan.tcl flow/macros.tcl \
-  flow/fence.tcl flow/pdn.tcl flow/pins.tcl flow/release_pins.csv scripts/def_pins.tcl
-PLACE_SCRIPTS = flow/config.tcl flow/netlist.tcl flow/place.tcl flow/scan.tcl flow/reset_tree.tcl
+FLOORPLAN_SCRIPTS = $(CONFIG_SCRIPTS) flow/netlist.tcl flow/floorplan.tcl flow/scan.tcl \
+  flow/sram.tcl flow/macros.tcl flow/macros_compact.tcl flow/fence.tcl flow/pdn.tcl flow/pins.tcl \
+  flow/pins_compact.tcl flow/release_pins.csv $(wildcard flow/pins_c.csv) scripts/def_pins.tcl
+PLACE_SCRIPTS = $(CONFIG_SCRIPTS) flow/netlist.tcl flow/place.tcl flow/scan.tcl flow/reset_tree.tcl
+
+# Settings that every layout stage reads: flow/config.tcl, and the
+# derivative's own in flow/compact.tcl
+CONFIG_SCRIPTS = flow/config.tcl flow/compact.tcl
 
 # Content stamps
 # A stage runs again only when the content of its inputs changes. Its stamp
@@ -79,7 +93,7 @@ endef
 all: place picture check-floorplan routed-picture handoff
 
 # SRAM run-time views
-$(eval $(call content_stamp,views,flow/config.tcl flow/macro_views.tcl $(VIEW_SOURCES)))
+$(eval $(call content_stamp,views,$(CONFIG_SCRIPTS) flow/macro_views.tcl $(VIEW_SOURCES)))
 $(FLOW_DIR)/views.done: $(STAMPS)/views.sha256
 	tclsh flow/macro_views.tcl
 	touch $@
@@ -108,7 +122,7 @@ place: $(FLOW_DIR)/place.def
 SHIFT_SDC_FILE ?= constraints/shift.sdc
 export SHIFT_SDC_FILE := $(abspath $(SHIFT_SDC_FILE))
 MODE_SDC_FILES = $(SDC_FILE) $(SHIFT_SDC_FILE)
-CTS_SCRIPTS = flow/config.tcl flow/stages.tcl flow/cts.tcl
+CTS_SCRIPTS = $(CONFIG_SCRIPTS) flow/stages.tcl flow/cts.tcl
 $(eval $(call content_stamp,cts,$(FLOW_DIR)/place.def $(MODE_SDC_FILES) $(CTS_SCRIPTS) $(STAMPS)/views.sha256))
 $(FLOW_DIR)/cts.def: $(STAMPS)/cts.sha256
 	@mkdir -p $(LOGS)
@@ -117,7 +131,7 @@ $(FLOW_DIR)/cts.def: $(STAMPS)/cts.sha256
 cts: $(FLOW_DIR)/cts.def
 
 # Routing: global route, repair, antennas, detailed route, fill
-ROUTE_SCRIPTS = flow/config.tcl flow/stages.tcl flow/route.tcl
+ROUTE_SCRIPTS = $(CONFIG_SCRIPTS) flow/stages.tcl flow/route.tcl
 $(eval $(call content_stamp,route,$(FLOW_DIR)/cts.def $(MODE_SDC_FILES) $(ROUTE_SCRIPTS) $(STAMPS)/views.sha256))
 $(FLOW_DIR)/route.def: $(STAMPS)/route.sha256
 	@mkdir -p $(LOGS)
@@ -126,7 +140,7 @@ $(FLOW_DIR)/route.def: $(STAMPS)/route.sha256
 route: $(FLOW_DIR)/route.def
 
 # Final views: DEF, netlist, GDS and extracted timing
-FINISH_SCRIPTS = flow/config.tcl flow/stages.tcl flow/finish.tcl flow/gds.py
+FINISH_SCRIPTS = $(CONFIG_SCRIPTS) flow/stages.tcl flow/finish.tcl flow/gds.py
 $(eval $(call content_stamp,finish,$(FLOW_DIR)/route.def $(MODE_SDC_FILES) $(FINISH_SCRIPTS) $(STAMPS)/views.sha256))
 $(FLOW_DIR)/final.def: $(STAMPS)/finish.sha256
 	@mkdir -p $(LOGS)
@@ -154,7 +168,7 @@ routed-picture: $(FLOW_DIR)/final.png
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_SDC = $(FLOW_DIR)/handoff.sdc
-HANDOFF_VIEW_SCRIPTS = flow/config.tcl flow/stages.tcl flow/handoff_view.tcl
+HANDOFF_VIEW_SCRIPTS = $(CONFIG_SCRIPTS) flow/stages.tcl flow/handoff_view.tcl
 HANDOFF_ENV = HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) VIEW_SDC=$(abspath $(HANDOFF_SDC))
 SC_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/,func.sdc shift.sdc) \
@@ -179,7 +193,7 @@ $(addprefix $(HANDOFF_DIR)/,gimlet_vd.gds gimlet_vd.v):
 # differs by a few ps and picks other registers.
 HANDOFF_MODES = func shift
 ARRIVAL_DIR = $(FLOW_DIR)/handoff_arrival
-$(eval $(call content_stamp,handoff_arrival,$(MODE_SDC_FILES) flow/config.tcl flow/stages.tcl \
+$(eval $(call content_stamp,handoff_arrival,$(MODE_SDC_FILES) $(CONFIG_SCRIPTS) flow/stages.tcl \
   flow/handoff_arrival.tcl $(STAMPS)/views.sha256))
 define arrival_rule
 $(ARRIVAL_DIR)/$(1)_$(2).txt: $(STAMPS)/handoff_arrival.sha256 $(HANDOFF_DIR)/gimlet_vd.v \
@@ -215,7 +229,7 @@ $(HANDOFF_DIR)/gimlet_vd_%.lib $(HANDOFF_DIR)/gimlet_vd_%.spef: $(STAMPS)/handof
 	HANDOFF_CORNER=$* $(HANDOFF_ENV) $(PNR) -exit flow/handoff_view.tcl 2>&1 | tee $(LOGS)/handoff_$*.log
 
 # Abstract
-$(eval $(call content_stamp,handoff_lef,$(FLOW_DIR)/final.def flow/config.tcl flow/handoff_lef.tcl))
+$(eval $(call content_stamp,handoff_lef,$(FLOW_DIR)/final.def $(CONFIG_SCRIPTS) flow/handoff_lef.tcl))
 $(HANDOFF_DIR)/gimlet_vd.lef: $(STAMPS)/handoff_lef.sha256
 	@mkdir -p $(LOGS) $(@D)
 	$(HANDOFF_ENV) $(PNR) -exit flow/handoff_lef.tcl 2>&1 | tee $(LOGS)/handoff_lef.log

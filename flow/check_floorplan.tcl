@@ -17,14 +17,33 @@ proc judge {ok what} {
   }
 }
 
+# The level's floorplan targets: gimlet_vd and gimlet_vd_84 keep the
+# released outline at 46 % with 40 um from the core edge and the corridor
+# along the east edge; the compact derivative gimlet_vd_c has 62 %, 20 um
+# from the core edge, the corridor between the survivor columns and its own
+# pin list once frozen.
+set level_targets {
+  gimlet_vd    {utilization 46 edge 40 floorplan released}
+  gimlet_vd_84 {utilization 46 edge 40 floorplan released}
+  gimlet_vd_c  {utilization 62 edge 20 floorplan compact}
+}
+if {![dict exists $level_targets $LEVEL]} {
+  judge 0 "level $LEVEL has floorplan targets"
+  exit 1
+}
+set target_utilization [dict get $level_targets $LEVEL utilization]
+set target_edge [dict get $level_targets $LEVEL edge]
+set compact [expr {[dict get $level_targets $LEVEL floorplan] eq "compact"}]
+judge [expr {$FLOORPLAN eq [dict get $level_targets $LEVEL floorplan]}] "$LEVEL uses the $FLOORPLAN floorplan"
+
 # Hold the settings to the specification's targets
 judge [expr {$MIN_ROUTING_LAYER eq "met1" && $MAX_ROUTING_LAYER eq "met4"}] \
   "signal layers $MIN_ROUTING_LAYER to $MAX_ROUTING_LAYER (met1 to met4)"
 judge [expr {$POWER_LAYERS eq {met4 met5}}] "power straps on $POWER_LAYERS (met4 met5)"
-judge [expr {$CORE_UTILIZATION == 46 && $CORE_ASPECT_RATIO == 1.2}] \
-  "outline settings $CORE_UTILIZATION % at $CORE_ASPECT_RATIO to 1 (46 % at 1.2 to 1)"
-judge [expr {$MACRO_EDGE_SPACING >= 40 && $MACRO_CHANNEL >= 40}] \
-  "macro spacing settings $MACRO_EDGE_SPACING and $MACRO_CHANNEL um (at least 40)"
+judge [expr {$CORE_UTILIZATION == $target_utilization && $CORE_ASPECT_RATIO == 1.2}] \
+  "outline settings $CORE_UTILIZATION % at $CORE_ASPECT_RATIO to 1 ($target_utilization % at 1.2 to 1)"
+judge [expr {$MACRO_EDGE_SPACING >= $target_edge && $MACRO_CHANNEL >= 40}] \
+  "macro spacing settings $MACRO_EDGE_SPACING and $MACRO_CHANNEL um (at least $target_edge and 40)"
 judge [expr {$BUS_CORRIDOR_WIDTH >= 120}] "bus corridor setting $BUS_CORRIDOR_WIDTH um (at least 120)"
 judge [expr {$FENCE_UTILIZATION <= 55}] "fence density setting $FENCE_UTILIZATION % (at most 55)"
 judge [expr {$SCAN_CHAINS == 8 && $SCAN_BALANCE <= 0.10}] "scan settings $SCAN_CHAINS chains within $SCAN_BALANCE"
@@ -82,9 +101,11 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100 * $used / ([$core dx] * double([$core dy]))}]
 if {$stage eq "floorplan"} {
-  judge [expr {abs($utilization - 46) <= 0.5}] [format "utilization %.2f %% (46 %% within 0.5)" $utilization]
+  judge [expr {abs($utilization - $target_utilization) <= 0.5}] \
+    [format "utilization %.2f %% (%d %% within 0.5)" $utilization $target_utilization]
 } else {
-  judge [expr {$utilization >= 45.5}] [format "utilization %.2f %% (46 %% at the floorplan)" $utilization]
+  judge [expr {$utilization >= $target_utilization - 0.5}] \
+    [format "utilization %.2f %% (%d %% at the floorplan)" $utilization $target_utilization]
 }
 
 # Macro keep-outs, orientation and grid
@@ -96,9 +117,11 @@ foreach inst $macros {
   judge [expr {$orient in {R0 MX}}] "$name orientation $orient (R0 or MX)"
   judge [expr {[$box xMin] % 5 == 0 && [$box yMin] % 5 == 0}] "$name on the 0.005 um grid"
   set edge [um [expr {min([$box xMin] - [$core xMin], [$box yMin] - [$core yMin], [$core xMax] - [$box xMax], [$core yMax] - [$box yMax])}]]
-  judge [expr {$edge >= 40}] [format "%s %.1f um from the core edge (at least 40)" $name $edge]
-  set east [um [expr {[$core xMax] - [$box xMax]}]]
-  judge [expr {$east >= 120}] [format "%s leaves %.1f um of bus corridor (at least 120)" $name $east]
+  judge [expr {$edge >= $target_edge}] [format "%s %.1f um from the core edge (at least %d)" $name $edge $target_edge]
+  if {!$compact} {
+    set east [um [expr {[$core xMax] - [$box xMax]}]]
+    judge [expr {$east >= 120}] [format "%s leaves %.1f um of bus corridor (at least 120)" $name $east]
+  }
   foreach other $macros {
     if {[string compare $name [$other getName]] >= 0} {
       continue
@@ -108,6 +131,32 @@ foreach inst $macros {
     set gap_y [expr {max([$box yMin] - [$other_box yMax], [$other_box yMin] - [$box yMax])}]
     set gap [um [expr {max($gap_x, $gap_y)}]]
     judge [expr {$gap >= 40}] [format "%s %.1f um from %s (at least 40)" $name $gap [$other getName]]
+  }
+}
+
+# The derivative's bus corridor runs between the survivor columns: at
+# least 120 um wide, and no macro in it from the core's south edge to the
+# top of the upper survivor row
+if {$compact} {
+  set banks {}
+  foreach inst $macros {
+    if {[regexp {^(u_survivor_ram[0-3])} [$inst getName] -> owner]} {
+      dict set banks $owner [$inst getBBox]
+    }
+  }
+  if {[dict size $banks] != 4} {
+    judge 0 "four survivor banks found for the bus corridor"
+  } else {
+    set corridor_x0 [expr {max([[dict get $banks u_survivor_ram0] xMax], [[dict get $banks u_survivor_ram2] xMax])}]
+    set corridor_x1 [expr {min([[dict get $banks u_survivor_ram1] xMin], [[dict get $banks u_survivor_ram3] xMin])}]
+    set corridor_y1 [expr {max([[dict get $banks u_survivor_ram2] yMax], [[dict get $banks u_survivor_ram3] yMax])}]
+    judge [expr {[um [expr {$corridor_x1 - $corridor_x0}]] >= 120}] \
+      [format "bus corridor between the survivor columns %.1f um wide (at least 120)" [um [expr {$corridor_x1 - $corridor_x0}]]]
+    foreach inst $macros {
+      set box [$inst getBBox]
+      set inside [expr {[$box xMax] > $corridor_x0 && [$box xMin] < $corridor_x1 && [$box yMin] < $corridor_y1}]
+      judge [expr {!$inside}] "[$inst getName] clear of the bus corridor"
+    }
   }
 }
 
@@ -162,11 +211,51 @@ foreach bterm [$block getBTerms] {
 judge [expr {[info exists pins_on_side] && $pins_on_side > 0}] \
   "[expr {[info exists pins_on_side] ? $pins_on_side : 0}] signal pins on their interface's edge"
 
-# Pins against release 1.0.1's list
+# Pins against the level's list: release 1.0.1's for gimlet_vd and
+# gimlet_vd_84, the derivative's own for gimlet_vd_c
 # Compare the DEF's own text, so that the layer, the rectangle, the
 # location and the orientation are held exactly as the release wrote them.
 source $FLOW_ROOT/scripts/def_pins.tcl
-if {[catch {pin_list_read $PIN_LIST} release]} {
+
+# The derivative's pins keep release 1.0.1's order along each edge
+proc edge_order {pins die} {
+  lassign $die - - die_x1 die_y1
+  set edges {}
+  dict for {name pin} $pins {
+    if {[dict get $pin use] ne "SIGNAL"} {
+      continue
+    }
+    lassign [lindex [dict get $pin shapes] 0] - - - - - x y
+    set side [expr {$x <= [lindex $die 0] + 1000 ? "left" : $x >= $die_x1 - 1000 ? "right" :
+                    $y >= $die_y1 - 1000 ? "top" : "bottom"}]
+    dict lappend edges $side [list [expr {$side in {left right} ? $y : $x}] $name]
+  }
+  set order {}
+  foreach side {left right top bottom} {
+    if {[dict exists $edges $side]} {
+      dict set order $side [lmap entry [lsort -integer -index 0 [dict get $edges $side]] {lindex $entry 1}]
+    }
+  }
+  return $order
+}
+if {$compact} {
+  if {[catch {pin_list_read $PIN_TEMPLATE} template] || [catch {def_pins_read $def_file} layout]} {
+    judge 0 "pins of release 1.0.1 and of the layout read for their order"
+  } else {
+    set want [edge_order [dict get $template pins] [dict get $template die]]
+    set have [edge_order [dict get $layout pins] [dict get $layout die]]
+    foreach side {left right top bottom} {
+      set want_side [expr {[dict exists $want $side] ? [dict get $want $side] : {}}]
+      set have_side [expr {[dict exists $have $side] ? [dict get $have $side] : {}}]
+      judge [expr {$want_side eq $have_side}] \
+        "[llength $have_side] pins on the $side edge in release 1.0.1's order ([llength $want_side] there)"
+    }
+  }
+}
+
+if {$PIN_LIST eq ""} {
+  judge 0 "pin list of $LEVEL frozen (none yet, so the pins are compared with no list)"
+} elseif {[catch {pin_list_read $PIN_LIST} release]} {
   judge 0 "pin list read: $release"
 } elseif {[catch {def_pins_read $def_file} layout]} {
   judge 0 "pins of the layout read: $layout"
@@ -285,6 +374,41 @@ if {$fence ne "NULL"} {
     puts [format "check: note  fence cells and taps at %.1f %%" $fence_density]
   }
 }
+# The derivative's fence no longer than 1.5 to 1, and its bus stage
+# regions of about 100 x 150 um clear of every macro and its 10 um halo
+if {$compact} {
+  if {$fence ne "NULL"} {
+    set long [expr {max([$fence_box getDX], [$fence_box getDY])}]
+    set short [expr {min([$fence_box getDX], [$fence_box getDY])}]
+    judge [expr {$long <= 1.5 * $short}] \
+      [format "fence %.1f x %.1f um, %.2f to 1 (at most 1.5 to 1)" [um [$fence_box getDX]] [um [$fence_box getDY]] [expr {double($long) / $short}]]
+  }
+  foreach name {bus_stage_one bus_stage_two} {
+    set region [$block findRegion $name]
+    if {$region eq "NULL"} {
+      judge 0 "region $name present"
+      continue
+    }
+    set box [lindex [$region getBoundaries] 0]
+    set area [expr {[um [$box getDX]] * [um [$box getDY]]}]
+    judge [expr {$area >= 12000 && [um [$box getDY]] >= 140}] \
+      [format "region %s %.1f x %.1f um (about 100 x 150: at least 12,000 um2 and 140 um deep)" $name [um [$box getDX]] [um [$box getDY]]]
+    set clear 1
+    foreach inst $macros {
+      set macro [$inst getBBox]
+      set halo [expr {round(10 * $dbu)}]
+      if {[$box xMax] > [$macro xMin] - $halo && [$box xMin] < [$macro xMax] + $halo &&
+          [$box yMax] > [$macro yMin] - $halo && [$box yMin] < [$macro yMax] + $halo} {
+        set clear 0
+        judge 0 "region $name clear of [$inst getName] and its 10 um halo"
+      }
+    }
+    if {$clear} {
+      judge 1 "region $name clear of every macro and its 10 um halo"
+    }
+  }
+}
+
 # Judge the bus stages and the chains on the placed design, where every
 # stage register and chain flop still meets its pins directly. Repair and
 # hold buffers come later, and the scan shift simulation covers the chains

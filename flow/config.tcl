@@ -69,6 +69,8 @@ set ENDCAP_CELL_NAME sky130_fd_sc_hd__decap_3
 set TAP_DISTANCE 14
 
 # Macros
+set FLOORPLAN released
+set MACRO_SCRIPT macros.tcl
 set MACRO_EDGE_SPACING 40
 set MACRO_CHANNEL 60
 set MACRO_PLACE_HALO 10
@@ -84,6 +86,7 @@ set SRAM_TOP_OFFSET 0.8
 # Every grade keeps the die and the pins of release 1.0.1, whose final DEF
 # gave this list.
 set PIN_LIST $FLOW_ROOT/flow/release_pins.csv
+set PIN_SCRIPT pins.tcl
 
 # Power grid
 set PDN_RAIL_WIDTH 0.48
@@ -107,12 +110,26 @@ set SCAN_EN_LEAF_FANOUT 24
 set SCAN_EN_LEAF_CELL sky130_fd_sc_hd__buf_4
 set SCAN_EN_TRUNK_CELL sky130_fd_sc_hd__buf_8
 set ASYNC_INPUTS {rst_det_n rst_sys_n}
+set SCAN_START_NEAR_PIN 0
 
 # Placement
 set PLACE_DENSITY 0.60
+
+# Clock tree options of a level's own
+set CTS_LEVEL_OPTIONS {}
 
 # Routing
 set MIN_ROUTING_LAYER met1
 set MAX_ROUTING_LAYER met4
 set MIN_CLK_ROUTING_LAYER met3
 set ROUTING_LAYER_ADJUSTMENTS {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+
+# Level
+# The compact derivative gimlet_vd_c keeps every setting above except the
+# outline, the floorplan and the pins, which flow/compact.tcl sets.
+set LEVEL [setting_from_env FLOW_LEVEL gimlet_vd]
+if {$LEVEL eq "gimlet_vd_c"} {
+  source $FLOW_ROOT/flow/compact.tcl
+} elseif {$LEVEL ni {gimlet_vd gimlet_vd_84}} {
+  error "config: unknown level $LEVEL"
+}

@@ -67,7 +67,21 @@ foreach bterm [$block getBTerms] {
     }
   }
   if {$direct} {
-    insert_buffer -net [$net getName] -buffer_cell $PORT_BUFFER -buffer_name port_buffer
+    # A reset port that drives its synchronizer directly is held above: lift
+    # the hold for the insertion, and hold both nets of the buffer after it
+    set held [$net isDoNotTouch]
+    if {$held} {
+      $net setDoNotTouch 0
+    }
+    set buffer [insert_buffer -net [$net getName] -buffer_cell $PORT_BUFFER -buffer_name port_buffer]
+    if {$held} {
+      foreach iterm [[$block findInst [get_full_name $buffer]] getITerms] {
+        if {([$iterm isInputSignal] || [$iterm isOutputSignal]) && [$iterm getNet] ne "NULL"} {
+          [$iterm getNet] setDoNotTouch 1
+          dict set held_nets [[$iterm getNet] getName] [$iterm getNet]
+        }
+      }
+    }
     incr port_buffers
   }
 }
@@ -168,7 +182,8 @@ foreach region [$block getRegions] {
 }
 clock_tree_synthesis -buf_list $CTS_BUFFERS -root_buf $CTS_ROOT_BUFFER \
   -max_skew $CTS_MAX_SKEW -max_sink_slew $CTS_MAX_SINK_SLEW \
-  -sink_clustering_size $CTS_CLUSTER_SIZE -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER
+  -sink_clustering_size $CTS_CLUSTER_SIZE -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER \
+  {*}$CTS_LEVEL_OPTIONS
 report_cts -out_file $REPORTS_DIR/cts_tree.rpt
 foreach fence $fences {
   lassign $fence name group x0 y0 x1 y1

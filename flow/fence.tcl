@@ -69,21 +69,8 @@ puts [format "fence: %d cells (%d by name), %.0f um2" [dict size $members] $name
 # Size the region so that cells and taps start at the target density
 set side [expr {sqrt($fence_cell_area / ($FENCE_UTILIZATION / 100.0 - $TAP_ROW_SHARE))}]
 
-# Center it in the column between the delay lines and the survivor banks,
-# level with the input stage between the two delay lines
-lassign [sram_box u_delay_ram_a] - - west delay_a_top
-lassign [sram_box u_delay_ram_b] - delay_b_bottom - -
-lassign [sram_box u_survivor_ram0] east - - -
-lassign [sram_box u_neighbor_ram0] - neighbor_bottom - -
-set width [expr {min($side, $east - $west - 2 * $MACRO_CHANNEL)}]
-set height [expr {$side * $side / $width}]
-set center_x [expr {($west + $east) / 2}]
-set center_y [expr {($delay_a_top + $delay_b_bottom) / 2}]
-set fence_y0 [expr {max($center_y - $height / 2, $core_y0 + $MACRO_EDGE_SPACING)}]
-set fence_y1 [expr {min($fence_y0 + $height, $neighbor_bottom - $MACRO_CHANNEL)}]
-set fence_y0 [expr {$fence_y1 - $height}]
-set fence_x0 [expr {$center_x - $width / 2}]
-set fence_x1 [expr {$center_x + $width / 2}]
+# Place it as the level's floorplan wants
+lassign [fence_position $side] fence_x0 fence_y0 fence_x1 fence_y1
 
 # Snap it to whole rows and sites
 set fence_x0 [expr {$core_x0 + $site_width * floor(($fence_x0 - $core_x0) / $site_width)}]
@@ -140,20 +127,22 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-set corridor_x0 [expr {$core_x0 + $site_width * floor(($core_x1 - $BUS_CORRIDOR_WIDTH - $core_x0) / $site_width)}]
-set stage_depth [expr {$row_height * floor($BUS_STAGE_DEPTH / $row_height)}]
-foreach {name stage y0 y1} [list bus_stage_one $stage_one [expr {$core_y1 - $stage_depth}] $core_y1 \
-                                 bus_stage_two $stage_two $core_y0 [expr {$core_y0 + $stage_depth}]] {
+foreach {name stage box} [list bus_stage_one $stage_one [stage_box one] bus_stage_two $stage_two [stage_box two]] {
   if {[dict size $stage] == 0} {
     error "fence: no registers found for $name"
   }
   set region [odb::dbRegion_create $block $name]
   $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region {*}[lmap value [list $corridor_x0 $y0 $core_x1 $y1] {expr {round($value * $dbu)}}]
+  odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
   set group [odb::dbGroup_create $block $name]
   $region addGroup $group
   dict for {inst_name inst} $stage {
     $group addInst $inst
   }
-  puts [format "fence: %s holds %d registers in %.1f %.1f %.1f %.1f" $name [dict size $stage] $corridor_x0 $y0 $core_x1 $y1]
+  puts [format "fence: %s holds %d registers in %.1f %.1f %.1f %.1f" $name [dict size $stage] {*}$box]
+}
+
+# Add the regions of the level's own floorplan
+if {[info procs level_regions] ne ""} {
+  level_regions
 }

@@ -91,7 +91,7 @@ initialize_floorplan -site $PLACE_SITE \
 source $TRACKS_FILE
 
 # Place the SRAMs and keep the channels
-source $FLOW_ROOT/flow/macros.tcl
+source $FLOW_ROOT/flow/$MACRO_SCRIPT
 
 # Cut the rows around the macros and place end caps and taps
 tapcell -distance $TAP_DISTANCE \
@@ -102,7 +102,7 @@ tapcell -distance $TAP_DISTANCE \
 
 source $FLOW_ROOT/flow/fence.tcl
 source $FLOW_ROOT/flow/pdn.tcl
-source $FLOW_ROOT/flow/pins.tcl
+source $FLOW_ROOT/flow/$PIN_SCRIPT
 
 # Report and save
 report_design_area

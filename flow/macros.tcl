@@ -1,58 +1,6 @@
-# SRAM placement
+# SRAM placement of the released floorplan
 
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set core_x0 [expr {[$core xMin] / double($dbu)}]
-set core_y0 [expr {[$core yMin] / double($dbu)}]
-set core_x1 [expr {[$core xMax] / double($dbu)}]
-set core_y1 [expr {[$core yMax] / double($dbu)}]
-
-# Find each SRAM by the wrapper instance that holds it
-set srams {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    regexp {^[^./]+} [$inst getName] owner
-    dict set srams $owner $inst
-  }
-}
-foreach owner {u_neighbor_ram0 u_neighbor_ram1 u_survivor_ram0 u_survivor_ram1
-               u_survivor_ram2 u_survivor_ram3 u_delay_ram_a u_delay_ram_b} {
-  if {![dict exists $srams $owner]} {
-    error "macros: no SRAM found under $owner"
-  }
-}
-
-proc sram_width {owner} {
-  set master [[dict get $::srams $owner] getMaster]
-  return [expr {[$master getWidth] / double($::dbu)}]
-}
-
-proc sram_height {owner} {
-  set master [[dict get $::srams $owner] getMaster]
-  return [expr {[$master getHeight] / double($::dbu)}]
-}
-
-proc sram_box {owner} {
-  set box [[dict get $::srams $owner] getBBox]
-  return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($::dbu)}}]
-}
-
-# Place one SRAM by its lower left corner. The top edge is moved onto a
-# multiple of 6.9 um plus 0.8 um, where sky130 SRAM pins were seen to route,
-# and the move goes away from the edge that the macro keeps its distance to.
-proc place_sram {owner x y orient anchor} {
-  set height [sram_height $owner]
-  set steps [expr {($y + $height - $::SRAM_TOP_OFFSET) / $::SRAM_ROW_PITCH}]
-  set steps [expr {$anchor eq "bottom" ? ceil($steps) : floor($steps)}]
-  set y [expr {$steps * $::SRAM_ROW_PITCH + $::SRAM_TOP_OFFSET - $height}]
-  set x [expr {$::core_x0 + $::site_width * round(($x - $::core_x0) / $::site_width)}]
-  set inst [dict get $::srams $owner]
-  $inst setOrient $orient
-  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
-  $inst setPlacementStatus FIRM
-  puts [format "macros: %-16s %-34s %-2s at (%.3f, %.3f)" $owner [[$inst getMaster] getName] $orient $x $y]
-}
+source $FLOW_ROOT/flow/sram.tcl
 
 # Neighbor RAMs on the north edge, read data facing south to the aligner and
 # write pins facing the clk_sys strip under the stream pins
@@ -80,34 +28,36 @@ set upper_y [expr {[lindex [sram_box u_survivor_ram0] 3] + $SURVIVOR_CHANNEL}]
 place_sram u_survivor_ram2 $left_x $upper_y MX bottom
 place_sram u_survivor_ram3 $right_x $upper_y MX bottom
 
-# Keep global placement out of the narrow channels between macros, whose
-# mouths overflow in global routing when logic fills them. Wider channels
-# hold logic on purpose.
-set owners [dict keys $srams]
-set channels 0
-foreach first $owners {
-  foreach second $owners {
-    if {[string compare $first $second] >= 0} {
-      continue
-    }
-    lassign [sram_box $first] ax0 ay0 ax1 ay1
-    lassign [sram_box $second] bx0 by0 bx1 by1
-    set overlap_x [expr {min($ax1, $bx1) - max($ax0, $bx0)}]
-    set overlap_y [expr {min($ay1, $by1) - max($ay0, $by0)}]
-    set gap_x [expr {max($ax0, $bx0) - min($ax1, $bx1)}]
-    set gap_y [expr {max($ay0, $by0) - min($ay1, $by1)}]
-    set box {}
-    if {$overlap_x > 0 && $gap_y > 0 && $gap_y < $SOFT_CHANNEL_LIMIT} {
-      set box [list [expr {max($ax0, $bx0)}] [expr {min($ay1, $by1)}] [expr {min($ax1, $bx1)}] [expr {max($ay0, $by0)}]]
-    }
-    if {$overlap_y > 0 && $gap_x > 0 && $gap_x < $SOFT_CHANNEL_LIMIT} {
-      set box [list [expr {min($ax1, $bx1)}] [expr {max($ay0, $by0)}] [expr {max($ax0, $bx0)}] [expr {min($ay1, $by1)}]]
-    }
-    if {$box ne {}} {
-      set blockage [odb::dbBlockage_create $block {*}[lmap value $box {expr {round($value * $dbu)}}]]
-      $blockage setSoft
-      incr channels
-      puts [format "macros: soft blockage between %s and %s: %.1f %.1f %.1f %.1f" $first $second {*}$box]
-    }
+# Keep global placement out of the narrow channels between macros
+soft_channel_blockages $SOFT_CHANNEL_LIMIT
+
+# Branch-metric and ACS fence of a side of SIDE um: centered in the column
+# between the delay lines and the survivor banks, level with the input stage
+# between the two delay lines
+proc fence_position {side} {
+  global MACRO_CHANNEL MACRO_EDGE_SPACING core_y0
+  lassign [sram_box u_delay_ram_a] - - west delay_a_top
+  lassign [sram_box u_delay_ram_b] - delay_b_bottom - -
+  lassign [sram_box u_survivor_ram0] east - - -
+  lassign [sram_box u_neighbor_ram0] - neighbor_bottom - -
+  set width [expr {min($side, $east - $west - 2 * $MACRO_CHANNEL)}]
+  set height [expr {$side * $side / $width}]
+  set center_x [expr {($west + $east) / 2}]
+  set center_y [expr {($delay_a_top + $delay_b_bottom) / 2}]
+  set fence_y0 [expr {max($center_y - $height / 2, $core_y0 + $MACRO_EDGE_SPACING)}]
+  set fence_y1 [expr {min($fence_y0 + $height, $neighbor_bottom - $MACRO_CHANNEL)}]
+  set fence_y0 [expr {$fence_y1 - $height}]
+  return [list [expr {$center_x - $width / 2}] $fence_y0 [expr {$center_x + $width / 2}] $fence_y1]
+}
+
+# Bus stage regions at the two ends of the corridor along the east edge:
+# stage 1 under the bus_in pins, stage 2 over the bus_out pins
+proc stage_box {stage} {
+  global BUS_CORRIDOR_WIDTH BUS_STAGE_DEPTH core_x0 core_y0 core_x1 core_y1 site_width row_height
+  set corridor_x0 [expr {$core_x0 + $site_width * floor(($core_x1 - $BUS_CORRIDOR_WIDTH - $core_x0) / $site_width)}]
+  set stage_depth [expr {$row_height * floor($BUS_STAGE_DEPTH / $row_height)}]
+  if {$stage eq "one"} {
+    return [list $corridor_x0 [expr {$core_y1 - $stage_depth}] $core_x1 $core_y1]
   }
+  return [list $corridor_x0 $core_y0 $core_x1 [expr {$core_y0 + $stage_depth}]]
 }

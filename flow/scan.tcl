@@ -69,6 +69,36 @@ foreach domain [lsort -decreasing [dict keys $domains]] {
   puts "scan: [llength [dict get $domains $domain]] flops on $domain"
 }
 
+# Start a chain's leading clock domain at its flop nearest the scan_in pin
+# A chain that begins on clk_sys takes scan_in in func as a crossing, whose
+# bound leaves the path only 13.157 - 6.6 ns less the clk_det insertion
+# delay, so its first flop is best near the pin. The run is rotated, which
+# costs two long hops in shift only.
+proc start_near_pin {members port} {
+  set pin_box [[lindex [[[ord::get_db_block] findBTerm $port] getBPins] 0] getBBox]
+  set domain [clock_domain [lindex $members 0]]
+  set run 0
+  while {$run < [llength $members] && [clock_domain [lindex $members $run]] eq $domain} {
+    incr run
+  }
+  if {$run == [llength $members]} {
+    return $members
+  }
+  set nearest 0
+  set best ""
+  for {set i 0} {$i < $run} {incr i} {
+    set box [[lindex $members $i] getBBox]
+    set distance [expr {abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin])}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set nearest $i
+    }
+  }
+  puts "scan: $port starts at [[lindex $members $nearest] getName], [expr {$best / 1000.0}] um away"
+  concat [lrange $members $nearest [expr {$run - 1}]] [lrange $members 0 [expr {$nearest - 1}]] \
+    [lrange $members $run end]
+}
+
 # Cut the order into chains of equal length
 set chains {}
 set start 0
@@ -86,6 +116,9 @@ for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
   }
   set last [lindex $members $i]
   set members [linsert [lreplace $members $i $i] end $last]
+  if {$SCAN_START_NEAR_PIN} {
+    set members [start_near_pin $members "scan_in\[$chain\]"]
+  }
   lappend chains $members
 }
 

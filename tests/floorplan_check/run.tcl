@@ -72,9 +72,36 @@ proc write_def {def_file lines} {
   close $out
 }
 
+# The compact derivative has its own targets: break it by pushing a
+# survivor bank of the east column 60 um into the bus corridor
+set level [expr {[info exists env(FLOW_LEVEL)] ? $env(FLOW_LEVEL) : "gimlet_vd"}]
+if {$level eq "gimlet_vd_c"} {
+  set faults 0
+  set broken {}
+  foreach line $lines {
+    if {[regexp {^(\s+- u_survivor_ram1\S* sky130_sram_\S+ \+ FIXED \( )(\d+) (\d+ \) \S+ ;)$} $line -> head x tail]} {
+      set line "$head[expr {$x - 60000}] $tail"
+      incr faults
+    }
+    lappend broken $line
+  }
+  if {$faults != 1} {
+    error "test: found no placed u_survivor_ram1 in $source_def"
+  }
+  set bad_def [file join $work_dir corridor.def]
+  write_def $bad_def $broken
+  puts "test: wrote $bad_def with u_survivor_ram1 60 um into the bus corridor"
+  expect_rejection $bad_def {
+    {FAIL  bus corridor between the survivor columns * wide (at least 120)}
+    {FAIL  u_survivor_ram1* clear of the bus corridor}
+    {FAIL  region bus_stage_two clear of u_survivor_ram1* and its 10 um halo}
+  } 1
+}
+
 # Break it in four ways: the die of the first full pass (margins of 10.12
 # and 10.88 um, 1.197 to 1), an upright neighbor RAM, a survivor bank pushed
 # into the bus corridor and a sample pin moved to the east edge
+if {$level ne "gimlet_vd_c"} {
 set faults 0
 set in_pin ""
 set broken {}
@@ -110,6 +137,7 @@ expect_rejection $bad_def {
   {FAIL  pin sample_a?0? on the right edge*}
   {FAIL  die ( 3220 0 * ) in * as in the pin list}
   {FAIL  pin sample_a?0?: met3 *}
+}
 }
 
 # Shift one bus_in pin by one met2 track along the north edge. It stays on
