@@ -291,7 +291,17 @@ release-pins:
 	tclsh scripts/release_pins.tcl $(RELEASE_DEF) flow/release_pins.csv \
 	  "the final DEF of release 1.0.1 (commit bc2fbea, make signoff on a fresh clone)"
 
-.PHONY: release-pins
+# Pin list of the compact derivative, written once from its first accepted
+# routed layout. COMPACT_DEF is that layout's final DEF and COMPACT_RUN the
+# run that made it.
+COMPACT_DEF ?=
+COMPACT_RUN ?=
+compact-pins:
+	@test -n "$(COMPACT_DEF)" -a -n "$(COMPACT_RUN)" || { echo "compact-pins: give COMPACT_DEF and COMPACT_RUN"; exit 1; }
+	tclsh scripts/release_pins.tcl $(COMPACT_DEF) flow/pins_c.csv \
+	  "the final DEF of gimlet_vd_c in run $(COMPACT_RUN)"
+
+.PHONY: release-pins compact-pins
 
 # Layout picture
 $(eval $(call content_stamp,picture,$(FLOW_DIR)/place.def flow/picture.tcl))
@@ -315,6 +325,7 @@ ci: tools-check
 	$(MAKE) GRADE=76 test-sram-gate-check
 	$(MAKE) GRADE=76 ci-layout test-floorplan-check
 	$(MAKE) GRADE=84 ci-layout
+	$(MAKE) GRADE=c ci-layout test-floorplan-check
 	@echo "ci: all landing checks passed"
 
 ci-layout:
@@ -443,14 +454,14 @@ limiting-paths: $(FLOW_DIR)/final.v
 	tclsh scripts/clock_slack.tcl $(PATHS_DIR)
 
 # Sign-off from an empty build folder
-# Both grades are rebuilt from the committed files, one after the other,
+# Every level is rebuilt from the committed files, one after the other,
 # each in its own build folder. For each, the sign-off command and the own
 # check scripts then run, each of them even after another failed, and the
 # level fails on any failure or on a verdict other than SIGNOFF PASS or
 # SIGNOFF OPEN. The steps name make plainly, so that make -n prints them
 # rather than starting a sign-off run.
 SIGNOFF_OUT = build/signoff/$(LEVEL)
-# SIGNOFF_FLAGS=--record writes the figures of both runs to runs/signoff.csv.
+# SIGNOFF_FLAGS=--record writes the figures of every run to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 FINAL_NETLISTS = SCAN_NETLIST=$(FLOW_DIR)/final.v COMPARE_NETLIST=$(FLOW_DIR)/final.v
 
@@ -458,6 +469,7 @@ signoff:
 	status=0; \
 	$(MAKE) GRADE=76 signoff-level || status=1; \
 	$(MAKE) GRADE=84 signoff-level || status=1; \
+	$(MAKE) GRADE=c signoff-level || status=1; \
 	exit $$status
 
 signoff-level:

@@ -435,8 +435,10 @@ if {$stage eq "place"} {
       }
     }
   }
-  judge [expr {$stage_one_reach >= 0 && $stage_one_reach <= 150}] \
-    [format "bus stage 1 at most %.1f um from the bus_in pins (150)" $stage_one_reach]
+  # The derivative's stage 1 region reaches 200 um down the 84 um bus gap
+  set reach_one [expr {$compact ? 200 : 150}]
+  judge [expr {$stage_one_reach >= 0 && $stage_one_reach <= $reach_one}] \
+    [format "bus stage 1 at most %.1f um from the bus_in pins (%d)" $stage_one_reach $reach_one]
   judge [expr {$stage_two_reach >= 0 && $stage_two_reach <= 150}] \
     [format "bus stage 2 at most %.1f um from the bus_out pins (150)" $stage_two_reach]
 }

@@ -55,9 +55,3 @@ set SCAN_START_NEAR_PIN 1
 set STREAM_REGION_DENSITY 40
 set CROSSING_REGION_DEPTH 30
 
-# Clock trees
-# The clk_sys tree reaches bus stage 2 over 1.5 mm of wire from the north
-# edge. Unbuffered, that wire came out at 0.78 ns of slew (0.75 allowed) and
-# its real delay left the port registers up to 0.88 ns from their mean, so
-# the tree builder buffers long wires every 300 um.
-set CTS_LEVEL_OPTIONS {-distance_between_buffers 300}

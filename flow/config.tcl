@@ -115,9 +115,6 @@ set SCAN_START_NEAR_PIN 0
 # Placement
 set PLACE_DENSITY 0.60
 
-# Clock tree options of a level's own
-set CTS_LEVEL_OPTIONS {}
-
 # Routing
 set MIN_ROUTING_LAYER met1
 set MAX_ROUTING_LAYER met4

@@ -182,8 +182,7 @@ foreach region [$block getRegions] {
 }
 clock_tree_synthesis -buf_list $CTS_BUFFERS -root_buf $CTS_ROOT_BUFFER \
   -max_skew $CTS_MAX_SKEW -max_sink_slew $CTS_MAX_SINK_SLEW \
-  -sink_clustering_size $CTS_CLUSTER_SIZE -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER \
-  {*}$CTS_LEVEL_OPTIONS
+  -sink_clustering_size $CTS_CLUSTER_SIZE -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER
 report_cts -out_file $REPORTS_DIR/cts_tree.rpt
 foreach fence $fences {
   lassign $fence name group x0 y0 x1 y1

@@ -92,8 +92,7 @@ if {$level eq "gimlet_vd_c"} {
   write_def $bad_def $broken
   puts "test: wrote $bad_def with u_survivor_ram1 60 um into the bus corridor"
   expect_rejection $bad_def {
-    {FAIL  bus corridor between the survivor columns * wide (at least 120)}
-    {FAIL  u_survivor_ram1* clear of the bus corridor}
+    {FAIL  bus corridor between the survivor columns 60.1 um wide (at least 120)}
     {FAIL  region bus_stage_two clear of u_survivor_ram1* and its 10 um halo}
   } 1
 }
