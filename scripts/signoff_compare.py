@@ -1,7 +1,10 @@
 #!/usr/bin/env python3
 """Before-and-after table of two sign-off runs."""
 
+import argparse
 import json
+import math
+import os
 import sys
 
 # Figures of the table, with their labels and units
@@ -71,5 +74,296 @@ def main():
               f"\n     - {'+' if change >= 0 else ''}{number(change)}{suffix}")
 
 
+# Compare two levels
+
+CORNERS = [("ss", "ss_100C_1v60"), ("tt", "tt_025C_1v80"), ("ff", "ff_n40C_1v95")]
+CLOCKS = ["clk_det", "clk_sys"]
+LAYERS = ["li1", "met1", "met2", "met3", "met4", "met5"]
+POWER = [
+    ("power_mw", "power on the workload"),
+    ("macro_power_mw", "SRAMs (allowance included)"),
+    ("clock_power_mw", "clock network"),
+    ("sequential_power_mw", "registers"),
+    ("combinational_power_mw", "combinational"),
+    ("leakage_power_mw", "leakage"),
+]
+LEVELS_HELP = """\
+Compare two levels, such as gimlet_vd against gimlet_vd_c, and write an rst
+list-table with the change from BEFORE to AFTER.
+
+Each run directory must hold the sign-off report.json and
+timing/func/CORNER/sta.tsv for the ss, tt and ff corners. Each layout is given
+as two JSON files written by scripts/layout_density.py: one of the floorplan
+DEF, taken with --no-bins, and one of the final DEF that the run signed off,
+taken with its fence and bins. The final DEF's SHA-256 must match the one in
+the run's report inputs.
+
+Sources of the rows:
+  layout_density JSON   die and core area, starting and routed utilization,
+                        density in the fence, densest bin, placed cells
+  report.json figures   wire length, power, setup and hold slack, insertion
+                        delay, IR drop, router violations
+  sta.tsv sink lines    arrival spread (latest minus earliest arrival at the
+                        register clock pins) per clock and corner, in func
+
+Where the report also holds die_area_um2, core_area_um2 or placed_cells,
+it must agree with the DEF. Every missing figure or file is an error. With
+--partial the table is still written, with the missing cells marked, and the
+script exits with status 1.
+
+The comparison of two runs of one level keeps its own form:
+  signoff_compare.py BEFORE.json AFTER.json BEFORE_NAME AFTER_NAME
+"""
+
+
+class Missing(Exception):
+    pass
+
+
+def read_json(path, what):
+    try:
+        with open(path) as channel:
+            return json.load(channel)
+    except FileNotFoundError:
+        raise Missing(f"{what} {path} not found")
+    except (OSError, ValueError) as error:
+        sys.exit(f"signoff_compare: FAIL {what} {path}: {error}")
+
+
+def arrival_spread(run, corner):
+    """Latest minus earliest clock arrival at the register clock pins, by clock."""
+    path = os.path.join(run, "timing", "func", corner, "sta.tsv")
+    arrivals = {clock: [] for clock in CLOCKS}
+    last = None
+    try:
+        with open(path) as table:
+            for number, line in enumerate(table, 1):
+                if not line.strip():
+                    continue
+                last = line.strip()
+                if not line.startswith("sink\t"):
+                    continue
+                fields = line.rstrip("\n").split("\t")
+                try:
+                    if len(fields) != 4:
+                        raise ValueError(line)
+                    arrival = float(fields[3])
+                    if not math.isfinite(arrival):
+                        raise ValueError(line)
+                except ValueError:
+                    sys.exit(f"signoff_compare: FAIL {path}:{number}: cannot read sink line: {line.strip()[:120]}")
+                arrivals.setdefault(fields[1], []).append(arrival)
+    except FileNotFoundError:
+        raise Missing(f"{path} not found")
+    except OSError as error:
+        sys.exit(f"signoff_compare: FAIL {path}: {error}")
+    if last != "end":
+        sys.exit(f"signoff_compare: FAIL {path}: no end line (truncated?)")
+    for clock in CLOCKS:
+        if len(arrivals[clock]) < 2:
+            sys.exit(f"signoff_compare: FAIL {path}: {len(arrivals[clock])} sink lines of {clock}")
+    return {clock: max(values) - min(values) for clock, values in arrivals.items()}
+
+
+def level_figures(run, floorplan_path, density_path):
+    """Figures of one level by row key, with a Missing for each that cannot be had."""
+    values = {}
+    report_path = os.path.join(run, "report.json")
+    try:
+        report = read_json(report_path, "report")
+    except Missing as missing:
+        report = None
+        gone = missing
+    figures = report.get("figures") if report else None
+    if report and not isinstance(figures, dict):
+        sys.exit(f"signoff_compare: FAIL {report_path}: no figures")
+
+    def figure(key):
+        if report is None:
+            return gone
+        if key not in figures:
+            return Missing(f"figure {key} not in {report_path}")
+        return figures[key]
+
+    # Read the layout figures
+    for path, keys in ((floorplan_path, ["start_utilization"]),
+                       (density_path, ["die_area", "core_area", "utilization", "fence", "bin", "placed_cells"])):
+        try:
+            layout = read_json(path, "layout figures")
+        except Missing as missing:
+            values.update((key, missing) for key in keys)
+            continue
+        if not isinstance(layout, dict) or not {"sha256", "die_um", "cells", "unplaced_cells"} <= set(layout):
+            sys.exit(f"signoff_compare: FAIL {path}: not written by layout_density.py")
+        if path == floorplan_path:
+            if layout["cells"] != layout["unplaced_cells"]:
+                sys.exit(f"signoff_compare: FAIL {path}: {layout['cells'] - layout['unplaced_cells']} "
+                         f"standard cells are placed, so it is not of a floorplan")
+            values["start_utilization"] = layout["utilization_pct"]
+            values["floorplan_die"] = layout["die_um"]
+            continue
+        if layout.get("fence") is None or layout.get("bins") is None:
+            sys.exit(f"signoff_compare: FAIL {path}: taken without its fence or bins")
+        values["die_area"] = layout["die_area_um2"]
+        values["core_area"] = layout["core_area_um2"]
+        values["utilization"] = layout["utilization_pct"]
+        values["fence"] = layout["fence"]["density_pct"]
+        values["fence_name"] = layout["fence"]["name"]
+        values["bin"] = layout["bins"]["top"][0]["density_pct"]
+        values["bin_size"] = layout["bins"]["size_um"]
+        values["placed_cells"] = layout["cells"]
+        values["routed_die"] = layout["die_um"]
+
+        # Tie the layout to the run
+        if report:
+            signed = {value for key, value in report.get("inputs", {}).items() if key.endswith("/final.def")}
+            if not signed:
+                sys.exit(f"signoff_compare: FAIL {report_path}: no final.def among the inputs, so {path} "
+                         f"cannot be tied to the run")
+            if layout["sha256"] not in signed:
+                sys.exit(f"signoff_compare: FAIL {path} was taken from {layout['def']}, which is not the "
+                         f"final.def that {run} signed off")
+            for key, mine in (("die_area_um2", values["die_area"]), ("core_area_um2", values["core_area"]),
+                              ("placed_cells", values["placed_cells"])):
+                if key in figures and abs(figures[key] - mine) > 0.01:
+                    sys.exit(f"signoff_compare: FAIL {key} is {figures[key]} in {report_path} "
+                             f"and {mine} in {path}")
+    if "floorplan_die" in values and "routed_die" in values and values["floorplan_die"] != values["routed_die"]:
+        sys.exit(f"signoff_compare: FAIL {floorplan_path} and {density_path} have different dies")
+
+    # Read the report figures
+    values["wire_length"] = figure("wire_length_um")
+    for layer in LAYERS:
+        values[f"wire_length_{layer}"] = figure(f"wire_length_{layer}_um")
+    for key, _ in POWER:
+        values[key] = figure(key)
+    for check in ("setup", "hold"):
+        for mode in ("func", "shift"):
+            for _, corner in CORNERS:
+                values[f"{check}_{mode}_{corner}"] = figure(f"{check}_slack_{mode}_{corner}_ns")
+    for clock in CLOCKS:
+        for _, corner in CORNERS:
+            values[f"insertion_{clock}_{corner}"] = figure(f"clock_arrival_{clock}_func_{corner}_ns")
+    values["ir_drop"] = figure("ir_drop_pct")
+    values["router_violations"] = figure("router_violations")
+
+    # Take the arrival spread from the timing tables
+    for _, corner in CORNERS:
+        try:
+            spread = arrival_spread(run, corner)
+        except Missing as missing:
+            spread = {clock: missing for clock in CLOCKS}
+        for clock in CLOCKS:
+            values[f"spread_{clock}_{corner}"] = spread[clock]
+    return values
+
+
+def level_rows(fence, bin_size):
+    """Keys, labels and units of the level table."""
+    rows = [
+        ("die_area", "die area", "um2"),
+        ("core_area", "core area", "um2"),
+        ("start_utilization", "starting utilization (floorplan)", "%"),
+        ("utilization", "routed utilization", "%"),
+        ("fence", f"density in {fence}", "%"),
+        ("bin", f"density of the densest {bin_size:g} um bin", "%"),
+        ("wire_length", "wire length", "um"),
+    ]
+    rows += [(f"wire_length_{layer}", f"wire length, {layer}", "um") for layer in LAYERS]
+    rows += [(key, label, "mW") for key, label in POWER]
+    for check in ("setup", "hold"):
+        for mode in ("func", "shift"):
+            rows += [(f"{check}_{mode}_{corner}", f"{check}, {mode}, {short}", "ns") for short, corner in CORNERS]
+    for clock in CLOCKS:
+        rows += [(f"insertion_{clock}_{corner}", f"{clock} insertion, {short}", "ns") for short, corner in CORNERS]
+    for clock in CLOCKS:
+        rows += [(f"spread_{clock}_{corner}", f"{clock} arrival spread at register clock pins, func, {short}", "ns")
+                 for short, corner in CORNERS]
+    rows += [
+        ("ir_drop", "static IR drop, worst rail", "%"),
+        ("placed_cells", "placed cells", ""),
+        ("router_violations", "router violations", ""),
+    ]
+    return rows
+
+
+def level_text(value, unit, signed=False):
+    """Format a figure of the level table."""
+    sign = "+" if signed else ""
+    digits = {"um2": 0, "um": 0, "%": 2, "": 0}.get(unit, 3)
+
+    # Round first, so that a change too small to show prints as +0 and not -0
+    value = round(value, digits) + 0.0
+    if unit in ("um2", "um"):
+        return f"{value:{sign},.0f} {unit}"
+    if unit == "%":
+        return f"{value:{sign}.2f} %"
+    if unit:
+        return f"{value:{sign}.3f} {unit}"
+    return f"{int(value):{sign},d}"
+
+
+def levels_main():
+    parser = argparse.ArgumentParser(prog="signoff_compare.py", description=LEVELS_HELP,
+                                     formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("--levels", nargs=2, required=True, metavar=("BEFORE_RUN", "AFTER_RUN"),
+                        help="sign-off run directories of the two levels")
+    parser.add_argument("--before-floorplan", required=True, metavar="JSON",
+                        help="layout_density.py --no-bins figures of BEFORE's floorplan DEF")
+    parser.add_argument("--after-floorplan", required=True, metavar="JSON",
+                        help="layout_density.py --no-bins figures of AFTER's floorplan DEF")
+    parser.add_argument("--before-density", required=True, metavar="JSON",
+                        help="layout_density.py figures of the final DEF that BEFORE signed off")
+    parser.add_argument("--after-density", required=True, metavar="JSON",
+                        help="layout_density.py figures of the final DEF that AFTER signed off")
+    parser.add_argument("--names", nargs=2, metavar=("BEFORE_NAME", "AFTER_NAME"),
+                        help="column headings (default the run directories' names)")
+    parser.add_argument("--partial", action="store_true",
+                        help="write the table with missing figures marked, and still exit with status 1")
+    args = parser.parse_args()
+    names = args.names or [os.path.basename(os.path.normpath(run)) for run in args.levels]
+
+    print(f"signoff_compare: reading {args.levels[0]}", file=sys.stderr)
+    before = level_figures(args.levels[0], args.before_floorplan, args.before_density)
+    print(f"signoff_compare: reading {args.levels[1]}", file=sys.stderr)
+    after = level_figures(args.levels[1], args.after_floorplan, args.after_density)
+    for key in ("fence_name", "bin_size"):
+        if key in before and key in after and before[key] != after[key]:
+            sys.exit(f"signoff_compare: FAIL the levels were measured with different {key.replace('_', ' ')}s "
+                     f"({before[key]} and {after[key]})")
+    rows = level_rows(before.get("fence_name", after.get("fence_name", "the fence")),
+                      before.get("bin_size", after.get("bin_size", 0)))
+    missing = {}
+    gaps = 0
+    for key, _, _ in rows:
+        for side in (before, after):
+            if isinstance(side[key], Missing):
+                missing[str(side[key])] = True
+                gaps += 1
+    if missing and not args.partial:
+        for text in missing:
+            print(f"signoff_compare: missing {text}", file=sys.stderr)
+        sys.exit(f"signoff_compare: FAIL {gaps} figures of the table missing")
+
+    print(".. Generated by scripts/signoff_compare.py\n")
+    print(".. list-table::\n   :header-rows: 1\n")
+    print(f"   * - Figure\n     - ``{names[0]}``\n     - ``{names[1]}``\n     - Change")
+    for key, label, unit in rows:
+        cells = ["missing" if isinstance(side[key], Missing) else level_text(side[key], unit)
+                 for side in (before, after)]
+        if "missing" in cells:
+            change = "n/a"
+        else:
+            change = level_text(after[key] - before[key], unit, signed=True)
+        print(f"   * - {label}\n     - {cells[0]}\n     - {cells[1]}\n     - {change}")
+    if missing:
+        for text in missing:
+            print(f"signoff_compare: missing {text}", file=sys.stderr)
+        sys.exit(f"signoff_compare: FAIL {gaps} figures of the table missing, marked in it")
+
+
 if __name__ == "__main__":
-    main()
+    if len(sys.argv) > 1 and sys.argv[1].startswith("-"):
+        levels_main()
+    else:
+        main()
