@@ -332,3 +332,76 @@ plan.
        goal of 114.4 mW lies below 90 % of 127.13 mW and stays.
      - the ``power_mw`` goal in the sign-off of ``gimlet_vd``
        (``signoff_9``) and of ``gimlet_vd_84`` (``signoff_84_5``)
+
+Compact derivative, release 1.3
+-------------------------------
+
+The plan of the compact derivative ``gimlet_vd_c`` and its limits were
+reviewed once, by reading, against the budgets, ordinary operation and the
+released flow, before the first script. Each finding below changed the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CD1
+     - With both delay lines in a west column, the logic column beside a 120
+       um corridor is 351 um wide, so the fence of 141,902 um2 of cells at
+       55 % becomes 2.2 to 1, or fills the column wall to wall under the bus.
+     - major
+     - ``u_delay_ram_b`` stands flush east in the north-east block, and the
+       area above ``u_delay_ram_a`` takes a square fence beside the expected
+       table. The fence stays at 55 % or less and 1.5 to 1 or less.
+     - ``runs/place_c_0.rst`` (fence 516 x 517 um at 54.9 %, the congestion
+       map read for the fence and the table, the ACS and adaptation slacks
+       at ss); the fence shape and density in the floorplan check of every
+       ``make signoff``
+   * - CD2
+     - Stage 2 and ``bus_out`` in the south-east corner sit on
+       ``u_survivor_ram1``, with too few rows for 136 flip-flops, and a route
+       down the logic column would be about 2.4 mm.
+     - major
+     - The bus runs from ``bus_in`` over the gap beside ``u_delay_ram_b``
+       through a 120 um corridor between the survivor columns to
+       ``bus_out`` under it, with a region for each stage at its end.
+     - the floorplan check on the derivative (corridor width, stage regions
+       clear of every macro and halo), ``make test-floorplan-check
+       GRADE=c`` (a survivor bank in the corridor fails), the bus and port
+       slacks in ``runs/signoff_c_1.rst``, and the bench's check of
+       ``bus_out`` in every clk_sys cycle on the routed netlist (gatesim)
+   * - CD3
+     - The budget left out ``scan_in[0]`` in ``func`` into clk_sys, whose
+       slack takes the whole mean clk_det insertion delay, so a slower tree
+       puts it under the 0.5 ns repair aim.
+     - minor
+     - The path is in the budget table with its formula, and each clock
+       tree of the derivative is judged by it.
+     - the clock tree runs in ``runs/place_c_0.rst`` (insertion delay of each
+       tree, and the path at +1.141 ns beside a mean arrival of 4.248 ns at
+       the tree stage of ``place_c_5``); the limiting-paths report of
+       ``signoff_c_1``
+   * - CD4
+     - The re-sign-off baselines were named after the clean-build halves of
+       release 1.2, which have no run records.
+     - minor
+     - The baselines are ``signoff_9`` and ``signoff_84_5``.
+     - no RTL or shared flow change reached the two levels: their routed
+       DEFs rebuilt on the release 1.3 flow are byte for byte those of
+       ``signoff_9`` and ``signoff_84_5`` (``runs/release_1.3.rst``)
+   * - CD5
+     - MY and R180 would turn a lower survivor bank's read data toward the
+       south edge, and the released floorplan check holds the grade's
+       targets and pin list.
+     - minor
+     - R0 and MX only. The derivative's floorplan check has its own targets
+       (62 %, 20 um edges, the corridor between the survivor columns, the
+       stage regions and its own pin list), and the other levels keep
+       theirs.
+     - the floorplan check of all three levels in ``make signoff``; ``make
+       test-floorplan-check GRADE=c`` (a survivor bank in the corridor and
+       one moved pin each fail)

@@ -675,3 +675,183 @@ clk_det inside the block lose 1.253 ns at the slow corner:
 The stream and bus budgets on clk_sys are unchanged. The minimum reset
 length stays 128 ns, which is 11 clk_det cycles at 11.904 ns
 (:doc:`interface`, Resets).
+
+Compact derivative gimlet_vd_c
+------------------------------
+
+``gimlet_vd_c`` is ``gimlet_vd`` on a smaller outline for a derivative SoC.
+The RTL, the synthesized netlist, clk_det at 13.157 ns, clk_sys, the modes,
+the port budgets in ns, the eight scan chains, the layers, the drop limit and
+the power goal are those of ``gimlet_vd``. The outline, the floorplan, the
+pins' positions and the hand-off views are its own.
+
+Outline
+~~~~~~~
+
+The core is solved as for ``gimlet_vd`` (see Outline above), at 62 % in
+place of 46 %. The release 1.2 netlist measures C = 314,106 um2 with its
+scan flops, so::
+
+    A = (1,738,474 x 0.984 + 314,106) / (0.62 - 0.016) = 3,352,259 um2
+
+The nearest whole sites and rows give a core of 2005.60 x 1670.08 um
+(1.20090 to 1), which is fixed in ``flow/compact.tcl``. Four rows of margin
+(10.88 um) make the die 1691.84 um high, and 27 sites (12.42 um) left and
+right make it 2030.44 um wide, 1.20014 to 1. The die is 3,435,180 um2, 26 %
+less than the 4,666,225 um2 of ``gimlet_vd``. With its taps counted, the
+floorplan starts at 62.46 %.
+
+Placement
+~~~~~~~~~
+
+The macros stay R0 or MX, at least 20 um from the core edge and 40 um from
+each other (lower-left corner, um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - x
+     - y
+     - Place
+   * - ``u_neighbor_ram0``
+     - MX
+     - 32.66
+     - 1198.86
+     - north-west, under the clk_sys strip
+   * - ``u_neighbor_ram1``
+     - MX
+     - 776.02
+     - 1198.86
+     - 60 um east of ``u_neighbor_ram0``
+   * - ``u_delay_ram_b``
+     - MX
+     - 1542.38
+     - 1168.94
+     - north-east, flush with the east edge
+   * - ``u_delay_ram_a``
+     - MX
+     - 32.66
+     - 51.14
+     - south-west corner
+   * - ``u_survivor_ram0``
+     - R0
+     - 918.16
+     - 51.80
+     - west survivor column, lower row
+   * - ``u_survivor_ram1``
+     - R0
+     - 1518.00
+     - 51.80
+     - east survivor column, lower row
+   * - ``u_survivor_ram2``
+     - MX
+     - 918.16
+     - 569.30
+     - west survivor column, upper row
+   * - ``u_survivor_ram3``
+     - MX
+     - 1518.00
+     - 569.30
+     - east survivor column, upper row
+
+The clk_sys strip above the neighbor RAMs is 60 um high. The survivor banks
+and delay line a keep 40 um from the south edge, because the lower banks'
+write pins and delay line a's read pins face it. The survivor channel
+between the rows is 120 um high, and the bus corridor between the two
+survivor columns is 120.1 um wide. The bus enters in the 83.4 um gap
+between ``u_neighbor_ram1`` and ``u_delay_ram_b``, runs down the band over
+the survivor banks and the corridor, and leaves under the corridor, about
+1.7 mm in all. No macro stands in the corridor from the south edge to the
+top of the upper survivor row.
+
+The fence of ``branch_metric`` and ``acs_array`` is 516 x 517 um at 54.9 %,
+in the area above delay line a, 60 um west of the survivor banks and 60 um
+clear of delay line a and the neighbor RAMs. The expected table,
+``target_adapt`` and the input stage take the area west of it, at the
+sample pins. The exclusive regions are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Box (um)
+     - Holds
+   * - ``fence_bm_acs``
+     - 342.2 590.2 858.4 1107.0
+     - branch metrics and ACS, 11,254 cells
+   * - ``bus_stage_one``
+     - 1469.2 1482.4 1532.3 1681.0
+     - the 136 registers after ``bus_in``
+   * - ``bus_stage_two``
+     - 1408.1 10.9 1507.9 160.5
+     - the 136 registers before ``bus_out``
+   * - ``stream_receiver``
+     - 558.4 1625.4 933.3 1681.0
+     - the stream receiver and the clk_sys registers of the domain crossing,
+       at 40 %
+   * - ``crossing_det``
+     - 726.3 1158.9 765.4 1188.9
+     - the clk_det registers of the domain crossing, under the channel
+
+Stage 1's region fills the gap between the halos and reaches 200 um down,
+so it is 63 x 199 um, about the area of the 100 x 150 um of stage 2. Stage 1
+must lie within 200 um of the ``bus_in`` pins and stage 2 within 150 um of the
+``bus_out`` pins. Soft blockages keep global placement out of the channel
+between the neighbor RAMs and out of the corridor beside the survivor banks.
+
+The plan's first floorplan was changed in four places, each for a report of
+the derivative's own runs (see ``runs/place_c_0.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - channel between the neighbor RAMs 60 um, not 40
+     - at 40 um it was the tightest area of global routing, 22 gcell edges
+       over their capacity
+   * - bus gap 83.4 um and stage 1's region 63 x 199 um
+     - the wider channel comes out of the gap, since every other width is
+       fixed
+   * - regions for the stream receiver and the crossing's detector side
+     - unheld, the configuration shadow registers went 700 um west and the
+       clk_sys port registers spread 0.565 ns from their mean (0.5 allowed)
+   * - chain 0 starts at its clk_sys register nearest ``scan_in[0]``
+     - the crossing bound of ``scan_in[0]`` left its path +0.331 ns when the
+       chain started 1.6 mm away at the north edge
+
+Pins
+~~~~
+
+Every interface keeps its edge, its layer and its order from release 1.0.1:
+samples, ``clk_det`` and ``rst_det_n`` west, centered on the fence; the
+decisions east at the survivor read-data channel; the stream and
+``rst_sys_n`` north over the channel between the neighbor RAMs, ``clk_sys``
+at the east end of ``u_neighbor_ram1`` and ``bus_in`` over the bus gap; the
+scan ports south between delay line a and the survivor banks, and
+``bus_out`` under the corridor. The bus pins stand one met2 track (0.46 um)
+apart in bit order. ``flow/pins_c.csv`` holds every pin of the first
+accepted routed layout (run ``place_c_5``), written by
+``scripts/release_pins.tcl`` with ``make compact-pins``. The floorplan stage
+places the pins from it, and the floorplan check compares every pin of the
+floorplan, placed and routed layouts with it.
+
+The power grid has the structure of ``gimlet_vd``'s on the new outline:
+met1 rails, met4 straps over the rows, met5 straps across the core joined
+to each SRAM's ring, and the supply pins at the west and east ends of the
+met5 straps.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+The budgets are those of ``gimlet_vd``. The derivative's limiting path is
+``scan_in[0]`` in ``func`` into clk_sys, a crossing under a bound of one
+clk_det period whose input delay counts from the mean clk_det arrival, so
+the whole clk_det insertion delay counts against it::
+
+    slack = 13.157 - 6.6 - (mean clk_det arrival) - path - setup
+
+Every clock tree of the derivative is judged by this path beside its
+insertion delay.
