@@ -308,6 +308,69 @@ of each run stands beside this table.
      - 0
      - 0
      - as above
+   * - ``place_c_0``
+     - working copy, 2668e7a to e68b543
+     - ``gimlet_vd_c`` routed, the plan's first floorplan, in ``place_c_0.rst``
+     - +1.220
+     - not recorded
+     - +0.123
+     - 0
+     - not recorded
+     - not recorded
+   * - ``place_c_1``
+     - working copy, 2668e7a to e68b543
+     - the same with the stream receiver held in the clk_sys strip
+     - +0.216
+     - not recorded
+     - +0.127
+     - 0
+     - not recorded
+     - not recorded
+   * - ``place_c_2``
+     - working copy, 2668e7a to e68b543
+     - global route, stopped: 22 edges over capacity in the 40 um channel
+     - -0.772
+     - not recorded
+     - n/a
+     - 22
+     - n/a
+     - not recorded
+   * - ``place_c_3``
+     - working copy, 2668e7a to e68b543
+     - routed, 60 um channel between the neighbor RAMs
+     - -0.464
+     - not recorded
+     - +0.138
+     - 0
+     - not recorded
+     - not recorded
+   * - ``place_c_4``
+     - working copy, 2668e7a to e68b543
+     - clock tree, stopped: the clk_det tree grew to 20 levels
+     - -0.729
+     - not recorded
+     - n/a
+     - n/a
+     - n/a
+     - not recorded
+   * - ``place_c_5``
+     - f1bce72
+     - routed, ``place_c_3`` with chain 0 starting nearest ``scan_in[0]``; its pins were frozen
+     - +1.497
+     - 0
+     - +0.132
+     - 0
+     - not recorded
+     - 2,153,234 (the layout of ``signoff_c_1``)
+   * - ``signoff_c_1``
+     - a3c6d74
+     - whole sign-off of ``gimlet_vd_c`` (die 3,435,180 um2, 95.14 mW), SIGNOFF PASS, in ``signoff_c_1.rst``
+     - +1.497
+     - 0
+     - +0.132
+     - 0
+     - 0
+     - 2,153,234
    * - ``ihp_reference``
      - 40e4733
      - IHP synthesis (reference, in ``signoff_5``)
@@ -326,6 +389,12 @@ Its WNS is the synthesis estimate on data paths, its hold is from OpenSTA
 with ideal clocks at the IHP slow corner, and its area is that of the cells
 and SRAMs. Its reset recovery, which only a layout can close, is in its
 record.
+
+The ``place_c_N`` rows are floorplan runs of the compact derivative
+``gimlet_vd_c`` (``place_c_0.rst``): their slacks are from sign-off's power,
+slack, clock and electrical checks on the routed layout, except for
+``place_c_2`` and ``place_c_4``, which were stopped and carry the layout's
+own estimate. Figures marked not recorded were not kept from those runs.
 
 Records of checks that are not layout runs stand beside them as well:
 ``mutants.rst`` (mutant survivors of both draws), ``delay_age_assertion.rst``
