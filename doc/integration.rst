@@ -219,3 +219,85 @@ drop is 0.34 % on the worst rail. These rest on the SRAMs' typical views and
 are estimates. Time and check the grade with its own views and constraints
 (``make GRADE=84 handoff``, in ``build/84/handoff``), built from its own
 layout.
+
+Compact derivative gimlet_vd_c
+------------------------------
+
+``gimlet_vd_c`` is the same block as ``gimlet_vd`` at 76 MHz, 152 Mb/s, for a
+SoC with a smaller slot. Its function, latencies, ports, clocks, port
+budgets, supply and test are those of ``gimlet_vd``. Only the outline, the
+pins' positions and the views differ. Build its views with ``make GRADE=c
+handoff`` (in ``build/c/handoff``) and time it with its own views and
+constraints, which carry its own insertion delays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``gimlet_vd``
+     - ``gimlet_vd_84``
+     - ``gimlet_vd_c``
+   * - die
+     - 2366.24 x 1972.00 um
+     - 2366.24 x 1972.00 um
+     - 2030.44 x 1691.84 um
+   * - die area
+     - 4,666,225 um2
+     - 4,666,225 um2
+     - 3,435,180 um2
+   * - core origin
+     - (13.34, 10.88) um
+     - (13.34, 10.88) um
+     - (12.42, 10.88) um
+   * - pin list
+     - release 1.0.1's
+     - release 1.0.1's
+     - its own, ``flow/pins_c.csv``
+   * - clk_det insertion delay, ss / tt / ff
+     - 4.30 / 2.39 / 1.60 ns
+     - 3.33 / 1.85 / 1.22 ns
+     - 3.82 / 2.11 / 1.40 ns
+   * - clk_sys insertion delay, ss / tt / ff
+     - 3.63 / 2.02 / 1.35 ns
+     - 3.55 / 1.98 / 1.32 ns
+     - 2.78 / 1.56 / 1.03 ns
+   * - power on the workload, tt
+     - 94.3 mW
+     - 103.1 mW
+     - 95.1 mW
+   * - static IR drop, worst rail
+     - 0.31 %
+     - 0.34 %
+     - 0.27 %
+
+Every interface keeps its edge, its layer and its order along the edge from
+release 1.0.1, so only the positions move:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Position on the derivative
+   * - west
+     - ``clk_det``, ``rst_det_n``, ``sample_*`` (20)
+     - centered on the fence, about 850 um from the south-west corner
+   * - north
+     - ``stream_*`` and ``rst_sys_n`` (35), ``clk_sys``, ``bus_in_*`` (136)
+     - the stream over the channel between the neighbor RAMs (x about 746 um),
+       ``clk_sys`` at x 1459 um, ``bus_in`` one track apart over the bus gap
+       (x 1469 to 1532 um)
+   * - east
+     - ``decision_*`` (5)
+     - at the survivor read-data channel, y about 509 um
+   * - south
+     - ``scan_*`` (18), ``bus_out_*`` (136)
+     - the scan ports between x 498 and 911 um, ``bus_out`` one track apart
+       under the corridor (x 1427 to 1489 um)
+
+``gimlet_vd_pins.csv`` in ``build/c/handoff`` gives every pin's exact
+position. The pass-through bus enters the derivative near the middle of its
+north edge and leaves near the middle of its south edge, so the buffer
+manager and the next bus client sit north and south of the block's east
+half. The power straps keep the 60 um pitch and end on met5 at the west and
+east edges.

@@ -93,7 +93,7 @@ Limiting paths
 
 ``make GRADE=c limiting-paths`` timed the routed netlist on the sign-off
 run's parasitics in OpenSTA (``build/c/flow/limiting_paths``). Worst path of
-each kind in ``func`` at ss, in ns:
+each kind in ``func`` at ss (hold at ff), in ns:
 
 .. list-table::
    :header-rows: 1
@@ -121,16 +121,16 @@ each kind in ``func`` at ss, in ns:
      - ``dout1`` to the capture registers
    * - SRAM input hold, ff
      - +0.163
-     - +0.671
-     - ``u_neighbor_ram0`` read address
+     - +0.220
+     - ``u_neighbor_ram1`` write data from ``stream_receiver`` (clk_sys)
    * - bus stage to stage and every other clk_sys register path
      - 
      - +5.976 or more
      - the worst clk_sys register path, stage 2's ``bus_out_data[4]`` to
        the scan lockup latch
-   * - samples in (setup, hold)
+   * - samples in (setup at ss, hold at ff)
      - +1.975, +0.151
-     - +1.994, +0.529
+     - +1.994, +0.164
      - ``sample_valid``; ``sample_b[2]``
    * - stream in, bus in, bus out (setup)
      - 
