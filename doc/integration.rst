@@ -270,6 +270,10 @@ constraints, which carry its own insertion delays.
      - 0.34 %
      - 0.27 %
 
+The figures of ``gimlet_vd_c`` are from its sign-off run ``signoff_c_1``,
+those of the other two levels from ``signoff_9`` and ``signoff_84_5``. Power
+and IR drop rest on the SRAMs' typical views and are estimates.
+
 Every interface keeps its edge, its layer and its order along the edge from
 release 1.0.1, so only the positions move:
 
