@@ -371,6 +371,42 @@ of each run stands beside this table.
      - 0
      - 0
      - 2,153,234
+   * - ``signoff_11``
+     - fff5b54
+     - whole sign-off of ``gimlet_vd`` on a fresh clone of release 1.3, SIGNOFF PASS, DEF equal to release 1.2's
+     - +0.837
+     - 0
+     - +0.136
+     - 0
+     - 0
+     - 2,161,253
+   * - ``signoff_84_7``
+     - fff5b54
+     - the same for ``gimlet_vd_84``, DEF equal to release 1.2's
+     - +0.753
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 2,160,961
+   * - ``signoff_c_2``
+     - fff5b54
+     - the same for ``gimlet_vd_c``, DEF equal to ``signoff_c_1``
+     - +1.497
+     - 0
+     - +0.132
+     - 0
+     - 0
+     - 2,153,234
+   * - ``release_1.3``
+     - fff5b54
+     - ``--release`` on the three configurations of that build, in ``release_1.3.rst``
+     - +0.837, +0.753, +1.497
+     - 0
+     - +0.136, +0.096, +0.132
+     - 0
+     - 0
+     - as above
    * - ``ihp_reference``
      - 40e4733
      - IHP synthesis (reference, in ``signoff_5``)
@@ -405,6 +441,7 @@ SRAM wrapper), ``no_neighbor.rst`` (the no-neighbor step
 after a clk_sys reset, release 1.0.1), ``cts_84.rst`` (clock tree variants
 of the grade), ``bench_two_periods.rst`` (the bench
 cases at both grades' clk_det periods), ``release_1.1.rst``, ``release_1.2.rst``,
+``release_1.3.rst``,
 ``limiting_paths.rst``, ``power_0.rst`` (where release 1.1's power went),
 ``cts_power.rst`` (clock tree and repair cells for power) and
 ``trial_synthesis.rst``.

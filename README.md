@@ -36,8 +36,16 @@ checks passed, with every own check of the level passing (`signoff_c_1`,
 RTL or of the flow reached `gimlet_vd` or `gimlet_vd_84`: their floorplan,
 placed, clock tree and routed DEFs, rebuilt at a3c6d74, are byte for byte
 those of release 1.2, so `signoff_9` and `signoff_84_5` stand for them.
-`make signoff` builds and signs off all three levels in one run. The release
-run of 1.3 on a fresh clone is recorded in `runs/release_1.3.rst`.
+`make signoff` builds and signs off all three levels in one run.
+
+Release 1.3 is commit fff5b54. On a fresh clone of it beside the locked
+specification, with an empty build folder, `make signoff` rebuilt the three
+levels in 66.6 minutes and ended in SIGNOFF PASS, 30 checks passed, on each
+(`signoff_11`, `signoff_84_7`, `signoff_c_2`), with every own check passing;
+the two released levels' DEFs were byte for byte those of release 1.2
+rebuilt at 09239b5, and the derivative's that of `signoff_c_1`. `signoff run
+--release` then passed on all three configurations, and `.ci/run` passed on
+a fresh clone in 5.7 minutes (`release_1.3`, `runs/release_1.3.rst`).
 
 The derivative follows the plan's first floorplan (`runs/place_c_0.rst`,
 specification section "Compact derivative gimlet_vd_c"), with four changes,
@@ -153,8 +161,8 @@ level and fail on broken copies (`make test-sram-gate-check`,
 copy with a survivor bank in the bus corridor and on one moved pin (`make
 GRADE=c test-floorplan-check`). `signoff/pending` is not present.
 
-Open: nothing against the targets. Release 1.3's run on a fresh clone is
-recorded in `runs/release_1.3.rst` once it has run.
+Open: nothing against the targets. Release 1.3 (`signoff_11`,
+`signoff_84_7`, `signoff_c_2`, `release_1.3`) is closed.
 
 Known weaknesses, found by reasoning or by a probe and left as they are:
 
