@@ -33,14 +33,54 @@ else
 $(error GRADE is 76, 84 or c, not $(GRADE))
 endif
 export DET_PERIOD
-# The layout scripts take the level's floorplan from flow/config.tcl
+
+# ECO level
+# ECO=eco1 builds the grade's ECO 1 level in $(BUILD)/eco1, from the RTL and
+# design files that eco-source patches in build/eco1/src and from the base's
+# routed database. The layout scripts still take the base's floorplan.
+ECO ?=
+ifneq ($(ECO),)
+BASE_LEVEL := $(LEVEL)
+BASE_FLOW_DIR := $(BUILD)/flow
+LEVEL := $(LEVEL)_$(ECO)
+BUILD := $(BUILD)/$(ECO)
+ECO_SOURCE = build/$(ECO)/src
+DESIGN_FILE := $(ECO_SOURCE)/$(DESIGN_FILE)
+export FLOW_LEVEL = $(BASE_LEVEL)
+else
 export FLOW_LEVEL = $(LEVEL)
+endif
 CONFIG = signoff/$(LEVEL).toml
 
 # Design sources, as the design file lists them
-RTL_FILES := $(shell python3 -c 'import glob, json; print(" ".join(sorted(f for p in json.load(open("$(DESIGN_FILE)"))["files"] for f in glob.glob(p))))')
+RTL_FILES := $(shell python3 -c 'import glob, json; print(" ".join(sorted(f for p in json.load(open("$(DESIGN_FILE)"))["files"] for f in glob.glob(p))))' 2>/dev/null)
 FLOW_DIR ?= $(BUILD)/flow
 PLACED_NETLIST = $(FLOW_DIR)/place.v
+
+# ECO sources
+# A copy of the RTL and the design files with the ECO's patches applied in
+# order. The copy is made again when a patch or a copied file changes.
+ECO_PATCHES = $(sort $(wildcard eco/$(ECO)/*.patch))
+ECO_COPIED = $(shell git ls-files rtl design.json designs)
+ifneq ($(ECO),)
+$(ECO_SOURCE)/inputs.sha256: $(ECO_PATCHES) $(ECO_COPIED) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_PATCHES) $(ECO_COPIED) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(ECO) sources changed"; fi
+
+$(ECO_SOURCE)/patched: $(ECO_SOURCE)/inputs.sha256
+	@test -n "$(ECO_PATCHES)" || { echo "eco-source: no patch in eco/$(ECO)"; exit 1; }
+	find $(ECO_SOURCE) -mindepth 1 -maxdepth 1 ! -name inputs.sha256 -exec rm -rf {} +
+	tar -cf - $(ECO_COPIED) | tar -xf - -C $(ECO_SOURCE)
+	for patch in $(ECO_PATCHES); do echo "eco-source: $$patch"; patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch; done
+	touch $@
+endif
+
+eco-source:
+	@test -n "$(ECO)" || { echo "eco-source: give ECO, such as ECO=eco1"; exit 1; }
+	$(MAKE) ECO=$(ECO) $(ECO_SOURCE)/patched
+
+.PHONY: eco-source
 
 # Release 1.1's sky130 RTL, the reference of release 1.2's proofs
 # The second list takes release 1.2's SRAM wrapper in place of release
