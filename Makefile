@@ -323,6 +323,15 @@ check-final-layout: $(FLOW_DIR)/final.def
 test-floorplan-check: $(FLOW_DIR)/place.def
 	tclsh tests/floorplan_check/run.tcl $(FLOW_DIR)/place.def $(FLOW_DIR)/floorplan_check
 
+# Layer comparison of an ECO's GDS with its base, on copies of the base GDS
+# with a met2 shape or a via4 cut added, an li1 label renamed or one cell
+# moved. The GDS is not a prerequisite, so that the test never starts a
+# layout; a missing GDS fails it.
+test-gds-compare:
+	bash tests/gds_compare/run.sh $(FLOW_DIR)/final.gds $(BUILD)/gds_compare
+
+.PHONY: test-gds-compare
+
 # Pin list of release 1.0.1, which every grade keeps. RELEASE_DEF is the
 # final DEF that make signoff builds in a fresh clone of commit bc2fbea.
 RELEASE_DEF ?=
@@ -395,7 +404,7 @@ check-scan-shift: $(SCAN_NETLIST)
 
 # The comparison's clocks follow the grade's clk_det period
 check-ihp-compare: $(SYNTH_IHP_OUT)/gimlet_vd.v $(COMPARE_NETLIST)
-	$(CHECK_SCRIPT) scripts/check_ihp_compare.tcl --period $(DET_PERIOD) $(SYNTH_IHP_OUT)/gimlet_vd.v $(COMPARE_NETLIST)
+	$(CHECK_SCRIPT) scripts/check_ihp_compare.tcl --period $(DET_PERIOD) --design $(DESIGN_FILE) $(SYNTH_IHP_OUT)/gimlet_vd.v $(COMPARE_NETLIST)
 
 test-reset-x-check:
 	$(CHECK_SCRIPT) scripts/check_reset_x.tcl --test $(RTL_FILES)
@@ -448,6 +457,25 @@ test-no-neighbor-check:
 	failed=0; for period in 13.157 11.904; do \
 	  $(CHECK_SCRIPT) tests/no_neighbor/run.tcl --test --period $$period $(RTL_FILES) || failed=1; \
 	done; exit $$failed
+
+# ECO 1 cases: each fails on the base RTL and on the base level's routed
+# netlist, on exactly the pairs that the released rule decides otherwise, and
+# passes on the patched RTL. The test swaps the two RTLs. The netlist is not a
+# prerequisite, so that the check never starts a layout.
+.PHONY: check-eco1-cases test-eco1-cases-check
+
+ECO1_CASES_NETLIST ?= $(FLOW_DIR)/final.v
+ECO1_CASES = tests/eco1_cases/run.tcl --period $(DET_PERIOD)
+
+check-eco1-cases:
+	@test -z "$(ECO)" || { echo "check-eco1-cases: run it on the base level, without ECO"; exit 1; }
+	$(MAKE) eco-source ECO=eco1
+	$(CHECK_SCRIPT) $(ECO1_CASES) --netlist $(ECO1_CASES_NETLIST) $(DESIGN_FILE) build/eco1/src/$(DESIGN_FILE)
+
+test-eco1-cases-check:
+	@test -z "$(ECO)" || { echo "test-eco1-cases-check: run it on the base level, without ECO"; exit 1; }
+	$(MAKE) eco-source ECO=eco1
+	$(CHECK_SCRIPT) $(ECO1_CASES) --test $(DESIGN_FILE) build/eco1/src/$(DESIGN_FILE)
 
 # Release 1.1's RTL, taken from git
 $(RELEASE_RTL_STAMP):

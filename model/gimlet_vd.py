@@ -29,6 +29,12 @@ SEGMENT_MODULO = 4096
 
 RESET_TAPS = (48, 32, 8, 48, 32, 8, 0, 0, 0)
 
+# Adaptation rules. From ECO 1 on, a pair whose decision_no_neighbor is set
+# trains no hA tap, while hB and the cross-track taps train on it as before.
+RELEASED_RULE = "released"
+ECO1_RULE = "eco1"
+RULES = (RELEASED_RULE, ECO1_RULE)
+
 
 def sat(value, bits):
     high = (1 << (bits - 1)) - 1
@@ -451,6 +457,8 @@ class Detector:
         error_b = self.samples_b[m] - expected_b[index_b]
         sign_a = (error_a > 0) - (error_a < 0)
         sign_b = (error_b > 0) - (error_b < 0)
+        if self.model.rule == ECO1_RULE and self.step_no_neighbor[m]:
+            sign_a = 0
         size = 1 << record.adapt_shift
         accumulators = self.accumulators
         for j in range(3):
@@ -623,10 +631,12 @@ class GimletVD:
 
     def __init__(self, cross_taps=3, choices=None, margins=None,
                  sys_period_ns=SYS_PERIOD_NS, sys_phase_ns=SYS_PHASE_NS, extra=(0, 0, 0),
-                 det_period_ns=DET_PERIOD_NS):
+                 det_period_ns=DET_PERIOD_NS, rule=RELEASED_RULE):
         assert 1 <= cross_taps <= 3
         assert det_period_ns > 2 * DRIVE_DELAY_NS
+        assert rule in RULES
         self.cross_taps = cross_taps
+        self.rule = rule
         self.det_period = det_period_ns
         self.choices = dict(choices or {})
         self.margins = {"packet": 8, "page": 8, "retransfer": 16}
@@ -1000,5 +1010,6 @@ class GimletVD:
                                     packet["data"], self.sys_epoch))
 
 
-def simulate(det_lines, words, cross_taps=3, choices=None, margins=None, det_period_ns=DET_PERIOD_NS):
-    return GimletVD(cross_taps, choices, margins, det_period_ns=det_period_ns).run(det_lines, words)
+def simulate(det_lines, words, cross_taps=3, choices=None, margins=None, det_period_ns=DET_PERIOD_NS,
+             rule=RELEASED_RULE):
+    return GimletVD(cross_taps, choices, margins, det_period_ns=det_period_ns, rule=rule).run(det_lines, words)

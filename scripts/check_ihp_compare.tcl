@@ -30,10 +30,15 @@ set test_mode 0
 set clocks_only 0
 set period 13.157
 set phase_override ""
+set design_file $repository/design.json
 while {[string match --* [lindex $argv 0]]} {
   switch -- [lindex $argv 0] {
     --test {set test_mode 1}
     --clocks {set clocks_only 1}
+    --design {
+      set design_file [file normalize [lindex $argv 1]]
+      set argv [lrange $argv 1 end]
+    }
     --period {
       set period [lindex $argv 1]
       set argv [lrange $argv 1 end]
@@ -46,7 +51,7 @@ while {[string match --* [lindex $argv 0]]} {
   }
   set argv [lrange $argv 1 end]
 }
-set usage "usage: tclsh scripts/check_ihp_compare.tcl ?--test? ?--period NS? IHP_NETLIST SKY130_NETLIST\n\
+set usage "usage: tclsh scripts/check_ihp_compare.tcl ?--test? ?--period NS? ?--design FILE? IHP_NETLIST SKY130_NETLIST\n\
   or: tclsh scripts/check_ihp_compare.tcl --clocks ?--period NS? ?--sys-phase-ps PS?"
 set name "$name at clk_det $period ns"
 
@@ -112,9 +117,9 @@ require_file $name $ihp_netlist
 require_file $name $sky130_netlist
 require_file $name $trace_module
 
-# Read the bench and its runs from the design description
-set design_file $repository/design.json
+# Read the bench and its runs from the design file
 require_file $name $design_file
+puts "$name: bench runs of $design_file"
 set channel [open $design_file r]
 set design [json::json2dict [read $channel]]
 close $channel
