@@ -3,7 +3,10 @@ Gimlet-VD interface
 
 This document gives what is seen at the ports of ``gimlet_vd`` and in its
 configuration, fully enough to verify the block from it. The function behind
-the ports is in :doc:`specification`.
+the ports is in :doc:`specification`. Every level of the block
+(:doc:`specification`, Levels) has these ports and this behaviour, except for
+its clk_det frequency and, in the ECO 1 levels, the training of pairs without
+their neighbor (see Training without the neighbor).
 
 Ports
 -----
@@ -22,7 +25,8 @@ Ports
      - 1
      -
      - west
-     - detector clock, 76.006 MHz, or 84.005 MHz in ``gimlet_vd_84``
+     - detector clock, 76.006 MHz, or 84.005 MHz in ``gimlet_vd_84`` and
+       ``gimlet_vd_84_eco1``
    * - ``rst_det_n``
      - in
      - 1
@@ -161,8 +165,8 @@ Timing at the ports
      - output delay 8.8 ns
 
 Inputs are driven by sky130_fd_sc_hd__buf_4 and outputs carry 10 fF. Delays
-count from the mean arrival of the clock at the block's registers. Both speed
-grades have these budgets.
+count from the mean arrival of the clock at the block's registers. Every
+level has these budgets.
 
 Samples and decisions
 ---------------------
@@ -186,6 +190,30 @@ rising edge of ``clk_det`` after ``rst_sys_n`` falls, or at a later edge
 (:doc:`specification`, Segments); the pairs before it keep their neighbor.
 ``decision_a``, ``decision_b``, ``decision_start`` and
 ``decision_no_neighbor`` hold their values while ``decision_valid`` is low.
+
+Training without the neighbor
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From ECO 1 on, a pair with ``decision_no_neighbor`` high trains hB0 to hB2
+and the cross-track taps as before, but no hA tap, so the hA taps hold their
+values over every such pair. This holds in ``gimlet_vd_eco1``,
+``gimlet_vd_84_eco1`` and ``gimlet_vd_c_eco1``. The base levels
+``gimlet_vd``, ``gimlet_vd_84`` and ``gimlet_vd_c`` train every tap on such a
+pair (:doc:`specification`, Pairs without the neighbor).
+
+The timing of ``decision_valid``, ``decision_start`` and
+``decision_no_neighbor`` is the same under both rules, but the decided bits
+of an ECO 1 level can differ from its base's once such a pair has trained.
+Let m be the first pair whose hA update the ECO 1 rule holds back, a pair
+with ``decision_no_neighbor`` high that trains and has a nonzero eA. Its
+update would be applied at the edge that ends step m + 1034, so the branch
+metrics can differ from sample m + 1035 on. Samples are traced back in blocks
+of 256, counted from reset, each from a state found in the next block
+(:doc:`specification`, Survivors and traceback). ``decision_a`` and
+``decision_b`` can therefore differ from the first pair of the block before
+the one that holds sample m + 1035. The difference is not confined to the
+segment without its neighbor, because the taps can differ from then on and
+later segments are decided with them.
 
 Buffer stream
 -------------
@@ -353,19 +381,20 @@ Resets
 ------
 
 Each reset must be held low with both clocks running for at least 128 ns and
-for the number of clk_det cycles that the table gives for the grade. Both
+for the number of clk_det cycles that the table gives for the level. Both
 ports may be reset together or apart, at any time.
 
 .. list-table::
    :header-rows: 1
 
-   * - Grade
+   * - Levels
      - clk_det period
      - Minimum reset length
-   * - ``gimlet_vd``
+   * - ``gimlet_vd``, ``gimlet_vd_c``, ``gimlet_vd_eco1``,
+       ``gimlet_vd_c_eco1``
      - 13.157 ns
      - 10 clk_det cycles (131.6 ns), 8 clk_sys cycles
-   * - ``gimlet_vd_84``
+   * - ``gimlet_vd_84``, ``gimlet_vd_84_eco1``
      - 11.904 ns
      - 11 clk_det cycles (130.9 ns), 8 clk_sys cycles
 

@@ -10,11 +10,60 @@ has two asynchronous clock domains. The block is implemented flat as one level,
 ``gimlet_vd``, on sky130_fd_sc_hd with eight sky130 SRAM macros. The same RTL is
 synthesized for IHP SG13G2 as a reference. A second speed grade,
 ``gimlet_vd_84``, runs the same block at 84.005 MHz, 168 Mb/s (see Speed grade
-gimlet_vd_84).
+gimlet_vd_84), and ``gimlet_vd_c`` puts it on a smaller outline (see Compact
+derivative gimlet_vd_c). Each of these three base levels has an ECO 1 level,
+made from its routed layout by a metal-only ECO (see Spare cells and
+metal-only ECOs).
 
 Ports, packets, configuration fields and reset behaviour are given in
 :doc:`interface`. This document gives the function that the reference model in
 ``model/`` implements bit for bit, and the implementation plan.
+
+Levels
+------
+
+An ECO 1 level has the outline, pins, clocks and limits of its base, and its
+hand-off abstract is the base's. The levels differ in function only in how a
+pair without its neighbor trains the taps (see Pairs without the neighbor).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Base
+     - clk_det
+     - Die (um)
+     - Pairs without the neighbor
+   * - ``gimlet_vd``
+     -
+     - 13.157 ns (76.006 MHz)
+     - 2366.24 x 1972.00
+     - released rule
+   * - ``gimlet_vd_84``
+     -
+     - 11.904 ns (84.005 MHz)
+     - 2366.24 x 1972.00
+     - released rule
+   * - ``gimlet_vd_c``
+     -
+     - 13.157 ns (76.006 MHz)
+     - 2030.44 x 1691.84
+     - released rule
+   * - ``gimlet_vd_eco1``
+     - ``gimlet_vd``
+     - 13.157 ns (76.006 MHz)
+     - 2366.24 x 1972.00
+     - ECO 1 rule
+   * - ``gimlet_vd_84_eco1``
+     - ``gimlet_vd_84``
+     - 11.904 ns (84.005 MHz)
+     - 2366.24 x 1972.00
+     - ECO 1 rule
+   * - ``gimlet_vd_c_eco1``
+     - ``gimlet_vd_c``
+     - 13.157 ns (76.006 MHz)
+     - 2030.44 x 1691.84
+     - ECO 1 rule
 
 Numbers and bits
 ----------------
@@ -176,6 +225,44 @@ A pair trains the taps only when all of the following hold:
 The update of pair m is applied at the edge that ends step m + 1034. A
 configuration that loads taps replaces the accumulators at its edge, and
 any adaptation update due at the same edge is discarded.
+
+Pairs without the neighbor
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A pair whose step ran without its neighbor (``decision_no_neighbor`` set on
+the pair) trains by one of two rules, according to the level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Levels
+     - Taps that such a pair trains
+   * - released
+     - ``gimlet_vd``, ``gimlet_vd_84``, ``gimlet_vd_c``
+     - all taps, as any other pair
+   * - ECO 1
+     - ``gimlet_vd_eco1``, ``gimlet_vd_84_eco1``, ``gimlet_vd_c_eco1``
+     - hB0 to hB2 and c0 to c(CT-1), but no hA tap
+
+Under the ECO 1 rule, sgn(eA) is taken as 0 for such a pair in the equations
+above, and the conditions for training still apply to hB and c. The reason is
+that eA carries no target error there. While a segment runs without its
+neighbor, s_N is zero, so yA(m) still holds the neighbor's term, sum over
+j < CT of c_j x(n(m-j)), and sgn(eA) follows that interference. Every hA
+update of such a pair is tap noise, and it stays in the taps after later
+segments get their neighbor back. eB holds no neighbor term, so hB and the
+cross-track taps keep training.
+
+In the RTL, ``decision_output`` forms the pair's no-neighbor bit
+(``pair_no_neighbor``, which it also loads into ``decision_no_neighbor``) from
+the head of its event queue in the same step in which ``target_adapt`` forms
+``train`` from ``train_ok``. In the ECO 1 levels this bit reaches
+``target_adapt`` on a port beside ``train_ok`` and is ORed into the input of
+``sign_zero_a``, the zero flag of eA. That flag is loaded at the same step
+edge as the training bit and already stops ``update_a`` and nothing else, so
+the hA accumulators hold while the same pair's hB and c updates go ahead at
+the usual edge. No register is added, removed or renamed.
 
 Pipeline
 --------
@@ -392,6 +479,7 @@ Clocks, resets and modes
      - Source
    * - clk_det
      - 13.157 ns (76.006 MHz); 11.904 ns (84.005 MHz) in ``gimlet_vd_84``
+       and ``gimlet_vd_84_eco1``
      - 0.4 / 0.05 ns
      - port ``clk_det``, read channel
    * - clk_sys
@@ -424,7 +512,8 @@ sky130_fd_sc_hd__sdlclkp behind the wrapper ``clock_gate``, held transparent by
 ``scan_en``. In ``scan_mode`` the reset synchronizers pass the reset port
 through. No chain ends on a synchronizer's first stage. The scan ports stand in
 the RTL with ``scan_out`` tied low, and the chains are stitched after
-placement.
+placement. The spare flops stay outside the chains (see Spare cells and
+metal-only ECOs).
 
 RTL freeze
 ----------
@@ -440,6 +529,10 @@ One change followed the freeze, at commit 7471a35, for a failing bench run
 (``reset_order``, design review R2.7): the stream receiver holds
 ``stream_ready`` low in the cycle in which the link returns with a
 configuration to send again. The outline stayed as it was.
+
+ECO 1 changes the RTL of its own levels only (see Pairs without the neighbor).
+Its change is a patch in ``eco/eco1/`` that make applies to a copy of the
+RTL, so the base levels are still built from the RTL as released.
 
 Floorplan
 ---------
@@ -562,6 +655,8 @@ netlist. The supply pins are made by the power grid at the ends of the met5
 straps, and match the list because the die and the grid are those of the
 release. The floorplan check compares every pin of the floorplan, the placed
 layout and the routed layout with the list, and fails on any difference.
+``gimlet_vd_eco1`` and ``gimlet_vd_84_eco1`` keep these pins, because a
+metal-only ECO changes no pin.
 
 Power grid
 ~~~~~~~~~~
@@ -579,8 +674,9 @@ Power
 The power on the workload (bench run ``workload``, the routed netlist with
 its extracted wires at tt, each SRAM counted as its Liberty power plus 5 mW,
 5.6 mW in ``gimlet_vd_84``) must be at most 103.6 mW for ``gimlet_vd`` and
-114.4 mW for ``gimlet_vd_84``, 10 % below release 1.1. The block gets there
-with the same function, clocks, port budgets, die and pins:
+114.4 mW for ``gimlet_vd_84``, 10 % below release 1.1. Each ECO 1 level is
+held to the figure of its base. The block gets there with the same function,
+clocks, port budgets, die and pins:
 
 .. list-table::
    :header-rows: 1
@@ -604,6 +700,146 @@ Registers that release 1.1 loads in every step, such as the expected table,
 stay clocked in every step. A gate for them needs an enable that is high
 whenever the next value can differ, and that is proven only by a sequential
 equivalence check from reset.
+
+Spare cells and metal-only ECOs
+-------------------------------
+
+Once the block has gone to masks, a change of its function is made as a
+metal-only ECO, so that the base masks are used again. From release 1.4 the
+three base levels carry groups of spare cells for such changes, and ECO 1 is
+made this way on each of them (see Levels).
+
+Spare groups
+~~~~~~~~~~~~
+
+A group holds 17 cells of the kit, 133.9 um2 in all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+   * - ``inv_2``
+     - 2
+   * - ``buf_4``
+     - 1
+   * - ``nand2_2``
+     - 2
+   * - ``nor2_2``
+     - 2
+   * - ``and2_2``
+     - 1
+   * - ``or2_2``
+     - 1
+   * - ``a21oi_2``
+     - 1
+   * - ``o21ai_2``
+     - 1
+   * - ``mux2_2``
+     - 1
+   * - ``xor2_2``
+     - 1
+   * - ``dfrtp_2``
+     - 1
+   * - ``diode_2``
+     - 2
+   * - ``conb_1``
+     - 1
+
+The ``conb_1`` ties every spare input of its group low, the flop's clock and
+reset included. Every spare output is left unconnected. A group is complete
+when all 17 cells are present and tied.
+
+The groups are placed after global placement, from the placed logic:
+
+* a group at every point of a grid of about 200 um pitch that falls on rows
+  outside the macros and their halos, the placement blockages and the bus
+  corridor,
+* at least four groups inside the fence of ``branch_metric`` and
+  ``acs_array``, which join its region,
+* no group in a bus stage region or any other exclusive region,
+* then one more group wherever a logic cell is still more than 250 um (x plus
+  y) from a complete group.
+
+Logic cells are all standard cells except taps, decaps, fill cells, antenna
+diodes and unused spares. A distance is taken from the logic cell's center to
+the group's center, which is the mean of its cells' centers. The 250 um rule
+must hold on the final layout of every base level.
+
+A grid of 250 um pitch cannot meet that rule by itself. On a full grid of
+pitch p a cell lies at most p/2 from a row and p/2 from a column, so at most
+p from a point, and at p = 250 um that leaves no margin. Where a point falls
+on a macro or its halo, the cells beside it are served by the next open row,
+up to a pitch further away, and lie beyond 250 um. The cells that matter most
+stand next to macros: the SRAM capture registers in the strips at the delay
+lines' read pins and in the survivor channel. In ``gimlet_vd`` the strip
+under ``u_delay_ram_a`` spans y 11 to 41 um and the band above
+``u_delay_ram_b`` y 1405 to 1451 um. Each lies between a halo and the core
+edge or another halo, so a grid row must fall inside each, and the two rows
+are then 1364 to 1440 um apart. No multiple of 250 um lies in that
+range, so no offset of a 250 um grid serves both strips. A 200 um grid leaves
+50 um of margin on the open rows, and the groups added last cover the cells
+that it still leaves beyond 250 um.
+
+The combinational spares and the tie cells are dont_touch. The spare flops
+are not, because the clock tree builder stops on a register that it may not
+touch. It leaves them alone all the same, because their clock pins sit on
+the tie net, which carries no clock. Detailed placement in the placement
+stage legalizes the spares with the other cells and then fixes them, and no
+later stage sizes, moves or removes one.
+
+The spare flops are outside the scan chains. The scan and floorplan checks
+count them apart, by their group, and still report every other flop that is
+not on a chain. An ECO that puts a spare flop to use must list the logic that
+it adds as a loss of scan coverage.
+
+Metal-only ECOs
+~~~~~~~~~~~~~~~
+
+An ECO works on the routed layout of its base, which make rebuilds from the
+committed RTL and scripts. Its script finds the nets to change by query,
+takes the nearest free spares, lifts their inputs off the tie, connects them,
+removes the wires of every touched net and routes those nets again
+incrementally. Only the layers from mcon to met4 may change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - In an ECO
+   * - mcon, met1 to met4, via to via3
+     - may change
+   * - wells, diffusion, implants, poly, licon, li1
+     - stay, with every cell, tap, decap and fill cell in its place
+   * - via4, met5
+     - stay
+
+The power grid, the pins, the outline, the ports and the clock tree stay as
+in the base on every layer. No cell is added or removed, fill cells included.
+The sign-off configuration of each ECO level compares its final layout with
+its base's and holds it to these rules and to the base's limits.
+
+A new net is routed on met1 to met3, in segments of at most about 0.7 mm
+between spare ``buf_4`` cells, with a short met4 jumper just before a cell
+input where the antenna rule needs it. The segment length comes from the
+slew limit. A ``buf_4`` at ss reaches the 0.75 ns limit at about 0.17 pF,
+which is about 0.8 mm of met3 with no pin load. A segment is therefore kept
+to about 0.7 mm, and a net of 1.5 mm needs two buffers. The layer rule comes
+from the antenna limit and the frozen met5. Without diffusion, met3 and met4
+allow a side-area ratio of 400 to the gate area, and 1 mm of met4 into an
+``or2_2`` input (0.126 um2) gives about 12,700. A jumper to the layer above,
+just before the input, keeps the long run off the gate until that layer is
+made. A met4 run would need met5 for its jumper, which the ECO cannot draw,
+so a long met4 run cannot be broken and met4 is kept for jumpers.
+
+ECO 1 takes a spare ``or2_2`` for the OR at the input of ``sign_zero_a`` and
+routes ``pair_no_neighbor`` to it from ``decision_output`` through spare
+``buf_4`` cells where its length needs them (see Pairs without the neighbor).
+A metal-only ECO cannot resize a cell of an existing path, and the OR sits
+after the zero test, so the error path from the reversal output through the
+table select, the 10-bit subtraction and the zero test gains the OR and the
+detour to its group. You must read that path's slack on the base at ss before
+the ECO and choose the OR's group against it.
 
 Timing budgets at the slow corner
 ---------------------------------
@@ -836,7 +1072,8 @@ apart in bit order. ``flow/pins_c.csv`` holds every pin of the first
 accepted routed layout (run ``place_c_5``), written by
 ``scripts/release_pins.tcl`` with ``make compact-pins``. The floorplan stage
 places the pins from it, and the floorplan check compares every pin of the
-floorplan, placed and routed layouts with it.
+floorplan, placed and routed layouts with it. ``gimlet_vd_c_eco1`` keeps
+these pins.
 
 The power grid has the structure of ``gimlet_vd``'s on the new outline:
 met1 rails, met4 straps over the rows, met5 straps across the core joined
