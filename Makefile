@@ -41,6 +41,7 @@ export DET_PERIOD
 ECO ?=
 ifneq ($(ECO),)
 BASE_LEVEL := $(LEVEL)
+BASE_BUILD := $(BUILD)
 BASE_FLOW_DIR := $(BUILD)/flow
 LEVEL := $(LEVEL)_$(ECO)
 BUILD := $(BUILD)/$(ECO)
@@ -111,7 +112,8 @@ VIEW_SOURCES = $(foreach master,$(SRAM_MASTERS),$(SRAM_KIT)/lef/$(master).lef $(
 FLOORPLAN_SCRIPTS = $(CONFIG_SCRIPTS) flow/netlist.tcl flow/floorplan.tcl flow/scan.tcl \
   flow/sram.tcl flow/macros.tcl flow/macros_compact.tcl flow/fence.tcl flow/pdn.tcl flow/pins.tcl \
   flow/pins_compact.tcl flow/release_pins.csv $(wildcard flow/pins_c.csv) scripts/def_pins.tcl
-PLACE_SCRIPTS = $(CONFIG_SCRIPTS) flow/netlist.tcl flow/place.tcl flow/scan.tcl flow/reset_tree.tcl
+PLACE_SCRIPTS = $(CONFIG_SCRIPTS) flow/netlist.tcl flow/place.tcl flow/scan.tcl flow/reset_tree.tcl \
+  flow/spares.tcl flow/sram.tcl
 
 # Settings that every layout stage reads: flow/config.tcl, and the
 # derivative's own in flow/compact.tcl
@@ -140,6 +142,12 @@ $(FLOW_DIR)/views.done: $(STAMPS)/views.sha256
 
 views: $(FLOW_DIR)/views.done
 
+# Constraints of both modes
+SHIFT_SDC_FILE ?= constraints/shift.sdc
+export SHIFT_SDC_FILE := $(abspath $(SHIFT_SDC_FILE))
+MODE_SDC_FILES = $(SDC_FILE) $(SHIFT_SDC_FILE)
+
+ifeq ($(ECO),)
 # Floorplan: outline, macros, taps, fences, power grid, pins, scan flops
 $(eval $(call content_stamp,floorplan,$(SYNTH_NETLIST) $(SDC_FILE) $(FLOORPLAN_SCRIPTS) $(STAMPS)/views.sha256))
 $(FLOW_DIR)/floorplan.def: $(STAMPS)/floorplan.sha256 $(FLOW_DIR)/views.done
@@ -159,9 +167,6 @@ $(FLOW_DIR)/place.v: $(FLOW_DIR)/place.def
 place: $(FLOW_DIR)/place.def
 
 # Clock trees: port buffers, trees, repair in both modes
-SHIFT_SDC_FILE ?= constraints/shift.sdc
-export SHIFT_SDC_FILE := $(abspath $(SHIFT_SDC_FILE))
-MODE_SDC_FILES = $(SDC_FILE) $(SHIFT_SDC_FILE)
 CTS_SCRIPTS = $(CONFIG_SCRIPTS) flow/stages.tcl flow/cts.tcl
 $(eval $(call content_stamp,cts,$(FLOW_DIR)/place.def $(MODE_SDC_FILES) $(CTS_SCRIPTS) $(STAMPS)/views.sha256))
 $(FLOW_DIR)/cts.def: $(STAMPS)/cts.sha256
@@ -178,6 +183,21 @@ $(FLOW_DIR)/route.def: $(STAMPS)/route.sha256
 	$(PNR) -exit flow/route.tcl 2>&1 | tee $(LOGS)/route.log
 
 route: $(FLOW_DIR)/route.def
+
+else
+# ECO: the change on the base's routed database, which the base's own rules
+# build first
+$(BASE_FLOW_DIR)/final.def:
+	$(MAKE) ECO= finish
+
+ECO_SCRIPTS = $(CONFIG_SCRIPTS) flow/stages.tcl flow/netlist.tcl flow/$(ECO).tcl
+$(eval $(call content_stamp,eco,$(BASE_FLOW_DIR)/final.def $(MODE_SDC_FILES) $(ECO_SCRIPTS) $(STAMPS)/views.sha256))
+$(FLOW_DIR)/route.def: $(STAMPS)/eco.sha256 $(FLOW_DIR)/views.done
+	@mkdir -p $(LOGS)
+	BASE_RESULTS_DIR=$(abspath $(BASE_FLOW_DIR)) $(PNR) -exit flow/$(ECO).tcl 2>&1 | tee $(LOGS)/$(ECO).log
+
+route: $(FLOW_DIR)/route.def
+endif
 
 # Final views: DEF, netlist, GDS and extracted timing
 FINISH_SCRIPTS = $(CONFIG_SCRIPTS) flow/stages.tcl flow/finish.tcl flow/gds.py
@@ -323,6 +343,47 @@ check-final-layout: $(FLOW_DIR)/final.def
 test-floorplan-check: $(FLOW_DIR)/place.def
 	tclsh tests/floorplan_check/run.tcl $(FLOW_DIR)/place.def $(FLOW_DIR)/floorplan_check
 
+# Spare groups on the placed layout and, once routed, on the final one,
+# against the groups that placement recorded. An ECO level has only its
+# routed layout, which is held to its base's record less the spares that
+# the ECO took (SPARE_USED). No layout is a prerequisite, so that the check
+# never starts one; a missing layout or list fails it.
+ifeq ($(ECO),)
+SPARE_RECORD = $(FLOW_DIR)/spares.csv
+SPARE_USED ?=
+SPARE_LAYOUT = $(FLOW_DIR)/place.def
+else
+SPARE_RECORD = $(BASE_FLOW_DIR)/spares.csv
+SPARE_USED ?= $(FLOW_DIR)/spares_used.txt
+SPARE_LAYOUT = $(FLOW_DIR)/final.def
+endif
+SPARE_CHECK = SPARE_RECORD=$(SPARE_RECORD) SPARE_USED=$(SPARE_USED) openroad -no_init -exit scripts/check_spares.tcl
+SPARE_TEST_DIR ?= $(FLOW_DIR)/spare_check
+check-spares:
+	@for file in $(SPARE_LAYOUT) $(SPARE_RECORD) $(SPARE_USED); do \
+	  test -f $$file || { echo "check-spares: missing $$file"; exit 1; }; \
+	done
+	CHECK_DEF=$(SPARE_LAYOUT) $(SPARE_CHECK)
+ifeq ($(ECO),)
+	if test -f $(FLOW_DIR)/final.def; then \
+	  CHECK_DEF=$(FLOW_DIR)/final.def $(SPARE_CHECK); \
+	else \
+	  echo "check-spares: no $(FLOW_DIR)/final.def yet, so only the placed layout was checked"; \
+	fi
+endif
+
+# The spare check on the placed layout, which must pass, and on copies with
+# one group deleted and with one spare input lifted off its tie
+test-spare-check:
+	@test -z "$(ECO)" || { echo "test-spare-check: run it on the base level, without ECO"; exit 1; }
+	@for file in $(FLOW_DIR)/place.def $(SPARE_RECORD); do \
+	  test -f $$file || { echo "test-spare-check: missing $$file"; exit 1; }; \
+	done
+	CHECK_DEF=$(FLOW_DIR)/place.def SPARE_RECORD=$(SPARE_RECORD) SPARE_TEST_DIR=$(SPARE_TEST_DIR) \
+	  openroad -no_init -exit tests/spare_check/run.tcl
+
+.PHONY: check-spares test-spare-check
+
 # Layer comparison of an ECO's GDS with its base, on copies of the base GDS
 # with a met2 shape or a via4 cut added, an li1 label renamed or one cell
 # moved. The GDS is not a prerequisite, so that the test never starts a
@@ -371,15 +432,17 @@ SIGNOFF_CI = build/signoff/ci
 ci: tools-check
 	signoff run signoff/gimlet_vd.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_CI)/function
 	signoff run signoff/gimlet_vd_84.toml --only lock,design,bench --out $(SIGNOFF_CI)/function_84
+	$(MAKE) eco-source ECO=eco1
+	signoff run signoff/gimlet_vd_eco1.toml --only lock,design,bench --out $(SIGNOFF_CI)/function_eco1
 	$(MAKE) GRADE=76 test-sram-gate-check
-	$(MAKE) GRADE=76 ci-layout test-floorplan-check
+	$(MAKE) GRADE=76 ci-layout test-floorplan-check test-spare-check
 	$(MAKE) GRADE=84 ci-layout
 	$(MAKE) GRADE=c ci-layout test-floorplan-check
 	@echo "ci: all landing checks passed"
 
 ci-layout:
 	$(MAKE) synth
-	$(MAKE) place check-floorplan picture
+	$(MAKE) place check-floorplan check-spares picture
 	signoff run $(CONFIG) --early $(FLOW_DIR)/place.def --out $(SIGNOFF_CI)/early_$(LEVEL)
 	$(MAKE) equivalence-placed
 
@@ -446,11 +509,11 @@ test-sram-gate-check:
 
 # Each grade runs the probe at its own period, and check-no-neighbor-both at both.
 check-no-neighbor:
-	$(CHECK_SCRIPT) tests/no_neighbor/run.tcl --period $(DET_PERIOD) $(RTL_FILES)
+	$(CHECK_SCRIPT) tests/no_neighbor/run.tcl --period $(DET_PERIOD) --design $(DESIGN_FILE) $(RTL_FILES)
 
 check-no-neighbor-both:
 	failed=0; for period in 13.157 11.904; do \
-	  $(CHECK_SCRIPT) tests/no_neighbor/run.tcl --period $$period $(RTL_FILES) || failed=1; \
+	  $(CHECK_SCRIPT) tests/no_neighbor/run.tcl --period $$period --design $(DESIGN_FILE) $(RTL_FILES) || failed=1; \
 	done; exit $$failed
 
 test-no-neighbor-check:
@@ -523,7 +586,8 @@ limiting-paths: $(FLOW_DIR)/final.v
 
 # Sign-off from an empty build folder
 # Every level is rebuilt from the committed files, one after the other,
-# each in its own build folder. For each, the sign-off command and the own
+# each in its own build folder, and the ECO levels after the bases whose
+# routed layouts they change. For each, the sign-off command and the own
 # check scripts then run, each of them even after another failed, and the
 # level fails on any failure or on a verdict other than SIGNOFF PASS or
 # SIGNOFF OPEN. The steps name make plainly, so that make -n prints them
@@ -538,24 +602,52 @@ signoff:
 	$(MAKE) GRADE=76 signoff-level || status=1; \
 	$(MAKE) GRADE=84 signoff-level || status=1; \
 	$(MAKE) GRADE=c signoff-level || status=1; \
+	$(MAKE) GRADE=76 ECO=eco1 signoff-level || status=1; \
+	$(MAKE) GRADE=84 ECO=eco1 signoff-level || status=1; \
+	$(MAKE) GRADE=c ECO=eco1 signoff-level || status=1; \
 	exit $$status
+
+# A base level starts from its synthesized netlist and is checked from its
+# floorplan on. An ECO level patches a copy of the RTL, changes the base's
+# routed layout, and is checked from its routed layout, its spares against
+# the base's and its GDS layer by layer against the base's.
+ifeq ($(ECO),)
+LEVEL_PICTURES = picture routed-picture
+LEVEL_MAKE = make GRADE=$(GRADE)
+LEVEL_LAYOUT_CHECKS = "$(LEVEL_MAKE) check-floorplan" "$(LEVEL_MAKE) check-final-layout" "$(LEVEL_MAKE) check-spares"
+else
+LEVEL_PICTURES = routed-picture
+LEVEL_MAKE = make GRADE=$(GRADE) ECO=$(ECO)
+LEVEL_LAYOUT_CHECKS = "$(LEVEL_MAKE) check-final-layout" "$(LEVEL_MAKE) check-spares" "$(LEVEL_MAKE) check-eco-layers"
+endif
 
 signoff-level:
 	@test "$(FLOW_DIR)" = $(BUILD)/flow || { echo "signoff: the configuration reads $(BUILD)/flow, not $(FLOW_DIR)"; exit 1; }
 	rm -rf $(SYNTH_OUT) $(SYNTH_IHP_OUT) $(FLOW_DIR) $(HANDOFF_DIR) $(VERIFY_DIR)
+	$(if $(ECO),$(MAKE) eco-source)
 	$(MAKE) synth synth-ihp
-	$(MAKE) picture routed-picture handoff
+	$(MAKE) $(LEVEL_PICTURES) handoff
 	tclsh scripts/signoff_steps.tcl --verdict $(SIGNOFF_OUT)/report.json \
 	  "signoff run $(CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)" \
-	  "make GRADE=$(GRADE) check-floorplan" \
-	  "make GRADE=$(GRADE) check-final-layout" \
-	  "make GRADE=$(GRADE) check-reset-x" \
-	  "make GRADE=$(GRADE) check-no-neighbor" \
-	  "make GRADE=$(GRADE) check-scan-shift $(FINAL_NETLISTS)" \
-	  "make GRADE=$(GRADE) check-ihp-compare $(FINAL_NETLISTS)" \
-	  "make GRADE=$(GRADE) check-handoff" \
-	  "make GRADE=$(GRADE) limiting-paths" \
-	  "make GRADE=$(GRADE) timing-ihp"
+	  $(LEVEL_LAYOUT_CHECKS) \
+	  "$(LEVEL_MAKE) check-reset-x" \
+	  "$(LEVEL_MAKE) check-no-neighbor" \
+	  "$(LEVEL_MAKE) check-scan-shift $(FINAL_NETLISTS)" \
+	  "$(LEVEL_MAKE) check-ihp-compare $(FINAL_NETLISTS)" \
+	  "$(LEVEL_MAKE) check-handoff" \
+	  "$(LEVEL_MAKE) limiting-paths" \
+	  "$(LEVEL_MAKE) timing-ihp"
+
+# Layers that an ECO changed, against the base's GDS, written as the
+# hand-off's mask list, and the ECO's abstract against the base's
+check-eco-layers: $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/gimlet_vd.lef
+	@test -n "$(ECO)" || { echo "check-eco-layers: give ECO, such as ECO=eco1"; exit 1; }
+	$(PYTHON_EXE) scripts/compare_gds_layers.py $(BASE_FLOW_DIR)/final.gds $(FLOW_DIR)/final.gds \
+	  --top gimlet_vd --masks $(HANDOFF_DIR)/gimlet_vd_masks.txt
+	cmp $(HANDOFF_DIR)/gimlet_vd.lef $(BASE_BUILD)/handoff/gimlet_vd.lef
+	@echo "check-eco-layers: the abstract equals the base's"
+
+.PHONY: check-eco-layers
 
 .PHONY: signoff signoff-level
 

@@ -443,18 +443,65 @@ if {$stage eq "place"} {
     [format "bus stage 2 at most %.1f um from the bus_out pins (150)" $stage_two_reach]
 }
 
-# Scan flops, and after placement the chains
+# Group number of a spare flop, or nothing for a design flop. A spare flop
+# is named after its group and clocked by that group's own tie cell, so a
+# spare taken into the logic, or a design flop given a spare's name, is held
+# to the scan rules like any other flop.
+proc spare_group {inst} {
+  if {![regexp {^spare_([0-9]+)_flop$} [$inst getName] -> number]} {
+    return ""
+  }
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    return ""
+  }
+  set net [$clock_pin getNet]
+  if {[$net getName] ne "spare_${number}_tie" || [llength [$net getBTerms]] > 0} {
+    return ""
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers $iterm
+    }
+  }
+  if {[llength $drivers] != 1} {
+    return ""
+  }
+  set tie [lindex $drivers 0]
+  if {[[$tie getInst] getName] ne "spare_${number}_tie" || [[$tie getMTerm] getName] ne "LO" ||
+      ![regexp {__conb_[0-9]+$} [[[$tie getInst] getMaster] getName]]} {
+    return ""
+  }
+  return $number
+}
+
+# Scan flops and spare flops, and after placement the chains
 set flops 0
 set plain 0
+set spare_flops 0
+set spare_groups {}
+set layout_groups {}
 foreach inst [$block getInsts] {
-  if {[is_flop $inst]} {
-    incr flops
-    if {![is_scan_flop $inst]} {
-      incr plain
-    }
+  if {[regexp {^spare_([0-9]+)_tie$} [$inst getName] -> number]} {
+    dict set layout_groups $number 1
+  }
+  if {![is_flop $inst]} {
+    continue
+  }
+  set group [spare_group $inst]
+  if {$group ne ""} {
+    incr spare_flops
+    dict set spare_groups $group 1
+    continue
+  }
+  incr flops
+  if {![is_scan_flop $inst]} {
+    incr plain
   }
 }
 judge [expr {$flops > 0 && $plain == 0}] "$flops flops, $plain without scan"
+puts "check: note  $spare_flops spare flops on their tie nets, outside the chains, in [dict size $spare_groups] of [dict size $layout_groups] spare groups"
 
 # Next cell on a chain from a net: a scan input, a lockup latch or the port,
 # seen through any buffers

@@ -47,6 +47,9 @@ save_stage global_place
 set SCAN_STEP stitch
 source $FLOW_ROOT/flow/scan.tcl
 source $FLOW_ROOT/flow/reset_tree.tcl
+
+# Add the spare groups among the placed logic
+source $FLOW_ROOT/flow/spares.tcl
 global_connect
 save_stage scan
 
@@ -59,6 +62,16 @@ save_stage repair
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# Fix the spares where they were legalized, so that no later stage moves one
+set fixed 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    incr fixed
+  }
+}
+puts "place: $fixed spare cells fixed in place"
 save_stage place
 write_verilog $RESULTS_DIR/place.v
 

@@ -104,6 +104,23 @@ proc trace_chain {chain} {
   error "chain $chain: no scan input after $steps cells"
 }
 
+# Group number of a spare flop, or nothing for a design flop. A spare flop
+# is named after its group and clocked by that group's own tie cell.
+proc spare_group {instance} {
+  global cell pins driver
+  if {![regexp {^spare_([0-9]+)_flop$} $instance -> number]} {
+    return ""
+  }
+  set tie spare_${number}_tie
+  if {![dict exists $pins($instance) CLK] || [dict get $pins($instance) CLK] ne $tie} {
+    return ""
+  }
+  if {![info exists driver($tie)] || $driver($tie) ne [list $tie LO] || ![string match *__conb_* $cell($tie)]} {
+    return ""
+  }
+  return $number
+}
+
 # Trace the chains of a netlist and shift a pattern through them
 proc run_check {path log} {
   global name bench work chains timeout cell pins
@@ -115,7 +132,31 @@ proc run_check {path log} {
       incr scan_flops
     }
   }
-  puts "$name: [array size cell] cells, $scan_flops scan flops"
+
+  # Count the spare flops apart, by their group, and hold every other flop
+  # to scan
+  set design_flops 0
+  set plain {}
+  set spare_flops 0
+  set groups 0
+  foreach instance [array names cell] {
+    if {[regexp {^spare_[0-9]+_tie$} $instance]} {
+      incr groups
+    }
+    if {![regexp {^sky130_fd_sc_hd__(s?e?df[a-z]+)_[0-9]+$} $cell($instance) -> kind]} {
+      continue
+    }
+    if {[spare_group $instance] ne ""} {
+      incr spare_flops
+      continue
+    }
+    incr design_flops
+    if {![regexp {^se?df} $kind]} {
+      lappend plain $instance
+    }
+  }
+  puts "$name: [array size cell] cells, $design_flops flops, $scan_flops with a scan input"
+  puts "$name: $spare_flops spare flops on their tie nets, outside the chains, in $spare_flops of $groups spare groups"
 
   # Read the chain lengths from the netlist
   set plusargs {}
@@ -137,8 +178,11 @@ proc run_check {path log} {
   if {$distinct != $stitched} {
     return [list 0 "[expr {$stitched - $distinct}] flops lie on a chain twice" $members]
   }
-  if {$stitched != $scan_flops} {
-    return [list 0 "the chains hold $stitched of $scan_flops scan flops" $members]
+  if {[llength $plain] > 0} {
+    return [list 0 "[llength $plain] of $design_flops flops without scan, first [lindex [lsort $plain] 0]" $members]
+  }
+  if {$stitched != $design_flops} {
+    return [list 0 "the chains hold $stitched of $design_flops flops" $members]
   }
 
   # Shift with scan_en and scan_mode high at 25 MHz
@@ -204,4 +248,42 @@ set wrong_chains [log_lines $log {^ERROR: chain \d+:}]
 if {[llength $wrong_chains] != 1 || ![string match "ERROR: chain $broken_chain:*" [lindex $wrong_chains 0]]} {
   finish $test_name 0 "the check did not single out chain $broken_chain: $reason"
 }
-finish $test_name 1 "the check rejected the broken netlist on chain $broken_chain as it should"
+puts "$test_name: the check rejected $broken on chain $broken_chain"
+
+# Move a spare flop's clock from its tie net onto the victim's clock net, as
+# if an ECO had taken the flop without stitching it, and expect the check to
+# count it as a design flop without scan
+read_netlist $netlist
+set spares [lsort [lsearch -all -inline -regexp [array names cell] {^spare_[0-9]+_flop$}]]
+if {[llength $spares] == 0} {
+  finish $test_name 0 "no spare flop in $netlist"
+}
+set spare [lindex $spares [expr {[llength $spares] / 2}]]
+set clock [dict get $pins($victim) CLK]
+if {![regexp {^[A-Za-z_][A-Za-z0-9_]*$} $clock]} {
+  set clock "\\$clock "
+}
+set channel [open $netlist r]
+set text [read $channel]
+close $channel
+set start [string first "$cell($spare) $spare " $text]
+set end [string first ";" $text $start]
+set statement [string range $text $start $end]
+if {$start < 0 || [regsub {\.CLK\(\s*spare_[0-9]+_tie\s*\)} $statement ".CLK([string map {\\ \\\\ & \\&} $clock])" statement] != 1} {
+  finish $test_name 0 "cannot find the tied clock of $spare"
+}
+set text [string replace $text $start $end $statement]
+set clocked $work/spare_clock.v
+set channel [open $clocked w]
+puts -nonewline $channel $text
+close $channel
+puts "$test_name: wrote $clocked with $spare clocked like $victim"
+
+lassign [run_check $clocked $work/spare_clock.log] passed reason
+if {$passed} {
+  finish $test_name 0 "the check passed the netlist with $spare on a design clock"
+}
+if {![string match "1 of * flops without scan, first $spare" $reason]} {
+  finish $test_name 0 "the check failed the netlist with $spare on a design clock for another reason: $reason"
+}
+finish $test_name 1 "the check rejected scan enable low on chain $broken_chain and a spare flop on a design clock, as it should"

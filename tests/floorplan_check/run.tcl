@@ -164,7 +164,104 @@ expect_rejection $moved_def [list \
   "FAIL  pin bus_in_data?0?: met2 * at ( * ) N (list met2 * at ( * ) N)" \
   "FAIL  352 of 353 listed pins *"] 1
 
+# Find the placed flops: the spare flops by name, the design's scan flops
+# by master
+set spare_flops {}
+set scan_flops {}
+set in_components 0
+foreach line $lines {
+  if {[regexp {^COMPONENTS } $line]} {
+    set in_components 1
+  } elseif {[regexp {^END COMPONENTS} $line]} {
+    break
+  } elseif {$in_components && [regexp {^\s+- (\S+) sky130_fd_sc_hd__(s?e?df[a-z]+)_[0-9]+ } $line -> inst master]} {
+    if {[regexp {^spare_[0-9]+_flop$} $inst]} {
+      lappend spare_flops $inst
+    } elseif {[regexp {^se?df} $master]} {
+      lappend scan_flops $inst
+    }
+  }
+}
+if {[llength $spare_flops] == 0 || [llength $scan_flops] == 0} {
+  error "test: found [llength $spare_flops] spare flops and [llength $scan_flops] scan flops in $source_def"
+}
+set flop_count [llength $scan_flops]
+set scan_flop_names [dict create {*}[concat {*}[lmap inst $scan_flops {list $inst 1}]]]
+set spare_count [llength $spare_flops]
+
+# Remove one connection from a line of the NETS section
+proc cut_pin {line inst pin} {
+  set text "( $inst $pin )"
+  set at [string first $text $line]
+  return [string replace $line $at [expr {$at + [string length $text]}] ""]
+}
+
+# Cut the scan input of a design flop in the middle of the list, so that
+# the flop stays a scan flop but its chain stops in front of it
+set victim [lindex $scan_flops [expr {$flop_count / 2}]]
+set cut {}
+set faults 0
+set in_nets 0
+foreach line $lines {
+  if {[regexp {^NETS } $line]} {
+    set in_nets 1
+  } elseif {$in_nets && [string first "( $victim SCD )" $line] >= 0} {
+    set line [cut_pin $line $victim SCD]
+    incr faults
+  }
+  lappend cut $line
+}
+if {$faults != 1} {
+  error "test: found the scan input of $victim $faults times in $source_def"
+}
+set cut_def [file join $work_dir cut_scan.def]
+write_def $cut_def $cut
+puts "test: wrote $cut_def with the scan input of $victim cut"
+expect_rejection $cut_def [list \
+  "ok    $flop_count flops, 0 without scan" \
+  "FAIL  chain *: * flops branches or stops after * flops" \
+  "FAIL  * of $flop_count flops on the chains"]
+
+# Move a spare flop's clock from its tie net onto a design flop's clock net,
+# as if an ECO had taken it without stitching it. It is then a design flop
+# without scan and off the chains.
+set spare [lindex [lsort $spare_flops] [expr {$spare_count / 2}]]
+set clocked {}
+set lifted 0
+set joined 0
+set in_nets 0
+foreach line $lines {
+  if {[regexp {^NETS } $line]} {
+    set in_nets 1
+  } elseif {[regexp {^END NETS} $line]} {
+    set in_nets 0
+  } elseif {$in_nets && [string first "( $spare CLK )" $line] >= 0} {
+    set line [cut_pin $line $spare CLK]
+    incr lifted
+  } elseif {$in_nets && !$joined} {
+    foreach {- inst} [regexp -all -inline {\( (\S+) CLK \)} $line] {
+      if {[dict exists $scan_flop_names $inst]} {
+        set at [string first "( $inst CLK )" $line]
+        set line [string replace $line $at $at "( $spare CLK ) ("]
+        incr joined
+        break
+      }
+    }
+  }
+  lappend clocked $line
+}
+if {$lifted != 1 || $joined != 1} {
+  error "test: moved the clock of $spare off $lifted tie nets and onto $joined clock nets in $source_def"
+}
+set clocked_def [file join $work_dir spare_clock.def]
+write_def $clocked_def $clocked
+puts "test: wrote $clocked_def with the clock of $spare on a design clock net"
+expect_rejection $clocked_def [list \
+  "FAIL  [expr {$flop_count + 1}] flops, 1 without scan" \
+  "FAIL  $flop_count of [expr {$flop_count + 1}] flops on the chains" \
+  "note  [expr {$spare_count - 1}] spare flops on their tie nets, outside the chains, in [expr {$spare_count - 1}] of $spare_count spare groups"] 1
+
 if {$missed > 0} {
   exit 1
 }
-puts "test: the check rejected both broken layouts as it should"
+puts "test: the check rejected every broken layout as it should"

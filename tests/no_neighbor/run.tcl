@@ -1,7 +1,7 @@
 # No-neighbor flag against the neighbor term of its step
 #
 # Without --test: the probe in probe.sv runs with the bench on the RTL over
-# every bench run of design.json. Each run must end in BENCH PASS and PROBE
+# every bench run of the design file. Each run must end in BENCH PASS and PROBE
 # PASS: every pair's decision_no_neighbor equals "no neighbor term in s_N" of
 # its own step, and after each link drop seen while the segment has its
 # neighbor, the first step without neighbor data is the first step in the
@@ -14,14 +14,23 @@
 # copy the bench must fail on decision_no_neighbor and the probe must fail.
 #
 # --period gives the clk_det period in ns of the runs, 13.157 by default.
+# --design gives the design file whose bench and runs are used, design.json
+# by default; an ECO level passes its patched copy.
+package require json
+
 source [file join [file dirname [info script]] .. .. scripts check_common.tcl]
 
 # Read the options
 set test_mode 0
 set period 13.157
+set design_file $repository/design.json
 while {[string match --* [lindex $argv 0]]} {
   switch -- [lindex $argv 0] {
     --test {set test_mode 1}
+    --design {
+      set design_file [file normalize [lindex $argv 1]]
+      set argv [lrange $argv 1 end]
+    }
     --period {
       set period [lindex $argv 1]
       set argv [lrange $argv 1 end]
@@ -40,15 +49,34 @@ puts "$name: runs with +period_ns=$period"
 # Keep each period's logs and trace apart
 set work $verify_root/no_neighbor/clk_det_$period
 set probe $repository/tests/no_neighbor/probe.sv
-set bench $repository/tb/gimlet_vd_tb.sv
 set timeout 900
 
 if {[llength $argv] == 0} {
-  puts "usage: tclsh tests/no_neighbor/run.tcl ?--test? ?--period NS? RTL_FILE.."
+  puts "usage: tclsh tests/no_neighbor/run.tcl ?--test? ?--period NS? ?--design FILE? RTL_FILE.."
   finish $name 0 "no RTL files given"
 }
+
+# Read the bench and its runs from the design file. The probe instantiates
+# the bench by name, so the design file must name gimlet_vd_tb.
+require_file $name $design_file
+puts "$name: bench runs of $design_file"
+set channel [open $design_file r]
+if {[catch {json::json2dict [read $channel]} design]} {
+  close $channel
+  finish $name 0 "$design_file is not readable JSON: $design"
+}
+close $channel
+if {[catch {dict get $design bench top} bench_top] || $bench_top ne "gimlet_vd_tb"} {
+  finish $name 0 "the bench of $design_file is not gimlet_vd_tb"
+}
+set bench [lmap path [dict get $design bench files] {string cat $repository/ $path}]
+set runs [dict get $design bench plusargs]
+if {[llength $runs] == 0} {
+  finish $name 0 "no bench runs in $design_file"
+}
+
 set rtl_files [lmap path $argv {file normalize $path}]
-foreach path [concat $rtl_files [list $probe $bench]] {
+foreach path [concat $rtl_files [list $probe] $bench] {
   require_file $name $path
 }
 file mkdir $work
@@ -72,7 +100,7 @@ proc run_probe {label files cases run plusargs} {
   set log $work/$label.log
   set here [pwd]
   cd $folder
-  set status [simulate $name $log -top no_neighbor_probe -timeout $timeout {*}$views {*}$files $bench $probe \
+  set status [simulate $name $log -top no_neighbor_probe -timeout $timeout {*}$views {*}$files {*}$bench $probe \
     +test=$run +period_ns=$period {*}$plusargs]
   cd $here
   if {![file isfile $log]} {
@@ -112,20 +140,14 @@ proc broken_copy {label patch} {
 }
 
 if {!$test_mode} {
-  # Every bench run of design.json, on the intact RTL
-  set design $repository/design.json
-  require_file $name $design
-  set channel [open $design r]
-  set text [read $channel]
-  close $channel
-  set runs [regexp -all -inline {"\+test=[^"]*"} $text]
-  if {[llength $runs] == 0} {
-    finish $name 0 "no bench runs in design.json"
-  }
+  # Every bench run of the design file, on the intact RTL
   set trace [open $work/trace.txt w]
   set failed {}
-  foreach quoted $runs {
-    set words [split [string trim $quoted \"] " "]
+  foreach entry $runs {
+    set words [split $entry " "]
+    if {![string match +test=* [lindex $words 0]]} {
+      finish $name 0 "bench run '$entry' in $design_file has no +test=NAME"
+    }
     set run [string range [lindex $words 0] 6 end]
     set label run_[string map {" " _} $run][expr {[llength $words] > 1 ? "_directed" : ""}]
     lassign [run_probe $label $rtl_files $repository/tests/cases $run [lrange $words 1 end]] \
