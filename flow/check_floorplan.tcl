@@ -456,7 +456,7 @@ proc spare_group {inst} {
     return ""
   }
   set net [$clock_pin getNet]
-  if {[$net getName] ne "spare_${number}_tie" || [llength [$net getBTerms]] > 0} {
+  if {[$net getName] ne "spare_${number}_low" || [llength [$net getBTerms]] > 0} {
     return ""
   }
   set drivers {}

@@ -207,7 +207,7 @@ proc free_spares {role} {
     }
     set free 1
     foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && ([$iterm getNet] eq "NULL" || ![string match spare_*_tie [[$iterm getNet] getName]])} {
+      if {[$iterm isInputSignal] && ([$iterm getNet] eq "NULL" || ![string match spare_*_low [[$iterm getNet] getName]])} {
         set free 0
       }
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
@@ -292,7 +292,7 @@ proc hold_spares {state} {
   foreach inst $::used_spares {
     $inst setDoNotTouch $state
     regexp {^(spare_[0-9]+)_} [$inst getName] -> group
-    [$::block findNet ${group}_tie] setDoNotTouch $state
+    [$::block findNet ${group}_low] setDoNotTouch $state
   }
 }
 hold_spares 0

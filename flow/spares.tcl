@@ -209,7 +209,7 @@ set spare_area 0.0
 proc make_group {number x y in_fence} {
   global block dbu SPARE_CELLS fence_group spare_area
   set prefix [format spare_%03d $number]
-  set tie_net [odb::dbNet_create $block ${prefix}_tie]
+  set tie_net [odb::dbNet_create $block ${prefix}_low]
   set offset [expr {-round(15 * $dbu)}]
   set cells {}
   foreach {role master_name} $SPARE_CELLS {
@@ -260,7 +260,7 @@ foreach inst $spare_insts {
   }
 }
 foreach net [$block getNets] {
-  if {[string match spare_*_tie [$net getName]]} {
+  if {[string match spare_*_low [$net getName]]} {
     $net setDoNotTouch 1
   }
 }

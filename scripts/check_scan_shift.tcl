@@ -112,10 +112,12 @@ proc spare_group {instance} {
     return ""
   }
   set tie spare_${number}_tie
-  if {![dict exists $pins($instance) CLK] || [dict get $pins($instance) CLK] ne $tie} {
+  set low spare_${number}_low
+  if {![dict exists $pins($instance) CLK] || [dict get $pins($instance) CLK] ne $low} {
     return ""
   }
-  if {![info exists driver($tie)] || $driver($tie) ne [list $tie LO] || ![string match *__conb_* $cell($tie)]} {
+  if {![info exists driver($low)] || $driver($low) ne [list $tie LO] || ![info exists cell($tie)] ||
+      ![string match *__conb_* $cell($tie)]} {
     return ""
   }
   return $number
@@ -269,7 +271,7 @@ close $channel
 set start [string first "$cell($spare) $spare " $text]
 set end [string first ";" $text $start]
 set statement [string range $text $start $end]
-if {$start < 0 || [regsub {\.CLK\(\s*spare_[0-9]+_tie\s*\)} $statement ".CLK([string map {\\ \\\\ & \\&} $clock])" statement] != 1} {
+if {$start < 0 || [regsub {\.CLK\(\s*spare_[0-9]+_low\s*\)} $statement ".CLK([string map {\\ \\\\ & \\&} $clock])" statement] != 1} {
   finish $test_name 0 "cannot find the tied clock of $spare"
 }
 set text [string replace $text $start $end $statement]

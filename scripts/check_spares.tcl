@@ -104,7 +104,7 @@ foreach number $expected {
   if {[dict exists $groups $number tie]} {
     set tie [dict get $groups $number tie]
     set tie_net [[$tie findITerm LO] getNet]
-    if {$tie_net ne "NULL" && [$tie_net getName] ne "spare_${number}_tie"} {
+    if {$tie_net ne "NULL" && [$tie_net getName] ne "spare_${number}_low"} {
       set tie_net NULL
     }
   }
