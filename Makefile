@@ -218,7 +218,14 @@ $(FLOW_DIR)/final.png: $(STAMPS)/routed_picture.sha256
 
 routed-picture: $(FLOW_DIR)/final.png
 
-.PHONY: cts route finish routed-picture
+# ECO picture: the free spare groups, and the spares and nets that the ECO took
+$(FLOW_DIR)/eco.png: $(FLOW_DIR)/final.def scripts/eco_picture.py
+	$(PYTHON_EXE) scripts/eco_picture.py $(FLOW_DIR)/final.def $(FLOW_DIR)/spares_used.txt $@ \
+	  $(foreach master,$(SRAM_MASTERS),$(FLOW_DIR)/views/$(master).lef)
+
+eco-picture: $(FLOW_DIR)/eco.png
+
+.PHONY: cts route finish routed-picture eco-picture
 
 # Hand-off views
 # The GDS and netlist are copies of the flow's results. The abstract, the
@@ -616,7 +623,7 @@ LEVEL_PICTURES = picture routed-picture
 LEVEL_MAKE = make GRADE=$(GRADE)
 LEVEL_LAYOUT_CHECKS = "$(LEVEL_MAKE) check-floorplan" "$(LEVEL_MAKE) check-final-layout" "$(LEVEL_MAKE) check-spares"
 else
-LEVEL_PICTURES = routed-picture
+LEVEL_PICTURES = routed-picture eco-picture
 LEVEL_MAKE = make GRADE=$(GRADE) ECO=$(ECO)
 LEVEL_LAYOUT_CHECKS = "$(LEVEL_MAKE) check-final-layout" "$(LEVEL_MAKE) check-spares" "$(LEVEL_MAKE) check-eco-layers"
 endif
@@ -642,6 +649,7 @@ signoff-level:
 # hand-off's mask list, and the ECO's abstract against the base's
 check-eco-layers: $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/gimlet_vd.lef
 	@test -n "$(ECO)" || { echo "check-eco-layers: give ECO, such as ECO=eco1"; exit 1; }
+	$(MAKE) ECO= $(BASE_BUILD)/handoff/gimlet_vd.lef
 	$(PYTHON_EXE) scripts/compare_gds_layers.py $(BASE_FLOW_DIR)/final.gds $(FLOW_DIR)/final.gds \
 	  --top gimlet_vd --masks $(HANDOFF_DIR)/gimlet_vd_masks.txt
 	cmp $(HANDOFF_DIR)/gimlet_vd.lef $(BASE_BUILD)/handoff/gimlet_vd.lef

@@ -32,11 +32,13 @@ output_ns = [0.0, 6.6]
 
 # Metal-only ECO on the base's routed layout
 # Every cell, tap, decap and fill cell keeps its place, and only mcon, met1
-# to met4 and the vias between them are drawn again.
+# to met4 and the vias between them are drawn again: via4 and met5 stay
+# as the base has them, and the layers below mcon are held by base_layers
+# and by the GDS comparison of check-eco-layers.
 [frozen]
 start = "build/c/flow/final.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["mcon", "met1", "via", "met2", "via2", "met3", "via3", "met4"]
+layers = ["via4", "met5"]
 reason = "ECO 1 reconnects spare cells of the base gimlet_vd_c and routes them on met1 to met4, so that the base masks below mcon and met5 with via4 are reused"
 
 [[goal]]
