@@ -592,9 +592,10 @@ limiting-paths: $(FLOW_DIR)/final.v
 	tclsh scripts/clock_slack.tcl $(PATHS_DIR)
 
 # Sign-off from an empty build folder
-# Every level is rebuilt from the committed files, one after the other,
-# each in its own build folder, and the ECO levels after the bases whose
-# routed layouts they change. For each, the sign-off command and the own
+# Every level is rebuilt from the committed files, each in its own build
+# folder. The three grades run side by side, each with its ECO level after
+# the base whose routed layout it changes, and each writes its log to
+# build/signoff/grade_GRADE.log. For each level, the sign-off command and the own
 # check scripts then run, each of them even after another failed, and the
 # level fails on any failure or on a verdict other than SIGNOFF PASS or
 # SIGNOFF OPEN. The steps name make plainly, so that make -n prints them
@@ -604,14 +605,24 @@ SIGNOFF_OUT = build/signoff/$(LEVEL)
 SIGNOFF_FLAGS ?=
 FINAL_NETLISTS = SCAN_NETLIST=$(FLOW_DIR)/final.v COMPARE_NETLIST=$(FLOW_DIR)/final.v
 
+SIGNOFF_GRADES = 76 84 c
+
 signoff:
-	status=0; \
-	$(MAKE) GRADE=76 signoff-level || status=1; \
-	$(MAKE) GRADE=84 signoff-level || status=1; \
-	$(MAKE) GRADE=c signoff-level || status=1; \
-	$(MAKE) GRADE=76 ECO=eco1 signoff-level || status=1; \
-	$(MAKE) GRADE=84 ECO=eco1 signoff-level || status=1; \
-	$(MAKE) GRADE=c ECO=eco1 signoff-level || status=1; \
+	@mkdir -p build/signoff
+	$(MAKE) eco-source ECO=eco1
+	status=0; pids=""; \
+	for grade in $(SIGNOFF_GRADES); do \
+	  ( code=0; \
+	    $(MAKE) GRADE=$$grade signoff-level || code=1; \
+	    $(MAKE) GRADE=$$grade ECO=eco1 signoff-level || code=1; \
+	    exit $$code ) > build/signoff/grade_$$grade.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for grade in $(SIGNOFF_GRADES); do \
+	  echo "signoff: grade $$grade, log build/signoff/grade_$$grade.log"; \
+	  grep -E '^(SIGNOFF|signoff_steps: (PASS|FAIL)|  (pass|FAIL) )' build/signoff/grade_$$grade.log || status=1; \
+	done; \
 	exit $$status
 
 # A base level starts from its synthesized netlist and is checked from its

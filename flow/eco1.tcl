@@ -197,8 +197,9 @@ proc path_slack {when paths_through} {
 extract_corners
 path_slack before [list error $zero_net no_neighbor $pair_net]
 
-# Take free spares: an OR beside the register, and buf_4s from the no-neighbor
-# bit's driver toward it, no two more than a segment apart
+# Take free spares: an OR beside the register, a mux beside the bit's driver,
+# the free buf_4 nearest the mux that is no farther from the OR, and more
+# toward the OR, no two more than a segment apart
 proc free_spares {role} {
   set found {}
   foreach inst [$::block getInsts] {
@@ -238,10 +239,25 @@ set target [center $or_gate]
 set mux [nearest [free_spares mux] [center [$pair_driver getInst]]]
 set buffers_free [free_spares buf]
 set start [center $mux]
+
+# Relieve the bit's driver: a spare buf_4 beside it takes over its loads and
+# the mux's stub. The small gates that drive the bit cannot take the stub: an
+# o21ai_0 of the 84 MHz grade reached 0.808 ns of slew at ss and an o211ai_1
+# of the derivative 0.950 ns (0.75 allowed).
+set relief [nearest $buffers_free [center [$pair_driver getInst]]]
+set buffers_free [lsearch -all -inline -not -exact $buffers_free $relief]
+note [format "spare buf_4 %s at %.1f %.1f drives the bit in place of its driver, %.1f um away" \
+  [$relief getName] {*}[center $relief] [distance [center $relief] [center [$pair_driver getInst]]]]
 note [format "spare mux2_2 %s at %.1f %.1f, %.1f um from the bit's driver" [$mux getName] {*}$start \
   [distance $start [center [$pair_driver getInst]]]]
 set chain {}
-set first [nearest $buffers_free $start]
+set toward {}
+foreach inst $buffers_free {
+  if {[distance [center $inst] $target] <= [distance $start $target]} {
+    lappend toward $inst
+  }
+}
+set first [nearest $toward $start]
 lappend chain $first
 set here [center $first]
 while {[distance $here $target] > $SEGMENT_LIMIT} {
@@ -287,7 +303,7 @@ proc reconnect {iterm net} {
 
 # Release the used spares and their tie nets from dont_touch while they are
 # wired, and hold them again after
-set used_spares [concat [list $mux] $chain [list $or_gate]]
+set used_spares [list $relief $mux {*}$chain $or_gate]
 proc hold_spares {state} {
   foreach inst $::used_spares {
     $inst setDoNotTouch $state
@@ -296,6 +312,10 @@ proc hold_spares {state} {
   }
 }
 hold_spares 0
+set cut_net [odb::dbNet_create $block eco1_pair_cut]
+reconnect $pair_driver $cut_net
+reconnect [$relief findITerm A] $cut_net
+reconnect [$relief findITerm X] $pair_net
 set source_net [odb::dbNet_create $block eco1_pair_no_neighbor]
 reconnect [$mux findITerm S] $valid_output
 reconnect [$mux findITerm A0] $state_output
