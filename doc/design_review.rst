@@ -405,3 +405,65 @@ released flow, before the first script. Each finding below changed the plan.
      - the floorplan check of all three levels in ``make signoff``; ``make
        test-floorplan-check GRADE=c`` (a survivor bank in the corridor and
        one moved pin each fail)
+
+Spare cells and ECO 1, release 1.4
+----------------------------------
+
+The plan of the spare groups and of ECO 1, with the three ECO levels' limits,
+was reviewed once, by reading, against the RTL of ``target_adapt`` and
+``decision_output``, the kit's slow Liberty and technology LEF, the released
+floorplans and the project's own checks, before the first script. Each
+finding below changed the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - EC1
+     - On a square grid of pitch p the farthest cell is p from a grid point
+       (x plus y), so every point lost to a macro or halo leaves cells beyond
+       a 250 um reach at a 250 um pitch. The delay lines' capture registers
+       in the strips at their read pins, and the survivor channel, are such
+       cells.
+     - major
+     - Groups at a 200 um pitch, then one more wherever a logic cell or an
+       open row is still beyond 220 um, so that later buffers stay inside
+       250 um. The count follows from the rule and is recorded.
+     - the spare check on every placed and final base, with the farthest
+       logic cell's distance (``runs/spares_0.rst``), and ``make
+       test-spare-check`` (a copy with one group deleted, and one with a
+       spare input lifted off its tie, each fail)
+   * - EC2
+     - A ``buf_4`` at ss reaches the 0.75 ns slew limit at about 0.17 pF,
+       about 0.8 mm of met3, and 1 mm of met4 into a small input breaks the
+       antenna rule with no way to break it, since met5 is frozen.
+     - major
+     - The net runs mainly on met1 to met3 in segments of at most 0.65 mm
+       between spare ``buf_4`` cells, and met4 bridges are added on the
+       detailed routes only where the antenna check asks.
+     - each ECO level's sign-off (antenna, electrical) and
+       ``runs/eco1_0.rst`` (route length by layer, buffers, worst antenna
+       ratio)
+   * - EC3
+     - The OR comes after the zero test, so the existing error path gains
+       the OR and a detour to the nearest group, and a metal-only ECO cannot
+       resize anything on it.
+     - minor
+     - The ECO stage times that path on each base at ss and ff before the
+       change and after it, and takes the OR nearest ``sign_zero_a``.
+     - ``runs/eco1_0.rst``, both changed paths before and after on each level
+   * - EC4
+     - The floorplan check counted every spare ``dfrtp`` as a flop without
+       scan and off the chains, so CI would fail.
+     - minor
+     - The floorplan and scan shift checks count a spare flop apart only
+       when it is named for its group and clocked by its group's tie net.
+     - the floorplan check and the scan shift simulation on every base;
+       ``make test-floorplan-check`` (a real flop cut from its chain, and a
+       spare flop clocked by a design clock, each fail) and ``make
+       test-scan-shift-check``

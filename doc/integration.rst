@@ -305,3 +305,43 @@ north edge and leaves near the middle of its south edge, so the buffer
 manager and the next bus client sit north and south of the block's east
 half. The power straps keep the 60 um pitch and end on met5 at the west and
 east edges.
+
+ECO 1 levels
+------------
+
+``gimlet_vd_eco1``, ``gimlet_vd_84_eco1`` and ``gimlet_vd_c_eco1`` are
+their bases after ECO 1, a metal-only change of the training rule (see
+:doc:`specification`, section "Pairs without the neighbor"). Each keeps its
+base's outline, pins, pin order, ports, clocks, power grid and clock tree,
+and every cell of the base in its place. Only mcon, met1 to met4 and the
+vias between them were drawn again. You swap the views as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - For ECO 1
+   * - LEF abstract
+     - unchanged: ``make ECO=eco1 check-eco-layers`` requires it to equal
+       the base's byte for byte, so the floorplan and the SoC routing stay
+   * - GDS
+     - replace it with the ECO level's ``gimlet_vd.gds``. Its
+       ``gimlet_vd_masks.txt`` lists the layers that differ from the base's
+       (mcon, met1 to met4, via to via3) and the area of each change, so
+       that only those masks are cut again
+   * - netlist and Liberty
+     - replace them: three spare cells now drive logic, and the arcs of the
+       changed paths moved
+   * - SPEF and constraints
+     - replace them: the constraints carry the clock arrival read on the ECO
+       layout, which equals the base's within a few ps
+   * - pin list
+     - unchanged
+
+Build the ECO level with ``make ECO=eco1 handoff`` (``GRADE=84`` or
+``GRADE=c`` for the others). It starts from the base's routed layout, which
+``make`` builds first if it is missing, and writes the views to
+``build/eco1/handoff``, ``build/84/eco1/handoff`` or ``build/c/eco1/handoff``.
+The spare groups that are still free stay in the base for later ECOs; the
+list of those that ECO 1 used is ``spares_used.txt`` in the ECO level's flow
+folder.

@@ -48,7 +48,7 @@ if {[file exists $COMPACT_PIN_LIST]} {
 # Scan
 # Chain 0 starts on clk_sys, far from scan_in[0] on the south edge. Its
 # first flop is taken nearest the pin (bus stage 2), since the crossing
-# bound left the path +0.331 ns in place_c_0.
+# bound left the path +0.331 ns in place_c_3.
 set SCAN_START_NEAR_PIN 1
 
 # Regions of the stream receiver and of the domain crossing's detector side
