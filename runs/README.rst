@@ -407,6 +407,114 @@ of each run stands beside this table.
      - 0
      - 0
      - as above
+   * - ``spares_0``
+     - a89fe20
+     - the three bases with spare groups, routed, in ``spares_0.rst``
+     - +1.094, +0.651, +1.512
+     - 0
+     - +0.054, +0.120, +0.094
+     - 0
+     - 0
+     - 2,166,028, 2,173,858, 2,158,674
+   * - ``signoff_12``
+     - a89fe20
+     - whole sign-off of ``gimlet_vd`` with spares in the working tree, SIGNOFF PASS, recorded
+     - +1.094
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 2,166,028
+   * - ``signoff_84_8``
+     - a89fe20
+     - the same for ``gimlet_vd_84``, SIGNOFF PASS
+     - +0.651
+     - 0
+     - +0.120
+     - 0
+     - 0
+     - 2,173,858
+   * - ``signoff_c_3``
+     - a89fe20
+     - the same for ``gimlet_vd_c``, SIGNOFF PASS, clk_sys port skew 0.425 ns
+     - +1.512
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 2,158,674
+   * - ``eco1_0``
+     - 55f0a00
+     - ECO 1 on the three routed bases, in ``eco1_0.rst``; the first run broke the slew limit on the no-neighbor bit at the 84 MHz grade and the derivative
+     - +1.094, +0.620, +1.512
+     - 0
+     - n/a
+     - 0
+     - 0
+     - as the bases
+   * - ``signoff_13``
+     - 63e92a8
+     - ``make signoff`` on a fresh clone of release 1.4, ``gimlet_vd``, SIGNOFF PASS, DEF equal to ``signoff_12``
+     - +1.094
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 2,166,028
+   * - ``signoff_84_9``
+     - 63e92a8
+     - the same for ``gimlet_vd_84``, SIGNOFF PASS
+     - +0.651
+     - 0
+     - +0.120
+     - 0
+     - 0
+     - 2,173,858
+   * - ``signoff_c_4``
+     - 63e92a8
+     - the same for ``gimlet_vd_c``, SIGNOFF PASS
+     - +1.512
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 2,158,674
+   * - ``signoff_eco1_1``
+     - 63e92a8
+     - the same for ``gimlet_vd_eco1``; killed for want of memory, run again on the same build: SIGNOFF PASS
+     - +0.839
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 2,166,028
+   * - ``signoff_84_eco1_1``
+     - 63e92a8
+     - the same for ``gimlet_vd_84_eco1``; two bench runs timed out under load, run again on the same build: SIGNOFF PASS
+     - +0.620
+     - 0
+     - +0.119
+     - 0
+     - 0
+     - 2,173,858
+   * - ``signoff_c_eco1_1``
+     - 63e92a8
+     - the same for ``gimlet_vd_c_eco1``, SIGNOFF OPEN: slew 0.860 ns at ss on the no-neighbor bit (pending)
+     - +1.512
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 2,158,674
+   * - ``release_1.4``
+     - 63e92a8
+     - ``--release`` on the three bases of that build, SIGNOFF PASS on each, in ``release_1.4.rst``
+     - +1.094, +0.651, +1.512
+     - 0
+     - as above
+     - 0
+     - 0
+     - as above
    * - ``ihp_reference``
      - 40e4733
      - IHP synthesis (reference, in ``signoff_5``)
@@ -441,7 +549,9 @@ SRAM wrapper), ``no_neighbor.rst`` (the no-neighbor step
 after a clk_sys reset, release 1.0.1), ``cts_84.rst`` (clock tree variants
 of the grade), ``bench_two_periods.rst`` (the bench
 cases at both grades' clk_det periods), ``release_1.1.rst``, ``release_1.2.rst``,
-``release_1.3.rst``,
+``release_1.3.rst``, ``release_1.4.rst``, ``spares_0.rst`` (spare groups and
+the bases' re-sign-off), ``eco1_0.rst`` (ECO 1 on each base),
+``eco1_cases.rst`` (the ECO 1 cases on the base and patched RTL),
 ``limiting_paths.rst``, ``power_0.rst`` (where release 1.1's power went),
 ``cts_power.rst`` (clock tree and repair cells for power) and
 ``trial_synthesis.rst``.

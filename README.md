@@ -6,28 +6,82 @@ of two adjacent tracks and decides one bit per track. It subtracts the known
 interference of the already-detected outer neighbor track, runs a 16-state
 radix-4 trellis over a two-dimensional target that sign-LMS adapts, and
 traces back through four survivor SRAMs. The same RTL is built flat on sky130
-(sky130_fd_sc_hd, eight sky130 SRAM macros) as three levels, each signed off
-on its own:
+(sky130_fd_sc_hd, eight sky130 SRAM macros) as three base levels, each with
+spare cell groups, and each base has an ECO 1 level, made from its routed
+layout by a metal-only change of the training rule:
 
-| Level | Detector clock | Die | Pins | Sign-off |
-|---|---|---|---|---|
-| `gimlet_vd` | 76 MHz, 152 Mb/s | 2366.24 x 1972.00 um, 4,666,225 um2 | release 1.0.1's | SIGNOFF PASS (`signoff_9`) |
-| `gimlet_vd_84` | 84 MHz, 168 Mb/s | the same | release 1.0.1's | SIGNOFF PASS (`signoff_84_5`) |
-| `gimlet_vd_c`, compact derivative | 76 MHz, 152 Mb/s | 2030.44 x 1691.84 um, 3,435,180 um2 (26 % smaller) | its own, `flow/pins_c.csv` | SIGNOFF PASS (`signoff_c_1`) |
+| Level | Detector clock | Die | Pins | Training without the neighbor | Sign-off (release 1.4) |
+|---|---|---|---|---|---|
+| `gimlet_vd` | 76 MHz, 152 Mb/s | 2366.24 x 1972.00 um, 4,666,225 um2 | release 1.0.1's | hA, hB and c train | SIGNOFF PASS (`signoff_13`) |
+| `gimlet_vd_84` | 84 MHz, 168 Mb/s | the same | release 1.0.1's | hA, hB and c train | SIGNOFF PASS (`signoff_84_9`) |
+| `gimlet_vd_c`, compact derivative | 76 MHz, 152 Mb/s | 2030.44 x 1691.84 um, 3,435,180 um2 | its own, `flow/pins_c.csv` | hA, hB and c train | SIGNOFF PASS (`signoff_c_4`) |
+| `gimlet_vd_eco1` | as `gimlet_vd` | as `gimlet_vd` | as `gimlet_vd` | hA holds, hB and c train | SIGNOFF PASS (`signoff_eco1_1`) |
+| `gimlet_vd_84_eco1` | as `gimlet_vd_84` | as `gimlet_vd_84` | as `gimlet_vd_84` | hA holds, hB and c train | SIGNOFF PASS (`signoff_84_eco1_1`) |
+| `gimlet_vd_c_eco1` | as `gimlet_vd_c` | as `gimlet_vd_c` | as `gimlet_vd_c` | hA holds, hB and c train | SIGNOFF OPEN, one slew item pending (`signoff_c_eco1_1`) |
 
-All three have the same function and latency in cycles, ports, clocks, port
-budgets, supply and test. The same RTL is synthesized for IHP SG13G2 as a
-reference.
+All levels have the same ports, clocks, port budgets, supply and test, and
+the same latency in cycles. The same RTL is synthesized for IHP SG13G2 as a
+reference. The tools that the project needs are listed in `tools/README.rst`
+and under "Building and testing".
 
-![Routed layout of gimlet_vd_c](doc/layout_c.png)
+![Routed layout of gimlet_vd_eco1](doc/layout_eco1.png)
 
-The picture shows the routed layout of the compact derivative `gimlet_vd_c`
-(`signoff_c_1`), drawn by `flow/picture.tcl`; `doc/layout.png` shows that of
-`gimlet_vd` (`signoff_9`) and `doc/layout_84.png` that of `gimlet_vd_84`
-(`signoff_84_5`).
+The picture shows the routed layout of `gimlet_vd_eco1` (`signoff_eco1_1`),
+drawn by `scripts/eco_picture.py`: the SRAMs in blue-grey, the logic in grey,
+the free spares of the 105 groups in blue and ECO 1's four spares and nets in red.
+`doc/layout.png`, `doc/layout_84.png` and `doc/layout_c.png` show the
+release 1.2 and 1.3 layouts of the bases, drawn by `flow/picture.tcl`.
 
-**Release 1.3: the compact derivative, signed off with the other two
-levels.** `gimlet_vd_c` puts release 1.2's RTL on a core of 2005.60 x
+## Release 1.4
+
+Release 1.4 is commit 63e92a8. It adds spare groups to the three bases and
+makes ECO 1 on each of them.
+
+**Spare groups.** Each group holds 17 kit cells of 133.9 um2 with every input
+tied low by its own `conb_1` (`flow/spares.tcl`, specification section
+"Spare cells and metal-only ECOs"). They are placed after global placement
+on a 200 um grid outside the macros, their halos and the bus corridor, with
+at least four in the fence, and then wherever a logic cell or open row is
+still more than 220 um from a group: 105 groups (14,057 um2) in `gimlet_vd`,
+106 (14,191 um2) in `gimlet_vd_84` and 72 (9,639 um2) in `gimlet_vd_c`. The
+farthest logic cell is 219.7, 222.1 and 213.6 um from a complete group on the
+routed bases (at most 250). The bases were signed off again with them; the
+before-and-after tables against `signoff_11`, `signoff_84_7` and
+`signoff_c_2` are in `runs/spares_0.rst`. The derivative's clk_sys port
+skew went from 0.436 to 0.425 ns (0.5 allowed).
+
+**ECO 1.** From ECO 1 on, a pair with `decision_no_neighbor` set trains no
+hA tap (specification section "Pairs without the neighbor"). The change is a
+patch in `eco/eco1/` that make applies to a copy of the RTL, with two new
+cases, `extremes_eco1` and `no_neighbor_training_eco1`, which fail on the
+base RTL and the bases' routed netlists and pass on the patched RTL
+(`runs/eco1_cases.rst`). On each base's routed database `flow/eco1.tcl`
+finds `sign_zero_a`'s input and the pair's no-neighbor bit by query,
+rebuilds the bit in a spare mux, since synthesis had merged it with
+`rev_valid`, and wires it through spare `buf_4`s into a spare OR, routed
+incrementally on met1 to met3 (`runs/eco1_0.rst`). Four spares are used on
+each level, no cell is added, removed or moved, and the GDS differs from the
+base's only on mcon, met1 to met4 and via to via3.
+
+On a fresh clone of 63e92a8 beside the locked specification, with an
+empty build folder, `make signoff SIGNOFF_FLAGS=--record` rebuilt all six
+levels, the three grades side by side (`runs/release_1.4.rst`). The bases
+ended in SIGNOFF PASS with every own check passing (`signoff_13`,
+`signoff_84_9`, `signoff_c_4`), their DEFs byte for byte those of the
+working tree, and `signoff run --release` passed on all three. The ECO
+levels' own checks all passed. `gimlet_vd_c_eco1` ended in SIGNOFF OPEN on
+one slew item, listed in `signoff/pending`. The sign-off of `gimlet_vd_eco1`
+was killed for want of memory, and two bench runs of `gimlet_vd_84_eco1`
+timed out, while six sign-off runs shared the machine; both were run again
+on the same build in the clone: `gimlet_vd_eco1` ended in SIGNOFF PASS
+(`signoff_eco1_1`) and `gimlet_vd_84_eco1` in SIGNOFF PASS
+(`signoff_84_eco1_1`). `.ci/run` passed on a fresh clone in 800 s. The
+figures below name their runs; `runs/signoff.csv` holds those of all six
+levels from that clone.
+
+## Release 1.3
+
+**The compact derivative, signed off with the other two levels.** `gimlet_vd_c` puts release 1.2's RTL on a core of 2005.60 x
 1670.08 um at 62 % starting utilization, with every target of `gimlet_vd`.
 `make GRADE=c signoff-level` at commit a3c6d74 ended in SIGNOFF PASS, 29
 checks passed, with every own check of the level passing (`signoff_c_1`,
@@ -105,32 +159,38 @@ figures beside the other two.
 
 ## Targets and results
 
-Figures come from `signoff_9` (`gimlet_vd`) and `signoff_84_5`
-(`gimlet_vd_84`) of release 1.2 and from `signoff_c_1` (`gimlet_vd_c`) of
-release 1.3, with the limiting paths of `make limiting-paths` on their
-parasitics, unless a row names another run. The derivative's targets are
-those of `gimlet_vd` but for its outline and pins.
+The bases' rows of power, worst setup and hold, outline, placed cells,
+static drop and insertion delay come from release 1.4's sign-off runs
+`signoff_13` (`gimlet_vd`), `signoff_84_9` (`gimlet_vd_84`) and `signoff_c_4`
+(`gimlet_vd_c`), whose layouts hold the spare groups. The other rows (the
+ACS and adaptation paths, port budgets, scan shift, SRAM paths, coverage and
+mutants, the IHP comparison) are release 1.2's and 1.3's figures from
+`signoff_9`, `signoff_84_5` and `signoff_c_1` with `make limiting-paths` on
+their parasitics, and were not read again for release 1.4, whose own checks
+passed on every level. The derivative's targets are those of `gimlet_vd` but
+for its outline and pins. The ECO levels follow in the next table.
 
 | Target | Specification | `gimlet_vd` | `gimlet_vd_84` | `gimlet_vd_c` |
 |---|---|---|---|---|
 | Throughput | 152 Mb/s; 168 Mb/s for the grade | 152.01 Mb/s | 168.01 Mb/s | 152.01 Mb/s |
-| Power on the workload, tt | at most 103.6 mW; 114.4 mW for the grade; 103.6 mW for the derivative | 94.30 mW (estimate) | 103.14 mW (estimate) | 95.14 mW (estimate) |
-| clk_det setup, ss 1.60 V 100 C | 13.157 ns; 11.904 ns; 0.4 ns uncertainty, 5 % OCV | +1.562 ns (adaptation sum) | +0.957 ns (ACS recursion) | +1.497 ns (adaptation sum) |
-| ACS recursion, ss | one clk_det cycle | above +1.562 ns (not among the worst paths) | +0.957 ns | +1.518 ns |
-| Adaptation sum into the table, ss | one clk_det cycle | +1.562 ns | above +0.957 ns (not among the worst paths) | +1.497 ns |
-| clk_sys setup, ss | 16.0 ns, 0.5 ns uncertainty | +0.837 ns (scan input port path) | +0.754 ns (scan input port path) | +1.555 ns (scan input port path) |
+| Power on the workload, tt | at most 103.6 mW; 114.4 mW for the grade; 103.6 mW for the derivative | 93.82 mW (estimate) | 102.92 mW (estimate) | 94.36 mW (estimate) |
+| Worst setup, ss 1.60 V 100 C | 13.157 ns; 11.904 ns; 0.4 ns uncertainty, 5 % OCV | +1.094 ns (adaptation sum) | +0.651 ns (scan input port path into clk_sys) | +1.512 ns (adaptation sum) |
+| ACS recursion, ss (release 1.2 and 1.3) | one clk_det cycle | above +1.562 ns (not among the worst paths) | +0.957 ns | +1.518 ns |
+| Adaptation sum into the table, ss (release 1.2 and 1.3) | one clk_det cycle | +1.562 ns | above +0.957 ns (not among the worst paths) | +1.497 ns |
+| clk_sys setup, ss (release 1.2 and 1.3) | 16.0 ns, 0.5 ns uncertainty | +0.837 ns (scan input port path) | +0.754 ns (scan input port path) | +1.555 ns (scan input port path) |
 | Crossing bound | one clk_det period | 13.157 ns | 11.904 ns | 13.157 ns |
-| Hold, all corners | 50 ps uncertainty | +0.136 ns (ff) | +0.096 ns (ff) | +0.132 ns (ff) |
-| Scan shift, ss to ff | 25 MHz, both clock ports on one test clock | +17.143 ns setup, +0.136 ns hold | +16.753 ns setup, +0.096 ns hold | +16.478 ns setup, +0.132 ns hold |
+| Hold, all corners | 50 ps uncertainty | +0.054 ns (ff, `stream_data[0]` input) | +0.120 ns (ff) | +0.094 ns (ff) |
+| Scan shift, ss to ff | 25 MHz, both clock ports on one test clock | +17.172 ns setup, +0.054 ns hold | +16.610 ns setup, +0.120 ns hold | +17.317 ns setup, +0.094 ns hold |
 | Port budgets | samples 5.3 ns in, decisions 6.6 ns out, stream 7.2 ns, bus 8.8 ns | samples +1.975 ns setup, +0.151 ns hold | samples +1.536 ns setup, +0.164 ns hold | samples +1.994 ns setup, +0.164 ns hold |
 | Pass-through bus | exactly two clk_sys stages | 2 clk_sys edges in every bench run | 2 clk_sys edges in every bench run | 2 clk_sys edges in every bench run |
-| Outline | 1.2 : 1, 46 % at the start, die 4,640,000 to 4,670,000 um2; derivative 62 % at the start, die 3,420,000 to 3,470,000 um2 | die 2366.24 x 1972.00 um (4,666,225 um2), 47.4 % routed | the same die, 47.4 % routed | die 2030.44 x 1691.84 um (3,435,180 um2), 62.46 % at the floorplan, 64.3 % routed |
+| Outline | 1.2 : 1, 46 % at the start, die 4,640,000 to 4,670,000 um2; derivative 62 % at the start, die 3,420,000 to 3,470,000 um2 | die 2366.24 x 1972.00 um (4,666,225 um2), 47.80 % routed | the same die, 47.97 % routed | die 2030.44 x 1691.84 um (3,435,180 um2), 62.46 % at the floorplan, 64.87 % routed |
 | Pins | release 1.0.1's positions and layers; derivative its own positions, release 1.0.1's edges, order and layers | 353 of 353 | 353 of 353 | 353 of 353 at `flow/pins_c.csv`, release 1.0.1's edges, order and layers |
 | Layers | signals met1 to met4, power met4 and met5 | 0 router violations | 0 router violations | 0 router violations |
-| Placed cells | about 36,000 (estimate), at most 72,000 | 32,963 | 32,946 | 33,986 |
+| Placed cells | about 36,000 (estimate), at most 72,000 | 34,273 (1,785 spares) | 34,990 (1,802 spares) | 34,901 (1,224 spares) |
+| Spare groups | within 250 um (x plus y) of every logic cell | 105, farthest cell 219.7 um | 106, 222.1 um | 72, 213.6 um |
 | Static IR drop | 3 % per rail; SRAMs at 5 mW, 5.6 mW in the grade | 0.31 % (estimate) | 0.34 % (estimate) | 0.27 % (estimate) |
-| clk_det insertion delay, ss / tt / ff | not a target | 4.30 / 2.39 / 1.60 ns, skew 0.494 ns | 3.33 / 1.85 / 1.22 ns, skew 0.385 ns | 3.82 / 2.11 / 1.40 ns, skew 0.467 ns |
-| SRAM read paths, half cycle | not a target | +4.48 ns, growth factor 14.8 or more (estimate) | +3.67 ns, growth factor 16.7 or more (estimate) | +3.62 ns, growth factor 13.3 or more (estimate) |
+| clk_det insertion delay, ss / tt / ff | not a target | 3.29 / 1.82 / 1.22 ns, skew 0.511 ns | 3.88 / 2.14 / 1.42 ns, skew 0.443 ns | 3.55 / 1.95 / 1.29 ns, skew 0.754 ns |
+| SRAM read paths, half cycle (release 1.2 and 1.3) | not a target | +4.48 ns, growth factor 14.8 or more (estimate) | +3.67 ns, growth factor 16.7 or more (estimate) | +3.62 ns, growth factor 13.3 or more (estimate) |
 | SRAM input hold, ff | not a target | +0.163 ns | +0.223 ns | +0.220 ns |
 | DRC, LVS | kit deck, no waiver | 0 markers, clean | 0 markers, clean | 0 markers, clean |
 | Coverage | 90 % lines and branches | 100 %, 98.9 % | 100 %, 98.9 % | 100 %, 98.9 % |
@@ -139,35 +199,92 @@ those of `gimlet_vd` but for its outline and pins.
 | Port requirement 2 | IHP and sky130 netlists give the same streams and latency | IHP synthesized and sky130 routed netlists identical on all 12 runs, 1034 clk_det cycles to the first decision | the same at 11.904 ns | IHP synthesized and routed netlists identical on all 12 runs, 1034 clk_det cycles to the first decision |
 | Hand-off constraints | stand alone | checked against flat timing by `make check-handoff` | the same | checked against flat timing by `make GRADE=c check-handoff` |
 
+The ECO levels keep their bases' outline, pins, clocks and every cell in
+place. Figures come from `signoff_eco1_1`, `signoff_84_eco1_1` and
+`signoff_c_eco1_1`, and the changed paths from the ECO stage's own timing
+(`runs/eco1_0.rst`).
+
+| Figure | `gimlet_vd_eco1` | `gimlet_vd_84_eco1` | `gimlet_vd_c_eco1` |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN (slew 0.860 ns at ss on the bit's driver, 0.75 allowed) |
+| Power on the workload, tt | 93.83 mW (estimate) | 102.92 mW (estimate) | 94.37 mW (estimate) |
+| Worst setup, ss | +0.839 ns (no-neighbor path) | +0.620 ns (no-neighbor path) | +1.512 ns (adaptation sum) |
+| Worst hold, ff | +0.054 ns | +0.119 ns | +0.094 ns |
+| No-neighbor path into `sign_zero_a`, ss, stage timing | +0.597 ns | +0.365 ns | +1.172 ns |
+| Error path into `sign_zero_a`, ss, before / after | +5.821 / +5.402 ns | +5.407 / +4.925 ns | +5.614 / +4.926 ns |
+| Spares used | relief `buf_4`, `mux2_2`, `buf_4`, `or2_2` | the same | the same |
+| Cells added, removed, moved, resized | 0, 0, 0, 0 | 0, 0, 0, 0 | 0, 0, 0, 0 |
+| Layers changed | mcon, met1 to met4, via to via3 | the same | the same |
+| Abstract | equal to the base's | equal | equal |
+| ECO 1 cases | pass on the routed netlist (gate simulation, IHP comparison) | pass | pass |
+
 Figures on SRAM paths, power and IR drop rest on the SRAMs' typical-only
 models and are estimates. The insertion delays are sign-off's clock
 arrival figures.
 
 ## Closed and open
 
-Closed: every sign-off check and every target of all three levels, the
-power goals and the derivative's die-area goal included: `gimlet_vd`
-(`signoff_9`) and `gimlet_vd_84` (`signoff_84_5`) of release 1.2, whose
-layouts the release 1.3 flow rebuilds byte for byte, and `gimlet_vd_c`
-(`signoff_c_1`). The project's own checks passed for each level in the same
-run as its sign-off: the floorplan check with every pin against the level's
-pin list (release 1.0.1's, or `flow/pins_c.csv` for the derivative), the
-four-state reset simulation, the no-neighbor probe at the level's period,
-the scan shift through all eight chains of the routed netlist, the IHP
-against sky130 routed netlist comparison, and the hand-off view and
-constraint check. The SRAM edge assertions run in every bench run of every
-level and fail on broken copies (`make test-sram-gate-check`,
-`runs/edge_assertions.rst`). The derivative's floorplan check fails on a
-copy with a survivor bank in the bus corridor and on one moved pin (`make
-GRADE=c test-floorplan-check`). `signoff/pending` is not present.
+Closed: every sign-off check and every target of the three bases with their
+spare groups, the power goals and the derivative's die-area goal included
+(`signoff_13`, `signoff_84_9`, `signoff_c_4` in `make signoff` on a fresh
+clone of 63e92a8, and `--release` on `gimlet_vd_84` and `gimlet_vd_c`), and
+the ECO 1 levels `gimlet_vd_eco1` and `gimlet_vd_84_eco1` (`signoff_eco1_1` and `signoff_84_eco1_1`, run again on the same build after the first runs were killed or timed out under load). The
+project's own checks passed on all six levels in that run: the floorplan
+check with every pin against the level's pin list, the spare check, for the
+ECO levels the layer-by-layer GDS comparison with the base (only mcon, met1
+to met4 and via to via3 differ) and the abstract equal to the base's, the
+four-state reset simulation, the no-neighbor probe at the level's period on
+its own bench runs, the scan shift through all eight chains of the routed
+netlist, the IHP against sky130 routed netlist comparison on every bench run
+(the ECO 1 cases included on the ECO levels), and the hand-off view and
+constraint check. The ECO 1 cases fail on the base RTL and on the bases'
+routed netlists and pass on the patched RTL (`make check-eco1-cases`).
 
-Open: nothing against the targets. Release 1.3 (`signoff_11`,
-`signoff_84_7`, `signoff_c_2`, `release_1.3`) is closed.
+Open:
+
+- `gimlet_vd_c_eco1`, `electrical`: the no-neighbor bit's driver, an
+  `o211ai_1`, reaches 0.860 ns of slew at ss (0.75 allowed). It lies 116 um
+  from the nearest free spare `buf_4`, and that stub alone overloads it; with
+  the mux wired to it directly it reached 0.950 ns. The level is SIGNOFF
+  OPEN with this one row in `signoff/pending` (`signoff_c_eco1_1`,
+  `runs/eco1_0.rst`). Every other check of the level passes, the
+  equivalence with the patched RTL and the frozen table included. A closer
+  spare would need a group nearer the decision output's queue head in the
+  derivative's base, which a metal-only ECO cannot add.
+- `signoff run --release` was not run on the three ECO levels
+  (`runs/release_1.4.rst`). On the bases it passed, that of `gimlet_vd` in a
+  second run after the first was killed for want of memory.
+- The figures of the bases' own limiting paths, port budgets, SRAM paths and
+  mutants in the targets table are release 1.2's and 1.3's and were not read
+  again for release 1.4.
 
 Known weaknesses, found by reasoning or by a probe and left as they are:
 
-- The derivative's clk_sys port registers lie 0.436 ns from their mean
-  arrival at ss (0.5 ns allowed), a margin of 0.064 ns. The tree builder's
+- The no-neighbor path of the ECO levels has +0.597 ns (`gimlet_vd_eco1`),
+  +0.365 ns (`gimlet_vd_84_eco1`) and +1.172 ns (`gimlet_vd_c_eco1`) at ss
+  in the ECO stage's own timing, and is the worst setup path of
+  `gimlet_vd_eco1` in sign-off at +0.839 ns, against the plan's estimate of several ns:
+  the bit arrives after the queue head's index compare, and the relief
+  buffer, the mux, a second buffer and the OR follow it (`runs/eco1_0.rst`).
+- The worst hold of `gimlet_vd` with its spares is +0.054 ns at ff, on the
+  input port path `stream_data[0]` into `u_stream_receiver.nram_wr_data[0]`
+  (+0.136 ns in release 1.3), after the spares moved the placement and the
+  clock tree (`runs/spares_0.rst`).
+- The bases hold 105, 106 and 72 spare groups, more than the plan's 75 and
+  45, because the stage aims at 220 um and covers the open rows as well as
+  the placed logic. An ECO that spends a group leaves cells farther than
+  250 um from a complete group: 298.5 um on `gimlet_vd_c_eco1`, which the
+  spare check prints and does not judge on an ECO level.
+- Sign-off's frozen check counts the li1 pad of every new mcon via as an
+  li1 change, so the ECO configurations hold only via4 and met5 by layer,
+  and li1 rests on the `base_layers` keep and the project's GDS comparison.
+- The ECO stage finds the no-neighbor bit by evaluating the Liberty
+  functions of a cone four gates deep; a synthesis that buried the bit
+  deeper would stop it with an error rather than a wrong net.
+
+- The derivative's clk_sys port registers lie 0.425 ns from their mean
+  arrival at ss with the spares (0.436 ns in release 1.3; 0.5 ns allowed), a
+  margin of 0.075 ns (`signoff_c_4`). The tree builder's
   result moves with small changes of the placement: `place_c_3`, which
   differed from `place_c_5` only in the order of scan chain 0, spread them
   0.881 ns. A change of the derivative's placement is judged by this figure
@@ -237,7 +354,7 @@ Verilator, SymbiYosys with Yosys's slang frontend, Python 3 and the
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: function sign-off of `gimlet_vd` (lock, design, bench, mutants, coverage) and of `gimlet_vd_84` (lock, design, bench), the SRAM edge assertion test, then for each of the three levels synthesis, floorplan and placement with their checks, early sign-off of the placed layout and equivalence of the placed netlist, and the floorplan check's failing test for `gimlet_vd` and `gimlet_vd_c` |
+| `make ci` | the landing checks: function sign-off of `gimlet_vd` (lock, design, bench, mutants, coverage), of `gimlet_vd_84` and of the patched `gimlet_vd_eco1` (lock, design, bench), the SRAM edge assertion test, then for each of the three bases synthesis, floorplan and placement with their checks and the spare check, early sign-off of the placed layout and equivalence of the placed netlist, the floorplan check's failing test for `gimlet_vd` and `gimlet_vd_c`, and the spare check's for `gimlet_vd` |
 | `make bench` | the testbench on the RTL, through `signoff` |
 | `make synth`, `make synth-ihp` | sky130 and IHP netlists |
 | `make floorplan place cts route finish` | the layout stages, each saved in `build/flow` |
@@ -253,8 +370,13 @@ Verilator, SymbiYosys with Yosys's slang frontend, Python 3 and the
 | `make power-breakdown SIGNOFF_RUN=...` | the power of a sign-off run folder by group, unit, SRAM port, clock, repair cell and register gating (`runs/power_0.rst`) |
 | `make prove-sram-edges`, `make test-sram-edges-proof` | the proof that each port clock of the sky130 SRAM wrapper has an edge exactly in every enabled cycle and the one after (SymbiYosys), with every other macro pin equal to release 1.1's wrapper, and both proofs failing on broken inputs |
 | `make equivalence-release` | the synthesized netlist against release 1.1's RTL with release 1.2's SRAM wrapper, each clock gate taken as an enable (`make equivalence-release-whole` shows why release 1.1's wrapper cannot be used: the macro clock pins differ) |
-| `make signoff` | rebuilds all three levels from clean build folders, one after the other, and runs the whole sign-off and the own checks of each |
+| `make signoff` | rebuilds all six levels from clean build folders, the three grades side by side and each ECO level after its base, and runs the whole sign-off and the own checks of each; each grade's log is `build/signoff/grade_GRADE.log` |
 | `GRADE=84`, `GRADE=c` | on any target above, works on `gimlet_vd_84` in `build/84` or on the compact derivative `gimlet_vd_c` in `build/c` instead of `gimlet_vd` in `build` |
+| `ECO=eco1` | on any target from `route` on, works on the grade's ECO 1 level in `build/eco1`, `build/84/eco1` or `build/c/eco1`: `make eco-source ECO=eco1` patches a copy of the RTL and design files with `eco/eco1/*.patch`, and `make ECO=eco1 route` runs `flow/eco1.tcl` on the base's routed database |
+| `make check-spares`, `make test-spare-check` | the spare check on the placed and routed layout (group count against the placement's record, every free spare input tied, the farthest logic cell's distance), and the check failing on a copy with one group deleted and on one with a spare input lifted |
+| `make ECO=eco1 check-eco-layers`, `make test-gds-compare` | the ECO's GDS against its base's, layer by layer, written as the mask list `gimlet_vd_masks.txt` of the hand-off, with the ECO's abstract against the base's; and the comparison failing on a copy with one cell moved or a via4 cut added |
+| `make ECO=eco1 eco-picture` | the routed ECO layout with the free spare groups and the ECO's spares and nets marked (`doc/layout_eco1.png`) |
+| `make check-eco1-cases`, `make test-eco1-cases-check` | the ECO 1 cases failing on the base RTL and the base's routed netlist and passing on the patched RTL, and the check failing with the two RTLs swapped |
 | `make GRADE=c compact-pins COMPACT_DEF=... COMPACT_RUN=...` | writes `flow/pins_c.csv`, the derivative's pin list, from its first accepted routed layout (`place_c_5`); `make GRADE=c test-floorplan-check` shows the derivative's check failing on a survivor bank in the bus corridor and on one moved pin |
 | `make check-no-neighbor-both` | the no-neighbor probe at both periods |
 | `python3 model/generate_cases.py` | regenerates the bench cases from the reference model |
