@@ -236,20 +236,63 @@ proc nearest {candidates point} {
 
 set or_gate [nearest [free_spares or] [center $zero_flag]]
 set target [center $or_gate]
-set mux [nearest [free_spares mux] [center [$pair_driver getInst]]]
 set buffers_free [free_spares buf]
-set start [center $mux]
 
-# Relieve the bit's driver: a spare buf_4 beside it takes over its loads and
-# the mux's stub. The small gates that drive the bit cannot take the stub: an
-# o21ai_0 of the 84 MHz grade reached 0.808 ns of slew at ss and an o211ai_1
-# of the derivative 0.950 ns (0.75 allowed).
-set relief [nearest $buffers_free [center [$pair_driver getInst]]]
-set buffers_free [lsearch -all -inline -not -exact $buffers_free $relief]
-note [format "spare buf_4 %s at %.1f %.1f drives the bit in place of its driver, %.1f um away" \
-  [$relief getName] {*}[center $relief] [distance [center $relief] [center [$pair_driver getInst]]]]
-note [format "spare mux2_2 %s at %.1f %.1f, %.1f um from the bit's driver" [$mux getName] {*}$start \
-  [distance $start [center [$pair_driver getInst]]]]
+# Rebuild the bit's driver in the nearest spare group that holds the gates
+# for it and a free mux, from the driver's own inputs. The driver keeps its
+# loads and its wire as they are, and the copy drives only the mux beside it.
+# A weak driver cannot take a stub to a spare group: an o211ai_1 of the
+# derivative reached 0.950 ns of slew at ss driving the mux 104 um away, and
+# 0.860 ns driving a relief buf_4 116 um away (0.75 allowed). The recipes
+# are by master; each is checked below against the driver's Liberty function.
+set driver_inst [$pair_driver getInst]
+set driver_master [[$driver_inst getMaster] getName]
+# role of the spare, its pins and what each connects to: a pin of the driver,
+# or the output of an earlier role of the recipe
+set RECIPES {
+  {^sky130_fd_sc_hd__o211ai_[0-9]+$} {and {A B1 B C1} o21ai {A1 A1 A2 A2 B1 and}}
+  {^sky130_fd_sc_hd__o21ai_[0-9]+$} {o21ai {A1 A1 A2 A2 B1 B1}}
+}
+set recipe ""
+foreach {pattern steps} $RECIPES {
+  if {[regexp $pattern $driver_master]} {
+    set recipe $steps
+  }
+}
+if {$recipe eq ""} {
+  error "eco1: no spare recipe rebuilds the bit's driver, a $driver_master"
+}
+proc group_of {inst} {
+  regexp {^spare_([0-9]+)_} [$inst getName] -> group
+  return $group
+}
+set roles [list {*}[dict keys $recipe] mux]
+set groups_free {}
+foreach role $roles {
+  foreach inst [free_spares $role] {
+    dict lappend groups_free [group_of $inst] $role
+  }
+}
+set rebuild_group ""
+set rebuild_distance 1e9
+dict for {group free_roles} $groups_free {
+  if {[llength [lsort -unique $free_roles]] != [llength $roles]} {
+    continue
+  }
+  set d [distance [center [$block findInst spare_${group}_mux]] [center $driver_inst]]
+  if {$d < $rebuild_distance} {
+    set rebuild_group $group
+    set rebuild_distance $d
+  }
+}
+if {$rebuild_group eq ""} {
+  error "eco1: no spare group holds free [join $roles {, }]"
+}
+set mux [$block findInst spare_${rebuild_group}_mux]
+set rebuild_cells [lmap role [dict keys $recipe] {$block findInst spare_${rebuild_group}_$role}]
+set start [center $mux]
+note [format "spare group %s at %.1f %.1f, %.1f um from the bit's driver: %s rebuild the %s, and its mux2_2" \
+  $rebuild_group {*}$start $rebuild_distance [join [lmap inst $rebuild_cells {[$inst getMaster] getName}] { and }] $driver_master]
 set chain {}
 set toward {}
 foreach inst $buffers_free {
@@ -303,23 +346,72 @@ proc reconnect {iterm net} {
 
 # Release the used spares and their tie nets from dont_touch while they are
 # wired, and hold them again after
-set used_spares [list $relief $mux {*}$chain $or_gate]
+set used_spares [list {*}$rebuild_cells $mux {*}$chain $or_gate]
 proc hold_spares {state} {
   foreach inst $::used_spares {
     $inst setDoNotTouch $state
-    regexp {^(spare_[0-9]+)_} [$inst getName] -> group
-    [$::block findNet ${group}_low] setDoNotTouch $state
+    [$::block findNet spare_[group_of $inst]_low] setDoNotTouch $state
   }
 }
 hold_spares 0
-set cut_net [odb::dbNet_create $block eco1_pair_cut]
-reconnect $pair_driver $cut_net
-reconnect [$relief findITerm A] $cut_net
-reconnect [$relief findITerm X] $pair_net
+set rebuilt_net ""
+foreach {role pins} $recipe {
+  set inst [$block findInst spare_${rebuild_group}_$role]
+  foreach {pin from} $pins {
+    if {[dict exists $recipe $from]} {
+      reconnect [$inst findITerm $pin] [$block findNet eco1_pair_$from]
+    } else {
+      reconnect [$inst findITerm $pin] [[$driver_inst findITerm $from] getNet]
+    }
+  }
+  set rebuilt_net [odb::dbNet_create $block eco1_pair_$role]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      reconnect $iterm $rebuilt_net
+    }
+  }
+}
+
+# The copy must compute the driver's function of the driver's inputs. The
+# comparison runs once more against the copy's first input alone, which it
+# must find different, so that a comparison that cannot fail is caught.
+proc same_function {net reference inputs} {
+  set count [llength $inputs]
+  for {set code 0} {$code < (1 << $count)} {incr code} {
+    set leaves [dict create]
+    set bit 0
+    foreach input $inputs {
+      dict set leaves [$input getName] [expr {($code >> $bit) & 1}]
+      incr bit
+    }
+    set value [evaluate $net $leaves 3]
+    set expected [evaluate $reference $leaves 3]
+    if {$value eq "open" || $expected eq "open"} {
+      error "eco1: [$net getName] or [$reference getName] is not a function of the driver's inputs"
+    }
+    if {$value != $expected} {
+      return 0
+    }
+  }
+  return 1
+}
+set driver_inputs {}
+foreach iterm [$driver_inst getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+    lappend driver_inputs [$iterm getNet]
+  }
+}
+if {![same_function $rebuilt_net $pair_net $driver_inputs]} {
+  error "eco1: the spare copy [$rebuilt_net getName] differs from [$pair_net getName]"
+}
+if {[same_function $rebuilt_net [lindex $driver_inputs 0] $driver_inputs]} {
+  error "eco1: the function comparison finds [$rebuilt_net getName] equal to [[lindex $driver_inputs 0] getName]"
+}
+note "[$rebuilt_net getName] computes [$pair_net getName] over [join [lmap net $driver_inputs {$net getName}] {, }]: all [expr {1 << [llength $driver_inputs]}] input codes agree"
 set source_net [odb::dbNet_create $block eco1_pair_no_neighbor]
 reconnect [$mux findITerm S] $valid_output
 reconnect [$mux findITerm A0] $state_output
-reconnect [$mux findITerm A1] $pair_net
+reconnect [$mux findITerm A1] $rebuilt_net
 reconnect [$mux findITerm X] $source_net
 set stage 0
 foreach inst $chain {
@@ -386,6 +478,13 @@ foreach name [lsort [dict keys $touched]] {
 # Time both paths after the change
 extract_corners
 path_slack after [list error $zero_net no_neighbor [$block findNet eco1_pair_no_neighbor]]
+foreach name [lsort [dict keys $touched]] {
+  set output [driver [dict get $touched $name]]
+  if {$output ne "NULL"} {
+    set pin [get_pins [[$output getInst] getName]/[[$output getMTerm] getName]]
+    note [format "slew at %s, driving %s: %.3f ns" [get_full_name $pin] $name [get_property $pin slew_max]]
+  }
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $REPORTS_DIR/eco1_electrical.rpt
 
 # Save the routed ECO for the final views
