@@ -447,8 +447,8 @@ finding below changed the plan.
        between spare ``buf_4`` cells, and met4 bridges are added on the
        detailed routes only where the antenna check asks.
      - each ECO level's sign-off (antenna, electrical) and
-       ``runs/eco1_0.rst`` (route length by layer, buffers, worst antenna
-       ratio)
+       ``runs/eco1_0.rst`` and ``runs/eco1_1.rst`` (route length by layer,
+       buffers, worst antenna ratio, slew on every touched net)
    * - EC3
      - The OR comes after the zero test, so the existing error path gains
        the OR and a detour to the nearest group, and a metal-only ECO cannot
@@ -456,7 +456,8 @@ finding below changed the plan.
      - minor
      - The ECO stage times that path on each base at ss and ff before the
        change and after it, and takes the OR nearest ``sign_zero_a``.
-     - ``runs/eco1_0.rst``, both changed paths before and after on each level
+     - ``runs/eco1_0.rst`` and ``runs/eco1_1.rst``, both changed paths
+       before and after on each level
    * - EC4
      - The floorplan check counted every spare ``dfrtp`` as a flop without
        scan and off the chains, so CI would fail.

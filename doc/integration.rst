@@ -330,8 +330,8 @@ vias between them were drawn again. You swap the views as follows:
        (mcon, met1 to met4, via to via3) and the area of each change, so
        that only those masks are cut again
    * - netlist and Liberty
-     - replace them: three spare cells now drive logic, and the arcs of the
-       changed paths moved
+     - replace them: five spare cells (four at the 84 MHz grade) now drive
+       logic, and the arcs of the changed paths moved
    * - SPEF and constraints
      - replace them: the constraints carry the clock arrival read on the ECO
        layout, which equals the base's within a few ps

@@ -1,6 +1,9 @@
 ECO 1 on the three bases (eco1_0)
 =================================
 
+The stage was changed after these runs, for the slew of the derivative's
+cut: ``runs/eco1_1.rst`` gives the stage that release 1.4 signs off.
+
 ``make GRADE=G ECO=eco1 route`` ran ``flow/eco1.tcl`` on the routed
 database of each base with spare groups (``runs/spares_0.rst``). The first
 run was at commit a89fe20, and the final one at 55f0a00, after the slew fix

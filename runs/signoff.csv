@@ -33,14 +33,14 @@ gimlet_vd_84_eco1,core_area_um2,4.5627e+06
 gimlet_vd_84_eco1,die_area_um2,4.66623e+06
 gimlet_vd_84_eco1,excepted_endpoints,436
 gimlet_vd_84_eco1,exceptions,12
-gimlet_vd_84_eco1,hold_slack_ns,0.118655
+gimlet_vd_84_eco1,hold_slack_ns,0.118568
 gimlet_vd_84_eco1,max_delays_ns,11.904
 gimlet_vd_84_eco1,period_ns,11.904
 gimlet_vd_84_eco1,power_mw,102.921
-gimlet_vd_84_eco1,setup_slack_ns,0.62023
+gimlet_vd_84_eco1,setup_slack_ns,0.650762
 gimlet_vd_84_eco1,synth_cells,25968
 gimlet_vd_84_eco1,timed_endpoints,23165
-gimlet_vd_84_eco1,wire_length_um,1.99771e+06
+gimlet_vd_84_eco1,wire_length_um,1.99776e+06
 gimlet_vd_c,bench_throughput_mbps,152.01
 gimlet_vd_c,cell_area_um2,394946
 gimlet_vd_c,core_area_um2,3.34951e+06
@@ -64,11 +64,11 @@ gimlet_vd_c_eco1,exceptions,12
 gimlet_vd_c_eco1,hold_slack_ns,0.09371
 gimlet_vd_c_eco1,max_delays_ns,13.157
 gimlet_vd_c_eco1,period_ns,13.157
-gimlet_vd_c_eco1,power_mw,94.3672
-gimlet_vd_c_eco1,setup_slack_ns,1.51174
+gimlet_vd_c_eco1,power_mw,94.3675
+gimlet_vd_c_eco1,setup_slack_ns,1.51169
 gimlet_vd_c_eco1,synth_cells,25436
 gimlet_vd_c_eco1,timed_endpoints,23165
-gimlet_vd_c_eco1,wire_length_um,2.1877e+06
+gimlet_vd_c_eco1,wire_length_um,2.18788e+06
 gimlet_vd_eco1,bench_throughput_mbps,152.01
 gimlet_vd_eco1,cell_area_um2,382920
 gimlet_vd_eco1,core_area_um2,4.5627e+06
@@ -78,8 +78,8 @@ gimlet_vd_eco1,exceptions,12
 gimlet_vd_eco1,hold_slack_ns,0.054187
 gimlet_vd_eco1,max_delays_ns,13.157
 gimlet_vd_eco1,period_ns,13.157
-gimlet_vd_eco1,power_mw,93.8275
-gimlet_vd_eco1,setup_slack_ns,0.838883
+gimlet_vd_eco1,power_mw,93.8279
+gimlet_vd_eco1,setup_slack_ns,1.09174
 gimlet_vd_eco1,synth_cells,25436
 gimlet_vd_eco1,timed_endpoints,23165
-gimlet_vd_eco1,wire_length_um,1.98426e+06
+gimlet_vd_eco1,wire_length_um,1.98438e+06
