@@ -515,6 +515,78 @@ of each run stands beside this table.
      - 0
      - 0
      - as above
+   * - ``eco1_1``
+     - deceb1d
+     - ECO 1 with the bit's driver copied in the spare group, in ``eco1_1.rst``; no slew violation on any level
+     - +1.092, +0.651, +1.512
+     - 0
+     - n/a
+     - 0
+     - 0
+     - as the bases
+   * - ``signoff_14``
+     - deceb1d
+     - ``make signoff`` on a fresh clone of release 1.4, ``gimlet_vd``, SIGNOFF PASS, DEF equal to ``signoff_13``
+     - +1.094
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 2,166,028
+   * - ``signoff_84_10``
+     - deceb1d
+     - the same for ``gimlet_vd_84``, SIGNOFF PASS, DEF equal to ``signoff_84_9``
+     - +0.651
+     - 0
+     - +0.120
+     - 0
+     - 0
+     - 2,173,858
+   * - ``signoff_c_5``
+     - deceb1d
+     - the same for ``gimlet_vd_c``, SIGNOFF PASS, DEF equal to ``signoff_c_4``
+     - +1.512
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 2,158,674
+   * - ``signoff_eco1_2``
+     - deceb1d
+     - the same for ``gimlet_vd_eco1``, SIGNOFF PASS
+     - +1.092
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 2,166,028
+   * - ``signoff_84_eco1_2``
+     - deceb1d
+     - the same for ``gimlet_vd_84_eco1``, SIGNOFF PASS
+     - +0.651
+     - 0
+     - +0.119
+     - 0
+     - 0
+     - 2,173,858
+   * - ``signoff_c_eco1_2``
+     - deceb1d
+     - the same for ``gimlet_vd_c_eco1``, SIGNOFF PASS
+     - +1.512
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 2,158,674
+   * - ``release_1.4_2``
+     - deceb1d
+     - ``--release`` on the six levels of that build, SIGNOFF PASS on each, in ``release_1.4.rst``
+     - as above
+     - 0
+     - as above
+     - 0
+     - 0
+     - as above
    * - ``ihp_reference``
      - 40e4733
      - IHP synthesis (reference, in ``signoff_5``)
@@ -551,6 +623,7 @@ of the grade), ``bench_two_periods.rst`` (the bench
 cases at both grades' clk_det periods), ``release_1.1.rst``, ``release_1.2.rst``,
 ``release_1.3.rst``, ``release_1.4.rst``, ``spares_0.rst`` (spare groups and
 the bases' re-sign-off), ``eco1_0.rst`` (ECO 1 on each base),
+``eco1_1.rst`` (ECO 1 with the driver's copy in the spare group),
 ``eco1_cases.rst`` (the ECO 1 cases on the base and patched RTL),
 ``limiting_paths.rst``, ``power_0.rst`` (where release 1.1's power went),
 ``cts_power.rst`` (clock tree and repair cells for power) and

@@ -12,12 +12,12 @@ layout by a metal-only change of the training rule:
 
 | Level | Detector clock | Die | Pins | Training without the neighbor | Sign-off (release 1.4) |
 |---|---|---|---|---|---|
-| `gimlet_vd` | 76 MHz, 152 Mb/s | 2366.24 x 1972.00 um, 4,666,225 um2 | release 1.0.1's | hA, hB and c train | SIGNOFF PASS (`signoff_13`) |
-| `gimlet_vd_84` | 84 MHz, 168 Mb/s | the same | release 1.0.1's | hA, hB and c train | SIGNOFF PASS (`signoff_84_9`) |
-| `gimlet_vd_c`, compact derivative | 76 MHz, 152 Mb/s | 2030.44 x 1691.84 um, 3,435,180 um2 | its own, `flow/pins_c.csv` | hA, hB and c train | SIGNOFF PASS (`signoff_c_4`) |
-| `gimlet_vd_eco1` | as `gimlet_vd` | as `gimlet_vd` | as `gimlet_vd` | hA holds, hB and c train | SIGNOFF PASS (`signoff_eco1_1`) |
-| `gimlet_vd_84_eco1` | as `gimlet_vd_84` | as `gimlet_vd_84` | as `gimlet_vd_84` | hA holds, hB and c train | SIGNOFF PASS (`signoff_84_eco1_1`) |
-| `gimlet_vd_c_eco1` | as `gimlet_vd_c` | as `gimlet_vd_c` | as `gimlet_vd_c` | hA holds, hB and c train | SIGNOFF OPEN, one slew item pending (`signoff_c_eco1_1`) |
+| `gimlet_vd` | 76 MHz, 152 Mb/s | 2366.24 x 1972.00 um, 4,666,225 um2 | release 1.0.1's | hA, hB and c train | SIGNOFF PASS (`signoff_14`) |
+| `gimlet_vd_84` | 84 MHz, 168 Mb/s | the same | release 1.0.1's | hA, hB and c train | SIGNOFF PASS (`signoff_84_10`) |
+| `gimlet_vd_c`, compact derivative | 76 MHz, 152 Mb/s | 2030.44 x 1691.84 um, 3,435,180 um2 | its own, `flow/pins_c.csv` | hA, hB and c train | SIGNOFF PASS (`signoff_c_5`) |
+| `gimlet_vd_eco1` | as `gimlet_vd` | as `gimlet_vd` | as `gimlet_vd` | hA holds, hB and c train | SIGNOFF PASS (`signoff_eco1_2`) |
+| `gimlet_vd_84_eco1` | as `gimlet_vd_84` | as `gimlet_vd_84` | as `gimlet_vd_84` | hA holds, hB and c train | SIGNOFF PASS (`signoff_84_eco1_2`) |
+| `gimlet_vd_c_eco1` | as `gimlet_vd_c` | as `gimlet_vd_c` | as `gimlet_vd_c` | hA holds, hB and c train | SIGNOFF PASS (`signoff_c_eco1_2`) |
 
 All levels have the same ports, clocks, port budgets, supply and test, and
 the same latency in cycles. The same RTL is synthesized for IHP SG13G2 as a
@@ -26,15 +26,15 @@ and under "Building and testing".
 
 ![Routed layout of gimlet_vd_eco1](doc/layout_eco1.png)
 
-The picture shows the routed layout of `gimlet_vd_eco1` (`signoff_eco1_1`),
+The picture shows the routed layout of `gimlet_vd_eco1` (`signoff_eco1_2`),
 drawn by `scripts/eco_picture.py`: the SRAMs in blue-grey, the logic in grey,
-the free spares of the 105 groups in blue and ECO 1's four spares and nets in red.
+the free spares of the 105 groups in blue and ECO 1's five spares and nets in red.
 `doc/layout.png`, `doc/layout_84.png` and `doc/layout_c.png` show the
 release 1.2 and 1.3 layouts of the bases, drawn by `flow/picture.tcl`.
 
 ## Release 1.4
 
-Release 1.4 is commit 63e92a8. It adds spare groups to the three bases and
+Release 1.4 is commit deceb1d. It adds spare groups to the three bases and
 makes ECO 1 on each of them.
 
 **Spare groups.** Each group holds 17 kit cells of 133.9 um2 with every input
@@ -58,26 +58,30 @@ base RTL and the bases' routed netlists and pass on the patched RTL
 (`runs/eco1_cases.rst`). On each base's routed database `flow/eco1.tcl`
 finds `sign_zero_a`'s input and the pair's no-neighbor bit by query,
 rebuilds the bit in a spare mux, since synthesis had merged it with
-`rev_valid`, and wires it through spare `buf_4`s into a spare OR, routed
-incrementally on met1 to met3 (`runs/eco1_0.rst`). Four spares are used on
-each level, no cell is added, removed or moved, and the GDS differs from the
-base's only on mcon, met1 to met4 and via to via3.
+`rev_valid`, and wires it through a spare `buf_4` into a spare OR, routed
+incrementally on met1 to met3 (`runs/eco1_0.rst`). The mux takes the cut
+from a copy of the cut's driver built beside it in the same spare group from
+the driver's own inputs, since a stub on the weak driver itself broke the
+slew limit on the derivative (`runs/eco1_1.rst`). Five spares are used on
+`gimlet_vd_eco1` and `gimlet_vd_c_eco1` and four on `gimlet_vd_84_eco1`,
+no cell is added, removed or moved, and the GDS differs from the base's only
+on mcon, met1 to met4 and via to via3.
 
-On a fresh clone of 63e92a8 beside the locked specification, with an
+On a fresh clone of deceb1d beside the locked specification, with an
 empty build folder, `make signoff SIGNOFF_FLAGS=--record` rebuilt all six
-levels, the three grades side by side (`runs/release_1.4.rst`). The bases
-ended in SIGNOFF PASS with every own check passing (`signoff_13`,
-`signoff_84_9`, `signoff_c_4`), their DEFs byte for byte those of the
-working tree, and `signoff run --release` passed on all three. The ECO
-levels' own checks all passed. `gimlet_vd_c_eco1` ended in SIGNOFF OPEN on
-one slew item, listed in `signoff/pending`. The sign-off of `gimlet_vd_eco1`
-was killed for want of memory, and two bench runs of `gimlet_vd_84_eco1`
-timed out, while six sign-off runs shared the machine; both were run again
-on the same build in the clone: `gimlet_vd_eco1` ended in SIGNOFF PASS
-(`signoff_eco1_1`) and `gimlet_vd_84_eco1` in SIGNOFF PASS
-(`signoff_84_eco1_1`). `.ci/run` passed on a fresh clone in 800 s. The
-figures below name their runs; `runs/signoff.csv` holds those of all six
-levels from that clone.
+levels, the three grades side by side, and ended in SIGNOFF PASS on each,
+with every own check passing (`signoff_14`, `signoff_84_10`, `signoff_c_5`,
+`signoff_eco1_2`, `signoff_84_eco1_2`, `signoff_c_eco1_2`,
+`runs/release_1.4.rst`). The bases' DEFs are byte for byte those of the
+first release run of 63e92a8. `signoff run --release` then passed on all
+six configurations of that build. `.ci/run` passed on a fresh clone in
+467 s. The figures below name their runs; `runs/signoff.csv` holds those of
+all six levels from that clone.
+
+The first release run, of 63e92a8, left `gimlet_vd_c_eco1` in SIGNOFF OPEN
+on the slew of the no-neighbor bit's driver (0.860 ns at ss, 0.75 allowed,
+`signoff_c_eco1_1`) after two attempts; the third, the copy of the driver in
+the spare group, closed it (`runs/eco1_1.rst`).
 
 ## Release 1.3
 
@@ -161,8 +165,9 @@ figures beside the other two.
 
 The bases' rows of power, worst setup and hold, outline, placed cells,
 static drop and insertion delay come from release 1.4's sign-off runs
-`signoff_13` (`gimlet_vd`), `signoff_84_9` (`gimlet_vd_84`) and `signoff_c_4`
-(`gimlet_vd_c`), whose layouts hold the spare groups. The other rows (the
+`signoff_14` (`gimlet_vd`), `signoff_84_10` (`gimlet_vd_84`) and `signoff_c_5`
+(`gimlet_vd_c`), whose layouts hold the spare groups and are byte for byte
+those of `signoff_13`, `signoff_84_9` and `signoff_c_4`. The other rows (the
 ACS and adaptation paths, port budgets, scan shift, SRAM paths, coverage and
 mutants, the IHP comparison) are release 1.2's and 1.3's figures from
 `signoff_9`, `signoff_84_5` and `signoff_c_1` with `make limiting-paths` on
@@ -200,19 +205,20 @@ for its outline and pins. The ECO levels follow in the next table.
 | Hand-off constraints | stand alone | checked against flat timing by `make check-handoff` | the same | checked against flat timing by `make GRADE=c check-handoff` |
 
 The ECO levels keep their bases' outline, pins, clocks and every cell in
-place. Figures come from `signoff_eco1_1`, `signoff_84_eco1_1` and
-`signoff_c_eco1_1`, and the changed paths from the ECO stage's own timing
-(`runs/eco1_0.rst`).
+place. Figures come from `signoff_eco1_2`, `signoff_84_eco1_2` and
+`signoff_c_eco1_2`, and the changed paths from the ECO stage's own timing
+(`runs/eco1_1.rst`).
 
 | Figure | `gimlet_vd_eco1` | `gimlet_vd_84_eco1` | `gimlet_vd_c_eco1` |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN (slew 0.860 ns at ss on the bit's driver, 0.75 allowed) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 | Power on the workload, tt | 93.83 mW (estimate) | 102.92 mW (estimate) | 94.37 mW (estimate) |
-| Worst setup, ss | +0.839 ns (no-neighbor path) | +0.620 ns (no-neighbor path) | +1.512 ns (adaptation sum) |
+| Worst setup, ss | +1.092 ns (adaptation sum, as the base) | +0.651 ns (scan input port path, as the base) | +1.512 ns (adaptation sum, as the base) |
 | Worst hold, ff | +0.054 ns | +0.119 ns | +0.094 ns |
-| No-neighbor path into `sign_zero_a`, ss, stage timing | +0.597 ns | +0.365 ns | +1.172 ns |
-| Error path into `sign_zero_a`, ss, before / after | +5.821 / +5.402 ns | +5.407 / +4.925 ns | +5.614 / +4.926 ns |
-| Spares used | relief `buf_4`, `mux2_2`, `buf_4`, `or2_2` | the same | the same |
+| No-neighbor path into `sign_zero_a`, ss, stage timing | +1.540 ns | +0.936 ns | +1.553 ns |
+| Error path into `sign_zero_a`, ss, before / after | +5.821 / +5.401 ns | +5.407 / +4.926 ns | +5.614 / +4.925 ns |
+| Spares used | `and2_2` and `o21ai_2` (the driver's copy), `mux2_2`, `buf_4`, `or2_2` | `o21ai_2`, `mux2_2`, `buf_4`, `or2_2` | as `gimlet_vd_eco1` |
+| Worst slew on a touched net, ss, stage timing | 0.649 ns (`rev_valid`) | 0.620 ns | 0.612 ns |
 | Cells added, removed, moved, resized | 0, 0, 0, 0 | 0, 0, 0, 0 | 0, 0, 0, 0 |
 | Layers changed | mcon, met1 to met4, via to via3 | the same | the same |
 | Abstract | equal to the base's | equal | equal |
@@ -225,10 +231,11 @@ arrival figures.
 ## Closed and open
 
 Closed: every sign-off check and every target of the three bases with their
-spare groups, the power goals and the derivative's die-area goal included
-(`signoff_13`, `signoff_84_9`, `signoff_c_4` in `make signoff` on a fresh
-clone of 63e92a8, and `--release` on `gimlet_vd_84` and `gimlet_vd_c`), and
-the ECO 1 levels `gimlet_vd_eco1` and `gimlet_vd_84_eco1` (`signoff_eco1_1` and `signoff_84_eco1_1`, run again on the same build after the first runs were killed or timed out under load). The
+spare groups, the power goals and the derivative's die-area goal included,
+and of the three ECO 1 levels (`signoff_14`, `signoff_84_10`, `signoff_c_5`,
+`signoff_eco1_2`, `signoff_84_eco1_2`, `signoff_c_eco1_2` in `make signoff`
+on a fresh clone of deceb1d), and `signoff run --release` passed on all six
+configurations of that build. `signoff/pending` does not exist. The
 project's own checks passed on all six levels in that run: the floorplan
 check with every pin against the level's pin list, the spare check, for the
 ECO levels the layer-by-layer GDS comparison with the base (only mcon, met1
@@ -242,30 +249,29 @@ routed netlists and pass on the patched RTL (`make check-eco1-cases`).
 
 Open:
 
-- `gimlet_vd_c_eco1`, `electrical`: the no-neighbor bit's driver, an
-  `o211ai_1`, reaches 0.860 ns of slew at ss (0.75 allowed). It lies 116 um
-  from the nearest free spare `buf_4`, and that stub alone overloads it; with
-  the mux wired to it directly it reached 0.950 ns. The level is SIGNOFF
-  OPEN with this one row in `signoff/pending` (`signoff_c_eco1_1`,
-  `runs/eco1_0.rst`). Every other check of the level passes, the
-  equivalence with the patched RTL and the frozen table included. A closer
-  spare would need a group nearer the decision output's queue head in the
-  derivative's base, which a metal-only ECO cannot add.
-- `signoff run --release` was not run on the three ECO levels
-  (`runs/release_1.4.rst`). On the bases it passed, that of `gimlet_vd` in a
-  second run after the first was killed for want of memory.
 - The figures of the bases' own limiting paths, port budgets, SRAM paths and
   mutants in the targets table are release 1.2's and 1.3's and were not read
-  again for release 1.4.
+  again for release 1.4. `make limiting-paths` ran on every level in the
+  release run and passed, but its tables were not compared with these rows.
 
 Known weaknesses, found by reasoning or by a probe and left as they are:
 
-- The no-neighbor path of the ECO levels has +0.597 ns (`gimlet_vd_eco1`),
-  +0.365 ns (`gimlet_vd_84_eco1`) and +1.172 ns (`gimlet_vd_c_eco1`) at ss
-  in the ECO stage's own timing, and is the worst setup path of
-  `gimlet_vd_eco1` in sign-off at +0.839 ns, against the plan's estimate of several ns:
-  the bit arrives after the queue head's index compare, and the relief
-  buffer, the mux, a second buffer and the OR follow it (`runs/eco1_0.rst`).
+- The no-neighbor path of the ECO levels has +1.540 ns (`gimlet_vd_eco1`),
+  +0.936 ns (`gimlet_vd_84_eco1`) and +1.553 ns (`gimlet_vd_c_eco1`) at ss
+  in the ECO stage's own timing, against the plan's estimate of several ns:
+  the bit arrives after the queue head's index compare, and the driver's
+  copy, the mux, a buffer and the OR follow it (`runs/eco1_1.rst`).
+- The ECO stage rebuilds the bit's driver from a recipe by master, for an
+  `o211ai` or an `o21ai`, checked over every input code against the
+  driver's Liberty function. A base whose synthesis gave the bit another
+  driver would stop the stage with an error until a recipe is added.
+- The driver's copy puts a stub of 100 to 140 um on each of the driver's
+  input nets. On the derivative a `buf_1` drives one of them at 0.612 ns of
+  slew at ss, and on the 84 MHz grade a `clkbuf_1` at 0.620 ns (0.75
+  allowed; `runs/eco1_1.rst`).
+- The one buffer segment of `gimlet_vd_eco1` is 637.8 um apart (x plus y)
+  and routed in 690.6 um, under the stage's 650 um limit on placement but
+  at the plan's 0.7 mm on wire.
 - The worst hold of `gimlet_vd` with its spares is +0.054 ns at ff, on the
   input port path `stream_data[0]` into `u_stream_receiver.nram_wr_data[0]`
   (+0.136 ns in release 1.3), after the spares moved the placement and the
