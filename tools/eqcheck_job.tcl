@@ -52,6 +52,11 @@ foreach library $libraries {
 foreach port $removed {
   lappend command --remove-port $port
 }
+if {[info exists env(RTL_DEFINES)]} {
+  foreach define $env(RTL_DEFINES) {
+    lappend command -D $define
+  }
+}
 exec {*}$command {*}$sources >@stdout 2>@stderr
 puts "eqcheck_job: reference written"
 

@@ -48,6 +48,11 @@ set command [list timeout --kill-after=10 $timeout $simulator sim --threads 4 --
 if {$netlist} {
   lappend command -nospecify
 }
+# The defines of the design file come from the environment, as make exports
+# them, so that every check script simulates the level's RTL
+if {[info exists env(RTL_DEFINES)]} {
+  lappend defines {*}$env(RTL_DEFINES)
+}
 foreach define $defines {
   lappend command -D$define
 }

@@ -50,7 +50,15 @@ set_dont_use {
 }
 
 # Read the RTL
-read_rtl -top gimlet_vd {*}$sources
+# Take the defines of the design file, which select the memory
+# derivative's survivor map
+set defines {}
+if {[info exists env(RTL_DEFINES)]} {
+  foreach define $env(RTL_DEFINES) {
+    lappend defines -define $define
+  }
+}
+read_rtl -top gimlet_vd {*}$defines {*}$sources
 
 # Name the resets
 set_reset_inputs {rst_det_n rst_sys_n}

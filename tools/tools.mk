@@ -42,7 +42,7 @@ synth: $(SYNTH_OUT)/gimlet_vd.v
 SYNTH_INPUTS = $(RTL_FILES) constraints/func.sdc tools/synth_sky130.tcl tools/unit_cells.tcl
 $(SYNTH_OUT)/inputs.sha256: $(SYNTH_INPUTS) FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(SYNTH_INPUTS); echo "DET_PERIOD $(DET_PERIOD)"; } > $@.new
+	@{ sha256sum $(SYNTH_INPUTS); echo "DET_PERIOD $(DET_PERIOD)"; $(if $(RTL_DEFINES),echo "DEFINES $(RTL_DEFINES)";) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: synthesis inputs changed"; fi
 
 $(SYNTH_OUT)/gimlet_vd.v: $(SYNTH_OUT)/inputs.sha256
@@ -56,7 +56,7 @@ synth-ihp: $(SYNTH_IHP_OUT)/gimlet_vd.v
 SYNTH_IHP_INPUTS = $(RTL_FILES_IHP) constraints/func.sdc tools/synth_ihp.tcl tools/unit_cells.tcl
 $(SYNTH_IHP_OUT)/inputs.sha256: $(SYNTH_IHP_INPUTS) FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(SYNTH_IHP_INPUTS); echo "DET_PERIOD $(DET_PERIOD)"; } > $@.new
+	@{ sha256sum $(SYNTH_IHP_INPUTS); echo "DET_PERIOD $(DET_PERIOD)"; $(if $(RTL_DEFINES),echo "DEFINES $(RTL_DEFINES)";) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: IHP synthesis inputs changed"; fi
 
 $(SYNTH_IHP_OUT)/gimlet_vd.v: $(SYNTH_IHP_OUT)/inputs.sha256
