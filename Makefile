@@ -9,10 +9,12 @@ SHELL := bash
 
 # Grade
 # GRADE=84 builds the 84 MHz grade gimlet_vd_84 in build/84, and GRADE=c the
-# compact derivative gimlet_vd_c in build/c, from the same RTL. Every level
-# reads the same constraints, which take the detector clock period from
-# DET_PERIOD. The derivative runs at 76 MHz on an outline and floorplan of
-# its own.
+# compact derivative gimlet_vd_c in build/c, from the same RTL. GRADE=m
+# builds the memory derivative gimlet_vd_m in build/m from the ECO 1 copy of
+# the RTL (build/eco1/src), with the define of its design file that selects
+# the two-macro survivor map. Every level reads the same constraints, which
+# take the detector clock period from DET_PERIOD. The derivatives run at 76
+# MHz on outlines and floorplans of their own.
 GRADE ?= 76
 ifeq ($(GRADE),76)
 LEVEL = gimlet_vd
@@ -29,8 +31,13 @@ LEVEL = gimlet_vd_c
 BUILD = build/c
 DET_PERIOD = 13.157
 DESIGN_FILE = designs/gimlet_vd_c.json
+else ifeq ($(GRADE),m)
+LEVEL = gimlet_vd_m
+BUILD = build/m
+DET_PERIOD = 13.157
+DESIGN_FILE = designs/gimlet_vd_m.json
 else
-$(error GRADE is 76, 84 or c, not $(GRADE))
+$(error GRADE is 76, 84, c or m, not $(GRADE))
 endif
 export DET_PERIOD
 
@@ -53,8 +60,20 @@ export FLOW_LEVEL = $(LEVEL)
 endif
 CONFIG = signoff/$(LEVEL).toml
 
-# Design sources, as the design file lists them
+# Design sources and defines, as the design file lists them
+# The memory derivative reads the ECO 1 copy of the RTL. Its list is made
+# here before the sources are globbed: make reads this file again once the
+# copy has changed.
+ifeq ($(GRADE)$(ECO),m)
+-include build/eco1/src/sources.mk
+build/eco1/src/sources.mk: FORCE
+	$(MAKE) GRADE=76 ECO=eco1 build/eco1/src/patched
+	@{ echo "# Written by the Makefile from the ECO 1 copy of the RTL"; \
+	  echo "ECO1_SOURCE_SUM = $$(cat build/eco1/src/inputs.sha256 | sha256sum | cut -c1-16)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endif
 RTL_FILES := $(shell python3 -c 'import glob, json; print(" ".join(sorted(f for p in json.load(open("$(DESIGN_FILE)"))["files"] for f in glob.glob(p))))' 2>/dev/null)
+export RTL_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)")).get("defines", [])))' 2>/dev/null)
 FLOW_DIR ?= $(BUILD)/flow
 PLACED_NETLIST = $(FLOW_DIR)/place.v
 
@@ -111,13 +130,13 @@ SRAM_MASTERS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256
 VIEW_SOURCES = $(foreach master,$(SRAM_MASTERS),$(SRAM_KIT)/lef/$(master).lef $(SRAM_KIT)/lib/$(master)_TT_1p8V_25C.lib)
 FLOORPLAN_SCRIPTS = $(CONFIG_SCRIPTS) flow/netlist.tcl flow/floorplan.tcl flow/scan.tcl \
   flow/sram.tcl flow/macros.tcl flow/macros_compact.tcl flow/fence.tcl flow/pdn.tcl flow/pins.tcl \
-  flow/pins_compact.tcl flow/release_pins.csv $(wildcard flow/pins_c.csv) scripts/def_pins.tcl
+  flow/pins_compact.tcl flow/release_pins.csv $(wildcard flow/pins_c.csv flow/pins_m.csv) scripts/def_pins.tcl
 PLACE_SCRIPTS = $(CONFIG_SCRIPTS) flow/netlist.tcl flow/place.tcl flow/scan.tcl flow/reset_tree.tcl \
   flow/spares.tcl flow/sram.tcl
 
 # Settings that every layout stage reads: flow/config.tcl, and the
-# derivative's own in flow/compact.tcl
-CONFIG_SCRIPTS = flow/config.tcl flow/compact.tcl
+# derivatives' own in flow/compact.tcl and flow/memory.tcl
+CONFIG_SCRIPTS = flow/config.tcl flow/compact.tcl flow/memory.tcl
 
 # Content stamps
 # A stage runs again only when the content of its inputs changes. Its stamp
@@ -418,7 +437,17 @@ compact-pins:
 	tclsh scripts/release_pins.tcl $(COMPACT_DEF) flow/pins_c.csv \
 	  "the final DEF of gimlet_vd_c in run $(COMPACT_RUN)"
 
-.PHONY: release-pins compact-pins
+# Pin list of the memory derivative, written once from its first accepted
+# routed layout. MEMORY_DEF is that layout's final DEF and MEMORY_RUN the
+# run that made it.
+MEMORY_DEF ?=
+MEMORY_RUN ?=
+memory-pins:
+	@test -n "$(MEMORY_DEF)" -a -n "$(MEMORY_RUN)" || { echo "memory-pins: give MEMORY_DEF and MEMORY_RUN"; exit 1; }
+	tclsh scripts/release_pins.tcl $(MEMORY_DEF) flow/pins_m.csv \
+	  "the final DEF of gimlet_vd_m in run $(MEMORY_RUN)"
+
+.PHONY: release-pins compact-pins memory-pins
 
 # Layout picture
 $(eval $(call content_stamp,picture,$(FLOW_DIR)/place.def flow/picture.tcl))

@@ -362,6 +362,71 @@ module gimlet_vd #(
   );
 
   // Store survivors and trace back
+`ifdef SURVIVOR_TWO_MACROS
+  // Two 32 x 512 macros: logical banks 0 and 1 in u_survivor_ram0, 2 and 3
+  // in u_survivor_ram1, each at address {bank[0], index}
+  logic [1:0]  surv_wr_en;
+  logic [8:0]  surv_wr_addr;
+  logic [31:0] surv_wr_data;
+  logic [1:0]  surv_rd_en;
+  logic [8:0]  surv_rd_addr;
+  logic [31:0] surv_rd_data0;
+  logic [31:0] surv_rd_data1;
+  logic        dec_valid;
+  logic        dec_a;
+  logic        dec_b;
+  logic [7:0]  dec_index;
+  logic        dec_block_odd;
+
+  sram_2p #(
+    .WORDS (512),
+    .BITS  (32)
+  ) u_survivor_ram0 (
+    .wr_clk  (clk_det),
+    .wr_en   (surv_wr_en[0]),
+    .wr_addr (surv_wr_addr),
+    .wr_data (surv_wr_data),
+    .rd_clk  (clk_det),
+    .rd_en   (surv_rd_en[0]),
+    .rd_addr (surv_rd_addr),
+    .rd_data (surv_rd_data0)
+  );
+
+  sram_2p #(
+    .WORDS (512),
+    .BITS  (32)
+  ) u_survivor_ram1 (
+    .wr_clk  (clk_det),
+    .wr_en   (surv_wr_en[1]),
+    .wr_addr (surv_wr_addr),
+    .wr_data (surv_wr_data),
+    .rd_clk  (clk_det),
+    .rd_en   (surv_rd_en[1]),
+    .rd_addr (surv_rd_addr),
+    .rd_data (surv_rd_data1)
+  );
+
+  traceback u_traceback (
+    .clk           (clk_det),
+    .rst_n         (det_rst_n),
+    .step          (step),
+    .scan_en       (scan_en),
+    .dec_word      (dec_word),
+    .s4_valid      (s4_valid),
+    .surv_wr_en    (surv_wr_en),
+    .surv_wr_addr  (surv_wr_addr),
+    .surv_wr_data  (surv_wr_data),
+    .surv_rd_en    (surv_rd_en),
+    .surv_rd_addr  (surv_rd_addr),
+    .surv_rd_data0 (surv_rd_data0),
+    .surv_rd_data1 (surv_rd_data1),
+    .dec_valid     (dec_valid),
+    .dec_a         (dec_a),
+    .dec_b         (dec_b),
+    .dec_index     (dec_index),
+    .dec_block_odd (dec_block_odd)
+  );
+`else
   logic [3:0]  surv_wr_en;
   logic [7:0]  surv_wr_addr;
   logic [31:0] surv_wr_data;
@@ -455,6 +520,7 @@ module gimlet_vd #(
     .dec_index     (dec_index),
     .dec_block_odd (dec_block_odd)
   );
+`endif
 
   // Reverse the decoded blocks
   output_reversal u_output_reversal (

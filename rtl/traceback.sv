@@ -7,6 +7,15 @@ module traceback (
   input  logic        scan_en,
   input  logic [31:0] dec_word,
   input  logic        s4_valid,
+`ifdef SURVIVOR_TWO_MACROS
+  output logic [1:0]  surv_wr_en,
+  output logic [8:0]  surv_wr_addr,
+  output logic [31:0] surv_wr_data,
+  output logic [1:0]  surv_rd_en,
+  output logic [8:0]  surv_rd_addr,
+  input  logic [31:0] surv_rd_data0,
+  input  logic [31:0] surv_rd_data1,
+`else
   output logic [3:0]  surv_wr_en,
   output logic [7:0]  surv_wr_addr,
   output logic [31:0] surv_wr_data,
@@ -16,6 +25,7 @@ module traceback (
   input  logic [31:0] surv_rd_data1,
   input  logic [31:0] surv_rd_data2,
   input  logic [31:0] surv_rd_data3,
+`endif
   output logic        dec_valid,
   output logic        dec_a,
   output logic        dec_b,
@@ -69,6 +79,78 @@ module traceback (
   assign merge_bank = write_bank - 2'd1;
   assign decode_bank = write_bank + 2'd1;
 
+`ifdef SURVIVOR_TWO_MACROS
+  // Two-macro map
+  // Logical bank L lives in macro L[1] at address {L[0], index}. The merge
+  // bank and the decode bank lie two banks apart, so they are always in
+  // different macros and in the same half, the one that the write of this
+  // block does not use: each macro is read once a step, on port 1, in the
+  // half opposite the write.
+  always_comb begin
+    for (int macro = 0; macro < 2; macro++) begin
+      surv_wr_en[macro] = step && s4_valid && write_bank[1] == 1'(macro);
+      surv_rd_en[macro] = step && ((merge_read && merge_bank[1] == 1'(macro)) ||
+                                   (decode_read && decode_bank[1] == 1'(macro)));
+    end
+  end
+
+  assign surv_wr_addr = {write_bank[0], write_address};
+  assign surv_wr_data = dec_word;
+  assign surv_rd_addr = {merge_bank[0], ~write_address};
+
+  // Read capture, two registers per macro
+  // A capture register is clocked only in the cycle after a read of its
+  // macro and parity, step or gap, because the macro's data is valid only at
+  // that edge. The parity keeps a word until the step two steps after its
+  // read.
+  logic [3:0]       capture_enable;
+  logic [3:0]       capture_clk;
+  logic [1:0][31:0] read_data;
+  logic [3:0][31:0] capture_word;
+
+  assign read_data[0] = surv_rd_data0;
+  assign read_data[1] = surv_rd_data1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_enable <= '0;
+    end else begin
+      for (int macro = 0; macro < 2; macro++) begin
+        capture_enable[2 * macro] <= surv_rd_en[macro] && !write_address[0];
+        capture_enable[2 * macro + 1] <= surv_rd_en[macro] && write_address[0];
+      end
+    end
+  end
+
+  for (genvar slot = 0; slot < 4; slot++) begin : g_capture
+    clock_gate u_capture_gate (
+      .clk         (clk),
+      .enable      (capture_enable[slot]),
+      .test_enable (scan_en),
+      .gated_clk   (capture_clk[slot])
+    );
+
+    logic [31:0] word;
+
+    always_ff @(posedge capture_clk[slot]) begin
+      word <= read_data[slot / 2];
+    end
+
+    // Capture exactly at the edge after a read of the macro with this
+    // parity, unless a reset drops it
+    edge_check #(
+      .ON_ACCESS    (1'b0),
+      .AFTER_ACCESS (1'b1)
+    ) u_capture_edges (
+      .clk       (clk),
+      .gated_clk (capture_clk[slot]),
+      .access    (surv_rd_en[slot / 2] && write_address[0] == 1'(slot % 2)),
+      .discard   (!rst_n)
+    );
+
+    assign capture_word[slot] = word;
+  end
+`else
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
       surv_wr_en[bank] = step && s4_valid && write_bank == 2'(bank);
@@ -133,6 +215,7 @@ module traceback (
 
     assign capture_word[slot] = word;
   end
+`endif
 
   // Carry each read to the step that uses it
   logic       issued_merge;
@@ -172,8 +255,14 @@ module traceback (
   assign use_address = use_position[7:0];
   assign use_merge_bank = use_bank - 2'd1;
   assign use_decode_bank = use_bank + 2'd1;
+`ifdef SURVIVOR_TWO_MACROS
+  // A bank's words come from its macro, bank[1]
+  assign merge_word = capture_word[{use_merge_bank[1], use_address[0]}];
+  assign decode_word = capture_word[{use_decode_bank[1], use_address[0]}];
+`else
   assign merge_word = capture_word[{use_merge_bank, use_address[0]}];
   assign decode_word = capture_word[{use_decode_bank, use_address[0]}];
+`endif
 
   // Merge and decode states
   // The merge restarts from state 0 at each block's newest word. Its state at
