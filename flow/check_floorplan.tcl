@@ -21,11 +21,14 @@ proc judge {ok what} {
 # released outline at 46 % with 40 um from the core edge and the corridor
 # along the east edge; the compact derivative gimlet_vd_c has 62 %, 20 um
 # from the core edge, the corridor between the survivor columns and its own
-# pin list once frozen.
+# pin list once frozen. The memory derivative gimlet_vd_m has six SRAMs at
+# 46 %, 40 um from the core edge, the corridor along the east edge, and its
+# own pin list once frozen.
 set level_targets {
   gimlet_vd    {utilization 46 edge 40 floorplan released}
   gimlet_vd_84 {utilization 46 edge 40 floorplan released}
   gimlet_vd_c  {utilization 62 edge 20 floorplan compact}
+  gimlet_vd_m  {utilization 46 edge 40 floorplan memory}
 }
 if {![dict exists $level_targets $LEVEL]} {
   judge 0 "level $LEVEL has floorplan targets"
@@ -34,6 +37,7 @@ if {![dict exists $level_targets $LEVEL]} {
 set target_utilization [dict get $level_targets $LEVEL utilization]
 set target_edge [dict get $level_targets $LEVEL edge]
 set compact [expr {[dict get $level_targets $LEVEL floorplan] eq "compact"}]
+set derivative [expr {[dict get $level_targets $LEVEL floorplan] in {compact memory}}]
 judge [expr {$FLOORPLAN eq [dict get $level_targets $LEVEL floorplan]}] "$LEVEL uses the $FLOORPLAN floorplan"
 
 # Hold the settings to the specification's targets
@@ -109,7 +113,7 @@ if {$stage eq "floorplan"} {
 }
 
 # Macro keep-outs, orientation and grid
-judge [expr {[llength $macros] == 8}] "[llength $macros] SRAMs (8)"
+judge [expr {[llength $macros] == [llength $SRAM_OWNERS]}] "[llength $macros] SRAMs ([llength $SRAM_OWNERS])"
 foreach inst $macros {
   set name [$inst getName]
   set box [$inst getBBox]
@@ -212,12 +216,12 @@ judge [expr {[info exists pins_on_side] && $pins_on_side > 0}] \
   "[expr {[info exists pins_on_side] ? $pins_on_side : 0}] signal pins on their interface's edge"
 
 # Pins against the level's list: release 1.0.1's for gimlet_vd and
-# gimlet_vd_84, the derivative's own for gimlet_vd_c
+# gimlet_vd_84, the derivatives' own for gimlet_vd_c and gimlet_vd_m
 # Compare the DEF's own text, so that the layer, the rectangle, the
 # location and the orientation are held exactly as the release wrote them.
 source $FLOW_ROOT/scripts/def_pins.tcl
 
-# The derivative's pins keep release 1.0.1's order along each edge
+# The derivatives' pins keep release 1.0.1's order along each edge
 proc edge_order {pins die} {
   lassign $die - - die_x1 die_y1
   set edges {}
@@ -238,7 +242,7 @@ proc edge_order {pins die} {
   }
   return $order
 }
-if {$compact} {
+if {$derivative} {
   if {[catch {pin_list_read $PIN_TEMPLATE} template] || [catch {def_pins_read $def_file} layout]} {
     judge 0 "pins of release 1.0.1 and of the layout read for their order"
   } else {
@@ -374,9 +378,9 @@ if {$fence ne "NULL"} {
     puts [format "check: note  fence cells and taps at %.1f %%" $fence_density]
   }
 }
-# The derivative's fence no longer than 1.5 to 1, and its bus stage
+# The derivatives' fence no longer than 1.5 to 1, and their bus stage
 # regions of about 100 x 150 um clear of every macro and its 10 um halo
-if {$compact} {
+if {$derivative} {
   if {$fence ne "NULL"} {
     set long [expr {max([$fence_box getDX], [$fence_box getDY])}]
     set short [expr {min([$fence_box getDX], [$fence_box getDY])}]

@@ -81,6 +81,10 @@ set BUS_CORRIDOR_WIDTH 160
 set BUS_STAGE_DEPTH 120
 set SRAM_ROW_PITCH 6.9
 set SRAM_TOP_OFFSET 0.8
+set SRAM_OWNERS {
+  u_neighbor_ram0 u_neighbor_ram1 u_survivor_ram0 u_survivor_ram1
+  u_survivor_ram2 u_survivor_ram3 u_delay_ram_a u_delay_ram_b
+}
 
 # Pins
 # Every grade keeps the die and the pins of release 1.0.1, whose final DEF
@@ -122,11 +126,14 @@ set MIN_CLK_ROUTING_LAYER met3
 set ROUTING_LAYER_ADJUSTMENTS {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 
 # Level
-# The compact derivative gimlet_vd_c keeps every setting above except the
-# outline, the floorplan and the pins, which flow/compact.tcl sets.
+# The compact derivative gimlet_vd_c and the memory derivative gimlet_vd_m
+# keep every setting above except the outline, the floorplan and the pins,
+# which flow/compact.tcl and flow/memory.tcl set.
 set LEVEL [setting_from_env FLOW_LEVEL gimlet_vd]
 if {$LEVEL eq "gimlet_vd_c"} {
   source $FLOW_ROOT/flow/compact.tcl
+} elseif {$LEVEL eq "gimlet_vd_m"} {
+  source $FLOW_ROOT/flow/memory.tcl
 } elseif {$LEVEL ni {gimlet_vd gimlet_vd_84}} {
   error "config: unknown level $LEVEL"
 }

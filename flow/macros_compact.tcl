@@ -77,6 +77,34 @@ proc fence_position {side} {
   return [list [expr {$x1 - $side}] [expr {$center_y - $side / 2}] $x1 [expr {$center_y + $side / 2}]]
 }
 
+# Pin groups on the compact floorplan
+# Each entry is side, patterns, mode, first and last: a group keeps its
+# spacing around the center of first and last (center), fills the span
+# from first to last (span), or stands one track apart from first (pitch,
+# centered).
+proc pin_groups {fence_center} {
+  lassign [sram_box u_survivor_ram1] - - - read_y0
+  lassign [sram_box u_survivor_ram3] - read_y1 - -
+  lassign [sram_box u_neighbor_ram0] - - neighbor_gap_x0 -
+  lassign [sram_box u_neighbor_ram1] neighbor_gap_x1 - neighbor1_east -
+  lassign [sram_box u_delay_ram_b] bus_gap_x1 - - -
+  lassign [sram_box u_delay_ram_a] - - scan_x0 -
+  lassign [sram_box u_survivor_ram0] scan_x1 - corridor_x0 -
+  lassign [sram_box u_survivor_ram1] corridor_x1 - - -
+  set read_y [expr {($read_y0 + $read_y1) / 2}]
+  set stream_x [expr {($neighbor_gap_x0 + $neighbor_gap_x1) / 2}]
+  set bus_in_x [expr {($neighbor1_east + $bus_gap_x1) / 2}]
+  set bus_out_x [expr {($corridor_x0 + $corridor_x1) / 2}]
+  return [list \
+    left  {clk_det rst_det_n sample_*} center $fence_center $fence_center \
+    right {decision_*} center $read_y $read_y \
+    top   {stream_* rst_sys_n} center $stream_x $stream_x \
+    top   {clk_sys} center $neighbor1_east $neighbor1_east \
+    top   {bus_in_*} pitch $bus_in_x $bus_in_x \
+    bottom {scan_*} span [expr {$scan_x0 + 10}] [expr {$scan_x1 - 10}] \
+    bottom {bus_out_*} pitch $bus_out_x $bus_out_x]
+}
+
 # Keep global placement out of the channel between the neighbor RAMs and
 # out of the corridor beside the survivor banks, which the bus needs. The
 # read-data channel crosses the corridor open, and stage 2's region stays

@@ -1,4 +1,4 @@
-# Compact derivative pins
+# Derivative pins
 
 source $FLOW_ROOT/scripts/def_pins.tcl
 set block [ord::get_db_block]
@@ -47,31 +47,13 @@ dict for {name pin} [dict get $template pins] {
 # Find the group targets
 # Every signal pin keeps its edge, layer, shape and order from release
 # 1.0.1's list, and each interface moves as a group to its place on the
-# derivative's floorplan. The bus pins stand one track apart in bit order.
-# The others keep their spacing, spread or squeezed to their span, but never
-# closer than two tracks.
+# derivative's floorplan, which the macro script's pin_groups gives. The bus
+# pins stand one track apart in bit order. The others keep their spacing,
+# spread or squeezed to their span, but never closer than two tracks.
 set fence [$block findRegion fence_bm_acs]
 set fence_box [lindex [$fence getBoundaries] 0]
 set fence_center [expr {([$fence_box yMin] + [$fence_box yMax]) / 2.0 / $dbu}]
-lassign [sram_box u_survivor_ram1] - - - read_y0
-lassign [sram_box u_survivor_ram3] - read_y1 - -
-lassign [sram_box u_neighbor_ram0] - - neighbor_gap_x0 -
-lassign [sram_box u_neighbor_ram1] neighbor_gap_x1 - neighbor1_east -
-lassign [sram_box u_delay_ram_b] bus_gap_x1 - - -
-lassign [sram_box u_delay_ram_a] - - scan_x0 -
-lassign [sram_box u_survivor_ram0] scan_x1 - corridor_x0 -
-lassign [sram_box u_survivor_ram1] corridor_x1 - - -
-# side patterns mode first last: a group keeps its spacing around the
-# center of first and last (center), fills the span from first to last
-# (span), or stands one track apart from first (pitch, centered)
-set groups [list \
-  left  {clk_det rst_det_n sample_*} center $fence_center $fence_center \
-  right {decision_*} center [expr {($read_y0 + $read_y1) / 2}] [expr {($read_y0 + $read_y1) / 2}] \
-  top   {stream_* rst_sys_n} center [expr {($neighbor_gap_x0 + $neighbor_gap_x1) / 2}] [expr {($neighbor_gap_x0 + $neighbor_gap_x1) / 2}] \
-  top   {clk_sys} center $neighbor1_east $neighbor1_east \
-  top   {bus_in_*} pitch [expr {($neighbor1_east + $bus_gap_x1) / 2}] [expr {($neighbor1_east + $bus_gap_x1) / 2}] \
-  bottom {scan_*} span [expr {$scan_x0 + 10}] [expr {$scan_x1 - 10}] \
-  bottom {bus_out_*} pitch [expr {($corridor_x0 + $corridor_x1) / 2}] [expr {($corridor_x0 + $corridor_x1) / 2}]]
+set groups [pin_groups $fence_center]
 
 # Place each group's pins in template order, on the layer's tracks
 set placed {}
@@ -179,4 +161,4 @@ dict for {name entry} $placed {
   odb::dbBox_create $bpin [$tech findLayer [lindex $shape 0]] {*}[pin_shape_box $shape]
   $bpin setPlacementStatus [lindex $shape end]
 }
-puts "pins: [dict size $placed] signal pins placed in release 1.0.1's order on the derivative's floorplan"
+puts "pins: [dict size $placed] signal pins placed in release 1.0.1's order on the $FLOORPLAN floorplan"

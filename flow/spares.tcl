@@ -53,12 +53,12 @@ foreach blockage [$block getBlockages] {
   lappend keepouts [box_um [$blockage getBBox]]
 }
 
-# Keep out of the bus corridor: along the east edge in the released
-# floorplan, between the survivor columns up to the upper banks in the
-# compact one
+# Keep out of the bus corridor: along the east edge in the released and
+# memory floorplans, between the survivor columns up to the upper banks in
+# the compact one
 set stage_two [lindex [[$block findRegion bus_stage_two] getBoundaries] 0]
 lassign [box_um $stage_two] corridor_x0 - corridor_x1 -
-if {$FLOORPLAN eq "released"} {
+if {$FLOORPLAN in {released memory}} {
   lappend keepouts [list $corridor_x0 $core_y0 $core_x1 $core_y1]
 } else {
   lappend keepouts [list $corridor_x0 $core_y0 $corridor_x1 [lindex [sram_box u_survivor_ram2] 3]]

@@ -16,8 +16,7 @@ foreach inst [$block getInsts] {
     dict set srams $owner $inst
   }
 }
-foreach owner {u_neighbor_ram0 u_neighbor_ram1 u_survivor_ram0 u_survivor_ram1
-               u_survivor_ram2 u_survivor_ram3 u_delay_ram_a u_delay_ram_b} {
+foreach owner $SRAM_OWNERS {
   if {![dict exists $srams $owner]} {
     error "macros: no SRAM found under $owner"
   }
