@@ -474,6 +474,8 @@ ci: tools-check
 	$(MAKE) GRADE=76 ci-layout test-floorplan-check test-spare-check
 	$(MAKE) GRADE=84 ci-layout
 	$(MAKE) GRADE=c ci-layout test-floorplan-check
+	signoff run signoff/gimlet_vd_m.toml --only lock,design,bench --out $(SIGNOFF_CI)/function_m
+	$(MAKE) GRADE=m ci-layout test-floorplan-check test-spare-check
 	@echo "ci: all landing checks passed"
 
 ci-layout:
@@ -622,9 +624,10 @@ limiting-paths: $(FLOW_DIR)/final.v
 
 # Sign-off from an empty build folder
 # Every level is rebuilt from the committed files, each in its own build
-# folder. The three grades run side by side, each with its ECO level after
-# the base whose routed layout it changes, and each writes its log to
-# build/signoff/grade_GRADE.log. For each level, the sign-off command and the own
+# folder. The four grades run side by side, 76, 84 and c each with its ECO
+# level after the base whose routed layout it changes, and each writes its
+# log to build/signoff/grade_GRADE.log. The memory derivative has no ECO
+# level. For each level, the sign-off command and the own
 # check scripts then run, each of them even after another failed, and the
 # level fails on any failure or on a verdict other than SIGNOFF PASS or
 # SIGNOFF OPEN. The steps name make plainly, so that make -n prints them
@@ -634,7 +637,8 @@ SIGNOFF_OUT = build/signoff/$(LEVEL)
 SIGNOFF_FLAGS ?=
 FINAL_NETLISTS = SCAN_NETLIST=$(FLOW_DIR)/final.v COMPARE_NETLIST=$(FLOW_DIR)/final.v
 
-SIGNOFF_GRADES = 76 84 c
+SIGNOFF_GRADES = 76 84 c m
+ECO_GRADES = 76 84 c
 
 signoff:
 	@mkdir -p build/signoff
@@ -643,7 +647,9 @@ signoff:
 	for grade in $(SIGNOFF_GRADES); do \
 	  ( code=0; \
 	    $(MAKE) GRADE=$$grade signoff-level || code=1; \
-	    $(MAKE) GRADE=$$grade ECO=eco1 signoff-level || code=1; \
+	    case " $(ECO_GRADES) " in *" $$grade "*) \
+	      $(MAKE) GRADE=$$grade ECO=eco1 signoff-level || code=1;; \
+	    esac; \
 	    exit $$code ) > build/signoff/grade_$$grade.log 2>&1 & \
 	  pids="$$pids $$!"; \
 	done; \

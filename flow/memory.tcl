@@ -32,3 +32,9 @@ if {[file exists $MEMORY_PIN_LIST]} {
 # 52 rows deep, so that each keeps about 150 x 140 um and its registers
 # stay within 150 um of their pins.
 set BUS_STAGE_DEPTH 142
+
+# Routed slew repair
+# The corridor's 1,650 um net from stage 1 to bus_out_ctrl[0] read 0.701 ns
+# on the flow's extracted wires and 0.761 ns in sign-off (place_m_0), so
+# the repair after detailed routing keeps 15 % of each limit in hand.
+set ROUTED_SLEW_MARGIN 15

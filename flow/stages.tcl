@@ -14,9 +14,12 @@ set HOLD_MARGIN 0.15
 set SETUP_MARGIN 0.5
 
 # Slew and load repair keeps this share of each limit in hand, in percent,
-# for the same reason, and a smaller share once the wires are extracted
+# for the same reason, and a smaller share once the wires are extracted,
+# unless the level's settings give their own
 set SLEW_MARGIN 25
-set ROUTED_SLEW_MARGIN 5
+if {![info exists ROUTED_SLEW_MARGIN]} {
+  set ROUTED_SLEW_MARGIN 5
+}
 
 # Extraction rules: maximum RC for the slow corner, minimum for the fast one
 set RCX_DIR $::env(PDK_ROOT)/sky130A/libs.tech/openlane

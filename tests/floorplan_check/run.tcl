@@ -75,6 +75,7 @@ proc write_def {def_file lines} {
 # The compact derivative has its own targets: break it by pushing a
 # survivor bank of the east column 60 um into the bus corridor
 set level [expr {[info exists env(FLOW_LEVEL)] ? $env(FLOW_LEVEL) : "gimlet_vd"}]
+puts "test: floorplan check of $level on broken copies of $source_def"
 if {$level eq "gimlet_vd_c"} {
   set faults 0
   set broken {}
@@ -97,10 +98,46 @@ if {$level eq "gimlet_vd_c"} {
   } 1
 }
 
+# The memory derivative: move the lower survivor macro to 20 um east of
+# delay line a, at the same height
+if {$level eq "gimlet_vd_m"} {
+  set lef [file join [file dirname $source_def] views sky130_sram_1kbyte_1rw1r_8x1024_8.lef]
+  set in [open $lef]
+  regexp {SIZE ([0-9.]+) BY} [read $in] -> delay_width
+  close $in
+  set delay_east ""
+  foreach line $lines {
+    if {[regexp {^\s+- u_delay_ram_a\S* sky130_sram_\S+ \+ FIXED \( (\d+) \d+ \) \S+ ;$} $line -> x]} {
+      set delay_east [expr {$x + round($delay_width * 1000)}]
+    }
+  }
+  if {$delay_east eq ""} {
+    error "test: found no placed u_delay_ram_a in $source_def"
+  }
+  set faults 0
+  set broken {}
+  foreach line $lines {
+    if {[regexp {^(\s+- u_survivor_ram0\S* sky130_sram_\S+ \+ FIXED \( )\d+ (\d+ \) \S+ ;)$} $line -> head tail]} {
+      set line "$head[expr {$delay_east + 20000}] $tail"
+      incr faults
+    }
+    lappend broken $line
+  }
+  if {$faults != 1} {
+    error "test: found no placed u_survivor_ram0 in $source_def"
+  }
+  set bad_def [file join $work_dir survivor_near_delay.def]
+  write_def $bad_def $broken
+  puts "test: wrote $bad_def with u_survivor_ram0 20 um east of u_delay_ram_a"
+  expect_rejection $bad_def {
+    {FAIL  u_delay_ram_a* 20.0 um from u_survivor_ram0* (at least 40)}
+  }
+}
+
 # Break it in four ways: the die of the first full pass (margins of 10.12
 # and 10.88 um, 1.197 to 1), an upright neighbor RAM, a survivor bank pushed
 # into the bus corridor and a sample pin moved to the east edge
-if {$level ne "gimlet_vd_c"} {
+if {$level ni {gimlet_vd_c gimlet_vd_m}} {
 set faults 0
 set in_pin ""
 set broken {}
