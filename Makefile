@@ -469,12 +469,14 @@ ci: tools-check
 	signoff run signoff/gimlet_vd.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_CI)/function
 	signoff run signoff/gimlet_vd_84.toml --only lock,design,bench --out $(SIGNOFF_CI)/function_84
 	$(MAKE) eco-source ECO=eco1
+	$(MAKE) prove-survivor-map test-survivor-map-proof
 	signoff run signoff/gimlet_vd_eco1.toml --only lock,design,bench --out $(SIGNOFF_CI)/function_eco1
 	$(MAKE) GRADE=76 test-sram-gate-check
 	$(MAKE) GRADE=76 ci-layout test-floorplan-check test-spare-check
 	$(MAKE) GRADE=84 ci-layout
 	$(MAKE) GRADE=c ci-layout test-floorplan-check
 	signoff run signoff/gimlet_vd_m.toml --only lock,design,bench --out $(SIGNOFF_CI)/function_m
+	$(MAKE) GRADE=m test-sram-gate-check check-m-streams test-m-streams-check
 	$(MAKE) GRADE=m ci-layout test-floorplan-check test-spare-check
 	@echo "ci: all landing checks passed"
 
@@ -578,6 +580,27 @@ test-eco1-cases-check:
 	$(MAKE) eco-source ECO=eco1
 	$(CHECK_SCRIPT) $(ECO1_CASES) --test $(DESIGN_FILE) build/eco1/src/$(DESIGN_FILE)
 
+# Memory derivative against gimlet_vd_eco1
+# Every bench run of the design file on both RTLs, traced port by port and
+# cycle by cycle, and the derivative's netlist in place of its RTL. The test
+# target breaks copies of the derivative's RTL.
+.PHONY: check-m-streams check-m-streams-netlist test-m-streams-check
+
+M_STREAMS = tests/m_streams/run.tcl
+M_STREAMS_DESIGNS = $(DESIGN_FILE) build/eco1/src/design.json
+
+check-m-streams:
+	@test "$(LEVEL)" = gimlet_vd_m || { echo "check-m-streams: run it with GRADE=m"; exit 1; }
+	$(CHECK_SCRIPT) $(M_STREAMS) $(M_STREAMS_DESIGNS)
+
+check-m-streams-netlist: $(COMPARE_NETLIST)
+	@test "$(LEVEL)" = gimlet_vd_m || { echo "check-m-streams-netlist: run it with GRADE=m"; exit 1; }
+	$(CHECK_SCRIPT) $(M_STREAMS) --netlist $(COMPARE_NETLIST) $(M_STREAMS_DESIGNS)
+
+test-m-streams-check:
+	@test "$(LEVEL)" = gimlet_vd_m || { echo "test-m-streams-check: run it with GRADE=m"; exit 1; }
+	$(CHECK_SCRIPT) $(M_STREAMS) --test $(M_STREAMS_DESIGNS)
+
 # Release 1.1's RTL, taken from git
 $(RELEASE_RTL_STAMP):
 	rm -rf $(RELEASE_RTL_DIR)
@@ -604,6 +627,19 @@ prove-header-ready:
 
 test-header-ready-proof:
 	tclsh tests/header_ready/run.tcl --test
+
+# Proof that the memory derivative's survivor map returns the released
+# map's words and never reads and writes one row in a cycle, and its
+# failure on a copy with one macro's read half bit inverted
+.PHONY: prove-survivor-map test-survivor-map-proof
+
+prove-survivor-map:
+	$(MAKE) eco-source ECO=eco1
+	tclsh tests/survivor_map/run.tcl
+
+test-survivor-map-proof:
+	$(MAKE) eco-source ECO=eco1
+	tclsh tests/survivor_map/run.tcl --test
 
 # Limiting paths of the routed layout, timed on the parasitics that sign-off
 # extracted, in both modes at the three corners, and each clock's worst
@@ -674,6 +710,11 @@ LEVEL_MAKE = make GRADE=$(GRADE) ECO=$(ECO)
 LEVEL_LAYOUT_CHECKS = "$(LEVEL_MAKE) check-final-layout" "$(LEVEL_MAKE) check-spares" "$(LEVEL_MAKE) check-eco-layers"
 endif
 
+# The memory derivative's streams against gimlet_vd_eco1's, on its RTL and
+# its routed netlist
+LEVEL_OWN_CHECKS = $(if $(filter m,$(GRADE)),"$(LEVEL_MAKE) check-m-streams" \
+  "$(LEVEL_MAKE) check-m-streams-netlist $(FINAL_NETLISTS)")
+
 signoff-level:
 	@test "$(FLOW_DIR)" = $(BUILD)/flow || { echo "signoff: the configuration reads $(BUILD)/flow, not $(FLOW_DIR)"; exit 1; }
 	rm -rf $(SYNTH_OUT) $(SYNTH_IHP_OUT) $(FLOW_DIR) $(HANDOFF_DIR) $(VERIFY_DIR)
@@ -689,7 +730,8 @@ signoff-level:
 	  "$(LEVEL_MAKE) check-ihp-compare $(FINAL_NETLISTS)" \
 	  "$(LEVEL_MAKE) check-handoff" \
 	  "$(LEVEL_MAKE) limiting-paths" \
-	  "$(LEVEL_MAKE) timing-ihp"
+	  "$(LEVEL_MAKE) timing-ihp" \
+	  $(LEVEL_OWN_CHECKS)
 
 # Layers that an ECO changed, against the base's GDS, written as the
 # hand-off's mask list, and the ECO's abstract against the base's

@@ -413,6 +413,34 @@ if {$derivative} {
   }
 }
 
+# The memory floorplan's bus pins stand over their stage regions in the
+# corridor, so that each stage register lies below or above its pin
+if {$FLOORPLAN eq "memory"} {
+  foreach {pattern name} {bus_in_* bus_stage_one bus_out_* bus_stage_two} {
+    set region [$block findRegion $name]
+    if {$region eq "NULL"} {
+      continue
+    }
+    set box [lindex [$region getBoundaries] 0]
+    set count 0
+    set outside {}
+    foreach bterm [$block getBTerms] {
+      if {![string match $pattern [$bterm getName]] || [llength [$bterm getBPins]] == 0} {
+        continue
+      }
+      incr count
+      set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+      if {[$pin_box xMin] < [$box xMin] || [$pin_box xMax] > [$box xMax]} {
+        lappend outside [$bterm getName]
+      }
+    }
+    judge [expr {$count > 0 && [llength $outside] == 0}] \
+      [format "%d of %d %s pins over region %s (x %.1f to %.1f)%s" [expr {$count - [llength $outside]}] $count \
+        [string trimright $pattern _*] $name [um [$box xMin]] [um [$box xMax]] \
+        [expr {[llength $outside] ? ", first outside [lindex $outside 0]" : ""}]]
+  }
+}
+
 # Judge the bus stages and the chains on the placed design, where every
 # stage register and chain flop still meets its pins directly. Repair and
 # hold buffers come later, and the scan shift simulation covers the chains

@@ -187,9 +187,11 @@ foreach clock [lmap object [all_clocks] {get_name $object}] {
 # The growth factor is the multiple of the typical view's clock-to-output
 # delay that leaves zero slack with every other delay unchanged.
 set sram_derate 1.10
+# The memory derivative has six SRAMs, every other level eight
+set sram_count [expr {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) eq "gimlet_vd_m" ? 6 : 8}]
 set srams [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"]
-if {[llength $srams] != 8} {
-  fail "[llength $srams] SRAMs found, not 8"
+if {[llength $srams] != $sram_count} {
+  fail "[llength $srams] SRAMs found, not $sram_count"
 }
 foreach inst $srams {
   set outputs [get_pins -of $inst -filter "direction == output"]

@@ -80,20 +80,20 @@ proc stage_box {stage} {
 # channel, both buses over the corridor
 proc pin_groups {fence_center} {
   global core_x1
-  lassign [sram_box u_survivor_ram0] corridor_x0 - - read_y0
+  lassign [sram_box u_survivor_ram0] column_x0 - column_x1 read_y0
   lassign [sram_box u_survivor_ram1] - read_y1 - -
   lassign [sram_box u_neighbor_ram0] - - neighbor_gap_x0 -
   lassign [sram_box u_neighbor_ram1] neighbor_gap_x1 - neighbor1_east -
   lassign [sram_box u_delay_ram_a] - - scan_x0 -
   set read_y [expr {($read_y0 + $read_y1) / 2}]
   set stream_x [expr {($neighbor_gap_x0 + $neighbor_gap_x1) / 2}]
-  set corridor_x [expr {($corridor_x0 + $core_x1) / 2}]
+  set corridor_x [expr {($column_x1 + $core_x1) / 2}]
   return [list \
     left  {clk_det rst_det_n sample_*} center $fence_center $fence_center \
     right {decision_*} center $read_y $read_y \
     top   {stream_* rst_sys_n} center $stream_x $stream_x \
     top   {clk_sys} center $neighbor1_east $neighbor1_east \
     top   {bus_in_*} pitch $corridor_x $corridor_x \
-    bottom {scan_*} span [expr {$scan_x0 + 10}] [expr {$corridor_x0 - 10}] \
+    bottom {scan_*} span [expr {$scan_x0 + 10}] [expr {$column_x0 - 10}] \
     bottom {bus_out_*} pitch $corridor_x $corridor_x]
 }

@@ -111,3 +111,25 @@ proc ihp_views {name} {
   }
   return $views
 }
+
+# Copy the RTL below COPY, keeping each file's place under the RTL folder,
+# the one that holds gimlet_vd.sv, and return the copies' paths. ECO levels
+# and the memory derivative read a patched copy outside rtl/.
+proc copy_rtl {name rtl_files copy} {
+  set top_file [lsearch -inline -glob $rtl_files */rtl/gimlet_vd.sv]
+  if {$top_file eq ""} {
+    finish $name 0 "no rtl/gimlet_vd.sv among the RTL files"
+  }
+  set root [file dirname $top_file]
+  set copies {}
+  foreach path $rtl_files {
+    if {![string match $root/* $path]} {
+      finish $name 0 "$path lies outside $root"
+    }
+    set relative rtl/[string range $path [string length $root/] end]
+    file mkdir [file dirname $copy/$relative]
+    file copy $path $copy/$relative
+    lappend copies $copy/$relative
+  }
+  return $copies
+}

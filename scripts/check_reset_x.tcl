@@ -137,20 +137,12 @@ if {!$test_mode} {
 set test_name "$name test"
 set copy $work/broken
 file delete -force $copy
-foreach path $rtl_files {
-  set relative [string range $path [string length $repository/] end]
-  if {![string match rtl/* $relative]} {
-    finish $test_name 0 "$path lies outside rtl/"
-  }
-  file mkdir [file dirname $copy/$relative]
-  file copy $path $copy/$relative
-}
+set broken_files [copy_rtl $test_name $rtl_files $copy]
 if {[catch {exec patch -p1 -d $copy --input $fault} message]} {
   puts $message
   finish $test_name 0 "the deliberate fault no longer applies to the RTL"
 }
 puts "$test_name: RTL copied to $copy with the reset of accumulator_a taken out"
-set broken_files [lmap path $rtl_files {string cat $copy/ [string range $path [string length $repository/] end]}]
 set log $work/broken.log
 lassign [run_bench $broken_files $log] passed reason
 if {$passed} {

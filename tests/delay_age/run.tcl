@@ -25,20 +25,12 @@ require_file $name $bench
 # Copy the RTL and break the write stage
 set copy $work/broken
 file delete -force $copy
-foreach path $rtl_files {
-  set relative [string range $path [string length $repository/] end]
-  if {![string match rtl/* $relative]} {
-    finish $name 0 "$path lies outside rtl/"
-  }
-  file mkdir [file dirname $copy/$relative]
-  file copy $path $copy/$relative
-}
+set broken_files [copy_rtl $name $rtl_files $copy]
 if {[catch {exec patch -p1 -d $copy --input $fault} message]} {
   puts $message
   finish $name 0 "the deliberate fault no longer applies to the RTL"
 }
 puts "$name: RTL copied to $copy with the delay-line write in step k + 6"
-set broken_files [lmap path $rtl_files {string cat $copy/ [string range $path [string length $repository/] end]}]
 
 # Find the line of the read_age assertion in the copy
 set source $copy/rtl/sample_delay.sv

@@ -132,6 +132,30 @@ if {$level eq "gimlet_vd_m"} {
   expect_rejection $bad_def {
     {FAIL  u_delay_ram_a* 20.0 um from u_survivor_ram0* (at least 40)}
   }
+
+  # Move one bus_out pin 400 um west, off the corridor, on its edge
+  set moved {}
+  set in_pin ""
+  set faults 0
+  foreach line $lines {
+    if {[regexp {^\s+- (\S+) \+ NET } $line -> name]} {
+      set in_pin $name
+    } elseif {$in_pin eq "bus_out_data\[0\]" && [regexp {^(\s+\+ PLACED \( )(\d+) (\d+ \) \S+ ;)$} $line -> head x tail]} {
+      set line "$head[expr {$x - 400000}] $tail"
+      set in_pin ""
+      incr faults
+    }
+    lappend moved $line
+  }
+  if {$faults != 1} {
+    error "test: found no placed bus_out_data\[0\] pin in $source_def"
+  }
+  set bad_def [file join $work_dir bus_pin_off_corridor.def]
+  write_def $bad_def $moved
+  puts "test: wrote $bad_def with bus_out_data\[0\] 400 um west of its place"
+  expect_rejection $bad_def {
+    {FAIL  135 of 136 bus_out pins over region bus_stage_two*}
+  }
 }
 
 # Break it in four ways: the die of the first full pass (margins of 10.12

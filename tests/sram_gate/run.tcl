@@ -21,9 +21,19 @@ foreach path $rtl_files {
 set bench $repository/tb/gimlet_vd_tb.sv
 require_file $name $bench
 
+# Survivor map of the level
+# The define that make exports for the memory derivative selects the
+# two-macro map, whose capture slots need a patch of their own.
+set survivors {u_survivor_ram0 u_survivor_ram1 u_survivor_ram2 u_survivor_ram3}
+set capture_patch capture_late.patch
+if {[info exists env(RTL_DEFINES)] && "SURVIVOR_TWO_MACROS" in $env(RTL_DEFINES)} {
+  set survivors {u_survivor_ram0 u_survivor_ram1}
+  set capture_patch capture_late_two_macros.patch
+}
+puts "$name: survivor memory in [join $survivors {, }]"
+
 # Instances where each copy must fire
-set wrappers {u_neighbor_ram0 u_neighbor_ram1 u_survivor_ram0 u_survivor_ram1 u_survivor_ram2 u_survivor_ram3
-  u_delay_ram_a u_delay_ram_b}
+set wrappers [list u_neighbor_ram0 u_neighbor_ram1 {*}$survivors u_delay_ram_a u_delay_ram_b]
 set port_edges {}
 foreach wrapper $wrappers {
   lappend port_edges gimlet_vd_tb.dut.$wrapper.u_wr_edges gimlet_vd_tb.dut.$wrapper.u_rd_edges
@@ -31,8 +41,16 @@ foreach wrapper $wrappers {
 set copies [dict create \
   access_edges_only [dict create patch access_edges_only.patch expected $port_edges \
     text "every sky130 port clock gate enabled by its port enable alone"] \
-  capture_late [dict create patch capture_late.patch expected {gimlet_vd_tb.dut.u_traceback.g_capture[0].u_capture_edges} \
+  capture_late [dict create patch $capture_patch expected {gimlet_vd_tb.dut.u_traceback.g_capture[0].u_capture_edges} \
     text "traceback's slot 0 captured one edge late"]]
+
+# The copies keep the files' places below the RTL folder, the one that holds
+# gimlet_vd.sv. ECO levels read the RTL from a patched copy outside rtl/.
+set top_file [lsearch -inline -glob $rtl_files */rtl/gimlet_vd.sv]
+if {$top_file eq ""} {
+  finish $name 0 "no rtl/gimlet_vd.sv among the RTL files"
+}
+set rtl_root [file dirname $top_file]
 
 # Copy the RTL and break it, once for each fault
 set runs [list intact $rtl_files]
@@ -43,15 +61,15 @@ dict for {label copy} $copies {
   file delete -force $folder
   set files {}
   foreach path $rtl_files {
-    set relative [string range $path [string length $repository/] end]
-    if {![string match rtl/* $relative]} {
-      finish $name 0 "$path lies outside rtl/"
+    if {![string match $rtl_root/* $path]} {
+      finish $name 0 "$path lies outside $rtl_root"
     }
+    set relative rtl/[string range $path [string length $rtl_root/] end]
     file mkdir [file dirname $folder/$relative]
     file copy $path $folder/$relative
     lappend files $folder/$relative
   }
-  if {[catch {exec patch -p1 -d $folder --input $patch} message]} {
+  if {[catch {exec patch -p1 -F 0 -d $folder --input $patch} message]} {
     puts $message
     finish $name 0 "the deliberate fault [file tail $patch] no longer applies to the RTL"
   }
