@@ -670,7 +670,10 @@ limiting-paths: $(FLOW_DIR)/final.v
 # rather than starting a sign-off run.
 SIGNOFF_OUT = build/signoff/$(LEVEL)
 # SIGNOFF_FLAGS=--record writes the figures of every run to runs/signoff.csv.
+# make signoff runs each sign-off command in one of three slots
+# (scripts/signoff_slot.sh), since four at once can exhaust the memory.
 SIGNOFF_FLAGS ?=
+SIGNOFF_SLOT ?=
 FINAL_NETLISTS = SCAN_NETLIST=$(FLOW_DIR)/final.v COMPARE_NETLIST=$(FLOW_DIR)/final.v
 
 SIGNOFF_GRADES = 76 84 c m
@@ -682,9 +685,9 @@ signoff:
 	status=0; pids=""; \
 	for grade in $(SIGNOFF_GRADES); do \
 	  ( code=0; \
-	    $(MAKE) GRADE=$$grade signoff-level || code=1; \
+	    $(MAKE) GRADE=$$grade SIGNOFF_SLOT=scripts/signoff_slot.sh signoff-level || code=1; \
 	    case " $(ECO_GRADES) " in *" $$grade "*) \
-	      $(MAKE) GRADE=$$grade ECO=eco1 signoff-level || code=1;; \
+	      $(MAKE) GRADE=$$grade ECO=eco1 SIGNOFF_SLOT=scripts/signoff_slot.sh signoff-level || code=1;; \
 	    esac; \
 	    exit $$code ) > build/signoff/grade_$$grade.log 2>&1 & \
 	  pids="$$pids $$!"; \
@@ -722,7 +725,7 @@ signoff-level:
 	$(MAKE) synth synth-ihp
 	$(MAKE) $(LEVEL_PICTURES) handoff
 	tclsh scripts/signoff_steps.tcl --verdict $(SIGNOFF_OUT)/report.json \
-	  "signoff run $(CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)" \
+	  "$(SIGNOFF_SLOT) signoff run $(CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)" \
 	  $(LEVEL_LAYOUT_CHECKS) \
 	  "$(LEVEL_MAKE) check-reset-x" \
 	  "$(LEVEL_MAKE) check-no-neighbor" \

@@ -524,3 +524,125 @@ coverage is 99.6 % (267 of 268). The branch left is the saturation of
 netlist the run took about 0.3 s from each start, and all twelve runs passed
 from three random starts and from all ones. The routed netlist was not simulated in this work, since
 no layout was built.
+
+Memory derivative
+-----------------
+
+``gimlet_vd_m`` reads the ECO 1 copy of the RTL with the define
+``SURVIVOR_TWO_MACROS``, which puts the four logical survivor banks into two
+32 x 512 macros. Its mutants were drawn once, on the RTL of commit 86c2535
+and the derivative's twelve bench runs, in the run folder
+``build/signoff/mfunc_mutants``::
+
+    signoff run signoff/gimlet_vd_m.toml --only lock,design,bench,coverage,mutants --out build/signoff/mfunc_mutants
+
+It took about 2.7 minutes with the default four jobs and printed::
+
+    PASS  bench        16 of 16 items passed, 20 s
+    PASS  coverage     3 of 3 items passed, 24 s
+    PASS  mutants      2 of 2 items passed, 112 s
+            note: survivor 104 (control): .../eco1/src/rtl/traceback.sv:91: u_acs_array.step stuck at 1 in
+                  'step && s4_valid', in the logic of u_traceback.surv_wr_en
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``gimlet_vd_eco1`` (``eco1_bench_function``)
+     - ``gimlet_vd_m`` (``mfunc_mutants``)
+   * - mutants over all modules
+     - 28 of 30
+     - 28 of 30
+   * - mutants in control logic
+     - 18 of 20
+     - 17 of 20
+   * - survivors
+     - 4, 20, 93, 94
+     - 4, 20, 93, 94, 104
+   * - lines
+     - 100 %, 720 of 720
+     - 100 %, 720 of 720
+   * - branches
+     - 98.893 %, 268 of 271
+     - 98.893 %, 268 of 271, the same three
+
+The draw follows the text of each expression, so the lines of the map leave
+the rest of it in place. Survivors 4, 20, 93 and 94 are those of the first
+draw of ``gimlet_vd`` and ``gimlet_vd_eco1``, with the same places and
+changes, and the answers above still hold. Two control mutants fall in the
+map. Mutant 109 sticks the macro compare of ``surv_wr_en`` at 0, so that one
+macro is never written, and ``config`` catches it. Mutant 104 survives.
+
+Mutant 104, survivor writes in gaps
+    ``step`` stuck at 1 in ``surv_wr_en`` of the two-macro map writes the
+    macro of the current bank in every gap cycle in which ``s4_valid`` is
+    set. It is the released map's mutant 108 (Survivors of the first draw),
+    and the same argument holds with a bank's half of its macro in place of
+    its macro. In a gap ``write_position``, ``s4_valid`` and ``dec_word``
+    hold, so each extra write puts exactly the word and address that the
+    next step writes into the half that no step reads while it is being
+    written. The other half of that macro is read only in steps, on port 1.
+    A gap write meets a read only at the first gap edge after the last step
+    of a block. It then writes index 0 of the next bank, whose index 0 the
+    decode read took at the edge before, while the capture register takes
+    that read's data. Without the mutant the step that follows a block's
+    last step writes the same word to the same row at that edge, and every
+    run passes that way. A reset inside the gap leaves the word behind, but
+    no bank is read after a reset before its block has been written again.
+
+    The bench reaches the case that matters. A probe beside the bench, in a
+    separate simulation of the twelve runs that is not kept, counted 14,447
+    gap cycles with ``s4_valid`` set, 7 of them at the first gap after a
+    block's last step with the decode read on (5 in ``gaps`` and 2 in
+    ``reset_sys``). A copy of the RTL with the mutant's change gave streams
+    equal to ``gimlet_vd_eco1``'s at every port and cycle of all twelve runs
+    in ``tests/m_streams/run.tcl``, with every assertion of the RTL quiet.
+
+    No bench run can catch this mutant, because no port differs. Its only
+    cost is power, one extra port 0 access in each such gap cycle. The
+    survivor map proof answers it instead: its task ``gaps`` (``make
+    prove-survivor-map``) runs the map proof on a copy of the derivative's
+    RTL with this change (``tests/survivor_map/write_in_gaps.patch``) and
+    proves by k-induction that every merge and decode word, both
+    recursions and every decision still equal the released map's, and that
+    no row is read and written in one cycle. The proof leaves ``dec_word``
+    free in gap cycles, so it shows that any word written early is
+    overwritten before it is read. Neither the RTL nor the locked bench was
+    changed for this draw, so the mutant stays a survivor in the control
+    figure, 17 of 20 against a bar of 14, proved equivalent at every
+    survivor read and decision.
+
+No other mutant lies in the map, so copies of the derivative's RTL with one
+edit each in the map were run on all twelve runs with ``tools/simulate.tcl``
+(``RTL_DEFINES=SURVIVOR_TWO_MACROS``). Every faulty copy fails every run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edit
+     - Runs that fail
+     - Errors in ``workload``
+   * - write address half bit inverted
+     - 12 of 12
+     - 18,431
+   * - read address half bit of ``u_survivor_ram1`` alone inverted
+     - 12 of 12
+     - 9,260
+   * - merge read enabled on the other macro
+     - 12 of 12
+     - 1,464
+   * - decode word taken from the merge bank's macro
+     - 12 of 12
+     - 17,974
+   * - even capture slots clocked on odd reads
+     - 12 of 12, with the capture assertions firing
+     - 16,435
+   * - read half bit taken from the decode bank instead of the merge bank
+     - none, as expected, since the two banks always share a half
+     - 0
+
+``make GRADE=m test-m-streams-check`` keeps the read half bit of
+``u_survivor_ram0`` alone under test. The mutant check simulates without
+assertions, so the capture and port edge assertions of the two-macro map are
+kept under test by ``make GRADE=m test-sram-gate-check``. No second draw
+(``--seed 2``) was made on the derivative.
