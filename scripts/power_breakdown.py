@@ -709,12 +709,16 @@ class Run:
         for name, (master, pins) in self.instances.items():
             if not self.cells[master]["ff"]:
                 continue
+            # Spare flops have no output in use and a tied clock, so they hold
+            # no register of the design
+            outputs = [pin for pin in pins if self.direction(name, pin) == "output"]
+            if not outputs:
+                continue
             clock_pins = self.pin_flag(name, "clock")
             if len(clock_pins) != 1:
                 raise Failure(f"{name}: {len(clock_pins)} clock pins")
             kind, source = self.trace_clock(pins[clock_pins[0]])
             root = self.clock_root(pins[clock_pins[0]])
-            outputs = [pin for pin in pins if self.direction(name, pin) == "output"]
             q_rate = self.toggle(f"{name}.{'Q' if 'Q' in outputs else outputs[0]}")[0]
             # Count Q changes against the cycles of the clock at the port, not the gated clock
             cycles = self.toggle(root)[0] / 2
