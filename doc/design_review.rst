@@ -468,3 +468,96 @@ finding below changed the plan.
        ``make test-floorplan-check`` (a real flop cut from its chain, and a
        spare flop clocked by a design clock, each fail) and ``make
        test-scan-shift-check``
+
+Memory derivative, release 1.5
+------------------------------
+
+The plan of the memory derivative ``gimlet_vd_m`` and its limits were
+reviewed once, by reading, against ``traceback``, both ``sram_2p``
+wrappers, the specification's survivor and SRAM sections, the released
+macro script, the power breakdown of release 1.1 and the kit's SRAM views.
+The review worked the survivor map through every
+block boundary, the start after reset and sample gaps, and found that every
+read returns the word of the released design and that a write and a read of
+one macro in one cycle always fall in opposite halves. Each finding below
+changed the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - MD1
+     - The map proof was to fail on a copy that swaps the halves of one
+       macro. Swapping the halves on both ports is another correct map, so
+       a sound proof passes on that copy and shows nothing.
+     - major
+     - The failing copy inverts the half bit of one macro's read address
+       only. The merge of block 1 then reads the bank being written.
+     - ``make prove-survivor-map`` (``tests/survivor_map/``) on the
+       derivative's RTL, and ``make test-survivor-map-proof``, which must
+       fail on that copy
+   * - MD2
+     - ``gimlet_vd.sv`` and ``traceback.sv`` are read by every level. ECO
+       1's rule written into ``rtl/`` breaks the ECO 1 patch, and the map
+       changes the released levels' RTL with nothing to show that their
+       netlists stay the same. Design files take defines, not parameters.
+     - major
+     - The map enters ``rtl/`` under the define ``SURVIVOR_TWO_MACROS``, with
+       the released map as the default. ``designs/gimlet_vd_m.json`` is the
+       only file that sets it, and the derivative is built from the ECO 1
+       copy of the RTL, so ``make eco-source ECO=eco1`` still applies the
+       patches of ``eco/eco1/``.
+     - the twelve synthesized netlists of the six released levels (sky130
+       and IHP) byte for byte equal to release 1.4's, with their digests in
+       ``runs/release_1.5.rst``; the ECO levels built from the patched copy
+       in ``make signoff``
+   * - MD3
+     - Below the 80 um north strip the neighbor RAMs end at about y 1358 in
+       a 1855 um core. Delay line b, drawn at y 900, ends 12 um under them,
+       against the 40 um rule and the 60 um macro channel.
+     - minor
+     - Delay line b is placed from the neighbor RAMs as the released macro
+       script places it, at y 851.54, which leaves 354 um between the delay
+       lines for the input stage.
+     - ``make GRADE=m check-floorplan`` (40 um edge and macro distances) on
+       the derivative's first floorplan and in every ``make signoff``, in
+       ``signoff_m_2`` with delay line b 66.5 um under ``u_neighbor_ram0``;
+       ``make GRADE=m test-floorplan-check`` (a survivor macro 20 um from
+       delay line a, and one moved pin, each fail)
+   * - MD4
+     - Two macros save 128 capture flops, four port gates and half of the
+       word selection, so C is nearer 310,000 um2 than 314,400 um2, and the
+       die lies near the lower limit first drawn, 4.195 mm2.
+     - minor
+     - The outline is solved from the measured cell area, and the limits
+       hold the die between 4,180,000 and 4,260,000 um2.
+     - the floorplan stage's solved outline (C = 310,213 um2, die
+       4,214,693 um2); sign-off's ``die_area_um2`` goal in ``signoff_m_2``
+       (4.2147e+06 um2, passed)
+   * - MD5
+     - The single survivor channel is 683 um long against 1,019 um, for
+       the same reversal, and the read address's half bit and upper bits
+       sit on the macro's face away from the channel.
+     - minor
+     - The reversal spills west out of the channel's open end, the capture
+       registers keep the channel, and the read-address nets go round the
+       column as full-cycle paths.
+     - the congestion maps of the channel in ``place_m_0`` and
+       ``place_m_2`` (``runs/place_m_0.rst``), and the read-address and
+       capture paths of ``signoff_m_2`` (``runs/signoff_m_2.rst``)
+   * - MD6
+     - A write and a read of different rows of one 32 x 512 macro in one
+       cycle rest on the kit's typical-only model, whose Liberty holds no
+       constraint between the two port clocks. The read delay and port
+       energy of that master are estimates too.
+     - minor
+     - Listed as a risk in the specification and the README. The delay
+       lines already run this mode on their master.
+     - the README's list of weaknesses; the wrapper's port assertions
+       (``no_same_address``, ``u_wr_edges``, ``u_rd_edges``) in every bench
+       run of the derivative (the twelve runs of ``signoff_m_2`` passed)

@@ -306,6 +306,130 @@ manager and the next bus client sit north and south of the block's east
 half. The power straps keep the 60 um pitch and end on met5 at the west and
 east edges.
 
+Memory derivative gimlet_vd_m
+-----------------------------
+
+``gimlet_vd_m`` is the block at 76 MHz, 152 Mb/s, with its survivor memory
+in two 32 x 512 SRAMs. It places two SRAM masters and six instances:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Master
+     - Instances
+   * - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - ``u_neighbor_ram0``, ``u_neighbor_ram1``, ``u_survivor_ram0``,
+       ``u_survivor_ram1``
+   * - ``sky130_sram_1kbyte_1rw1r_8x1024_8``
+     - ``u_delay_ram_a``, ``u_delay_ram_b``
+
+Its ports, latencies, clocks, port budgets, supply, resets and test are
+those of ``gimlet_vd``. Its decisions are those of ``gimlet_vd_eco1``,
+because ECO 1's training rule is in its RTL (:doc:`interface`, Training
+without the neighbor). The outline, the pins' positions and the views are
+its own. ``make GRADE=m handoff`` writes them to ``build/m/handoff`` under
+the file names of the Views table: the GDS, the LEF abstract, Liberty and
+SPEF at ss, tt and ff, the netlist, ``func.sdc`` and ``shift.sdc``, and the
+pin order. Time and check the level with these views, which carry its own
+insertion delays. The level has no ECO level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``gimlet_vd``
+     - ``gimlet_vd_m``
+   * - die
+     - 2366.24 x 1972.00 um
+     - 2248.94 x 1874.08 um
+   * - die area
+     - 4,666,225 um2
+     - 4,214,693 um2
+   * - core origin
+     - (13.34, 10.88) um
+     - (12.42, 10.88) um
+   * - SRAM masters, instances
+     - three, eight
+     - two, six
+   * - pin list
+     - release 1.0.1's
+     - its own, ``flow/pins_m.csv``
+   * - clk_det insertion delay, ss / tt / ff
+     - 4.30 / 2.39 / 1.60 ns
+     - 3.20 / 1.77 / 1.18 ns
+   * - clk_sys insertion delay, ss / tt / ff
+     - 3.63 / 2.02 / 1.35 ns
+     - 3.18 / 1.77 / 1.19 ns
+   * - port registers from their clock's mean arrival, ss
+     - within 0.29 ns
+     - clk_sys 0.307 ns, clk_det 0.232 ns
+   * - worst setup, ss
+     - +0.837 ns
+     - +0.775 ns (adaptation sum)
+   * - worst hold, ff
+     - +0.136 ns
+     - +0.123 ns (``stream_data[12]`` into the stream receiver)
+   * - worst SRAM read, ss
+     - +4.48 ns
+     - +4.513 ns (delay line b), survivors +5.057 ns and more
+   * - power on the workload, tt
+     - 94.3 mW
+     - 83.9 mW, of which 41.9 mW in the six SRAMs
+   * - static IR drop, worst rail
+     - 0.31 %
+     - 0.26 %
+   * - placed cells
+     - 32,963, before the spare groups of release 1.4
+     - 33,393, with 95 spare groups (1,615 cells, 12,718 um2)
+   * - scan chains
+     - about 629 flops each
+     - 611 or 612 flops each, 4,894 in all
+
+The figures of ``gimlet_vd_m`` are from its sign-off run ``signoff_m_2``
+(``make GRADE=m signoff-level SIGNOFF_FLAGS=--record``) and the level's own
+checks in that run, those of ``gimlet_vd`` from ``signoff_9``. As there,
+the SRAMs are counted as their Liberty power plus 5 mW each, and power, IR
+drop and every SRAM path rest on the SRAMs' typical views and are
+estimates. The run gave SIGNOFF PASS with every own check passing
+(``runs/signoff_m_2.rst``). The typical read delay of every SRAM instance
+could grow by a factor of 22 or more before its read path fails
+(``make GRADE=m limiting-paths`` in that run).
+
+Every interface keeps its edge, its layer and its order along the edge from
+release 1.0.1, so only the positions move:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Position on the derivative
+   * - west
+     - ``clk_det``, ``rst_det_n``, ``sample_*`` (20)
+     - y 649 to 701 um, at the height of the branch-metric and ACS fence
+   * - north
+     - ``stream_*`` and ``rst_sys_n`` (35), ``clk_sys``, ``bus_in_*`` (136)
+     - the stream between x 721 and 811 um, over the channel between the
+       neighbor RAMs, ``clk_sys`` at x 1479 um, ``bus_in`` one met2 track
+       apart between x 2125.43 and 2187.53 um, over the corridor
+   * - east
+     - ``decision_*`` (5)
+     - at the survivor channel, y 528 to 533 um
+   * - south
+     - ``scan_*`` (18), ``bus_out_*`` (136)
+     - the scan ports between x 518 and 1383 um, ``bus_out`` one met2 track
+       apart between x 2125.43 and 2187.53 um, over the corridor
+   * - west and east
+     - ``VDD`` and ``VSS``, 62 straps' ends each
+     - met5, at the 60 um pitch
+
+``gimlet_vd_pins.csv`` in ``build/m/handoff`` gives every pin's exact
+position. The pass-through bus enters and leaves the derivative 61 to
+124 um from its east edge, in bit order with the eight control bits
+nearest the edge, so the buffer manager and the next bus client sit north
+and south of the block's east corners. The pins are frozen from the routed
+layout of run ``place_m_2``.
+
 ECO 1 levels
 ------------
 

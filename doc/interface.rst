@@ -5,8 +5,9 @@ This document gives what is seen at the ports of ``gimlet_vd`` and in its
 configuration, fully enough to verify the block from it. The function behind
 the ports is in :doc:`specification`. Every level of the block
 (:doc:`specification`, Levels) has these ports and this behaviour, except for
-its clk_det frequency and, in the ECO 1 levels, the training of pairs without
-their neighbor (see Training without the neighbor).
+its clk_det frequency and, in the ECO 1 levels and ``gimlet_vd_m``, the
+training of pairs without their neighbor (see Training without the
+neighbor).
 
 Ports
 -----
@@ -197,9 +198,9 @@ Training without the neighbor
 From ECO 1 on, a pair with ``decision_no_neighbor`` high trains hB0 to hB2
 and the cross-track taps as before, but no hA tap, so the hA taps hold their
 values over every such pair. This holds in ``gimlet_vd_eco1``,
-``gimlet_vd_84_eco1`` and ``gimlet_vd_c_eco1``. The base levels
-``gimlet_vd``, ``gimlet_vd_84`` and ``gimlet_vd_c`` train every tap on such a
-pair (:doc:`specification`, Pairs without the neighbor).
+``gimlet_vd_84_eco1``, ``gimlet_vd_c_eco1`` and ``gimlet_vd_m``. The base
+levels ``gimlet_vd``, ``gimlet_vd_84`` and ``gimlet_vd_c`` train every tap on
+such a pair (:doc:`specification`, Pairs without the neighbor).
 
 The timing of ``decision_valid``, ``decision_start`` and
 ``decision_no_neighbor`` is the same under both rules, but the decided bits
@@ -391,7 +392,7 @@ ports may be reset together or apart, at any time.
      - clk_det period
      - Minimum reset length
    * - ``gimlet_vd``, ``gimlet_vd_c``, ``gimlet_vd_eco1``,
-       ``gimlet_vd_c_eco1``
+       ``gimlet_vd_c_eco1``, ``gimlet_vd_m``
      - 13.157 ns
      - 10 clk_det cycles (131.6 ns), 8 clk_sys cycles
    * - ``gimlet_vd_84``, ``gimlet_vd_84_eco1``
@@ -522,6 +523,8 @@ Requests on one resource
    * - page for a newer segment
      - waits in its bank
    * - survivor or delay-line word read while written
-     - never happens; the bank and address schedules keep them apart
+     - never happens; the bank and address schedules keep them apart. In
+       ``gimlet_vd_m`` a survivor macro can be read and written in one
+       cycle, always in different halves
    * - ``sample_start`` less than 256 pairs after the last taken one
      - ignored; the pair is an ordinary sample

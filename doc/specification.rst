@@ -13,7 +13,9 @@ synthesized for IHP SG13G2 as a reference. A second speed grade,
 gimlet_vd_84), and ``gimlet_vd_c`` puts it on a smaller outline (see Compact
 derivative gimlet_vd_c). Each of these three base levels has an ECO 1 level,
 made from its routed layout by a metal-only ECO (see Spare cells and
-metal-only ECOs).
+metal-only ECOs). A fourth base level, ``gimlet_vd_m``, keeps its survivor
+memory in two larger SRAMs, six macros in all (see Memory derivative
+gimlet_vd_m).
 
 Ports, packets, configuration fields and reset behaviour are given in
 :doc:`interface`. This document gives the function that the reference model in
@@ -25,6 +27,9 @@ Levels
 An ECO 1 level has the outline, pins, clocks and limits of its base, and its
 hand-off abstract is the base's. The levels differ in function only in how a
 pair without its neighbor trains the taps (see Pairs without the neighbor).
+``gimlet_vd_m`` is a base level that decides as ``gimlet_vd_eco1`` does,
+because ECO 1's rule is written into its RTL rather than made by a metal
+change.
 
 .. list-table::
    :header-rows: 1
@@ -64,6 +69,11 @@ pair without its neighbor trains the taps (see Pairs without the neighbor).
      - 13.157 ns (76.006 MHz)
      - 2030.44 x 1691.84
      - ECO 1 rule
+   * - ``gimlet_vd_m``
+     -
+     - 13.157 ns (76.006 MHz)
+     - 2248.94 x 1874.08
+     - ECO 1 rule (in its RTL)
 
 Numbers and bits
 ----------------
@@ -185,7 +195,9 @@ address 255 - (k mod 256):
 
 Bank n-2 is idle in block n. No bank is read and written in the same step.
 The decode gives the 256 pairs of block n-3 in reverse order, from step
-256 (n-3) + 255 down to 256 (n-3).
+256 (n-3) + 255 down to 256 (n-3). ``gimlet_vd_m`` keeps these banks and
+this schedule, with two banks in each of its two survivor macros (see
+Memory derivative gimlet_vd_m).
 
 The output reversal is a 256-entry, 2-bit register buffer. In block n the
 decoded pair of read index i (i = 0 for the newest step) is written into entry
@@ -242,7 +254,8 @@ the pair) trains by one of two rules, according to the level:
      - ``gimlet_vd``, ``gimlet_vd_84``, ``gimlet_vd_c``
      - all taps, as any other pair
    * - ECO 1
-     - ``gimlet_vd_eco1``, ``gimlet_vd_84_eco1``, ``gimlet_vd_c_eco1``
+     - ``gimlet_vd_eco1``, ``gimlet_vd_84_eco1``, ``gimlet_vd_c_eco1``,
+       ``gimlet_vd_m``
      - hB0 to hB2 and c0 to c(CT-1), but no hA tap
 
 Under the ECO 1 rule, sgn(eA) is taken as 0 for such a pair in the equations
@@ -257,12 +270,12 @@ cross-track taps keep training.
 In the RTL, ``decision_output`` forms the pair's no-neighbor bit
 (``pair_no_neighbor``, which it also loads into ``decision_no_neighbor``) from
 the head of its event queue in the same step in which ``target_adapt`` forms
-``train`` from ``train_ok``. In the ECO 1 levels this bit reaches
-``target_adapt`` on a port beside ``train_ok`` and is ORed into the input of
-``sign_zero_a``, the zero flag of eA. That flag is loaded at the same step
-edge as the training bit and already stops ``update_a`` and nothing else, so
-the hA accumulators hold while the same pair's hB and c updates go ahead at
-the usual edge. No register is added, removed or renamed.
+``train`` from ``train_ok``. In the ECO 1 levels and ``gimlet_vd_m`` this
+bit reaches ``target_adapt`` on a port beside ``train_ok`` and is ORed into
+the input of ``sign_zero_a``, the zero flag of eA. That flag is loaded at the
+same step edge as the training bit and already stops ``update_a`` and nothing
+else, so the hA accumulators hold while the same pair's hB and c updates go
+ahead at the usual edge. No register is added, removed or renamed.
 
 Pipeline
 --------
@@ -533,6 +546,12 @@ configuration to send again. The outline stayed as it was.
 ECO 1 changes the RTL of its own levels only (see Pairs without the neighbor).
 Its change is a patch in ``eco/eco1/`` that make applies to a copy of the
 RTL, so the base levels are still built from the RTL as released.
+
+The two-macro survivor map of ``gimlet_vd_m`` entered the RTL at commit
+86c2535, for release 1.5. It is compiled only under the define
+``SURVIVOR_TWO_MACROS``, and without it ``traceback`` and ``gimlet_vd`` give
+the released four-macro map, so the other levels' netlists do not change
+(see Memory derivative gimlet_vd_m).
 
 Floorplan
 ---------
@@ -1092,3 +1111,321 @@ the whole clk_det insertion delay counts against it::
 
 Every clock tree of the derivative is judged by this path beside its
 insertion delay.
+
+Memory derivative gimlet_vd_m
+-----------------------------
+
+``gimlet_vd_m`` is ``gimlet_vd`` with its survivor memory in two 32 x 512
+SRAMs instead of four 32 x 256. The survivors use the master that the
+neighbor banks already use, so the block carries two SRAM masters instead of
+three and places six macros instead of eight. Its clocks (clk_det at
+13.157 ns and clk_sys), modes, uncertainties and derates, port budgets in
+ns, eight scan chains with clock gating, layers, drop limit and power goal
+of 103.6 mW are those of ``gimlet_vd``. The outline, the floorplan, the pins'
+positions and the hand-off views are its own. It is a base level with its
+own spare groups, and it has no ECO level.
+
+The level is built from the ECO 1 copy of the RTL, which ``make eco-source
+ECO=eco1`` writes to ``build/eco1/src`` by applying the patches in
+``eco/eco1/`` to ``rtl/``. ECO 1's training rule is therefore part of its
+RTL, and its decisions, flags and latencies are those of ``gimlet_vd_eco1``
+cycle for cycle. The two-macro survivor map is compiled only under the
+define ``SURVIVOR_TWO_MACROS``, and ``designs/gimlet_vd_m.json`` is the only
+design file that sets it. Without the define the RTL gives the released
+map, so the six released levels are unchanged and their synthesized
+netlists are byte for byte those of release 1.4 (``runs/release_1.5.rst``
+records the digests).
+
+Survivor memory
+~~~~~~~~~~~~~~~
+
+The derivative has these SRAMs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Master
+     - Words x bits
+   * - ``u_neighbor_ram0``, ``u_neighbor_ram1``
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - 512 x 32
+   * - ``u_survivor_ram0``, ``u_survivor_ram1``
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - 512 x 32
+   * - ``u_delay_ram_a``, ``u_delay_ram_b``
+     - ``sky130_sram_1kbyte_1rw1r_8x1024_8``
+     - 1024 x 8
+
+The six macros cover 1,544,700 um2, against 1,738,474 um2 for the eight of
+``gimlet_vd``.
+
+The four logical banks of 256 words and their schedule are those of
+Survivors and traceback. Only the place of each bank changes. Logical bank
+L is stored in macro L[1] at address {L[0], index}, so ``u_survivor_ram0``
+holds banks 0 and 1 and ``u_survivor_ram1`` holds banks 2 and 3. L[0] is the
+upper address bit, a row bit of the 32 x 512 master, and selects a half of
+the macro. Over the four blocks of a rotation the ports are used as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block n mod 4
+     - Write (port 0)
+     - Merge read (port 1)
+     - Decode read (port 1)
+   * - 0
+     - bank 0, ``u_survivor_ram0`` lower half
+     - bank 3, ``u_survivor_ram1`` upper half
+     - bank 1, ``u_survivor_ram0`` upper half
+   * - 1
+     - bank 1, ``u_survivor_ram0`` upper half
+     - bank 0, ``u_survivor_ram0`` lower half
+     - bank 2, ``u_survivor_ram1`` lower half
+   * - 2
+     - bank 2, ``u_survivor_ram1`` lower half
+     - bank 1, ``u_survivor_ram0`` upper half
+     - bank 3, ``u_survivor_ram1`` upper half
+   * - 3
+     - bank 3, ``u_survivor_ram1`` upper half
+     - bank 2, ``u_survivor_ram1`` lower half
+     - bank 0, ``u_survivor_ram0`` lower half
+
+The merge bank and the decode bank are two banks apart, so they always lie
+in different macros and in the same half, ~write_bank[0], which the write
+of the block does not use. Both macros therefore take the read address
+{~write_bank[0], 255 - (k mod 256)}. Each macro is read at most once in a
+step, always on port 1, and written on port 0 in every other block, in the
+half that it does not read in that block. No row is read and written in
+the same cycle.
+
+Port 0 stays write-only and port 1 read-only, so ``sram_2p`` of both kits is
+used as it is. On IHP the 512 x 32 size maps to ``RM_IHPSG13_2P_512x32``,
+as for the neighbor banks. What is new for this master is a write and a
+read of different rows of one macro in the same cycle, a mode that the
+delay lines already use on theirs. The kit's views are typical-only and
+hold no constraint between the two port clocks, so this mode rests on the
+kit's model and is a known risk of the level.
+
+At each block boundary the first write of a bank goes to the row that port
+1 of the same macro read in the step before, as in the released map. The
+deselected edge after every access (see SRAM port clocks) closes that row
+before the write.
+
+The map changes ``traceback`` and the survivor instances in ``gimlet_vd``
+only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Released map
+     - ``gimlet_vd_m``
+   * - survivor macros
+     - four 32 x 256, one bank each
+     - two 32 x 512, two banks each
+   * - write and read enables
+     - one pair per bank
+     - one pair per macro, chosen by bank[1]
+   * - write and read address
+     - index, 8 bits
+     - {bank[0], index}, 9 bits
+   * - capture registers (32 bits)
+     - eight, two per bank
+     - four, two per macro
+   * - word for the merge and for the decode
+     - one of eight captures, by bank and step parity
+     - one of four, by bank[1] and step parity
+
+The capture rule of SRAM reads holds per macro. A read in an even step is
+captured in one register of its macro and a read in an odd step in the
+other, each clocked only at the edge after such a read. In a given block a
+macro serves either the merge or the decode, so the choice by bank[1]
+replaces the 4-to-1 choice by bank with a 2-to-1 choice for each
+recursion.
+
+Outline
+~~~~~~~
+
+The core is solved as for ``gimlet_vd`` (see Outline above) at 46 %, from
+the derivative's own netlist after the scan swap. The floorplan stage
+measures C = 310,213 um2, so::
+
+    A = (1,544,700 x 0.984 + 310,213) / (0.46 - 0.016) = 4,122,067 um2
+
+The nearest whole sites and rows give a core of 2224.10 x 1852.32 um
+(1.20071 to 1), which is fixed in ``flow/memory.tcl``. Four rows of margin
+(10.88 um) above and below and 27 sites (12.42 um) left and right make the
+die 2248.94 x 1874.08 um, 1.20002 to 1. The die is 4,214,693 um2, 9.7 %
+less than the 4,666,225 um2 of ``gimlet_vd``, and must lie between
+4,180,000 and 4,260,000 um2. The floorplan stage gives the frozen core
+46.03 % with its taps counted, and the floorplan check measures 46.33 % on
+the floorplan of sign-off run ``signoff_m_2``.
+
+Placement
+~~~~~~~~~
+
+The 32 x 512 master is 683.10 x 416.54 um and the 8 x 1024 master
+455.30 x 446.46 um. The macros stay R0 or MX, at least 40 um from the core
+edge and from each other (lower-left corner, um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Master
+     - Orientation
+     - x
+     - y
+     - Place
+   * - ``u_neighbor_ram0``
+     - 32 x 512
+     - MX
+     - 52.44
+     - 1364.46
+     - north-west, under the clk_sys strip
+   * - ``u_neighbor_ram1``
+     - 32 x 512
+     - MX
+     - 795.34
+     - 1364.46
+     - 59.8 um east of ``u_neighbor_ram0``
+   * - ``u_delay_ram_b``
+     - 8 x 1024
+     - R0
+     - 52.44
+     - 851.54
+     - west edge, under the neighbor RAMs
+   * - ``u_delay_ram_a``
+     - 8 x 1024
+     - MX
+     - 52.44
+     - 51.14
+     - south-west corner
+   * - ``u_survivor_ram0``
+     - 32 x 512
+     - R0
+     - 1393.34
+     - 53.46
+     - survivor column, lower
+   * - ``u_survivor_ram1``
+     - 32 x 512
+     - MX
+     - 1393.34
+     - 591.66
+     - survivor column, upper
+
+The survivor column stands in the south-east, from x 1393.34 to 2076.44 um.
+Both read-data edges face the survivor channel between the two macros, from
+the top of ``u_survivor_ram0`` at y 470.00 um to the bottom of
+``u_survivor_ram1`` at y 591.66 um, 121.66 um high. The channel holds the
+capture registers and the traceback. It gets no soft blockage, because the
+flow keeps logic in channels wider than 100 um. The channel is 683 um long,
+against 1,019 um in ``gimlet_vd``, and the routed layout places the output
+reversal west of the survivor column. Port 0 of ``u_survivor_ram0`` faces
+the south strip, and that of ``u_survivor_ram1`` faces north into the logic.
+
+Delay line b is placed from the neighbor RAMs as in ``gimlet_vd``, with the
+60 um macro channel under them. Its top edge then moves down onto the SRAM
+pin grid, so the channel is 66.46 um. This leaves 354 um between delay lines
+a and b for the input stage. Soft blockages keep global placement out of the
+channel between delay line b and ``u_neighbor_ram0`` and out of the channel
+between the neighbor RAMs.
+
+The bus corridor is the 160 um along the east edge of the core, east of the
+survivor column. The exclusive regions are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Box (um)
+     - Holds
+   * - ``fence_bm_acs``
+     - 692.3 416.2 1208.4 933.0
+     - branch metrics and ACS, 11,355 cells (141,949 um2), 516 x 517 um at
+       54.9 % with its taps
+   * - ``bus_stage_one``
+     - 2086.6 1721.8 2236.5 1863.2
+     - the 136 registers after ``bus_in``
+   * - ``bus_stage_two``
+     - 2086.6 10.9 2236.5 152.3
+     - the 136 registers before ``bus_out``
+
+The fence is centered in the 886 um column between the delay lines and the
+survivor column, level with the input stage between the delay lines. Each
+stage region is 150.0 x 141.4 um at its end of the corridor, clear of the
+survivor column's 10 um halo.
+
+Pins
+~~~~
+
+Every interface keeps its edge, its layer and its order along the edge from
+release 1.0.1. The groups stand where the memory floorplan puts them:
+samples, ``clk_det`` and ``rst_det_n`` west at the fence's height, the
+decisions east at the survivor channel, the stream and ``rst_sys_n`` north
+over the channel between the neighbor RAMs, ``clk_sys`` at the east end of
+``u_neighbor_ram1``, and the scan ports south between delay line a and the
+survivor column. ``bus_in`` and ``bus_out`` stand one met2 track apart in bit
+order at x 2125.43 to 2187.53 um over the corridor, ``bus_in`` on the north
+edge above ``bus_stage_one`` and ``bus_out`` on the south edge below
+``bus_stage_two``. ``flow/pins_m.csv`` holds every pin of the routed layout
+of run ``place_m_2``, written by ``scripts/release_pins.tcl`` with ``make
+GRADE=m memory-pins``. The floorplan stage places the pins from it, and the
+floorplan check compares every pin of the floorplan, placed and routed
+layouts with it and holds every bus pin over its stage region.
+
+The power grid has the structure of ``gimlet_vd``'s on the new outline,
+with 62 ``VDD`` and 62 ``VSS`` strap ends on met5 at the west and east
+edges.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+The budgets are those of ``gimlet_vd``. The paths that the survivor map
+and the floorplan change are timed at ss in ``func`` on the routed layout
+and parasitics of sign-off run ``signoff_m_2``, with ``make GRADE=m
+limiting-paths`` (``build/m/flow/limiting_paths``). Figures on SRAM paths
+rest on the macros' typical-only views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - ``gimlet_vd``
+     - ``gimlet_vd_m``
+   * - survivor read, half cycle
+     - +4.48 ns (``signoff_9``), four 32-bit read buses into the channel
+     - +5.057 ns (``u_survivor_ram1``) and +5.093 ns (``u_survivor_ram0``),
+       two 32-bit read buses into the channel, each captured at its pins.
+       The read data leaves 0.209 and 0.203 ns after the falling edge.
+   * - survivor write, full cycle
+     - fence to the 2 x 2 survivor block
+     - +6.703 ns or more, fence to one macro column. The worst path into
+       any SRAM input ends at the port 1 select of ``u_survivor_ram1``.
+   * - read data selection into the merge and decode recursions
+     - full cycle in the channel, 4-to-1 by bank
+     - full cycle in the channel, 2-to-1 by bank[1], +1.048 ns or more
+       (no traceback path is among the ten worst clk_det endpoints)
+   * - adaptation sum into the expected table
+     - +1.094 ns (``signoff_14``)
+     - +0.775 ns, ``accumulator_b[24]`` to ``eb[294]``, the worst setup
+       path of the level
+   * - ACS recursion
+     - above the adaptation sum
+     - +0.872 ns, ``path_metric[144]`` to ``path_metric[82]``
+   * - ``scan_in[0]`` in ``func`` into clk_sys
+     - +0.837 ns (``signoff_9``)
+     - +1.537 ns, with a mean clk_det arrival of 3.360 ns over 4,375
+       register clock pins (sign-off's insertion figure is 3.200 ns)
+
+The ``scan_in[0]`` path is judged by the clk_det tree's mean arrival, as in
+``gimlet_vd_c``. With the same units in a wider logic column, the
+adaptation sum keeps 0.319 ns less slack than in ``gimlet_vd``
+(``signoff_14``), and the ACS recursion 0.286 ns less (+1.158 ns in
+``signoff_14``).
+
+The worst SRAM read of the level is delay line b's, at +4.513 ns. For the
+survivor write and the read data selection the report gives bounds only.
+The read data selection is bounded by the worst clk_det register path
+outside the named kinds, ``bm[135]`` into ``path_metric[46]``.

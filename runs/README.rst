@@ -587,6 +587,51 @@ of each run stands beside this table.
      - 0
      - 0
      - as above
+   * - ``place_m_0``
+     - 86c2535, working copy
+     - routing, ``gimlet_vd_m``, the plan's floorplan
+     - +0.759
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 1,974,843
+   * - ``place_m_1``
+     - 86c2535, working copy
+     - routing, routed slew margin 15 %
+     - +0.759
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 1,974,823
+   * - ``signoff_m_1``
+     - 4028c2b
+     - sign-off of ``place_m_1``'s layout, SIGNOFF FAIL on ``record`` alone (no row yet), all other checks pass; ``limiting-paths`` failed on the SRAM count and passed after its fix on the same parasitics
+     - +0.759
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 1,962,263
+   * - ``place_m_2``
+     - 10956e2
+     - routing, bus pins over the corridor, pins frozen
+     - +0.775
+     - 0
+     - +0.123
+     - 0
+     - 0
+     - 1,975,740
+   * - ``signoff_m_2``
+     - 10956e2
+     - ``make GRADE=m signoff-level SIGNOFF_FLAGS=--record``, SIGNOFF PASS
+     - +0.775
+     - 0
+     - +0.123
+     - 0
+     - 0
+     - 1,963,180
    * - ``ihp_reference``
      - 40e4733
      - IHP synthesis (reference, in ``signoff_5``)
@@ -611,6 +656,8 @@ The ``place_c_N`` rows are floorplan runs of the compact derivative
 slack, clock and electrical checks on the routed layout, except for
 ``place_c_2`` and ``place_c_4``, which were stopped and carry the layout's
 own estimate. Figures marked not recorded were not kept from those runs.
+The ``place_m_N`` rows are floorplan runs of the memory derivative
+``gimlet_vd_m`` (``place_m_0.rst``), timed in the same way.
 
 Records of checks that are not layout runs stand beside them as well:
 ``mutants.rst`` (mutant survivors of both draws), ``delay_age_assertion.rst``

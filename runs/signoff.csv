@@ -83,3 +83,17 @@ gimlet_vd_eco1,setup_slack_ns,1.09174
 gimlet_vd_eco1,synth_cells,25436
 gimlet_vd_eco1,timed_endpoints,23165
 gimlet_vd_eco1,wire_length_um,1.98438e+06
+gimlet_vd_m,bench_throughput_mbps,152.01
+gimlet_vd_m,cell_area_um2,377378
+gimlet_vd_m,core_area_um2,4.11974e+06
+gimlet_vd_m,die_area_um2,4.21469e+06
+gimlet_vd_m,excepted_endpoints,436
+gimlet_vd_m,exceptions,12
+gimlet_vd_m,hold_slack_ns,0.122564
+gimlet_vd_m,max_delays_ns,13.157
+gimlet_vd_m,period_ns,13.157
+gimlet_vd_m,power_mw,83.9438
+gimlet_vd_m,setup_slack_ns,0.775419
+gimlet_vd_m,synth_cells,25326
+gimlet_vd_m,timed_endpoints,22409
+gimlet_vd_m,wire_length_um,1.89135e+06

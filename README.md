@@ -5,10 +5,12 @@ Each cycle of the detector clock it takes one 8-bit equalized sample of each
 of two adjacent tracks and decides one bit per track. It subtracts the known
 interference of the already-detected outer neighbor track, runs a 16-state
 radix-4 trellis over a two-dimensional target that sign-LMS adapts, and
-traces back through four survivor SRAMs. The same RTL is built flat on sky130
-(sky130_fd_sc_hd, eight sky130 SRAM macros) as three base levels, each with
-spare cell groups, and each base has an ECO 1 level, made from its routed
-layout by a metal-only change of the training rule:
+traces back through four survivor banks. The same RTL is built flat on
+sky130 (sky130_fd_sc_hd, eight sky130 SRAM macros) as three base levels, each
+with spare cell groups, and each base has an ECO 1 level, made from its
+routed layout by a metal-only change of the training rule. A fourth base,
+the memory derivative `gimlet_vd_m`, keeps the four survivor banks in two
+32 x 512 SRAMs (six macros, two masters) and has ECO 1's rule in its RTL:
 
 | Level | Detector clock | Die | Pins | Training without the neighbor | Sign-off (release 1.4) |
 |---|---|---|---|---|---|
@@ -18,6 +20,7 @@ layout by a metal-only change of the training rule:
 | `gimlet_vd_eco1` | as `gimlet_vd` | as `gimlet_vd` | as `gimlet_vd` | hA holds, hB and c train | SIGNOFF PASS (`signoff_eco1_2`) |
 | `gimlet_vd_84_eco1` | as `gimlet_vd_84` | as `gimlet_vd_84` | as `gimlet_vd_84` | hA holds, hB and c train | SIGNOFF PASS (`signoff_84_eco1_2`) |
 | `gimlet_vd_c_eco1` | as `gimlet_vd_c` | as `gimlet_vd_c` | as `gimlet_vd_c` | hA holds, hB and c train | SIGNOFF PASS (`signoff_c_eco1_2`) |
+| `gimlet_vd_m`, memory derivative | 76 MHz, 152 Mb/s | 2248.94 x 1874.08 um, 4,214,693 um2 | its own, `flow/pins_m.csv` | hA holds, hB and c train | SIGNOFF PASS (`signoff_m_2`, working tree, release 1.5) |
 
 All levels have the same ports, clocks, port budgets, supply and test, and
 the same latency in cycles. The same RTL is synthesized for IHP SG13G2 as a
@@ -31,6 +34,49 @@ drawn by `scripts/eco_picture.py`: the SRAMs in blue-grey, the logic in grey,
 the free spares of the 105 groups in blue and ECO 1's five spares and nets in red.
 `doc/layout.png`, `doc/layout_84.png` and `doc/layout_c.png` show the
 release 1.2 and 1.3 layouts of the bases, drawn by `flow/picture.tcl`.
+
+## Release 1.5
+
+Release 1.5 adds the memory derivative `gimlet_vd_m` (specification section
+"Memory derivative gimlet_vd_m"). Its survivor memory sits on two
+`sky130_sram_2kbyte_1rw1r_32x512_8`, the master of the neighbor banks, in
+place of four `sky130_sram_1kbyte_1rw1r_32x256_8`: logical bank L lives in
+`u_survivor_ram{L[1]}` at address {L[0], index}, so each macro is read once a
+step on port 1 and written on port 0 in the half it does not read. The map
+is selected by the define `SURVIVOR_TWO_MACROS`, which only
+`designs/gimlet_vd_m.json` sets, and the level is built from the ECO 1 copy
+of the RTL, so it decides as `gimlet_vd_eco1` does. Without the define the
+RTL gives the released map: the twelve synthesized netlists (sky130 and IHP)
+of the six released levels are byte for byte release 1.4's, and their
+layouts rebuilt on this commit are byte for byte release 1.4's too.
+
+- Function: the derivative's streams equal `gimlet_vd_eco1`'s cycle for
+  cycle on all twelve bench runs, with 1034 clk_det cycles to the first
+  decision, on its RTL and its routed netlist (`make GRADE=m check-m-streams`
+  and `check-m-streams-netlist`), and its IHP netlist equals its sky130
+  netlists on every run.
+- Proof (design review MD1): `make prove-survivor-map` proves, unbounded,
+  that every merge and decode word of the derivative is the released map's
+  and that no row of a macro is read and written in one cycle.
+  `make test-survivor-map-proof` shows it failing on a copy that inverts the
+  half bit of one macro's read address. A third task proves the derivative's
+  one new surviving mutant (104, writes in gaps) equivalent
+  (`runs/mutants.rst`).
+- Outline: C = 310,213 um2 after scan gives a core of 2224.10 x 1852.32 um
+  at 46 % and a die of 4,214,693 um2 (limits 4,180,000 to 4,260,000), 9.7 %
+  under `gimlet_vd`.
+- Floorplan: the plan's, with three changes from runs (`runs/place_m_0.rst`):
+  stage regions 52 rows deep so the stage registers stay within 150 um of
+  their pins, a 15 % slew margin in the repair after detailed routing
+  (a corridor net read 0.701 ns in the flow and 0.761 ns in sign-off), and
+  the bus pins centered over the corridor (`place_m_1` had them over the
+  survivor column). Pins are frozen from `place_m_2` in `flow/pins_m.csv`.
+- Sign-off: `make GRADE=m signoff-level SIGNOFF_FLAGS=--record` on the
+  working tree gave SIGNOFF PASS with every own check passing
+  (`signoff_m_2`, `runs/signoff_m_2.rst`): 83.94 mW on the workload, setup
+  +0.775 ns at ss, hold +0.123 ns at ff, clk_sys port skew 0.307 ns, static
+  drop 0.26 %, 33,393 placed cells with 95 spare groups (12,718 um2), the
+  farthest logic cell 218.5 um from a complete group.
 
 ## Release 1.4
 
@@ -256,6 +302,34 @@ Open:
 
 Known weaknesses, found by reasoning or by a probe and left as they are:
 
+- `gimlet_vd_m` writes one row and reads another of the same 32 x 512 macro
+  in one cycle (design review MD6). The kit's views are typical-only and
+  hold no constraint between the two port clocks, so this mode, the
+  master's read delay and its port energy rest on the kit's model. The
+  delay lines already run the mode on their master, and the wrapper's port
+  assertions and the survivor capture assertions hold on every bench run.
+- The survivor map proof models the macro at the rising edge and its clock
+  gates as enables; the wrapper's edge rule rests on `make
+  prove-sram-edges`. It starts both maps from the same memory contents, so
+  that a never-written row is never read rests on the bank schedule, and it
+  compares words only from a reset with `scan_en` low. Its failing test is
+  a bounded search that reaches the merge of block 1; no test shows the
+  decode comparison failing, since the decode first uses a word about 770
+  cycles after reset. The proof fixes the plan's map and would also fail a
+  map that swaps both ports' halves of one macro, which is equally correct.
+- The netlist run of `check-m-streams` uses the fixed-ratio clocks of the
+  IHP comparison. At the bench's own clocks the synthesized netlist differs
+  from the RTL on five runs around resets that fall next to clk_sys edges
+  with unit delays, as on the other levels.
+- In `gimlet_vd_m` the adaptation sum and the ACS recursion keep about
+  0.3 ns less slack at ss than in `gimlet_vd` (+0.775 against +1.092 ns),
+  with the same units in a wider logic column, and the output reversal
+  sits west of the survivor column, level with `u_survivor_ram1`, not in the
+  channel (`runs/place_m_0.rst`).
+- `designs/gimlet_vd_m.json` still names `sky130_sram_1kbyte_1rw1r_32x256_8`,
+  because the shared sky130 wrapper names it in a branch that the
+  derivative does not build; sign-off notes that it is not placed.
+
 - The no-neighbor path of the ECO levels has +1.540 ns (`gimlet_vd_eco1`),
   +0.936 ns (`gimlet_vd_84_eco1`) and +1.553 ns (`gimlet_vd_c_eco1`) at ss
   in the ECO stage's own timing, against the plan's estimate of several ns:
@@ -360,7 +434,7 @@ Verilator, SymbiYosys with Yosys's slang frontend, Python 3 and the
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: function sign-off of `gimlet_vd` (lock, design, bench, mutants, coverage), of `gimlet_vd_84` and of the patched `gimlet_vd_eco1` (lock, design, bench), the SRAM edge assertion test, then for each of the three bases synthesis, floorplan and placement with their checks and the spare check, early sign-off of the placed layout and equivalence of the placed netlist, the floorplan check's failing test for `gimlet_vd` and `gimlet_vd_c`, and the spare check's for `gimlet_vd` |
+| `make ci` | the landing checks: function sign-off of `gimlet_vd` (lock, design, bench, mutants, coverage), of `gimlet_vd_84`, of the patched `gimlet_vd_eco1` and of `gimlet_vd_m` (lock, design, bench), the survivor map proof and its failing test, the SRAM edge assertion test on `gimlet_vd` and `gimlet_vd_m`, the derivative's stream comparison with `gimlet_vd_eco1` and its failing test, then for each of the four bases synthesis, floorplan and placement with their checks and the spare check, early sign-off of the placed layout and equivalence of the placed netlist, the floorplan check's failing test for `gimlet_vd`, `gimlet_vd_c` and `gimlet_vd_m`, and the spare check's for `gimlet_vd` and `gimlet_vd_m` |
 | `make bench` | the testbench on the RTL, through `signoff` |
 | `make synth`, `make synth-ihp` | sky130 and IHP netlists |
 | `make floorplan place cts route finish` | the layout stages, each saved in `build/flow` |
@@ -376,7 +450,7 @@ Verilator, SymbiYosys with Yosys's slang frontend, Python 3 and the
 | `make power-breakdown SIGNOFF_RUN=...` | the power of a sign-off run folder by group, unit, SRAM port, clock, repair cell and register gating (`runs/power_0.rst`) |
 | `make prove-sram-edges`, `make test-sram-edges-proof` | the proof that each port clock of the sky130 SRAM wrapper has an edge exactly in every enabled cycle and the one after (SymbiYosys), with every other macro pin equal to release 1.1's wrapper, and both proofs failing on broken inputs |
 | `make equivalence-release` | the synthesized netlist against release 1.1's RTL with release 1.2's SRAM wrapper, each clock gate taken as an enable (`make equivalence-release-whole` shows why release 1.1's wrapper cannot be used: the macro clock pins differ) |
-| `make signoff` | rebuilds all six levels from clean build folders, the three grades side by side and each ECO level after its base, and runs the whole sign-off and the own checks of each; each grade's log is `build/signoff/grade_GRADE.log` |
+| `make signoff` | rebuilds all seven levels from clean build folders, the four grades side by side and each ECO level after its base, with at most three sign-off commands at once, and runs the whole sign-off and the own checks of each; each grade's log is `build/signoff/grade_GRADE.log` |
 | `GRADE=84`, `GRADE=c` | on any target above, works on `gimlet_vd_84` in `build/84` or on the compact derivative `gimlet_vd_c` in `build/c` instead of `gimlet_vd` in `build` |
 | `ECO=eco1` | on any target from `route` on, works on the grade's ECO 1 level in `build/eco1`, `build/84/eco1` or `build/c/eco1`: `make eco-source ECO=eco1` patches a copy of the RTL and design files with `eco/eco1/*.patch`, and `make ECO=eco1 route` runs `flow/eco1.tcl` on the base's routed database |
 | `make check-spares`, `make test-spare-check` | the spare check on the placed and routed layout (group count against the placement's record, every free spare input tied, the farthest logic cell's distance), and the check failing on a copy with one group deleted and on one with a spare input lifted |
@@ -385,6 +459,10 @@ Verilator, SymbiYosys with Yosys's slang frontend, Python 3 and the
 | `make check-eco1-cases`, `make test-eco1-cases-check` | the ECO 1 cases failing on the base RTL and the base's routed netlist and passing on the patched RTL, and the check failing with the two RTLs swapped |
 | `make GRADE=c compact-pins COMPACT_DEF=... COMPACT_RUN=...` | writes `flow/pins_c.csv`, the derivative's pin list, from its first accepted routed layout (`place_c_5`); `make GRADE=c test-floorplan-check` shows the derivative's check failing on a survivor bank in the bus corridor and on one moved pin |
 | `make check-no-neighbor-both` | the no-neighbor probe at both periods |
+| `GRADE=m` | on any base target above, works on the memory derivative `gimlet_vd_m` in `build/m`, built from the ECO 1 copy of the RTL with the define of `designs/gimlet_vd_m.json` |
+| `make GRADE=m check-m-streams`, `check-m-streams-netlist`, `test-m-streams-check` | the derivative's ports against `gimlet_vd_eco1`'s, cycle for cycle on every bench run, on its RTL and on a netlist, and the check failing on broken copies |
+| `make prove-survivor-map`, `make test-survivor-map-proof` | the survivor map proof of the memory derivative (SymbiYosys), and its failure on a copy with one macro's read half bit inverted |
+| `make GRADE=m memory-pins MEMORY_DEF=... MEMORY_RUN=...` | writes `flow/pins_m.csv`, the derivative's pin list, from its first accepted routed layout (`place_m_2`) |
 | `python3 model/generate_cases.py` | regenerates the bench cases from the reference model |
 
 The test command is `make ci`, which `.ci/run` calls. All three levels read
@@ -406,6 +484,6 @@ only when the content of its inputs changes.
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, finishing and hand-off stages; the pin lists of release 1.0.1 and of the derivative |
 | `scripts/` | the own check scripts and small helpers |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | sign-off configuration of the three levels, their shared settings and the specification's limits |
-| `designs/` | the design files of `gimlet_vd_84` and `gimlet_vd_c` (that of `gimlet_vd` is `design.json`) |
+| `signoff/` | sign-off configuration of the seven levels, their shared settings and the specification's limits |
+| `designs/` | the design files of `gimlet_vd_84`, `gimlet_vd_c` and `gimlet_vd_m` (that of `gimlet_vd` is `design.json`) |
 | `runs/` | the table of runs and a record of each run that decided something |
