@@ -69,8 +69,8 @@ ifeq ($(GRADE)$(ECO),m)
 build/eco1/src/sources.mk: FORCE
 	$(MAKE) GRADE=76 ECO=eco1 build/eco1/src/patched
 	@{ echo "# Written by the Makefile from the ECO 1 copy of the RTL"; \
-	  echo "ECO1_SOURCE_SUM = $$(cat build/eco1/src/inputs.sha256 | sha256sum | cut -c1-16)"; } > $@.$$$$
-	@if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+	  echo "ECO1_SOURCE_SUM = $$(cat build/eco1/src/inputs.sha256 | sha256sum | cut -c1-16)"; } > $@.$$$$; \
+	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 endif
 RTL_FILES := $(shell python3 -c 'import glob, json; print(" ".join(sorted(f for p in json.load(open("$(DESIGN_FILE)"))["files"] for f in glob.glob(p))))' 2>/dev/null)
 export RTL_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)")).get("defines", [])))' 2>/dev/null)
@@ -85,8 +85,8 @@ ECO_COPIED = $(shell git ls-files rtl design.json designs)
 ifneq ($(ECO),)
 $(ECO_SOURCE)/inputs.sha256: $(ECO_PATCHES) $(ECO_COPIED) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(ECO_PATCHES) $(ECO_COPIED) > $@.$$$$
-	@if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; echo "stamp: $(ECO) sources changed"; fi
+	@sha256sum $(ECO_PATCHES) $(ECO_COPIED) > $@.$$$$; \
+	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; echo "stamp: $(ECO) sources changed"; fi
 
 $(ECO_SOURCE)/patched: $(ECO_SOURCE)/inputs.sha256
 	@test -n "$(ECO_PATCHES)" || { echo "eco-source: no patch in eco/$(ECO)"; exit 1; }
