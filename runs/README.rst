@@ -632,6 +632,78 @@ of each run stands beside this table.
      - 0
      - 0
      - 1,963,180
+   * - ``signoff_15``
+     - 488a9e6
+     - ``make signoff`` on a fresh clone of release 1.5, ``gimlet_vd``, SIGNOFF PASS, DEF equal to ``signoff_14``
+     - +1.094
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 2,166,028
+   * - ``signoff_84_11``
+     - 488a9e6
+     - the same for ``gimlet_vd_84``, SIGNOFF PASS, DEF equal to ``signoff_84_10``
+     - +0.651
+     - 0
+     - +0.120
+     - 0
+     - 0
+     - 2,173,858
+   * - ``signoff_c_6``
+     - 488a9e6
+     - the same for ``gimlet_vd_c``, SIGNOFF PASS, DEF equal to ``signoff_c_5``
+     - +1.512
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 2,158,674
+   * - ``signoff_eco1_3``
+     - 488a9e6
+     - the same for ``gimlet_vd_eco1``, SIGNOFF PASS, DEF equal to ``signoff_eco1_2``
+     - +1.092
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 2,166,028
+   * - ``signoff_84_eco1_3``
+     - 488a9e6
+     - the same for ``gimlet_vd_84_eco1``, SIGNOFF PASS, DEF equal to ``signoff_84_eco1_2``
+     - +0.651
+     - 0
+     - +0.119
+     - 0
+     - 0
+     - 2,173,858
+   * - ``signoff_c_eco1_3``
+     - 488a9e6
+     - the same for ``gimlet_vd_c_eco1``, SIGNOFF PASS, DEF equal to ``signoff_c_eco1_2``
+     - +1.512
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 2,158,674
+   * - ``signoff_m_3``
+     - 488a9e6
+     - the same for ``gimlet_vd_m``, SIGNOFF PASS, DEF equal to ``signoff_m_2``
+     - +0.775
+     - 0
+     - +0.123
+     - 0
+     - 0
+     - 1,963,180
+   * - ``release_1.5``
+     - 488a9e6
+     - ``--release`` on the seven levels of that build, SIGNOFF PASS on each, in ``release_1.5.rst``
+     - as above
+     - 0
+     - as above
+     - 0
+     - 0
+     - as above
    * - ``ihp_reference``
      - 40e4733
      - IHP synthesis (reference, in ``signoff_5``)
@@ -668,10 +740,11 @@ SRAM wrapper), ``no_neighbor.rst`` (the no-neighbor step
 after a clk_sys reset, release 1.0.1), ``cts_84.rst`` (clock tree variants
 of the grade), ``bench_two_periods.rst`` (the bench
 cases at both grades' clk_det periods), ``release_1.1.rst``, ``release_1.2.rst``,
-``release_1.3.rst``, ``release_1.4.rst``, ``spares_0.rst`` (spare groups and
+``release_1.3.rst``, ``release_1.4.rst``, ``release_1.5.rst``, ``spares_0.rst`` (spare groups and
 the bases' re-sign-off), ``eco1_0.rst`` (ECO 1 on each base),
 ``eco1_1.rst`` (ECO 1 with the driver's copy in the spare group),
 ``eco1_cases.rst`` (the ECO 1 cases on the base and patched RTL),
+``signoff_m_2.rst`` (the memory derivative's sign-off),
 ``limiting_paths.rst``, ``power_0.rst`` (where release 1.1's power went),
 ``cts_power.rst`` (clock tree and repair cells for power) and
 ``trial_synthesis.rst``.

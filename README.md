@@ -12,33 +12,37 @@ routed layout by a metal-only change of the training rule. A fourth base,
 the memory derivative `gimlet_vd_m`, keeps the four survivor banks in two
 32 x 512 SRAMs (six macros, two masters) and has ECO 1's rule in its RTL:
 
-| Level | Detector clock | Die | Pins | Training without the neighbor | Sign-off (release 1.4) |
+| Level | Detector clock | Die | Pins | Training without the neighbor | Sign-off (release 1.5) |
 |---|---|---|---|---|---|
-| `gimlet_vd` | 76 MHz, 152 Mb/s | 2366.24 x 1972.00 um, 4,666,225 um2 | release 1.0.1's | hA, hB and c train | SIGNOFF PASS (`signoff_14`) |
-| `gimlet_vd_84` | 84 MHz, 168 Mb/s | the same | release 1.0.1's | hA, hB and c train | SIGNOFF PASS (`signoff_84_10`) |
-| `gimlet_vd_c`, compact derivative | 76 MHz, 152 Mb/s | 2030.44 x 1691.84 um, 3,435,180 um2 | its own, `flow/pins_c.csv` | hA, hB and c train | SIGNOFF PASS (`signoff_c_5`) |
-| `gimlet_vd_eco1` | as `gimlet_vd` | as `gimlet_vd` | as `gimlet_vd` | hA holds, hB and c train | SIGNOFF PASS (`signoff_eco1_2`) |
-| `gimlet_vd_84_eco1` | as `gimlet_vd_84` | as `gimlet_vd_84` | as `gimlet_vd_84` | hA holds, hB and c train | SIGNOFF PASS (`signoff_84_eco1_2`) |
-| `gimlet_vd_c_eco1` | as `gimlet_vd_c` | as `gimlet_vd_c` | as `gimlet_vd_c` | hA holds, hB and c train | SIGNOFF PASS (`signoff_c_eco1_2`) |
-| `gimlet_vd_m`, memory derivative | 76 MHz, 152 Mb/s | 2248.94 x 1874.08 um, 4,214,693 um2 | its own, `flow/pins_m.csv` | hA holds, hB and c train | SIGNOFF PASS (`signoff_m_2`, working tree, release 1.5) |
+| `gimlet_vd` | 76 MHz, 152 Mb/s | 2366.24 x 1972.00 um, 4,666,225 um2 | release 1.0.1's | hA, hB and c train | SIGNOFF PASS (`signoff_15`) |
+| `gimlet_vd_84` | 84 MHz, 168 Mb/s | the same | release 1.0.1's | hA, hB and c train | SIGNOFF PASS (`signoff_84_11`) |
+| `gimlet_vd_c`, compact derivative | 76 MHz, 152 Mb/s | 2030.44 x 1691.84 um, 3,435,180 um2 | its own, `flow/pins_c.csv` | hA, hB and c train | SIGNOFF PASS (`signoff_c_6`) |
+| `gimlet_vd_eco1` | as `gimlet_vd` | as `gimlet_vd` | as `gimlet_vd` | hA holds, hB and c train | SIGNOFF PASS (`signoff_eco1_3`) |
+| `gimlet_vd_84_eco1` | as `gimlet_vd_84` | as `gimlet_vd_84` | as `gimlet_vd_84` | hA holds, hB and c train | SIGNOFF PASS (`signoff_84_eco1_3`) |
+| `gimlet_vd_c_eco1` | as `gimlet_vd_c` | as `gimlet_vd_c` | as `gimlet_vd_c` | hA holds, hB and c train | SIGNOFF PASS (`signoff_c_eco1_3`) |
+| `gimlet_vd_m`, memory derivative | 76 MHz, 152 Mb/s | 2248.94 x 1874.08 um, 4,214,693 um2 | its own, `flow/pins_m.csv` | hA holds, hB and c train | SIGNOFF PASS (`signoff_m_3`) |
 
 All levels have the same ports, clocks, port budgets, supply and test, and
 the same latency in cycles. The same RTL is synthesized for IHP SG13G2 as a
 reference. The tools that the project needs are listed in `tools/README.rst`
 and under "Building and testing".
 
-![Routed layout of gimlet_vd_eco1](doc/layout_eco1.png)
+![Routed layout of gimlet_vd_m](doc/layout_m.png)
 
-The picture shows the routed layout of `gimlet_vd_eco1` (`signoff_eco1_2`),
-drawn by `scripts/eco_picture.py`: the SRAMs in blue-grey, the logic in grey,
-the free spares of the 105 groups in blue and ECO 1's five spares and nets in red.
-`doc/layout.png`, `doc/layout_84.png` and `doc/layout_c.png` show the
-release 1.2 and 1.3 layouts of the bases, drawn by `flow/picture.tcl`.
+The picture shows the routed layout of `gimlet_vd_m` (`signoff_m_2`, the
+layout of `signoff_m_3`), drawn by `flow/picture.tcl`: the neighbor RAMs
+north-west, the delay lines on the west edge, the survivor column in the
+south-east with its channel and the decision pins on the east edge, the
+bus corridor along the east edge and the fence in the middle.
+`doc/layout_eco1.png` shows `gimlet_vd_eco1` (`signoff_eco1_2`) with its
+free spare groups and ECO 1's spares and nets, drawn by
+`scripts/eco_picture.py`, and `doc/layout.png`, `doc/layout_84.png` and
+`doc/layout_c.png` the release 1.2 and 1.3 layouts of the other bases.
 
 ## Release 1.5
 
-Release 1.5 adds the memory derivative `gimlet_vd_m` (specification section
-"Memory derivative gimlet_vd_m"). Its survivor memory sits on two
+Release 1.5 is commit 488a9e6. It adds the memory derivative `gimlet_vd_m`
+(specification section "Memory derivative gimlet_vd_m"). Its survivor memory sits on two
 `sky130_sram_2kbyte_1rw1r_32x512_8`, the master of the neighbor banks, in
 place of four `sky130_sram_1kbyte_1rw1r_32x256_8`: logical bank L lives in
 `u_survivor_ram{L[1]}` at address {L[0], index}, so each macro is read once a
@@ -76,7 +80,18 @@ layouts rebuilt on this commit are byte for byte release 1.4's too.
   (`signoff_m_2`, `runs/signoff_m_2.rst`): 83.94 mW on the workload, setup
   +0.775 ns at ss, hold +0.123 ns at ff, clk_sys port skew 0.307 ns, static
   drop 0.26 %, 33,393 placed cells with 95 spare groups (12,718 um2), the
-  farthest logic cell 218.5 um from a complete group.
+  farthest logic cell 218.5 um from a complete group. The before-and-after
+  tables against `signoff_eco1_2` and `signoff_14` are in that record.
+- Release run: on a fresh clone of 488a9e6 beside the locked specification,
+  with an empty build folder, `make signoff SIGNOFF_FLAGS=--record` rebuilt
+  all seven levels, the four grades side by side with at most three
+  sign-off commands at once, and ended in SIGNOFF PASS on each with every
+  own check passing (`signoff_15`, `signoff_84_11`, `signoff_c_6`,
+  `signoff_m_3`, `signoff_eco1_3`, `signoff_84_eco1_3`, `signoff_c_eco1_3`).
+  The six released levels' final DEFs are byte for byte release 1.4's, and
+  `gimlet_vd_m`'s that of `signoff_m_2`. `signoff run --release` passed on
+  all seven configurations of that build, and `.ci/run` passed on a fresh
+  clone (`runs/release_1.5.rst`).
 
 ## Release 1.4
 
@@ -209,46 +224,46 @@ figures beside the other two.
 
 ## Targets and results
 
-The bases' rows of power, worst setup and hold, outline, placed cells,
-static drop and insertion delay come from release 1.4's sign-off runs
-`signoff_14` (`gimlet_vd`), `signoff_84_10` (`gimlet_vd_84`) and `signoff_c_5`
-(`gimlet_vd_c`), whose layouts hold the spare groups and are byte for byte
-those of `signoff_13`, `signoff_84_9` and `signoff_c_4`. The other rows (the
-ACS and adaptation paths, port budgets, scan shift, SRAM paths, coverage and
-mutants, the IHP comparison) are release 1.2's and 1.3's figures from
-`signoff_9`, `signoff_84_5` and `signoff_c_1` with `make limiting-paths` on
-their parasitics, and were not read again for release 1.4, whose own checks
-passed on every level. The derivative's targets are those of `gimlet_vd` but
-for its outline and pins. The ECO levels follow in the next table.
+Every figure below comes from the release 1.5 run of `make signoff` on a
+fresh clone of 488a9e6 (`runs/release_1.5.rst`): `signoff_15`
+(`gimlet_vd`), `signoff_84_11` (`gimlet_vd_84`), `signoff_c_6`
+(`gimlet_vd_c`) and `signoff_m_3` (`gimlet_vd_m`), whose final DEFs are byte
+for byte those of `signoff_14`, `signoff_84_10`, `signoff_c_5` and
+`signoff_m_2`. Path figures are read from the `make limiting-paths` tables
+of that run (`build/*/flow/limiting_paths/`, timed on the parasitics that
+sign-off extracted): setup at ss, hold and SRAM input hold at ff. The
+derivatives' targets are those of `gimlet_vd` but for their outlines and
+pins. The ECO levels follow in the next table.
 
-| Target | Specification | `gimlet_vd` | `gimlet_vd_84` | `gimlet_vd_c` |
-|---|---|---|---|---|
-| Throughput | 152 Mb/s; 168 Mb/s for the grade | 152.01 Mb/s | 168.01 Mb/s | 152.01 Mb/s |
-| Power on the workload, tt | at most 103.6 mW; 114.4 mW for the grade; 103.6 mW for the derivative | 93.82 mW (estimate) | 102.92 mW (estimate) | 94.36 mW (estimate) |
-| Worst setup, ss 1.60 V 100 C | 13.157 ns; 11.904 ns; 0.4 ns uncertainty, 5 % OCV | +1.094 ns (adaptation sum) | +0.651 ns (scan input port path into clk_sys) | +1.512 ns (adaptation sum) |
-| ACS recursion, ss (release 1.2 and 1.3) | one clk_det cycle | above +1.562 ns (not among the worst paths) | +0.957 ns | +1.518 ns |
-| Adaptation sum into the table, ss (release 1.2 and 1.3) | one clk_det cycle | +1.562 ns | above +0.957 ns (not among the worst paths) | +1.497 ns |
-| clk_sys setup, ss (release 1.2 and 1.3) | 16.0 ns, 0.5 ns uncertainty | +0.837 ns (scan input port path) | +0.754 ns (scan input port path) | +1.555 ns (scan input port path) |
-| Crossing bound | one clk_det period | 13.157 ns | 11.904 ns | 13.157 ns |
-| Hold, all corners | 50 ps uncertainty | +0.054 ns (ff, `stream_data[0]` input) | +0.120 ns (ff) | +0.094 ns (ff) |
-| Scan shift, ss to ff | 25 MHz, both clock ports on one test clock | +17.172 ns setup, +0.054 ns hold | +16.610 ns setup, +0.120 ns hold | +17.317 ns setup, +0.094 ns hold |
-| Port budgets | samples 5.3 ns in, decisions 6.6 ns out, stream 7.2 ns, bus 8.8 ns | samples +1.975 ns setup, +0.151 ns hold | samples +1.536 ns setup, +0.164 ns hold | samples +1.994 ns setup, +0.164 ns hold |
-| Pass-through bus | exactly two clk_sys stages | 2 clk_sys edges in every bench run | 2 clk_sys edges in every bench run | 2 clk_sys edges in every bench run |
-| Outline | 1.2 : 1, 46 % at the start, die 4,640,000 to 4,670,000 um2; derivative 62 % at the start, die 3,420,000 to 3,470,000 um2 | die 2366.24 x 1972.00 um (4,666,225 um2), 47.80 % routed | the same die, 47.97 % routed | die 2030.44 x 1691.84 um (3,435,180 um2), 62.46 % at the floorplan, 64.87 % routed |
-| Pins | release 1.0.1's positions and layers; derivative its own positions, release 1.0.1's edges, order and layers | 353 of 353 | 353 of 353 | 353 of 353 at `flow/pins_c.csv`, release 1.0.1's edges, order and layers |
-| Layers | signals met1 to met4, power met4 and met5 | 0 router violations | 0 router violations | 0 router violations |
-| Placed cells | about 36,000 (estimate), at most 72,000 | 34,273 (1,785 spares) | 34,990 (1,802 spares) | 34,901 (1,224 spares) |
-| Spare groups | within 250 um (x plus y) of every logic cell | 105, farthest cell 219.7 um | 106, 222.1 um | 72, 213.6 um |
-| Static IR drop | 3 % per rail; SRAMs at 5 mW, 5.6 mW in the grade | 0.31 % (estimate) | 0.34 % (estimate) | 0.27 % (estimate) |
-| clk_det insertion delay, ss / tt / ff | not a target | 3.29 / 1.82 / 1.22 ns, skew 0.511 ns | 3.88 / 2.14 / 1.42 ns, skew 0.443 ns | 3.55 / 1.95 / 1.29 ns, skew 0.754 ns |
-| SRAM read paths, half cycle (release 1.2 and 1.3) | not a target | +4.48 ns, growth factor 14.8 or more (estimate) | +3.67 ns, growth factor 16.7 or more (estimate) | +3.62 ns, growth factor 13.3 or more (estimate) |
-| SRAM input hold, ff | not a target | +0.163 ns | +0.223 ns | +0.220 ns |
-| DRC, LVS | kit deck, no waiver | 0 markers, clean | 0 markers, clean | 0 markers, clean |
-| Coverage | 90 % lines and branches | 100 %, 98.9 % | 100 %, 98.9 % | 100 %, 98.9 % |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (second draw 29 of 30, 20 of 20) | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 |
-| Port requirement 1 | kit mapping only in wrappers | only `rtl/kit/sky130` and `rtl/kit/ihp` differ, both with the SRAM port gates | the same RTL | the same RTL |
-| Port requirement 2 | IHP and sky130 netlists give the same streams and latency | IHP synthesized and sky130 routed netlists identical on all 12 runs, 1034 clk_det cycles to the first decision | the same at 11.904 ns | IHP synthesized and routed netlists identical on all 12 runs, 1034 clk_det cycles to the first decision |
-| Hand-off constraints | stand alone | checked against flat timing by `make check-handoff` | the same | checked against flat timing by `make GRADE=c check-handoff` |
+| Target | Specification | `gimlet_vd` | `gimlet_vd_84` | `gimlet_vd_c` | `gimlet_vd_m` |
+|---|---|---|---|---|---|
+| Throughput | 152 Mb/s; 168 Mb/s for the grade | 152.01 Mb/s | 168.01 Mb/s | 152.01 Mb/s | 152.01 Mb/s |
+| Power on the workload, tt | at most 103.6 mW; 114.4 mW for the grade; 103.6 mW for the derivatives | 93.82 mW (estimate) | 102.92 mW (estimate) | 94.36 mW (estimate) | 83.94 mW (estimate), 6.05 mW in the survivor SRAMs |
+| Worst setup, ss 1.60 V 100 C | 13.157 ns; 11.904 ns; 0.4 ns uncertainty, 5 % OCV | +1.094 ns (adaptation sum) | +0.652 ns (scan input port path into clk_sys) | +1.512 ns (adaptation sum) | +0.775 ns (adaptation sum) |
+| ACS recursion, ss | one clk_det cycle | +1.158 ns | +1.632 ns | +1.603 ns | +0.872 ns |
+| Adaptation sum into the table, ss | one clk_det cycle | +1.094 ns | +1.297 ns | +1.512 ns | +0.775 ns |
+| clk_sys setup, ss | 16.0 ns, 0.5 ns uncertainty | +1.852 ns (scan input port path) | +0.652 ns (scan input port path) | +1.652 ns (scan input port path) | +1.537 ns (scan input port path) |
+| Crossing bound | one clk_det period | 13.157 ns | 11.904 ns | 13.157 ns | 13.157 ns |
+| Hold, all corners | 50 ps uncertainty | +0.054 ns (ff, `stream_data[0]` input) | +0.120 ns (ff) | +0.094 ns (ff) | +0.123 ns (ff, `stream_data[12]` input) |
+| Scan shift, ss to ff | 25 MHz, both clock ports on one test clock | +17.173 ns setup, +0.054 ns hold | +16.611 ns setup, +0.120 ns hold | +17.241 ns setup, +0.094 ns hold | +17.339 ns setup, +0.123 ns hold |
+| Port budgets, setup at ss / hold at ff | samples 5.3 ns in, decisions 6.6 ns out, stream 7.2 ns, bus 8.8 ns | samples +1.473 / +0.159, decisions +3.885 / +0.551, stream in +3.524 / +0.054, bus in +4.954 / +0.107, bus out +5.206 / +0.332 ns | samples +1.310 / +0.190, decisions +2.388 / +0.339, stream in +3.541 / +0.124, bus in +4.642 / +0.258, bus out +5.239 / +0.255 ns | samples +1.959 / +0.147, decisions +3.997 / +0.317, stream in +3.142 / +0.118, bus in +4.847 / +0.152, bus out +5.035 / +0.370 ns | samples +1.746 / +0.132, decisions +3.862 / +0.535, stream in +3.147 / +0.123, bus in +5.081 / +0.133, bus out +5.121 / +0.272 ns |
+| Pass-through bus | exactly two clk_sys stages | 2 clk_sys edges in every bench run | 2 clk_sys edges in every bench run | 2 clk_sys edges in every bench run | 2 clk_sys edges in every bench run |
+| Outline | 1.2 : 1, 46 % at the start, die 4,640,000 to 4,670,000 um2; compact derivative 62 %, die 3,420,000 to 3,470,000 um2; memory derivative 46 %, die 4,180,000 to 4,260,000 um2 | die 2366.24 x 1972.00 um (4,666,225 um2), 47.80 % routed | the same die, 47.97 % routed | die 2030.44 x 1691.84 um (3,435,180 um2), 62.46 % at the floorplan, 64.87 % routed | die 2248.94 x 1874.08 um (4,214,693 um2), 46.33 % at the floorplan, 47.96 % routed |
+| Pins | release 1.0.1's positions and layers; derivatives their own positions, release 1.0.1's edges, order and layers | 353 of 353 | 353 of 353 | 353 of 353 at `flow/pins_c.csv` | 353 of 353 at `flow/pins_m.csv`, bus pins over their stage regions |
+| Layers | signals met1 to met4, power met4 and met5 | 0 router violations | 0 router violations | 0 router violations | 0 router violations |
+| Placed cells | about 36,000 (estimate), at most 72,000 | 34,273 (1,785 spares) | 34,990 (1,802 spares) | 34,901 (1,224 spares) | 33,393 (1,615 spares) |
+| Spare groups | within 250 um (x plus y) of every logic cell | 105, farthest cell 219.7 um | 106, 222.1 um | 72, 213.6 um | 95, 218.5 um |
+| Static IR drop | 3 % per rail; SRAMs at 5 mW, 5.6 mW in the grade | 0.31 % (estimate) | 0.34 % (estimate) | 0.27 % (estimate) | 0.26 % (estimate) |
+| clk_det insertion delay, ss / tt / ff | not a target | 3.29 / 1.82 / 1.22 ns | 3.88 / 2.14 / 1.42 ns | 3.55 / 1.95 / 1.29 ns | 3.20 / 1.77 / 1.18 ns |
+| Port register skew, clk_sys / clk_det, ss | at most 0.5 ns from the mean arrival | 0.306 / 0.251 ns | 0.115 / 0.273 ns | 0.425 / 0.175 ns | 0.307 / 0.232 ns |
+| SRAM read paths, half cycle | not a target | +4.238 ns, growth factor 14.4 or more (estimate) | +3.720 ns, growth factor 27.5 or more (estimate) | +3.895 ns, growth factor 20.6 or more (estimate) | +4.513 ns, growth factor 22.2 or more (estimate); survivors +5.093 and +5.057 ns |
+| SRAM input hold, ff | not a target | +0.184 ns | +0.221 ns | +0.214 ns | +0.181 ns |
+| DRC, LVS | kit deck, no waiver | 0 markers, clean | 0 markers, clean | 0 markers, clean | 0 markers, clean |
+| Coverage | 90 % lines and branches | 100 %, 98.9 % | 100 %, 98.9 % | 100 %, 98.9 % | 100 %, 98.9 % |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 17 of 20; the new survivor, 104, proved equivalent by `make prove-survivor-map` |
+| Port requirement 1 | kit mapping only in wrappers | only `rtl/kit/sky130` and `rtl/kit/ihp` differ, both with the SRAM port gates | the same RTL | the same RTL | the ECO 1 copy of the same RTL with `SURVIVOR_TWO_MACROS` |
+| Port requirement 2 | IHP and sky130 netlists give the same streams and latency | IHP synthesized and sky130 routed netlists identical on all 12 runs, 1034 clk_det cycles to the first decision | the same at 11.904 ns | the same | the same, and equal to `gimlet_vd_eco1`'s streams on its RTL and routed netlist |
+| Hand-off constraints | stand alone | checked against flat timing by `make check-handoff` | the same | checked by `make GRADE=c check-handoff` | checked by `make GRADE=m check-handoff` |
 
 The ECO levels keep their bases' outline, pins, clocks and every cell in
 place. Figures come from `signoff_eco1_2`, `signoff_84_eco1_2` and
@@ -276,29 +291,24 @@ arrival figures.
 
 ## Closed and open
 
-Closed: every sign-off check and every target of the three bases with their
-spare groups, the power goals and the derivative's die-area goal included,
-and of the three ECO 1 levels (`signoff_14`, `signoff_84_10`, `signoff_c_5`,
-`signoff_eco1_2`, `signoff_84_eco1_2`, `signoff_c_eco1_2` in `make signoff`
-on a fresh clone of deceb1d), and `signoff run --release` passed on all six
+Closed: every sign-off check and every target of the four bases with their
+spare groups, the power goals and the derivatives' die-area goals included,
+and of the three ECO 1 levels, in `make signoff` on a fresh clone of
+488a9e6 (`signoff_15`, `signoff_84_11`, `signoff_c_6`, `signoff_m_3`,
+`signoff_eco1_3`, `signoff_84_eco1_3`, `signoff_c_eco1_3`,
+`runs/release_1.5.rst`), and `signoff run --release` on all seven
 configurations of that build. `signoff/pending` does not exist. The
-project's own checks passed on all six levels in that run: the floorplan
+project's own checks passed on all seven levels in that run: the floorplan
 check with every pin against the level's pin list, the spare check, for the
-ECO levels the layer-by-layer GDS comparison with the base (only mcon, met1
-to met4 and via to via3 differ) and the abstract equal to the base's, the
-four-state reset simulation, the no-neighbor probe at the level's period on
-its own bench runs, the scan shift through all eight chains of the routed
-netlist, the IHP against sky130 routed netlist comparison on every bench run
-(the ECO 1 cases included on the ECO levels), and the hand-off view and
-constraint check. The ECO 1 cases fail on the base RTL and on the bases'
-routed netlists and pass on the patched RTL (`make check-eco1-cases`).
+ECO levels the layer-by-layer GDS comparison with the base and the abstract
+equal to the base's, the four-state reset simulation, the no-neighbor probe,
+the scan shift through all eight chains of the routed netlist, the IHP
+against sky130 routed netlist comparison on every bench run, the hand-off
+view and constraint check, the limiting paths and the IHP timing, and for
+`gimlet_vd_m` its streams against `gimlet_vd_eco1`'s on its RTL and routed
+netlist. The survivor map proof and its failing test run in `make ci`.
 
-Open:
-
-- The figures of the bases' own limiting paths, port budgets, SRAM paths and
-  mutants in the targets table are release 1.2's and 1.3's and were not read
-  again for release 1.4. `make limiting-paths` ran on every level in the
-  release run and passed, but its tables were not compared with these rows.
+Open: nothing. No limit was found to misstate the requirements.
 
 Known weaknesses, found by reasoning or by a probe and left as they are:
 
