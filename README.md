@@ -407,10 +407,11 @@ Known weaknesses, found by reasoning or by a probe and left as they are:
 - The tree builder's result moves with small changes of the placement:
   among runs with the same settings, clock power spanned 9.70 to 10.24 mW
   and 10.69 to 11.53 mW on the SRAM-gated netlist (`runs/cts_power.rst`).
-- The grade's worst setup at ss is +0.753 ns against release 1.1's +0.822
-  ns. It is the scan input port path into clk_sys, whose `func` budget
-  counts from the mean clk_det arrival while the clk_sys tree is now 0.22 ns
-  later than the clk_det tree at ss. The clk_det paths gained slack.
+- The grade's worst setup at ss is +0.652 ns (`signoff_84_11`'s limiting
+  paths; release 1.1 had +0.822 ns). It is the scan input port path into
+  clk_sys, whose `func` budget counts from the mean clk_det arrival (4.076
+  ns at ss) while the clk_sys registers are clocked at 3.571 ns on the
+  mean. The clk_det paths keep more slack (+1.206 ns).
 - Mutant survivors. The first draw leaves an inverted `~seg_start` in the
   aligner's advance, a page age without reset, bit 5 of the segment count
   once it has saturated, and a pair group without reset; the second draw a
