@@ -736,6 +736,19 @@ signoff-level:
 	  "$(LEVEL_MAKE) timing-ihp" \
 	  $(LEVEL_OWN_CHECKS)
 
+# Scan enable tree at ss on the routed layout and the sign-off parasitics,
+# against the time that the test protocol leaves between a change of
+# scan_en and the next clock pulse
+SCAN_ENABLE_SPEF ?= $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef
+
+.PHONY: check-scan-enable test-scan-enable-check
+
+check-scan-enable:
+	tclsh scripts/scan_enable_tree.tcl $(LEVEL) $(FLOW_DIR)/final.v $(SCAN_ENABLE_SPEF)
+
+test-scan-enable-check:
+	tclsh scripts/scan_enable_tree.tcl --test $(LEVEL) $(FLOW_DIR)/final.v $(SCAN_ENABLE_SPEF)
+
 # Layers that an ECO changed, against the base's GDS, written as the
 # hand-off's mask list, and the ECO's abstract against the base's
 check-eco-layers: $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/gimlet_vd.lef

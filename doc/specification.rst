@@ -1429,3 +1429,113 @@ The worst SRAM read of the level is delay line b's, at +4.513 ns. For the
 survivor write and the read data selection the report gives bounds only.
 The read data selection is bounded by the worst clk_det register path
 outside the named kinds, ``bm[135]`` into ``path_metric[46]``.
+
+Manufacturing test
+------------------
+
+Every level is tested on a scan tester at 25 MHz with stuck-at patterns
+from the project's own test generator (``atpg/``). A pattern loads all
+eight chains, applies one capture procedure and unloads the chains, and
+the unload of one pattern is the load of the next. The chains, the lockup
+latches and the reset bypass are those of Scan above.
+
+Tester timing
+~~~~~~~~~~~~~
+
+One waveform table serves every procedure. Its period is 40 ns, and the
+times are given within one vector:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signals
+     - Waveform
+     - Event in the vector
+   * - ``clk_det``, ``clk_sys``
+     - 0 or P
+     - P is low to 20 ns and high from 20 ns to the end of the vector, so
+       the rising edge is at 20 ns and the falling edge at the next
+       vector's start
+   * - every other input
+     - 0 or 1
+     - forced at 5 ns
+   * - every output
+     - L, H or X
+     - compared at 15 ns (X is not compared)
+
+Counted from a clock's rising edge, the inputs change 25 ns after it, while
+both clocks are low, and the outputs are strobed 35 ns after it, 5 ns
+before the next rising edge. This is the shift timing of ``constraints/``
+with the clock's rising edge at 0 and its falling edge at 20 ns.
+
+Procedures
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Procedure
+     - Vectors
+     - ``scan_en``
+     - ``scan_mode``
+     - ``rst_det_n``, ``rst_sys_n``
+     - ``clk_det``
+     - ``clk_sys``
+   * - ``load_unload``
+     - 1 + Lmax
+     - 1
+     - 1
+     - 1
+     - one pulse in each shift vector
+     - the same pulse
+   * - ``capture_det``
+     - 2
+     - 0
+     - 1
+     - 1
+     - one pulse in vector 2
+     - low
+   * - ``capture_sys``
+     - 2
+     - 0
+     - 1
+     - 1
+     - low
+     - one pulse in vector 2
+   * - ``capture_reset``
+     - 3
+     - 0
+     - 1
+     - each pulsed low in vector 2 or held high, as the pattern sets
+     - low
+     - low
+
+Lmax is the level's longest chain in flops. ``load_unload`` begins with one
+vector that forces ``scan_en``, ``scan_mode`` and both resets high with the
+clocks low, followed by Lmax shift vectors. In each shift vector every
+``scan_in`` bit is forced, every ``scan_out`` bit is compared before the
+pulse, and both clocks pulse. A chain shorter than Lmax takes its first
+bits as padding, which leave at ``scan_out`` before the load ends, and the
+last bits of its unload are not compared.
+
+In ``capture_det`` and ``capture_sys`` vector 1 forces ``scan_en`` low and
+every functional input (samples, stream, bus in) with both clocks low.
+Vector 2 compares every functional output (decisions, ``stream_ready``, bus
+out) and then pulses one clock. In ``capture_reset`` vector 1 is the same,
+vector 2 drives each reset port low or leaves it high, and vector 3 releases
+both. Its outputs are not compared. A pattern of ``capture_reset`` pulses
+one reset or both. Each reset is set by the pattern, because logic that
+combines the two resets is tested only when one is pulsed without the
+other.
+
+``scan_en`` and the resets change only at 5 ns of a vector without a pulse,
+so at least one period and 15 ns pass before the next rising edge. No
+procedure pulses both clocks with ``scan_en`` low. A path from one clock
+domain to the other is therefore launched by the last shift pulse and
+captured two periods later at the earliest, and the patterns never depend
+on how a crossing resolves. The functional inputs keep their last forced
+value through ``load_unload``.
+
+Each level's pattern file starts with a chain test of two loads. The first
+loads 0011 repeated, and the second unloads it while it loads the first
+pattern. Test time is the number of vectors times 40 ns.

@@ -49,6 +49,34 @@ name = "bus_out_*"
 modes = ["shift"]
 output_ns = [0.0, 8.8]
 
+# Scan capture: both clock ports at 25 MHz from the tester, with the
+# functional uncertainties
+[[timing.clock]]
+name = "clk_det"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.4]
+
+[[timing.clock]]
+name = "clk_sys"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.5]
+
+# Capture budgets from the tester's timing: inputs forced 25 ns after a clock
+# edge and outputs strobed 35 ns after it. Counted from the mean register
+# clock, 5 ns of insertion delay is allowed on the input hold side and at
+# the strobe. The scan ports keep the level's own entry.
+[[timing.port]]
+name = ["sample_*", "stream_valid", "stream_data*", "bus_in_*", "rst_*"]
+modes = ["capture"]
+input_ns = [20.0, 25.0]
+
+[[timing.port]]
+name = ["decision_*", "stream_ready", "bus_out_*"]
+modes = ["capture"]
+output_ns = [0.0, 10.0]
+
 # The kit gives the SRAM address pins a 0.04 ns transition limit that no cell
 # of the library can drive; they are held to the SDC's maximum transition.
 [[timing.macro_pin]]
@@ -78,6 +106,13 @@ scheme = "reset"
 from = ["rst_det_n"]
 to = ["u_reset_det.stage1", "u_reset_det.stage2", "u_reset_stream.stage1", "u_reset_stream.stage2"]
 reason = "detector reset port, released through a synchronizer in clk_det, and through the stream synchronizer in clk_sys so that stream_ready is low while it is held"
+
+# Scan mode bypasses the reset synchronizers
+[[crossing]]
+scheme = "other"
+from = ["rst_det_n", "rst_sys_n"]
+modes = ["capture"]
+reason = "in scan mode each reset port reaches the asynchronous resets of its registers directly, and rst_det_n also those of the stream in clk_sys. The tester changes a reset only while both clocks are low, at least one period before the next pulse, and the capture constraints time its release for recovery and removal"
 
 [[crossing]]
 scheme = "qualified"

@@ -20,6 +20,11 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 vars = { DET_PERIOD = "11.904" }
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+vars = { DET_PERIOD = "11.904" }
+
 # Crossings settle within one clk_det period
 [timing]
 max_delay_ns = 11.904

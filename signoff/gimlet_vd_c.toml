@@ -20,6 +20,11 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 vars = { DET_PERIOD = "13.157" }
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+vars = { DET_PERIOD = "13.157" }
+
 # Crossings settle within one clk_det period
 [timing]
 max_delay_ns = 13.157
