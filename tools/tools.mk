@@ -89,6 +89,25 @@ equivalence-release-whole: $(SYNTH_OUT)/gimlet_vd.v $(RELEASE_RTL_STAMP)
 	$(EQCHECK_JOB) -clock_gates as_enables release_whole $< $(SYNTH_OUT)/stages $(SKY130_LIBS) \
 	  -- $(RELEASE_RTL_FILES)
 
+# Proofs of the test generator's redundant faults
+# A drawn sample of the faults that the generator books RE is proved on
+# copies of the netlist with the fault inserted, against the netlist, with
+# scan_en held at 0 and the macros compared at their pins. The test draws
+# faults that the patterns detect, each of which must be proved different.
+# The including Makefile sets ATPG_DIR to the generator's results and
+# REPLAY_NETLIST to the netlist that they were made from.
+REDUNDANT_SEED ?= 1
+FAULT_PROOF = EQCHECK="$(EQCHECK)" EQCHECK_DIR=$(BUILD)/eqcheck tclsh tools/eqcheck_fault.tcl
+.PHONY: prove-redundant test-redundant-proof
+
+prove-redundant: $(ATPG_DIR)/faults.tsv
+	$(FAULT_PROOF) -faults $(ATPG_DIR)/faults.tsv -class RE -count 10 -seed $(REDUNDANT_SEED) \
+	  redundant $(REPLAY_NETLIST) $(SKY130_LIBS)
+
+test-redundant-proof: $(ATPG_DIR)/faults.tsv
+	$(FAULT_PROOF) -test -faults $(ATPG_DIR)/faults.tsv -class DT -count 3 -seed $(REDUNDANT_SEED) \
+	  redundant_test $(REPLAY_NETLIST) $(SKY130_LIBS)
+
 # Installed tools
 .PHONY: tools-check
 tools-check:
