@@ -110,6 +110,19 @@ RELEASE_RTL_DIR = $(BUILD)/release_1.1
 RELEASE_RTL_STAMP = $(RELEASE_RTL_DIR)/extracted
 RELEASE_RTL_FILES := $(addprefix $(RELEASE_RTL_DIR)/,$(shell git ls-tree -r --name-only $(RELEASE_COMMIT) rtl | grep -v '^rtl/kit/ihp/'))
 RELEASE_OUTSIDE_FILES = $(filter-out %/kit/sky130/sram_2p.sv,$(RELEASE_RTL_FILES)) rtl/kit/sky130/sram_2p.sv rtl/edge_check.sv
+
+# Test generator's results and the netlist that they are made from and
+# replayed on, which the hand-off and tools.mk read
+ATPG_NAME ?= atpg
+ATPG_DIR = $(BUILD)/$(ATPG_NAME)
+ATPG_NETLIST ?= $(FLOW_DIR)/final.v
+ATPG_SEED = 1
+ATPG_THREADS = 4
+ATPG_SOURCES = $(sort $(wildcard atpg/*.py atpg/src/*))
+ATPG_STIL = $(ATPG_DIR)/$(LEVEL).stil
+ATPG_FILES = $(ATPG_STIL) $(ATPG_DIR)/$(LEVEL)_scan_chains.csv $(ATPG_DIR)/faults.tsv $(ATPG_DIR)/report.json
+REPLAY_NETLIST ?= $(FLOW_DIR)/final.v
+
 include tools/tools.mk
 
 # Layout inputs and results
@@ -259,7 +272,8 @@ HANDOFF_ENV = HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) VIEW_SDC=$(abspath $(HANDOFF
 SC_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/,func.sdc shift.sdc) \
   $(addprefix $(HANDOFF_DIR)/gimlet_vd,.gds .v .lef _pins.csv \
-  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef)) \
+  $(addprefix $(HANDOFF_DIR)/$(LEVEL),.stil _scan_chains.csv)
 
 handoff: $(HANDOFF_FILES)
 	@echo "handoff: $(words $^) views in $(HANDOFF_DIR)"
@@ -267,7 +281,9 @@ handoff: $(HANDOFF_FILES)
 # Copies of the layout and the netlist
 $(HANDOFF_DIR)/gimlet_vd.gds: $(FLOW_DIR)/final.gds
 $(HANDOFF_DIR)/gimlet_vd.v: $(FLOW_DIR)/final.v
-$(addprefix $(HANDOFF_DIR)/,gimlet_vd.gds gimlet_vd.v):
+$(HANDOFF_DIR)/$(LEVEL).stil: $(ATPG_DIR)/$(LEVEL).stil
+$(HANDOFF_DIR)/$(LEVEL)_scan_chains.csv: $(ATPG_DIR)/$(LEVEL)_scan_chains.csv
+$(addprefix $(HANDOFF_DIR)/,gimlet_vd.gds gimlet_vd.v $(LEVEL).stil $(LEVEL)_scan_chains.csv):
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -473,12 +489,29 @@ ci: tools-check
 	signoff run signoff/gimlet_vd_eco1.toml --only lock,design,bench --out $(SIGNOFF_CI)/function_eco1
 	$(MAKE) GRADE=76 test-sram-gate-check
 	$(MAKE) GRADE=76 ci-layout test-floorplan-check test-spare-check
+	$(MAKE) test-atpg ci-patterns
 	$(MAKE) GRADE=84 ci-layout
 	$(MAKE) GRADE=c ci-layout test-floorplan-check
 	signoff run signoff/gimlet_vd_m.toml --only lock,design,bench --out $(SIGNOFF_CI)/function_m
 	$(MAKE) GRADE=m test-sram-gate-check check-m-streams test-m-streams-check
 	$(MAKE) GRADE=m ci-layout test-floorplan-check test-spare-check
 	@echo "ci: all landing checks passed"
+
+# The test generator on its small netlists, then on the placed netlist of
+# gimlet_vd with a replay of its first patterns and the replay's failing tests
+CI_ATPG = GRADE=76 ATPG_NAME=atpg_placed ATPG_NETLIST=$(PLACED_NETLIST) REPLAY_NETLIST=$(PLACED_NETLIST)
+CI_REPLAY_PATTERNS = 0,1,2,3,4,5,6,7,8,9,10,11,12,13,14,15,16,17,18,19
+
+test-atpg:
+	python3 tests/atpg/run.py --work $(BUILD)/atpg_test
+	python3 tests/atpg/run.py --test --work $(BUILD)/atpg_test_bad
+
+ci-patterns:
+	$(MAKE) $(CI_ATPG) atpg-patterns test-coverage-check
+	$(MAKE) $(CI_ATPG) REPLAY_PATTERNS=$(CI_REPLAY_PATTERNS) check-patterns
+	$(MAKE) $(CI_ATPG) test-patterns-check
+
+.PHONY: test-atpg ci-patterns
 
 ci-layout:
 	$(MAKE) synth
@@ -695,7 +728,7 @@ signoff:
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for grade in $(SIGNOFF_GRADES); do \
 	  echo "signoff: grade $$grade, log build/signoff/grade_$$grade.log"; \
-	  grep -E '^(SIGNOFF|signoff_steps: (PASS|FAIL)|  (pass|FAIL) )' build/signoff/grade_$$grade.log || status=1; \
+	  grep -E '^(SIGNOFF|signoff_steps: (PASS|FAIL|OPEN)|  (pass|FAIL|OPEN) )' build/signoff/grade_$$grade.log || status=1; \
 	done; \
 	exit $$status
 
@@ -720,11 +753,11 @@ LEVEL_OWN_CHECKS = $(if $(filter m,$(GRADE)),"$(LEVEL_MAKE) check-m-streams" \
 
 signoff-level:
 	@test "$(FLOW_DIR)" = $(BUILD)/flow || { echo "signoff: the configuration reads $(BUILD)/flow, not $(FLOW_DIR)"; exit 1; }
-	rm -rf $(SYNTH_OUT) $(SYNTH_IHP_OUT) $(FLOW_DIR) $(HANDOFF_DIR) $(VERIFY_DIR)
+	rm -rf $(SYNTH_OUT) $(SYNTH_IHP_OUT) $(FLOW_DIR) $(HANDOFF_DIR) $(VERIFY_DIR) $(ATPG_DIR)
 	$(if $(ECO),$(MAKE) eco-source)
 	$(MAKE) synth synth-ihp
 	$(MAKE) $(LEVEL_PICTURES) handoff
-	tclsh scripts/signoff_steps.tcl --verdict $(SIGNOFF_OUT)/report.json \
+	tclsh scripts/signoff_steps.tcl --pending own_pending.tsv $(LEVEL) --verdict $(SIGNOFF_OUT)/report.json \
 	  "$(SIGNOFF_SLOT) signoff run $(CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)" \
 	  $(LEVEL_LAYOUT_CHECKS) \
 	  "$(LEVEL_MAKE) check-reset-x" \
@@ -734,7 +767,49 @@ signoff-level:
 	  "$(LEVEL_MAKE) check-handoff" \
 	  "$(LEVEL_MAKE) limiting-paths" \
 	  "$(LEVEL_MAKE) timing-ihp" \
+	  "$(LEVEL_MAKE) check-scan-enable" \
+	  "$(LEVEL_MAKE) atpg" \
+	  "$(LEVEL_MAKE) check-patterns" \
+	  "$(LEVEL_MAKE) prove-redundant" \
 	  $(LEVEL_OWN_CHECKS)
+
+# Manufacturing test
+# The test generator (atpg/) writes the level's patterns as STIL, its chain
+# table, fault list and report from the final netlist, with a fixed seed and
+# thread count so that the patterns repeat bit for bit. ATPG_NAME and
+# ATPG_NETLIST let make ci run it on the placed netlist in a folder of its
+# own (defined with the layout's results). atpg also judges the test coverage
+# against the target.
+$(eval $(call content_stamp,$(ATPG_NAME),$(ATPG_NETLIST) $(ATPG_SOURCES)))
+$(ATPG_STIL): $(STAMPS)/$(ATPG_NAME).sha256
+	@mkdir -p $(ATPG_DIR)
+	python3 atpg/atpg.py --netlist $(ATPG_NETLIST) --level $(LEVEL) --out $(ATPG_DIR) \
+	  --build $(ATPG_DIR)/engine --seed $(ATPG_SEED) --threads $(ATPG_THREADS) 2>&1 | tee $(ATPG_DIR)/atpg.log
+
+$(filter-out $(ATPG_STIL),$(ATPG_FILES)): $(ATPG_STIL)
+
+.PHONY: atpg atpg-patterns test-coverage-check check-patterns test-patterns-check
+
+atpg-patterns: $(ATPG_FILES)
+
+atpg: $(ATPG_FILES)
+	python3 scripts/check_coverage.py $(ATPG_DIR)/report.json
+
+test-coverage-check: $(ATPG_DIR)/report.json
+	python3 scripts/check_coverage.py --test $(ATPG_DIR)/report.json
+
+# Replay of the patterns on the netlist in the simulator, the chain test
+# first, and the replay's failing tests on faulty copies of the netlist and
+# broken copies of the patterns
+REPLAY_PATTERNS ?= all
+REPLAY_CHUNKS ?= 4
+
+check-patterns: $(ATPG_STIL)
+	$(CHECK_SCRIPT) scripts/check_patterns.tcl --level $(LEVEL) --patterns $(REPLAY_PATTERNS) \
+	  --chunks $(REPLAY_CHUNKS) --work $(VERIFY_DIR)/$(ATPG_NAME)_replay $(ATPG_STIL) $(REPLAY_NETLIST)
+
+test-patterns-check: $(ATPG_FILES)
+	$(CHECK_SCRIPT) tests/patterns/run.tcl --level $(LEVEL) $(ATPG_STIL) $(ATPG_DIR)/faults.tsv $(REPLAY_NETLIST)
 
 # Scan enable tree at ss on the routed layout and the sign-off parasitics,
 # against the time that the test protocol leaves between a change of

@@ -561,3 +561,95 @@ changed the plan.
      - the README's list of weaknesses; the wrapper's port assertions
        (``no_same_address``, ``u_wr_edges``, ``u_rd_edges``) in every bench
        run of the derivative (the twelve runs of ``signoff_m_2`` passed)
+
+Manufacturing test, release 1.6
+-------------------------------
+
+The plan of release 1.6 (the capture mode, the test generator, the replay of
+its patterns and the test hand-off) was reviewed once, by reading, against
+the rest of the plan, the functional and shift constraints, the sign-off
+configurations, the integration notes on test, and the sign-off command's
+notes on scan, clock gates and crossings. No limit changed. Each finding
+below changed the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DT1
+     - A stuck-at fault on an input pin of an SRAM, or on the functional
+       side of a reset bypass mux that ``scan_mode`` blocks, has no
+       observation point in the capture frame. The solver proves that no
+       pattern exists and the fault was booked RE, outside the
+       denominator, so the coverage read high by half a point or more. The
+       RE sample, proved with the test-mode constants, would pass on these
+       faults too.
+     - major
+     - A fault is RE only when a second proof with the protocol lifted
+       (``scan_mode`` free, SRAM inputs observed, SRAM outputs free) finds
+       no pattern either, otherwise it is AU and counts as not detected.
+       TI covers only constants of the netlist. The equivalence proof of
+       the RE sample holds only ``scan_en`` at 0 and compares the macros at
+       their pins.
+     - AU and RE counted apart in every ``runs/atpg_*.rst``; ``make
+       prove-redundant`` (10 RE faults a level) in every ``make signoff``,
+       and ``make test-redundant-proof``, which must find 3 DT faults
+       different
+   * - DT2
+     - A scan enable stuck at 1 (SCE of a scan cell or clock gate, or a
+       ``scan_en`` buffer output) shifts as the good chip does, because
+       ``scan_en`` is 1 through the chain test, and the frame observed only
+       the D pins. About 5,300 faults were left undetected. Booked DI by
+       rule, the DI replay sample would fail in the captures, not in the
+       chain test, and pass the check for the wrong reason.
+     - major
+     - ``scan_en`` is an input of the capture frame, held at 0, and each
+       scan cell's mux and each clock gate's SCE pin are modeled, so these
+       faults are targeted as DT. DI holds only faults that the chain test
+       simulation fails, and the DI replay sample is judged on the chain
+       test alone.
+     - the DT count on SCE pins in each ``runs/atpg_*.rst``; ``make
+       test-patterns-check``, whose 20 DT copies must fail in the captures
+       and whose 5 DI copies must fail in the chain test
+   * - DT3
+     - The capture constraints bounded the crossings by one clk_det period,
+       which is 40 ns in that mode, while every configuration holds the
+       longest set_max_delay to 13.157 ns (11.904 ns at 84 MHz), so the
+       sdc check would fail in capture on all seven levels.
+     - major
+     - The capture crossings are bounded by the level's functional period
+       ``DET_PERIOD``, which the released layouts meet in ``func`` and
+       which lies well inside the protocol's 40 ns. The setting stays.
+     - the sdc and constrained checks in the capture mode of each level's
+       sign-off (runs ``capture_*`` on release 1.5's layouts, and every
+       ``make signoff``)
+   * - DT4
+     - A capture hold or removal fix with new buffers in ``gimlet_vd``
+       rebuilds ``gimlet_vd_eco1`` on the changed base, and the ECO level's
+       frozen table and GDS comparison still pass, although its cells no
+       longer match the base masks that the metal-only ECO reuses. The same
+       holds for ``gimlet_vd_84`` and ``gimlet_vd_c``.
+     - major
+     - A capture fix on a base with an ECO level is a change of the
+       protocol and its constraints with a written reason, or a metal-only
+       change with spares. The seven final DEFs are compared with release
+       1.5's recorded digests.
+     - capture passed on release 1.5's layouts unchanged (runs
+       ``capture_*``), so no layout changed; the release run's comparison
+       of the seven final DEFs with release 1.5's digests
+   * - DT5
+     - ``capture_reset`` pulsed both resets together, which hides faults in
+       logic that combines the two resets, and a fixed load of 629 periods
+       does not fit ``gimlet_vd_m``, whose chains are shorter.
+     - minor
+     - Each reset is pulsed or held by the pattern, and the load takes as
+       many periods as the level's longest chain.
+     - the generator's ``capture_reset`` patterns (reset 01, 10 or 00); the
+       replay's protocol check, which refuses a load of any other length
+       than the chain table's longest chain (612 periods on
+       ``gimlet_vd_m``)

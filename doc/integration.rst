@@ -180,6 +180,40 @@ latch where a chain passes from clk_sys flops to clk_det flops. While
 in the same cycle. ``make check-scan-shift`` shifts patterns through all
 eight chains of the routed netlist.
 
+Each level comes with stuck-at patterns for the SoC's scan tester. ``make
+handoff`` copies them from the test generator's run (``make atpg``) into the
+hand-off folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``LEVEL.stil``
+     - the patterns in STIL (IEEE 1450): signals and groups, the 40 ns
+       waveform table, the eight chains with their cells, the procedures
+       ``load_unload``, ``capture_det``, ``capture_sys`` and
+       ``capture_reset``, the chain test and every pattern
+   * - ``LEVEL_scan_chains.csv``
+     - one row per scan cell: chain, position from ``scan_in``, instance,
+       clock, edge and the lockup latch in front of the cell
+
+The protocol is given in the specification's section Manufacturing test.
+The tester drives both clock ports with 40 ns periods, forces every input 5
+ns into a vector, compares every output at 15 ns and raises a pulsed clock at
+20 ns. Every capture pulses one clock, or pulses one or both resets with the
+clocks low, so no pattern depends on how a crossing resolves. Each load takes
+as many shift vectors as the level's longest chain (629 flops, 612 on
+``gimlet_vd_m``). An X in a pattern marks a bit that depends on an SRAM or
+lies past the end of a shorter chain, and a vector that names no compare for
+an output masks it. The SRAMs themselves are not tested by these patterns,
+because the block has no memory BIST, and there are no at-speed patterns.
+
+``constraints/capture.sdc`` times the capture procedures on the tester's
+timing and is part of every level's sign-off. The hand-off constraints cover
+the functional and the shift mode only, so time capture in the SoC from the
+block's own file.
+
 Speed grade gimlet_vd_84
 ------------------------
 
