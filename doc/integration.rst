@@ -209,6 +209,65 @@ lies past the end of a shorter chain, and a vector that names no compare for
 an output masks it. The SRAMs themselves are not tested by these patterns,
 because the block has no memory BIST, and there are no at-speed patterns.
 
+
+The coverage of each level's patterns, on its uncollapsed faults, from the
+generator's run named in the table (``runs/atpg_*.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Test coverage
+     - Fault coverage
+     - Patterns
+     - Test time
+   * - ``gimlet_vd``
+     - ``atpg_1``
+     - 97.42 %
+     - 93.42 %
+     - 2,108
+     - 53.3 ms
+   * - ``gimlet_vd_84``
+     - ``atpg_84_1``
+     - 97.34 %
+     - 93.35 %
+     - 2,046
+     - 51.8 ms
+   * - ``gimlet_vd_c``
+     - ``atpg_c_1``
+     - 97.25 %
+     - 94.42 %
+     - 2,277
+     - 57.6 ms
+   * - ``gimlet_vd_m``
+     - ``atpg_m_1``
+     - 97.98 %
+     - 94.30 %
+     - 2,213
+     - 54.5 ms
+   * - ``gimlet_vd_eco1``
+     - ``atpg_eco1_1``
+     - 97.42 %
+     - 93.43 %
+     - 2,205
+     - 55.8 ms
+   * - ``gimlet_vd_84_eco1``
+     - ``atpg_84_eco1_1``
+     - 97.34 %
+     - 93.36 %
+     - 2,137
+     - 54.1 ms
+   * - ``gimlet_vd_c_eco1``
+     - ``atpg_c_eco1_1``
+     - 97.25 %
+     - 94.43 %
+     - 2,288
+     - 57.9 ms
+
+Every level misses the specification's target of 98.0 % test coverage,
+because the patterns cannot reach the faults at the SRAMs (see the README).
+
 ``constraints/capture.sdc`` times the capture procedures on the tester's
 timing and is part of every level's sign-off. The hand-off constraints cover
 the functional and the shift mode only, so time capture in the SoC from the

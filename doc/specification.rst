@@ -1539,3 +1539,56 @@ value through ``load_unload``.
 Each level's pattern file starts with a chain test of two loads. The first
 loads 0011 repeated, and the second unloads it while it loads the first
 pattern. Test time is the number of vectors times 40 ns.
+
+Faults and coverage
+~~~~~~~~~~~~~~~~~~~
+
+The fault list holds stuck-at 0 and 1 on every pin of every logic cell of
+the final netlist, spare cells included, and on every port bit. Fill, tap,
+decap and antenna diode cells have no logic pins. Faults are collapsed by
+equivalence within each cell, and both counts are reported. Every fault ends
+in one class:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Meaning
+     - In test coverage
+   * - DT
+     - detected by a capture pattern
+     - detected
+   * - DI
+     - detected by the chain test, shown by simulating the chain test with
+       the fault
+     - detected
+   * - UU
+     - unused: spare outputs and outputs that drive nothing
+     - left out
+   * - TI
+     - tied in the netlist to the stuck value
+     - left out
+   * - RE
+     - no pattern detects it, even with the protocol lifted (``scan_mode``
+       free, SRAM inputs observed, SRAM outputs free)
+     - left out
+   * - AU
+     - no pattern under the protocol, but one with the protocol lifted
+     - not detected
+   * - AB
+     - the solver stopped at its limit
+     - not detected
+
+Test coverage is (DT + DI) / (all - UU - TI - RE), and fault coverage is
+(DT + DI) / all, both counted on the uncollapsed faults. The target is a
+test coverage of at least 98.0 % on each level. ``scan_en`` is an input of
+the capture frame, held at 0, and every scan cell's mux and every clock
+gate's test enable are modeled, so that a scan enable stuck at 1 is a
+target of the captures. Every SRAM output is unknown in the capture frame,
+and no SRAM input is observed.
+
+The patterns of release 1.6 miss the target on every level, by 0.02 to 0.75
+points (runs ``atpg_1`` to ``atpg_c_eco1_1``, listed in the README). About 2
+to 2.7 points are AU faults at the SRAMs: the SRAM pins, the buffers whose
+only path leads to an SRAM input, and the registers that capture SRAM read
+data.

@@ -745,6 +745,11 @@ the bases' re-sign-off), ``eco1_0.rst`` (ECO 1 on each base),
 ``eco1_1.rst`` (ECO 1 with the driver's copy in the spare group),
 ``eco1_cases.rst`` (the ECO 1 cases on the base and patched RTL),
 ``signoff_m_2.rst`` (the memory derivative's sign-off),
+``atpg_1.rst``, ``atpg_84_1.rst``, ``atpg_c_1.rst``, ``atpg_m_1.rst``,
+``atpg_eco1_1.rst``, ``atpg_84_eco1_1.rst`` and ``atpg_c_eco1_1.rst`` (the
+test generator's run on each level's final netlist, written by
+``scripts/atpg_record.py``), ``capture_0.rst`` (the capture mode's timing on
+release 1.5's layouts),
 ``limiting_paths.rst``, ``power_0.rst`` (where release 1.1's power went),
 ``cts_power.rst`` (clock tree and repair cells for power) and
 ``trial_synthesis.rst``.

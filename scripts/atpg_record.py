@@ -3,6 +3,7 @@
 import argparse
 import csv
 import json
+import os
 import sys
 
 CLASSES = ("DT", "DI", "UU", "TI", "RE", "AU", "AB")
@@ -48,7 +49,7 @@ def main():
     lines += [title, "=" * len(title), ""]
     lines += [
         f"Run ``{args.run}`` is ``{args.command}`` at commit {args.commit}, on the final",
-        f"netlist ``{report['netlist']}`` (sha256 {report['netlist_sha256'][:16]}), with seed",
+        f"netlist ``{os.path.relpath(report['netlist'])}`` (sha256 {report['netlist_sha256'][:16]}), with seed",
         f"{report['seed']} and {report['threads']} threads. It took {report['run_time_s']:.0f} s.",
         "",
     ]

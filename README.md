@@ -39,6 +39,41 @@ free spare groups and ECO 1's spares and nets, drawn by
 `scripts/eco_picture.py`, and `doc/layout.png`, `doc/layout_84.png` and
 `doc/layout_c.png` the release 1.2 and 1.3 layouts of the other bases.
 
+## Release 1.6 in progress: manufacturing test
+
+Release 1.6 adds manufacturing test to all seven levels (specification
+section "Manufacturing test"): a timed `capture` mode in every sign-off
+configuration (`constraints/capture.sdc`), stuck-at patterns from the
+project's own test generator (`atpg/`), their replay on each routed netlist
+in the simulator, and the test hand-off (`LEVEL.stil` and
+`LEVEL_scan_chains.csv` from `make handoff`). No RTL, floorplan or layout
+changed, so every final DEF is still release 1.5's. Release 1.6 has not
+been made yet: the fresh-clone `make signoff` with the new own checks and
+`signoff run --release` are still to run.
+
+- Capture timing: on release 1.5's seven layouts, sign-off's timing,
+  crossings, sdc, constrained, exceptions, clocks and electrical checks pass
+  in all three modes at every corner (runs `capture_LEVEL`, `signoff run
+  --only`). The worst capture setup is +1.700 ns at ss (`gimlet_vd_84`, a
+  crossing bounded by `DET_PERIOD`), the worst hold +0.094 ns at ff
+  (`gimlet_vd_c`), the worst recovery +5.375 ns at ss (`rst_det_n`), and
+  the worst removal +19.43 ns. The `scan_en` tree takes at most 10.636 ns
+  at ss (`gimlet_vd_c`) against the 55 ns that the protocol leaves (`make
+  check-scan-enable`).
+- Patterns: runs `atpg_1`, `atpg_84_1`, `atpg_c_1`, `atpg_m_1`,
+  `atpg_eco1_1`, `atpg_84_eco1_1` and `atpg_c_eco1_1` (`runs/atpg_*.rst`).
+  Every pattern of every level replays without a mismatch on its routed
+  netlist, and `make test-patterns-check` refuses every broken copy.
+- Test coverage is under the 98.0 % target on all seven levels (97.25 to
+  97.98 %), so `atpg` is an open own check in `own_pending.tsv`. The limit
+  is the SRAMs, as "Closed and open" explains.
+- `make check-patterns` and `make prove-redundant` pass on all seven levels
+  in the working build of release 1.5's layouts, and `make
+  test-patterns-check` and `make test-redundant-proof` on `gimlet_vd`'s
+  routed netlist. `.ci/run` passed on a fresh clone of 180a22d in 1,214 s,
+  with the generator, a 20-pattern replay and the replay's failing tests on
+  the placed netlist of `gimlet_vd`.
+
 ## Release 1.5
 
 Release 1.5 is commit 488a9e6. It adds the memory derivative `gimlet_vd_m`
@@ -289,6 +324,28 @@ Figures on SRAM paths, power and IR drop rest on the SRAMs' typical-only
 models and are estimates. The insertion delays are sign-off's clock
 arrival figures.
 
+Manufacturing test (release 1.6 in progress). Each level's patterns come
+from its run `atpg_N` on release 1.5's final netlist (`make atpg`, seed 1, 4
+threads, `runs/atpg_*.rst`), the capture timing from the run `capture_LEVEL`
+of sign-off's timing group on release 1.5's layout, and the `scan_en` tree
+from `make check-scan-enable` on that run's parasitics. Coverage is on the
+uncollapsed faults. The target is a test coverage of at least 98.0 %.
+
+| Level | Run | Test coverage | Fault coverage | Faults (collapsed) | AU, RE, AB | Patterns | Test time | Capture setup, ss / hold | `scan_en` tree, ss |
+|---|---|---|---|---|---|---|---|---|---|
+| `gimlet_vd` | `atpg_1` | 97.42 % (97.77 % collapsed) | 93.42 % | 248,516 (210,279) | 6,139, 113, 6 | 2,108 | 53.3 ms (1,333,535 vectors) | +2.337 / +0.133 ns (`capture_gimlet_vd`) | 10.325 ns of 55 |
+| `gimlet_vd_84` | `atpg_84_1` | 97.34 % (97.72 % collapsed) | 93.35 % | 252,472 (212,948) | 6,437, 101, 6 | 2,046 | 51.8 ms (1,294,350 vectors) | +1.700 / +0.120 ns (`capture_gimlet_vd_84`) | 6.015 ns of 55 |
+| `gimlet_vd_c` | `atpg_c_1` | 97.25 % (97.66 % collapsed) | 94.42 % | 250,092 (210,371) | 6,673, 117, 8 | 2,277 | 57.6 ms (1,440,339 vectors) | +2.089 / +0.094 ns (`capture_gimlet_vd_c`) | 10.636 ns of 55 |
+| `gimlet_vd_m` | `atpg_m_1` | 97.98 % (98.32 % collapsed) | 94.30 % | 243,278 (206,283) | 4,707, 104, 13 | 2,213 | 54.5 ms (1,362,238 vectors) | +2.381 / +0.124 ns (`capture_gimlet_vd_m`) | 5.887 ns of 55 |
+| `gimlet_vd_eco1` | `atpg_eco1_1` | 97.42 % (97.77 % collapsed) | 93.43 % | 248,516 (210,279) | 6,139, 114, 5 | 2,205 | 55.8 ms (1,394,839 vectors) | +2.337 / +0.133 ns (`capture_gimlet_vd_eco1`) | 10.325 ns of 55 |
+| `gimlet_vd_84_eco1` | `atpg_84_eco1_1` | 97.34 % (97.72 % collapsed) | 93.36 % | 252,472 (212,948) | 6,437, 102, 5 | 2,137 | 54.1 ms (1,351,862 vectors) | +1.700 / +0.119 ns (`capture_gimlet_vd_84_eco1`) | 6.015 ns of 55 |
+| `gimlet_vd_c_eco1` | `atpg_c_eco1_1` | 97.25 % (97.67 % collapsed) | 94.43 % | 250,092 (210,371) | 6,673, 118, 2 | 2,288 | 57.9 ms (1,447,291 vectors) | +2.089 / +0.094 ns (`capture_gimlet_vd_c_eco1`) | 10.636 ns of 55 |
+
+Test time is the vector count times 40 ns, with the chain test. Every
+pattern of every level replays without a mismatch on its routed netlist
+(`make check-patterns`), and 10 drawn RE faults of each level prove
+equivalent (`make prove-redundant`).
+
 ## Closed and open
 
 Closed: every sign-off check and every target of the four bases with their
@@ -308,9 +365,64 @@ view and constraint check, the limiting paths and the IHP timing, and for
 `gimlet_vd_m` its streams against `gimlet_vd_eco1`'s on its RTL and routed
 netlist. The survivor map proof and its failing test run in `make ci`.
 
-Open: nothing. No limit was found to misstate the requirements.
+Open:
+
+- Release 1.6 is not made yet. Its code, the capture mode, the patterns of
+  all seven levels and their replay are in place (section "Release 1.6 in
+  progress"), but the fresh-clone `make signoff` with the new own checks,
+  the comparison of its DEFs and patterns with release 1.5's and the
+  `atpg_N` runs, and `signoff run --release` have not run.
+- Test coverage is under the 98.0 % target on all seven levels, from 97.25 %
+  (`gimlet_vd_c`) to 97.98 % (`gimlet_vd_m`), listed in `own_pending.tsv`.
+  Three attempts were made. Better generation (random patterns to
+  saturation, then the solver on every open fault with a larger conflict
+  budget) took the aborted faults of `gimlet_vd` from 152 to 6. A look at
+  the undetected groups found them all at the SRAMs: about 3,000 AU faults
+  on router buffers and inverters whose only path ends at SRAM input pins
+  (`rebuffer*`, `load_slew*`), about 1,200 on the SRAM pins and about 1,100
+  on the registers that capture SRAM read data. The protocol observes no
+  SRAM input and takes every SRAM output as unknown, so no capture pattern
+  reaches them. Checking the classes against the replay and the equivalence
+  checker (design review DT1) then moved about 680 faults from RE to AU,
+  which is where the figures stand now. The plan's half point for the SRAM
+  pins counted the macro pins alone, not the buffers in front of them. A
+  test point would raise the figure, and is proposed for a later release,
+  not made here: in scan mode, each SRAM wrapper would route the macro's
+  data and address inputs through an XOR tree into a scan register and
+  drive the read data from a scan register, which would observe about
+  4,000 of these faults and control the capture registers.
+- No limit was found to misstate the requirements.
 
 Known weaknesses, found by reasoning or by a probe and left as they are:
+
+- The stuck-at patterns do not test the SRAMs themselves, since the block
+  has no memory BIST, and there are no at-speed (transition) patterns,
+  since the tester clock is 25 MHz.
+- The AU faults of every level (4,707 to 6,673) are the SRAM groups of
+  "Open" and the functional side of the reset bypass, which `scan_mode`
+  blocks. A capture detection of a fault that leaves unknown strobes in the
+  chain test is booked AB, not DT.
+- About 14,000 DI faults a level fail the chain test only through unknown
+  strobes: a clock or enable fault leaves a cell that is never loaded. The
+  generator counts one as DI when the chain test fails with every state
+  element starting at 0 and again at 1, since the strobes then follow the
+  dead cell nearest `scan_out`. For several dead cells with mixed constants
+  this is argued, not proved; the replay's DI copies fail on all of them.
+- The pattern count is 2,046 to 2,288 a level, against the plan's 1,500, so
+  a level takes 52 to 58 ms of test time. The solver merges test cubes
+  greedily in groups and no pattern is dropped after generation.
+- The equivalence proof of the RE sample holds `scan_en` at 0 as designed,
+  so it cannot see a fault that acts only during shift. The generator books
+  those AU when the chain test leaves unknown strobes, and counts any change
+  to an unknown as a difference in its lifted proof.
+- The capture constraints start the crossing bounds at each domain's
+  register clock pins rather than at the clocks, because the detector reset
+  and the scan ports, timed against the tester's edges, also reach
+  registers of the other domain. The scan data pins are timed in capture,
+  since the timer does not turn them off with `scan_en` low.
+- The hand-off constraints cover `func` and `shift`. Capture is timed from
+  `constraints/capture.sdc`, which uses the sign-off command's
+  `at_mean_arrival`.
 
 - `gimlet_vd_m` writes one row and reads another of the same 32 x 512 macro
   in one cycle (design review MD6). The kit's views are typical-only and
@@ -445,7 +557,7 @@ Verilator, SymbiYosys with Yosys's slang frontend, Python 3 and the
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: function sign-off of `gimlet_vd` (lock, design, bench, mutants, coverage), of `gimlet_vd_84`, of the patched `gimlet_vd_eco1` and of `gimlet_vd_m` (lock, design, bench), the survivor map proof and its failing test, the SRAM edge assertion test on `gimlet_vd` and `gimlet_vd_m`, the derivative's stream comparison with `gimlet_vd_eco1` and its failing test, then for each of the four bases synthesis, floorplan and placement with their checks and the spare check, early sign-off of the placed layout and equivalence of the placed netlist, the floorplan check's failing test for `gimlet_vd`, `gimlet_vd_c` and `gimlet_vd_m`, and the spare check's for `gimlet_vd` and `gimlet_vd_m` |
+| `make ci` | the landing checks: the test generator's tests, function sign-off of `gimlet_vd` (lock, design, bench, mutants, coverage), of `gimlet_vd_84`, of the patched `gimlet_vd_eco1` and of `gimlet_vd_m` (lock, design, bench), the survivor map proof and its failing test, the SRAM edge assertion test on `gimlet_vd` and `gimlet_vd_m`, the derivative's stream comparison with `gimlet_vd_eco1` and its failing test, then for each of the four bases synthesis, floorplan and placement with their checks and the spare check, early sign-off of the placed layout and equivalence of the placed netlist, the floorplan check's failing test for `gimlet_vd`, `gimlet_vd_c` and `gimlet_vd_m`, and the spare check's for `gimlet_vd` and `gimlet_vd_m`, and the generator on `gimlet_vd`'s placed netlist with a replay of its first 20 patterns and `make test-patterns-check` |
 | `make bench` | the testbench on the RTL, through `signoff` |
 | `make synth`, `make synth-ihp` | sky130 and IHP netlists |
 | `make floorplan place cts route finish` | the layout stages, each saved in `build/flow` |
@@ -461,7 +573,7 @@ Verilator, SymbiYosys with Yosys's slang frontend, Python 3 and the
 | `make power-breakdown SIGNOFF_RUN=...` | the power of a sign-off run folder by group, unit, SRAM port, clock, repair cell and register gating (`runs/power_0.rst`) |
 | `make prove-sram-edges`, `make test-sram-edges-proof` | the proof that each port clock of the sky130 SRAM wrapper has an edge exactly in every enabled cycle and the one after (SymbiYosys), with every other macro pin equal to release 1.1's wrapper, and both proofs failing on broken inputs |
 | `make equivalence-release` | the synthesized netlist against release 1.1's RTL with release 1.2's SRAM wrapper, each clock gate taken as an enable (`make equivalence-release-whole` shows why release 1.1's wrapper cannot be used: the macro clock pins differ) |
-| `make signoff` | rebuilds all seven levels from clean build folders, the four grades side by side and each ECO level after its base, with at most three sign-off commands at once, and runs the whole sign-off and the own checks of each; each grade's log is `build/signoff/grade_GRADE.log` |
+| `make signoff` | rebuilds all seven levels from clean build folders, the four grades side by side and each ECO level after its base, with at most three sign-off commands at once, and runs the whole sign-off and the own checks of each, the `scan_en` tree, the generator, the replay and the RE proofs included; an own check listed in `own_pending.tsv` that fails is reported as OPEN; each grade's log is `build/signoff/grade_GRADE.log` |
 | `GRADE=84`, `GRADE=c` | on any target above, works on `gimlet_vd_84` in `build/84` or on the compact derivative `gimlet_vd_c` in `build/c` instead of `gimlet_vd` in `build` |
 | `ECO=eco1` | on any target from `route` on, works on the grade's ECO 1 level in `build/eco1`, `build/84/eco1` or `build/c/eco1`: `make eco-source ECO=eco1` patches a copy of the RTL and design files with `eco/eco1/*.patch`, and `make ECO=eco1 route` runs `flow/eco1.tcl` on the base's routed database |
 | `make check-spares`, `make test-spare-check` | the spare check on the placed and routed layout (group count against the placement's record, every free spare input tied, the farthest logic cell's distance), and the check failing on a copy with one group deleted and on one with a spare input lifted |
@@ -474,6 +586,10 @@ Verilator, SymbiYosys with Yosys's slang frontend, Python 3 and the
 | `make GRADE=m check-m-streams`, `check-m-streams-netlist`, `test-m-streams-check` | the derivative's ports against `gimlet_vd_eco1`'s, cycle for cycle on every bench run, on its RTL and on a netlist, and the check failing on broken copies |
 | `make prove-survivor-map`, `make test-survivor-map-proof` | the survivor map proof of the memory derivative (SymbiYosys), and its failure on a copy with one macro's read half bit inverted |
 | `make GRADE=m memory-pins MEMORY_DEF=... MEMORY_RUN=...` | writes `flow/pins_m.csv`, the derivative's pin list, from its first accepted routed layout (`place_m_2`) |
+| `make atpg` | the test generator (`atpg/`) on the level's final netlist: `LEVEL.stil`, `LEVEL_scan_chains.csv`, `faults.tsv` and `report.json` in `build/atpg`, then the test coverage against the 98.0 % target (`scripts/check_coverage.py`; `make test-coverage-check` shows it failing); `make test-atpg` runs the generator's tests on its small netlist |
+| `make check-patterns`, `make test-patterns-check` | the replay of every pattern on the level's routed netlist in the simulator, the chain test first, and the replay failing on 20 DT and 5 DI faulty netlist copies, an inverted strobe and a capture that pulses both clocks |
+| `make prove-redundant`, `make test-redundant-proof` | 10 drawn RE faults proved equivalent by the equivalence checker with `scan_en` held at 0, and 3 DT faults that it must find different |
+| `make check-scan-enable` | the `scan_en` tree's delay at ss on the routed layout and the sign-off parasitics, against the 55 ns that the test protocol leaves; `make test-scan-enable-check` shows it failing |
 | `python3 model/generate_cases.py` | regenerates the bench cases from the reference model |
 
 The test command is `make ci`, which `.ci/run` calls. All three levels read
