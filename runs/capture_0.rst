@@ -110,3 +110,20 @@ The 16 SRAM port clock gates (12 on ``gimlet_vd_m``) tie their test enable
 low so that shift never clocks an SRAM, and are counted apart. The
 ``scan_en`` net is a chain of about 19 repair buffers rather than a tree,
 which is why two levels are near 10 ns.
+
+Whole sign-off with the capture mode
+------------------------------------
+
+At commit ee78b0b, in the working build whose layouts are release 1.5's,
+the whole sign-off ran on ``gimlet_vd`` (``full16_gimlet_vd``) and
+``gimlet_vd_m`` (``full16_gimlet_vd_m``). Every check passed but
+``record``, which fails only on the figures that the new mode changes::
+
+    FAIL  record       13 of 16 items passed, 0 s
+            fail excepted_endpoints: 852, recorded as 436 (within 0.02)
+            fail exceptions: 18, recorded as 12 (within 0.02)
+            fail timed_endpoints: 35685, recorded as 23165 (within 463)
+    SIGNOFF FAIL gimlet_vd (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+``gimlet_vd_m`` reads the same, with 34,549 timed endpoints against 22,409
+recorded. The recording run of the release writes the new figures.

@@ -70,7 +70,10 @@ been made yet: the fresh-clone `make signoff` with the new own checks and
 - `make check-patterns` and `make prove-redundant` pass on all seven levels
   in the working build of release 1.5's layouts, and `make
   test-patterns-check` and `make test-redundant-proof` on `gimlet_vd`'s
-  routed netlist. `.ci/run` passed on a fresh clone of 180a22d in 1,214 s,
+  routed netlist. A whole sign-off of `gimlet_vd` and `gimlet_vd_m` with the
+  capture mode passes every check but `record`, whose recorded figures
+  (timed endpoints, exceptions) predate the mode (`runs/capture_0.rst`), so
+  the release run must record. `.ci/run` passed on a fresh clone of 180a22d in 1,214 s,
   with the generator, a 20-pattern replay and the replay's failing tests on
   the placed netlist of `gimlet_vd`.
 
