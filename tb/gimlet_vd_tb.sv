@@ -12,6 +12,7 @@ module gimlet_vd_tb;
   localparam int PROGRESS_CYCLES = 10000;
   localparam int MESSAGE_LIMIT = 20;
   localparam int READY_RISE_CYCLES = 16;
+  localparam int DET_RESET_READY_EDGES = 4;
 
   // Inputs change this long after an edge and outputs are read this long
   // before one, so that a netlist without delays sees no race at the edge.
@@ -131,6 +132,16 @@ module gimlet_vd_tb;
 
   function automatic bit either_reset();
     return rst_det_n !== 1'b1 || rst_sys_n !== 1'b1;
+  endfunction
+
+  // A reset of clk_det alone reaches stream_ready through a clk_sys
+  // synchronizer, so words may still be taken at the first
+  // DET_RESET_READY_EDGES clk_sys edges after rst_det_n falls: two stages,
+  // one edge more where the first resolves late, and the register.
+  int det_low_edges = 0;
+
+  function automatic bit stream_held();
+    return rst_sys_n !== 1'b1 || (rst_det_n !== 1'b1 && det_low_edges >= DET_RESET_READY_EDGES);
   endfunction
 
   // Read the case
@@ -400,13 +411,13 @@ module gimlet_vd_tb;
       if (sys_armed) begin
         if (ready_before_edge !== 1'b0 && ready_before_edge !== 1'b1)
           fail($sformatf("clk_sys cycle %0d: stream_ready is %b", sys_cycles, ready_before_edge));
-        if (ready_before_edge !== 1'b0 && either_reset())
+        if (ready_before_edge !== 1'b0 && stream_held())
           fail($sformatf("clk_sys cycle %0d: stream_ready high while a reset is held", sys_cycles));
         if (ready_before_edge !== ready_after_edge && reset_changes == resets_after_edge)
           fail($sformatf("clk_sys cycle %0d: stream_ready changed from %b to %b within the cycle",
                          sys_cycles, ready_after_edge, ready_before_edge));
         if (packet_left > 0 && ready_last_sample === 1'b1 && ready_before_edge !== 1'b1 &&
-            reset_changes == resets_last_sample)
+            reset_changes == resets_last_sample && !either_reset())
           fail($sformatf("clk_sys cycle %0d: stream_ready fell with %0d words of a packet to come",
                          sys_cycles, packet_left));
         if (edges_since_release >= 0 && ready_before_edge === 1'b1)
@@ -425,7 +436,7 @@ module gimlet_vd_tb;
       // Take a word at the edge and follow the packets
       @(posedge clk_sys);
       if (stream_valid === 1'b1 && ready_before_edge === 1'b1) begin
-        if (either_reset())
+        if (stream_held())
           fail($sformatf("clk_sys cycle %0d: stream word %0d taken while a reset is held", sys_cycles, words_taken));
         word = stream_data;
         if (packet_left > 0)
@@ -438,6 +449,10 @@ module gimlet_vd_tb;
       end
       if (rst_sys_n !== 1'b1)
         packet_left = 0;
+      if (rst_det_n === 1'b1)
+        det_low_edges = 0;
+      else
+        det_low_edges++;
       if (either_reset()) begin
         sys_armed = 1'b1;
         edges_since_release = 0;
@@ -450,7 +465,7 @@ module gimlet_vd_tb;
       #(DRIVE_DELAY_NS / 2.0);
       ready_after_edge = stream_ready;
       resets_after_edge = reset_changes;
-      if (sys_armed && ready_after_edge !== 1'b0 && either_reset())
+      if (sys_armed && ready_after_edge !== 1'b0 && stream_held())
         fail($sformatf("clk_sys cycle %0d: stream_ready high while a reset is held", sys_cycles));
       if (sys_armed)
         check_ready_rise(ready_after_edge, period);
