@@ -176,8 +176,8 @@ A sample pair is taken at each rising edge of ``clk_det`` at which
 ``sample_valid`` is high, once detection runs. After reset, detection starts
 at the first pair with both ``sample_valid`` and ``sample_start`` high; every
 pair before it is dropped. A gap (``sample_valid`` low) may last any number of
-cycles. A ``sample_start`` is taken only with ``sample_valid``, and only 256 or
-more pairs after the previous one taken. A closer one is ignored.
+cycles. A ``sample_start`` is taken only with ``sample_valid``, and only 256
+or more pairs after the previous one taken. A closer one is ignored.
 
 The decided pair of sample m appears in the cycle after the edge that ends
 step m + 1032 (:doc:`specification`, Pipeline), with ``decision_valid`` high
@@ -185,11 +185,12 @@ for that one cycle. The front end therefore sends 1032 padding pairs after the
 last data of a burst to see all of its decisions. ``decision_start`` is high
 on the pair of a sample that was taken with ``sample_start``.
 ``decision_no_neighbor`` is high on each pair whose step ran without neighbor
-data. After a reset of clk_sys in mid-segment, the first such pair is the one
-of the first sample taken from ``sample_a`` and ``sample_b`` at the second
-rising edge of ``clk_det`` after ``rst_sys_n`` falls, or at a later edge
-(:doc:`specification`, Segments); the pairs before it keep their neighbor.
-``decision_a``, ``decision_b``, ``decision_start`` and
+data. Padding pairs of a segment that has its neighbor have
+``decision_no_neighbor`` low. After a reset of clk_sys in mid-segment, the
+first such pair is the one of the first sample taken from ``sample_a`` and
+``sample_b`` at the second rising edge of ``clk_det`` after ``rst_sys_n``
+falls, or at a later edge (:doc:`specification`, Segments); the pairs before
+it keep their neighbor. ``decision_a``, ``decision_b``, ``decision_start`` and
 ``decision_no_neighbor`` hold their values while ``decision_valid`` is low.
 
 Training without the neighbor
@@ -301,7 +302,8 @@ by every packet.
      - 0
    * - 1
      - 26
-     - ``set_segment``: the segment number of word 5 applies
+     - ``set_segment``: the segment number of word 5 applies, within the
+       range that Neighbor banks gives
      - 0
    * - 1
      - 30:28
@@ -317,7 +319,9 @@ by every packet.
      - 0, 0, 0
    * - 4
      - 19:0
-     - ``segment_length``, data samples per segment
+     - ``segment_length``, data samples per segment. A segment with its
+       neighbor must have ``segment_length`` + o <= 1,048,576 (pages 0 to
+       63)
      - 1048575
    * - 5
      - 11:0
@@ -338,27 +342,34 @@ decides: the configuration is dropped if clk_det has seen the link drop in the
 cycle that this edge ends or earlier, and it takes effect if the drop is seen
 later (:doc:`specification`, Configuration).
 
-Arrival in clk_det follows the last word of the packet by a synchronizer delay
-that differs by a cycle between netlists. Outside a window of 4 clk_det cycles
-on either side of the 32-cycle lead time the outcome is fixed. Inside it, the
-configuration takes effect either at that ``sample_start`` or at the next one.
+A configuration arrives in clk_det 2 to 3 clk_det cycles after the
+``clk_sys`` edge that takes its last word. This is the delay of a two-stage
+synchronizer, and it differs by a cycle between netlists. The earliest
+``sample_start`` that the configuration takes effect at is therefore taken 34
+or 35 clk_det cycles after that edge. Outside a window of 4 clk_det cycles on
+either side of this lead the outcome is fixed. Inside it, the configuration
+takes effect either at that ``sample_start`` or at the next one.
 
 Neighbor banks
 --------------
 
 The two neighbor banks are filled on clk_sys and handed to clk_det with their
 tag (segment, page, offset). clk_det frees a bank when the page is older than
-the page it needs next, when the next page of the segment takes over, when
-the next segment starts, or on a reset of either domain. A freed bank can be
-written again by clk_sys after a return trip through the synchronizers. A
-page is written only into a free bank, so clk_det never reads a word while
-clk_sys writes it.
+the page it needs next, when the next page of the segment takes over, when the
+next segment starts, when the segment loses its neighbor at a page boundary,
+or on a reset of either domain. A freed bank can be written again by clk_sys
+after a return trip through the synchronizers. A header that waits for a bank
+is taken 3.8 to 4.7 clk_sys cycles after the start of the clk_det cycle in
+which the bank is freed. A page is written only into a free bank, so clk_det
+never reads a word while clk_sys writes it.
 
-A page is used at its first step only if it has been ready for 32 clk_det
-cycles (:doc:`specification`, Neighbor pages). Inside a window of 4 clk_det
-cycles on either side of that lead time, the outcome is either that the page
-is used, or that the segment runs without its neighbor from that step to its
-end.
+A page that is the page needed next is ready 6 to 7 clk_det cycles after the
+``clk_sys`` edge that takes its last word, so the earliest step that can use
+it is in the clk_det cycle that starts 38 to 39 cycles after that edge. A page
+is used at its first step only if it has been ready for 32 clk_det cycles
+(:doc:`specification`, Neighbor pages). Inside a window of 4 clk_det cycles on
+either side of that lead time, the outcome is either that the page is used, or
+that the segment runs without its neighbor from that step to its end.
 
 .. list-table::
    :header-rows: 1
@@ -374,6 +385,14 @@ end.
    * - any page while the segment number is unknown and no pending
        configuration sets one
      - freed unread
+   * - two copies of one page
+     - either may be used; a page sent again must carry the same bits
+
+A configuration with ``set_segment`` must give a number 1 to 2047 segments
+ahead (modulo 4096) of every page already sent for a segment that has not
+started. Such a page is then older and is freed unread. A number behind such
+a page makes the page newer than the page needed next, so it holds its bank
+until its number comes up, up to 2047 segments later.
 
 While both banks are held, ``stream_ready`` stays low at the next packet
 header, configuration packets included.
@@ -416,12 +435,13 @@ corrupt those transfers.
        link returns transfers its last configuration again.
    * - ``rst_sys_n`` low alone
      - clk_sys logic returns to its reset state and ``stream_ready`` is low.
-       clk_det sees the link drop within 3 cycles: it drops both banks and any
-       pending configuration, marks the segment number unknown and sets
-       ``decision_no_neighbor`` for the rest of the segment, from the pair of
-       the first sample taken at the second ``clk_det`` edge after
-       ``rst_sys_n`` falls or later. Detection goes
-       on. The pass-through bus is not affected.
+       The next word taken is a packet header, so a packet cut by the reset is
+       lost. clk_det sees the link drop within 3 cycles: it drops both banks
+       and any pending configuration, marks the segment number unknown and
+       sets ``decision_no_neighbor`` for the rest of the segment, from the
+       pair of the first sample taken at the second ``clk_det`` edge after
+       ``rst_sys_n`` falls or later. Detection goes on. The pass-through bus
+       is not affected.
    * - both low
      - both domains return to their reset state; the pass-through bus is not
        affected

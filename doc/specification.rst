@@ -234,6 +234,8 @@ A pair trains the taps only when all of the following hold:
   of that ``sample_start`` leaves the reversal buffer. Pairs of the old
   channel are therefore never applied to the new taps.
 
+``adapt_enable`` and ``adapt_shift`` are those of the segment of sample m.
+
 The update of pair m is applied at the edge that ends step m + 1034. A
 configuration that loads taps replaces the accumulators at its edge, and
 any adaptation update due at the same edge is discarded.
@@ -432,8 +434,10 @@ P = k_rel + o, which is bit P mod 16384 of page P div 16384. The neighbor bits
 n(k-1) and n(k-2) come from the aligner's own history, so only n(k) is read.
 
 The block needs page p of segment S only when its first position lies inside
-the data, 16384 p <= segment_length - 1 + o. The page that the aligner needs
-next is:
+the data, 16384 p <= segment_length - 1 + o. A segment with its neighbor must
+have segment_length + o <= 1,048,576 (pages 0 to 63). A segment of length 0
+needs no page. Its page 0 is freed unread and its pairs have
+``decision_no_neighbor`` set. The page that the aligner needs next is:
 
 * page p+1 of the current segment S when it is needed and the segment still
   has its neighbor;
@@ -443,19 +447,22 @@ next is:
   segment, else none.
 
 When a bank is handed over from clk_sys, its tag (segment, page) is compared
-with the page needed next, with segment numbers compared modulo 4096. An older
+with the page needed next, with segment numbers compared modulo 4096. A page 1
+to 2047 segments ahead is newer, and one 2048 or more ahead is older. An older
 page is freed unread. The needed page is taken, and a newer page waits in its
-bank until it is needed or becomes older. A taken bank prefetches the three
-words from the page's first position on (for page 0, words o div 32 to
-o div 32 + 2) in any clk_det cycle, step or gap. The page is ready when all
-three are captured.
+bank until it is needed or becomes older. Every held page, taken or waiting,
+is compared again whenever the page needed next changes. A taken bank
+prefetches the three words from the page's first position on (for page 0,
+words o div 32 to o div 32 + 2) in any clk_det cycle, step or gap. The page is
+ready when all three are captured.
 
 A page is used at its first step only if it has been ready for at least 32
 clk_det cycles in the cycle of that step. For page 0 that step is the
-``sample_start``, and for page p > 0 it is the step that uses the last position
-of page p-1. Otherwise the segment runs without its neighbor from that step to
-its end: s_N is zero and ``decision_no_neighbor`` is set. The page in use is
-freed when the next page takes over or the next segment starts. Two banks
+``sample_start``, and for page p > 0 it is the step that uses the last
+position of page p-1. Otherwise the segment runs without its neighbor from
+that step to its end: s_N is zero and ``decision_no_neighbor`` is set. The
+page in use is freed when the next page takes over, when the next segment
+starts, or when the segment loses its neighbor at a page boundary. Two banks
 suffice because a segment uses one page at a time and the next page fills the
 other bank.
 
@@ -501,10 +508,12 @@ Clocks, resets and modes
      - port ``clk_sys``, buffer manager
 
 The slow corner is ss, 1.60 V, 100 C, and the fast corner ff, 1.95 V, -40 C.
-In mode ``func`` the clocks are asynchronous. Every crossing is bounded by
-set_max_delay -ignore_clock_latency with set_false_path -hold, and no clock
-groups are used. In mode ``shift`` both clock ports are driven from one test
-clock at 40 ns with the same waveform, and are timed together.
+In mode ``func`` the clocks are asynchronous. clk_sys may stop low in
+functional use while clk_det runs. Stream transfers and bank returns then wait
+for it, and detection goes on. Every crossing is bounded by set_max_delay
+-ignore_clock_latency with set_false_path -hold, and no clock groups are used.
+In mode ``shift`` both clock ports are driven from one test clock at 40 ns
+with the same waveform, and are timed together.
 
 The outputs must not depend on the cycle in which a crossing resolves, because
 the IHP and sky130 netlists resolve it differently. The configuration and page
