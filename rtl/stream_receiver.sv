@@ -152,8 +152,10 @@ module stream_receiver (
     );
   end
 
+  logic [29:0] shadow_word1_held;
+
   always_ff @(posedge shadow_clk[1]) begin
-    shadow_word1 <= {stream_data[30:28], stream_data[26:0]};
+    shadow_word1_held <= {stream_data[30:28], stream_data[26:0]};
   end
 
   always_ff @(posedge shadow_clk[2]) begin
@@ -171,6 +173,24 @@ module stream_receiver (
   always_ff @(posedge shadow_clk[5]) begin
     shadow_word5 <= stream_data[11:0];
   end
+
+  // Number the segments only from a header taken with the link up
+  // A link drop clears the flag, so that a configuration sent again, or
+  // one that a drop interrupted, leaves the segment number unknown. Its
+  // set_segment would restore a number that the segment count has passed.
+  logic shadow_numbered;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shadow_numbered <= 1'b0;
+    end else if (!link_up) begin
+      shadow_numbered <= 1'b0;
+    end else if (take_header && header_type == 4'd2) begin
+      shadow_numbered <= 1'b1;
+    end
+  end
+
+  assign shadow_word1 = {shadow_word1_held[29:27], shadow_word1_held[26] & shadow_numbered, shadow_word1_held[25:0]};
 
   // Send the configuration, and again after the link returns
   assign config_send = link_up & ~config_busy & (config_end | (config_due & (state == HEADER)));

@@ -116,7 +116,7 @@ reason = "in scan mode each reset port reaches the asynchronous resets of its re
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_stream_receiver.shadow_word*"]
+from = ["u_stream_receiver.shadow_numbered", "u_stream_receiver.shadow_word*"]
 to = ["u_detector_config.pend_word*"]
 reason = "configuration words held unchanged on clk_sys from the request until clk_det acknowledges; clk_det captures them only on the synchronized request"
 

@@ -159,6 +159,7 @@ module reset_x_tb;
     `PROBE(dut.u_stream_receiver.config_have)
     `PROBE(dut.u_stream_receiver.config_due)
     `PROBE(dut.u_stream_receiver.link_was_up)
+    `PROBE(dut.u_stream_receiver.shadow_numbered)
 
     // Input stage
     `PROBE(dut.u_input_stage.s0_valid)
