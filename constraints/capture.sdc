@@ -104,10 +104,11 @@ set_input_delay {*}$outside -min $force_min [get_ports rst_sys_n]
 # A capture pulses one clock only, so a path between the two domains is
 # launched at the last shift edge and captured at least one vector later.
 # The paths between the registers of the two domains keep the functional
-# bound of one clk_det period. The detector reset and the scan ports also
-# reach registers of the other domain, and like every port they are timed
-# against the tester's edges, which both clocks share, so the bounds start
-# at register clock pins. A two-port SRAM has a pin in each domain.
+# bound of one clk_det period. Each reset port reaches the registers of its
+# own domain only, and the scan ports reach both domains. Like every port
+# they are timed against the tester's edges, which both clocks share, so the
+# bounds start at register clock pins. A two-port SRAM has a pin in each
+# domain.
 proc domain_clock_pins {clock} {
   set pins {}
   foreach pin [all_registers -clock $clock -clock_pins] {

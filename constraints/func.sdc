@@ -88,8 +88,10 @@ set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 set crossing_bound $det_period
 
 # Resets
-# Both resets assert asynchronously and release through a synchronizer in
-# their own domain, so their paths are bounded as crossings.
+# Each reset port asserts asynchronously into the registers of its own domain
+# only and releases through that domain's synchronizer, so its paths are
+# bounded as crossings. The other domain sees the assertion through the
+# synchronizers of the link handshake.
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports {rst_det_n rst_sys_n}]
 # Reset release has no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_det_n rst_sys_n}]

@@ -83,7 +83,7 @@ proc buffer_input {inst} {
 }
 
 set block [ord::get_db_block]
-foreach synchronizer {u_reset_det u_reset_sys u_reset_stream} {
+foreach synchronizer {u_reset_det u_reset_sys} {
   # Find the synchronizer's output net
   set root ""
   foreach inst [$block getInsts] {

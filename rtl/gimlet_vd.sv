@@ -37,8 +37,6 @@ module gimlet_vd #(
   // Synchronize the resets
   logic det_rst_n;
   logic sys_rst_n;
-  logic stream_rst_async_n;
-  logic stream_rst_n;
 
   reset_sync u_reset_det (
     .clk         (clk_det),
@@ -52,18 +50,6 @@ module gimlet_vd #(
     .rst_async_n (rst_sys_n),
     .scan_mode   (scan_mode),
     .rst_n       (sys_rst_n)
-  );
-
-  // Hold stream_ready in reset while either port is low. Both ports are
-  // combined ahead of one clk_sys synchronizer, so the register has a single
-  // reset that is released on its own clock.
-  assign stream_rst_async_n = rst_det_n & rst_sys_n;
-
-  reset_sync u_reset_stream (
-    .clk         (clk_sys),
-    .rst_async_n (stream_rst_async_n),
-    .scan_mode   (scan_mode),
-    .rst_n       (stream_rst_n)
   );
 
   // Pass the bus through
@@ -96,7 +82,6 @@ module gimlet_vd #(
   stream_receiver u_stream_receiver (
     .clk           (clk_sys),
     .rst_n         (sys_rst_n),
-    .ready_rst_n   (stream_rst_n),
     .scan_en       (scan_en),
     .stream_valid  (stream_valid),
     .stream_data   (stream_data),

@@ -3,7 +3,6 @@
 module stream_receiver (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        ready_rst_n,
   input  logic        scan_en,
   input  logic        stream_valid,
   input  logic [31:0] stream_data,
@@ -225,8 +224,11 @@ module stream_receiver (
   assign link_return = link_up & ~link_was_up & config_have;
   assign between_ready = (|bank_open) & ~config_busy & ~config_due & ~config_end & ~link_return;
 
-  always_ff @(posedge clk or negedge ready_rst_n) begin
-    if (!ready_rst_n) begin
+  // Only the clk_sys reset clears ready at once. A reset of clk_det reaches
+  // it through link_up at a clk_sys edge, so that every register loaded by
+  // take sees the same ready at each edge.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       stream_ready <= 1'b0;
     end else begin
       stream_ready <= link_up & (in_packet_next | between_ready);

@@ -98,21 +98,21 @@ reason = "link handshake, bank handover and configuration request toggles, each 
 [[crossing]]
 scheme = "reset"
 from = ["rst_sys_n"]
-to = ["u_reset_stream.stage1", "u_reset_stream.stage2", "u_reset_sys.stage1", "u_reset_sys.stage2"]
-reason = "system reset port, asserted asynchronously and released through a synchronizer in clk_sys"
+to = ["u_reset_sys.stage1", "u_reset_sys.stage2"]
+reason = "system reset port, asserted asynchronously into the clk_sys registers only and released through their synchronizer. clk_det sees its assertion through the link handshake's synchronizers"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_det_n"]
-to = ["u_reset_det.stage1", "u_reset_det.stage2", "u_reset_stream.stage1", "u_reset_stream.stage2"]
-reason = "detector reset port, released through a synchronizer in clk_det, and through the stream synchronizer in clk_sys so that stream_ready is low while it is held"
+to = ["u_reset_det.stage1", "u_reset_det.stage2"]
+reason = "detector reset port, asserted asynchronously into the clk_det registers only and released through their synchronizer. clk_sys sees its assertion through the link handshake's synchronizers, so stream_ready falls at a clk_sys edge"
 
 # Scan mode bypasses the reset synchronizers
 [[crossing]]
 scheme = "other"
 from = ["rst_det_n", "rst_sys_n"]
 modes = ["capture"]
-reason = "in scan mode each reset port reaches the asynchronous resets of its registers directly, and rst_det_n also those of the stream in clk_sys. The tester changes a reset only while both clocks are low, at least one period before the next pulse, and the capture constraints time its release for recovery and removal"
+reason = "in scan mode each reset port reaches the asynchronous resets of its own domain's registers directly, and no register of the other domain. The tester changes a reset only while both clocks are low, at least one period before the next pulse, and the capture constraints time its release for recovery and removal"
 
 [[crossing]]
 scheme = "qualified"

@@ -32,7 +32,6 @@ module link_side (
   // Synchronize the resets
   logic det_rst_n;
   logic sys_rst_n;
-  logic stream_rst_n;
 
   reset_sync u_reset_det (
     .clk         (clk_det),
@@ -46,13 +45,6 @@ module link_side (
     .rst_async_n (rst_sys_n),
     .scan_mode   (scan_mode),
     .rst_n       (sys_rst_n)
-  );
-
-  reset_sync u_reset_stream (
-    .clk         (clk_sys),
-    .rst_async_n (rst_det_n & rst_sys_n),
-    .scan_mode   (scan_mode),
-    .rst_n       (stream_rst_n)
   );
 
   // Receive the buffer stream
@@ -76,7 +68,6 @@ module link_side (
   stream_receiver u_stream_receiver (
     .clk          (clk_sys),
     .rst_n        (sys_rst_n),
-    .ready_rst_n  (stream_rst_n),
     .scan_en      (1'b0),
     .stream_valid (stream_valid),
     .stream_data  (stream_data),

@@ -127,8 +127,6 @@ module reset_x_tb;
     `PROBE(dut.u_reset_det.stage2)
     `PROBE(dut.u_reset_sys.stage1)
     `PROBE(dut.u_reset_sys.stage2)
-    `PROBE(dut.u_reset_stream.stage1)
-    `PROBE(dut.u_reset_stream.stage2)
 
     // Link, bank handover and configuration transfer
     `PROBE(dut.u_domain_crossing.sys_alive)
