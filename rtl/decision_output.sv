@@ -5,6 +5,7 @@ module decision_output (
   input  logic        rst_n,
   input  logic        step,
   input  logic        scan_en,
+  input  logic        scan_mode,
   input  logic        rev_valid,
   input  logic        rev_a,
   input  logic        rev_b,
@@ -164,9 +165,20 @@ module decision_output (
   end
 
   // Queue bound
+  // Judged only in functional mode. After test mode, whose shift leaves the
+  // pointers where it ends, the check waits for the end of a reset with
+  // scan_en and scan_mode low.
+  logic test_seen = 1'b0;
+  logic test_reset = 1'b0;
+
+  always_ff @(posedge clk) begin
+    test_seen <= scan_en || scan_mode || (test_seen && !(test_reset && rst_n));
+    test_reset <= !scan_en && !scan_mode && test_seen && (test_reset || !rst_n);
+  end
+
   property queue_room;
     @(posedge step_clk)
-      push && queue_full |-> pop;
+      !scan_en && !scan_mode && !test_seen && push && queue_full |-> pop;
   endproperty
 
   assert property (queue_room);

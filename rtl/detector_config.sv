@@ -4,6 +4,7 @@ module detector_config (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic         scan_mode,
   input  logic         step,
   input  logic         seg_start,
   input  logic         start_next,
@@ -240,13 +241,23 @@ module detector_config (
   end
 
   // Check the queue room. Starts are 256 steps apart, so at most five wait
-  // for their pair. Unknown values before the first reset do not count.
+  // for their pair. Unknown values before the first reset do not count, and
+  // neither does test mode, whose shift leaves the pointers where it ends,
+  // until the end of a reset with scan_en and scan_mode low.
   logic queue_full;
 
   assign queue_full = write_pointer == {~read_pointer[3], read_pointer[2:0]};
 
+  logic test_seen = 1'b0;
+  logic test_reset = 1'b0;
+
+  always_ff @(posedge clk) begin
+    test_seen <= scan_en || scan_mode || (test_seen && !(test_reset && rst_n));
+    test_reset <= !scan_en && !scan_mode && test_seen && (test_reset || !rst_n);
+  end
+
   property queue_room;
-    @(posedge step_clk) !(seg_start === 1'b1 && queue_full === 1'b1 && head_match === 1'b0);
+    @(posedge step_clk) scan_en || scan_mode || test_seen || !(seg_start === 1'b1 && queue_full === 1'b1 && head_match === 1'b0);
   endproperty
 
   assert property (queue_room);

@@ -5,6 +5,9 @@ module edge_check #(
   parameter bit AFTER_ACCESS = 1'b1
 ) (
   input logic clk,
+  input logic rst_n,
+  input logic scan_en,
+  input logic scan_mode,
   input logic gated_clk,
   input logic access,
   input logic discard
@@ -39,10 +42,24 @@ module edge_check #(
     end
   end
 
+  // Judge only edges in functional mode
+  // Scan test runs the gates through their test enables and leaves the
+  // history of the rule behind, so after test mode the check waits for the
+  // end of a reset with scan_en and scan_mode low.
+  logic test_seen = 1'b0;
+  logic test_reset = 1'b0;
+  logic judged = 1'b0;
+
+  always_ff @(posedge clk) begin
+    test_seen <= scan_en || scan_mode || (test_seen && !(test_reset && rst_n));
+    test_reset <= !scan_en && !scan_mode && test_seen && (test_reset || !rst_n);
+    judged <= !scan_en && !scan_mode && !test_seen;
+  end
+
   // Unknown inputs before the first reset are left to the reset checks
   always_ff @(negedge clk) begin
     edges_checked <= edges;
-    if (ticks == 2'd3) begin
+    if (ticks == 2'd3 && judged) begin
       edge_rule: assert ($isunknown({edge_due, edge_optional, edges, edges_checked})
                          || edges - edges_checked == 2'(edge_due)
                          || (edge_due && edge_optional && edges == edges_checked))

@@ -136,28 +136,36 @@ module gimlet_vd #(
     .WORDS (512),
     .BITS  (32)
   ) u_neighbor_ram0 (
-    .wr_clk  (clk_sys),
-    .wr_en   (nram_wr_en[0]),
-    .wr_addr (nram_wr_addr),
-    .wr_data (nram_wr_data),
-    .rd_clk  (clk_det),
-    .rd_en   (nram_rd_en[0]),
-    .rd_addr (nram_rd_addr[8:0]),
-    .rd_data (nram_rd_data0)
+    .wr_clk    (clk_sys),
+    .wr_rst_n  (sys_rst_n),
+    .wr_en     (nram_wr_en[0]),
+    .wr_addr   (nram_wr_addr),
+    .wr_data   (nram_wr_data),
+    .rd_clk    (clk_det),
+    .rd_rst_n  (det_rst_n),
+    .rd_en     (nram_rd_en[0]),
+    .rd_addr   (nram_rd_addr[8:0]),
+    .rd_data   (nram_rd_data0),
+    .scan_en   (scan_en),
+    .scan_mode (scan_mode)
   );
 
   sram_2p #(
     .WORDS (512),
     .BITS  (32)
   ) u_neighbor_ram1 (
-    .wr_clk  (clk_sys),
-    .wr_en   (nram_wr_en[1]),
-    .wr_addr (nram_wr_addr),
-    .wr_data (nram_wr_data),
-    .rd_clk  (clk_det),
-    .rd_en   (nram_rd_en[1]),
-    .rd_addr (nram_rd_addr[17:9]),
-    .rd_data (nram_rd_data1)
+    .wr_clk    (clk_sys),
+    .wr_rst_n  (sys_rst_n),
+    .wr_en     (nram_wr_en[1]),
+    .wr_addr   (nram_wr_addr),
+    .wr_data   (nram_wr_data),
+    .rd_clk    (clk_det),
+    .rd_rst_n  (det_rst_n),
+    .rd_en     (nram_rd_en[1]),
+    .rd_addr   (nram_rd_addr[17:9]),
+    .rd_data   (nram_rd_data1),
+    .scan_en   (scan_en),
+    .scan_mode (scan_mode)
   );
 
   // Take the samples
@@ -226,6 +234,7 @@ module gimlet_vd #(
     .clk           (clk_det),
     .rst_n         (det_rst_n),
     .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
     .step          (step),
     .seg_start     (seg_start),
     .start_next    (start_next),
@@ -266,6 +275,7 @@ module gimlet_vd #(
     .clk           (clk_det),
     .rst_n         (det_rst_n),
     .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
     .step          (step),
     .seg_start     (seg_start),
     .data_step     (data_step),
@@ -367,28 +377,36 @@ module gimlet_vd #(
     .WORDS (512),
     .BITS  (32)
   ) u_survivor_ram0 (
-    .wr_clk  (clk_det),
-    .wr_en   (surv_wr_en[0]),
-    .wr_addr (surv_wr_addr),
-    .wr_data (surv_wr_data),
-    .rd_clk  (clk_det),
-    .rd_en   (surv_rd_en[0]),
-    .rd_addr (surv_rd_addr),
-    .rd_data (surv_rd_data0)
+    .wr_clk    (clk_det),
+    .wr_rst_n  (det_rst_n),
+    .wr_en     (surv_wr_en[0]),
+    .wr_addr   (surv_wr_addr),
+    .wr_data   (surv_wr_data),
+    .rd_clk    (clk_det),
+    .rd_rst_n  (det_rst_n),
+    .rd_en     (surv_rd_en[0]),
+    .rd_addr   (surv_rd_addr),
+    .rd_data   (surv_rd_data0),
+    .scan_en   (scan_en),
+    .scan_mode (scan_mode)
   );
 
   sram_2p #(
     .WORDS (512),
     .BITS  (32)
   ) u_survivor_ram1 (
-    .wr_clk  (clk_det),
-    .wr_en   (surv_wr_en[1]),
-    .wr_addr (surv_wr_addr),
-    .wr_data (surv_wr_data),
-    .rd_clk  (clk_det),
-    .rd_en   (surv_rd_en[1]),
-    .rd_addr (surv_rd_addr),
-    .rd_data (surv_rd_data1)
+    .wr_clk    (clk_det),
+    .wr_rst_n  (det_rst_n),
+    .wr_en     (surv_wr_en[1]),
+    .wr_addr   (surv_wr_addr),
+    .wr_data   (surv_wr_data),
+    .rd_clk    (clk_det),
+    .rd_rst_n  (det_rst_n),
+    .rd_en     (surv_rd_en[1]),
+    .rd_addr   (surv_rd_addr),
+    .rd_data   (surv_rd_data1),
+    .scan_en   (scan_en),
+    .scan_mode (scan_mode)
   );
 
   traceback u_traceback (
@@ -396,6 +414,7 @@ module gimlet_vd #(
     .rst_n         (det_rst_n),
     .step          (step),
     .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
     .dec_word      (dec_word),
     .s4_valid      (s4_valid),
     .surv_wr_en    (surv_wr_en),
@@ -431,56 +450,72 @@ module gimlet_vd #(
     .WORDS (256),
     .BITS  (32)
   ) u_survivor_ram0 (
-    .wr_clk  (clk_det),
-    .wr_en   (surv_wr_en[0]),
-    .wr_addr (surv_wr_addr),
-    .wr_data (surv_wr_data),
-    .rd_clk  (clk_det),
-    .rd_en   (surv_rd_en[0]),
-    .rd_addr (surv_rd_addr),
-    .rd_data (surv_rd_data0)
+    .wr_clk    (clk_det),
+    .wr_rst_n  (det_rst_n),
+    .wr_en     (surv_wr_en[0]),
+    .wr_addr   (surv_wr_addr),
+    .wr_data   (surv_wr_data),
+    .rd_clk    (clk_det),
+    .rd_rst_n  (det_rst_n),
+    .rd_en     (surv_rd_en[0]),
+    .rd_addr   (surv_rd_addr),
+    .rd_data   (surv_rd_data0),
+    .scan_en   (scan_en),
+    .scan_mode (scan_mode)
   );
 
   sram_2p #(
     .WORDS (256),
     .BITS  (32)
   ) u_survivor_ram1 (
-    .wr_clk  (clk_det),
-    .wr_en   (surv_wr_en[1]),
-    .wr_addr (surv_wr_addr),
-    .wr_data (surv_wr_data),
-    .rd_clk  (clk_det),
-    .rd_en   (surv_rd_en[1]),
-    .rd_addr (surv_rd_addr),
-    .rd_data (surv_rd_data1)
+    .wr_clk    (clk_det),
+    .wr_rst_n  (det_rst_n),
+    .wr_en     (surv_wr_en[1]),
+    .wr_addr   (surv_wr_addr),
+    .wr_data   (surv_wr_data),
+    .rd_clk    (clk_det),
+    .rd_rst_n  (det_rst_n),
+    .rd_en     (surv_rd_en[1]),
+    .rd_addr   (surv_rd_addr),
+    .rd_data   (surv_rd_data1),
+    .scan_en   (scan_en),
+    .scan_mode (scan_mode)
   );
 
   sram_2p #(
     .WORDS (256),
     .BITS  (32)
   ) u_survivor_ram2 (
-    .wr_clk  (clk_det),
-    .wr_en   (surv_wr_en[2]),
-    .wr_addr (surv_wr_addr),
-    .wr_data (surv_wr_data),
-    .rd_clk  (clk_det),
-    .rd_en   (surv_rd_en[2]),
-    .rd_addr (surv_rd_addr),
-    .rd_data (surv_rd_data2)
+    .wr_clk    (clk_det),
+    .wr_rst_n  (det_rst_n),
+    .wr_en     (surv_wr_en[2]),
+    .wr_addr   (surv_wr_addr),
+    .wr_data   (surv_wr_data),
+    .rd_clk    (clk_det),
+    .rd_rst_n  (det_rst_n),
+    .rd_en     (surv_rd_en[2]),
+    .rd_addr   (surv_rd_addr),
+    .rd_data   (surv_rd_data2),
+    .scan_en   (scan_en),
+    .scan_mode (scan_mode)
   );
 
   sram_2p #(
     .WORDS (256),
     .BITS  (32)
   ) u_survivor_ram3 (
-    .wr_clk  (clk_det),
-    .wr_en   (surv_wr_en[3]),
-    .wr_addr (surv_wr_addr),
-    .wr_data (surv_wr_data),
-    .rd_clk  (clk_det),
-    .rd_en   (surv_rd_en[3]),
-    .rd_addr (surv_rd_addr),
-    .rd_data (surv_rd_data3)
+    .wr_clk    (clk_det),
+    .wr_rst_n  (det_rst_n),
+    .wr_en     (surv_wr_en[3]),
+    .wr_addr   (surv_wr_addr),
+    .wr_data   (surv_wr_data),
+    .rd_clk    (clk_det),
+    .rd_rst_n  (det_rst_n),
+    .rd_en     (surv_rd_en[3]),
+    .rd_addr   (surv_rd_addr),
+    .rd_data   (surv_rd_data3),
+    .scan_en   (scan_en),
+    .scan_mode (scan_mode)
   );
 
   traceback u_traceback (
@@ -488,6 +523,7 @@ module gimlet_vd #(
     .rst_n         (det_rst_n),
     .step          (step),
     .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
     .dec_word      (dec_word),
     .s4_valid      (s4_valid),
     .surv_wr_en    (surv_wr_en),
@@ -541,28 +577,36 @@ module gimlet_vd #(
     .WORDS (1024),
     .BITS  (8)
   ) u_delay_ram_a (
-    .wr_clk  (clk_det),
-    .wr_en   (dl_wr_en),
-    .wr_addr (dl_wr_addr),
-    .wr_data (dl_wr_data_a),
-    .rd_clk  (clk_det),
-    .rd_en   (dl_rd_en),
-    .rd_addr (dl_rd_addr),
-    .rd_data (dl_rd_data_a)
+    .wr_clk    (clk_det),
+    .wr_rst_n  (det_rst_n),
+    .wr_en     (dl_wr_en),
+    .wr_addr   (dl_wr_addr),
+    .wr_data   (dl_wr_data_a),
+    .rd_clk    (clk_det),
+    .rd_rst_n  (det_rst_n),
+    .rd_en     (dl_rd_en),
+    .rd_addr   (dl_rd_addr),
+    .rd_data   (dl_rd_data_a),
+    .scan_en   (scan_en),
+    .scan_mode (scan_mode)
   );
 
   sram_2p #(
     .WORDS (1024),
     .BITS  (8)
   ) u_delay_ram_b (
-    .wr_clk  (clk_det),
-    .wr_en   (dl_wr_en),
-    .wr_addr (dl_wr_addr),
-    .wr_data (dl_wr_data_b),
-    .rd_clk  (clk_det),
-    .rd_en   (dl_rd_en),
-    .rd_addr (dl_rd_addr),
-    .rd_data (dl_rd_data_b)
+    .wr_clk    (clk_det),
+    .wr_rst_n  (det_rst_n),
+    .wr_en     (dl_wr_en),
+    .wr_addr   (dl_wr_addr),
+    .wr_data   (dl_wr_data_b),
+    .rd_clk    (clk_det),
+    .rd_rst_n  (det_rst_n),
+    .rd_en     (dl_rd_en),
+    .rd_addr   (dl_rd_addr),
+    .rd_data   (dl_rd_data_b),
+    .scan_en   (scan_en),
+    .scan_mode (scan_mode)
   );
 
   sample_delay u_sample_delay (
@@ -570,6 +614,7 @@ module gimlet_vd #(
     .rst_n        (det_rst_n),
     .step         (step),
     .scan_en      (scan_en),
+    .scan_mode    (scan_mode),
     .ya1          (ya1),
     .yb1          (yb1),
     .s1_valid     (s1_valid),
@@ -622,6 +667,7 @@ module gimlet_vd #(
     .rst_n                (det_rst_n),
     .step                 (step),
     .scan_en              (scan_en),
+    .scan_mode            (scan_mode),
     .rev_valid            (rev_valid),
     .rev_a                (rev_a),
     .rev_b                (rev_b),

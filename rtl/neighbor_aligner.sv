@@ -4,6 +4,7 @@ module neighbor_aligner (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic         scan_mode,
   input  logic         step,
   input  logic         seg_start,
   input  logic         data_step,
@@ -380,6 +381,9 @@ module neighbor_aligner (
       .AFTER_ACCESS (1'b1)
     ) u_capture_edges (
       .clk       (clk),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .scan_mode (scan_mode),
       .gated_clk (top_clk),
       .access    (rd_en_reg),
       .discard   (!rst_n || lose[bank])

@@ -5,6 +5,7 @@ module sample_delay (
   input  logic       rst_n,
   input  logic       step,
   input  logic       scan_en,
+  input  logic       scan_mode,
   input  logic [7:0] ya1,
   input  logic [7:0] yb1,
   input  logic       s1_valid,
@@ -109,6 +110,9 @@ module sample_delay (
       .AFTER_ACCESS (1'b1)
     ) u_capture_edges (
       .clk       (clk),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .scan_mode (scan_mode),
       .gated_clk (capture_clk[parity]),
       .access    (dl_rd_en && write_address[0] == 1'(parity)),
       .discard   (!rst_n)
@@ -135,30 +139,32 @@ module sample_delay (
   // Delay-line age
   // Writes run through the addresses in order, and each read finds its
   // address written exactly 1023 steps before, never 1024.
-  // The check starts at the end of the first reset and stays on. Before that
-  // reset the registers hold whatever the simulation started from. These two
-  // flags load nothing but the properties, so synthesis removes them.
+  // The check starts at the end of the first reset and stays on in
+  // functional mode. Before that reset the registers hold whatever the
+  // simulation started from, and scan test leaves the state of its shift, so
+  // test mode turns the check off until the end of the next reset with
+  // scan_en and scan_mode low. These two flags load nothing but the
+  // properties, so synthesis removes them.
   logic reset_seen = 1'b0;
   logic age_checked = 1'b0;
+  logic functional;
+
+  assign functional = !scan_en && !scan_mode;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
-    end
-    if (reset_seen && rst_n) begin
-      age_checked <= 1'b1;
-    end
+    reset_seen <= functional && (reset_seen || !rst_n);
+    age_checked <= functional && (age_checked || (reset_seen && rst_n));
   end
 
   property write_order;
     @(posedge step_clk)
-      (age_checked && dl_wr_en && dl_wr_addr != 10'd0) |-> $past(dl_wr_en) && dl_wr_addr == $past(dl_wr_addr) + 10'd1;
+      (functional && age_checked && dl_wr_en && dl_wr_addr != 10'd0) |-> $past(dl_wr_en) && dl_wr_addr == $past(dl_wr_addr) + 10'd1;
   endproperty
 
   // verilator lint_off TICKCOUNT
   property read_age;
     @(posedge step_clk)
-      (age_checked && dl_rd_en) |-> $past({dl_wr_en, dl_wr_addr}, 1023) == {1'b1, dl_rd_addr};
+      (functional && age_checked && dl_rd_en) |-> $past({dl_wr_en, dl_wr_addr}, 1023) == {1'b1, dl_rd_addr};
   endproperty
   // verilator lint_on TICKCOUNT
 

@@ -5,6 +5,7 @@ module traceback (
   input  logic        rst_n,
   input  logic        step,
   input  logic        scan_en,
+  input  logic        scan_mode,
   input  logic [31:0] dec_word,
   input  logic        s4_valid,
 `ifdef SURVIVOR_TWO_MACROS
@@ -143,6 +144,9 @@ module traceback (
       .AFTER_ACCESS (1'b1)
     ) u_capture_edges (
       .clk       (clk),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .scan_mode (scan_mode),
       .gated_clk (capture_clk[slot]),
       .access    (surv_rd_en[slot / 2] && write_address[0] == 1'(slot % 2)),
       .discard   (!rst_n)
@@ -208,6 +212,9 @@ module traceback (
       .AFTER_ACCESS (1'b1)
     ) u_capture_edges (
       .clk       (clk),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .scan_mode (scan_mode),
       .gated_clk (capture_clk[slot]),
       .access    (surv_rd_en[slot / 2] && write_address[0] == 1'(slot % 2)),
       .discard   (!rst_n)

@@ -8,6 +8,9 @@ module edge_check #(
   parameter bit AFTER_ACCESS = 1'b1
 ) (
   input logic clk,
+  input logic rst_n,
+  input logic scan_en,
+  input logic scan_mode,
   input logic gated_clk,
   input logic access,
   input logic discard

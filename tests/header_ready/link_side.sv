@@ -134,6 +134,7 @@ module link_side (
     .clk               (clk_det),
     .rst_n             (det_rst_n),
     .scan_en           (1'b0),
+    .scan_mode         (scan_mode),
     .step              (step),
     .seg_start         (seg_start),
     .data_step         (data_step),

@@ -92,6 +92,10 @@ foreach {words bits block} $sizes {
     if {!$test} {
       lappend commands "delete -port $design/$block.u_macro.clk0 $design/$block.u_macro.clk1"
     }
+    # Take out the reset and test mode ports, which only the assertions read
+    if {$design eq "gate"} {
+      lappend commands "delete -port gate/wr_rst_n gate/rd_rst_n gate/scan_en gate/scan_mode"
+    }
     lappend commands "opt_clean" "design -stash $design"
   }
   lappend commands "design -copy-from gold -as gold gold" "design -copy-from gate -as gate gate" \

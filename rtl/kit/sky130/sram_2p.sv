@@ -5,13 +5,17 @@ module sram_2p #(
   parameter int BITS  = 32
 ) (
   input  logic                     wr_clk,
+  input  logic                     wr_rst_n,
   input  logic                     wr_en,
   input  logic [$clog2(WORDS)-1:0] wr_addr,
   input  logic [BITS-1:0]          wr_data,
   input  logic                     rd_clk,
+  input  logic                     rd_rst_n,
   input  logic                     rd_en,
   input  logic [$clog2(WORDS)-1:0] rd_addr,
-  output logic [BITS-1:0]          rd_data
+  output logic [BITS-1:0]          rd_data,
+  input  logic                     scan_en,
+  input  logic                     scan_mode
 );
 
   // Port clock gates
@@ -94,12 +98,32 @@ module sram_2p #(
     );
   end
 
+  // Judge the rules only in functional mode
+  // After test mode each port waits for the end of a reset of its own clock
+  // with scan_en and scan_mode low. These flags load nothing but the
+  // properties, so synthesis removes them.
+  logic wr_test_seen = 1'b0;
+  logic wr_test_reset = 1'b0;
+  logic rd_test_seen = 1'b0;
+  logic rd_test_reset = 1'b0;
+
+  always_ff @(posedge wr_clk) begin
+    wr_test_seen <= scan_en || scan_mode || (wr_test_seen && !(wr_test_reset && wr_rst_n));
+    wr_test_reset <= !scan_en && !scan_mode && wr_test_seen && (wr_test_reset || !wr_rst_n);
+  end
+
+  always_ff @(posedge rd_clk) begin
+    rd_test_seen <= scan_en || scan_mode || (rd_test_seen && !(rd_test_reset && rd_rst_n));
+    rd_test_reset <= !scan_en && !scan_mode && rd_test_seen && (rd_test_reset || !rd_rst_n);
+  end
+
   // No read of the word written at the same edge. With one clock on both ports
   // the write values sampled at the read edge belong to that same edge. Where
   // the clocks differ the check still holds, because a bank is owned by one
   // side at a time.
   property no_same_address;
-    @(posedge rd_clk) !(rd_en === 1'b1 && wr_en === 1'b1 && rd_addr === wr_addr);
+    @(posedge rd_clk) scan_en || scan_mode || wr_test_seen || rd_test_seen
+      || !(rd_en === 1'b1 && wr_en === 1'b1 && rd_addr === wr_addr);
   endproperty
 
   assert property (no_same_address);
@@ -108,6 +132,9 @@ module sram_2p #(
   // one in the cycle after it, and none in any other cycle
   edge_check u_wr_edges (
     .clk       (wr_clk),
+    .rst_n     (wr_rst_n),
+    .scan_en   (scan_en),
+    .scan_mode (scan_mode),
     .gated_clk (wr_gated_clk),
     .access    (wr_en),
     .discard   (1'b0)
@@ -115,6 +142,9 @@ module sram_2p #(
 
   edge_check u_rd_edges (
     .clk       (rd_clk),
+    .rst_n     (rd_rst_n),
+    .scan_en   (scan_en),
+    .scan_mode (scan_mode),
     .gated_clk (rd_gated_clk),
     .access    (rd_en),
     .discard   (1'b0)
