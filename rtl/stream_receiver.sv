@@ -3,7 +3,6 @@
 module stream_receiver (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        ready_rst_n,
   input  logic        scan_en,
   input  logic        stream_valid,
   input  logic [31:0] stream_data,
@@ -152,8 +151,10 @@ module stream_receiver (
     );
   end
 
+  logic [29:0] shadow_word1_held;
+
   always_ff @(posedge shadow_clk[1]) begin
-    shadow_word1 <= {stream_data[30:28], stream_data[26:0]};
+    shadow_word1_held <= {stream_data[30:28], stream_data[26:0]};
   end
 
   always_ff @(posedge shadow_clk[2]) begin
@@ -171,6 +172,24 @@ module stream_receiver (
   always_ff @(posedge shadow_clk[5]) begin
     shadow_word5 <= stream_data[11:0];
   end
+
+  // Number the segments only from a header taken with the link up
+  // A link drop clears the flag, so that a configuration sent again, or
+  // one that a drop interrupted, leaves the segment number unknown. Its
+  // set_segment would restore a number that the segment count has passed.
+  logic shadow_numbered;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shadow_numbered <= 1'b0;
+    end else if (!link_up) begin
+      shadow_numbered <= 1'b0;
+    end else if (take_header && header_type == 4'd2) begin
+      shadow_numbered <= 1'b1;
+    end
+  end
+
+  assign shadow_word1 = {shadow_word1_held[29:27], shadow_word1_held[26] & shadow_numbered, shadow_word1_held[25:0]};
 
   // Send the configuration, and again after the link returns
   assign config_send = link_up & ~config_busy & (config_end | (config_due & (state == HEADER)));
@@ -205,8 +224,11 @@ module stream_receiver (
   assign link_return = link_up & ~link_was_up & config_have;
   assign between_ready = (|bank_open) & ~config_busy & ~config_due & ~config_end & ~link_return;
 
-  always_ff @(posedge clk or negedge ready_rst_n) begin
-    if (!ready_rst_n) begin
+  // Only the clk_sys reset clears ready at once. A reset of clk_det reaches
+  // it through link_up at a clk_sys edge, so that every register loaded by
+  // take sees the same ready at each edge.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       stream_ready <= 1'b0;
     end else begin
       stream_ready <= link_up & (in_packet_next | between_ready);
