@@ -567,6 +567,21 @@ timing-ihp: $(SYNTH_IHP_OUT)/gimlet_vd.v
 
 record-ihp-compare:
 	tclsh scripts/ihp_compare_record.tcl $(IHP_COMPARE_FIGURES) runs/ihp_reference.rst
+
+# Reset domains: every asynchronous clear or set of the synthesized netlist
+# comes from the reset port of its register's own clock domain. The test
+# crosses one register of each domain to the other domain's port in a copy
+# of the netlist, as tests/reset_domains/crossed_resets.tsv lists them.
+.PHONY: check-reset-domains test-reset-domains-check
+
+RESET_DOMAINS_NETLIST ?= $(SYNTH_OUT)/gimlet_vd.v
+
+check-reset-domains: $(RESET_DOMAINS_NETLIST)
+	tclsh scripts/check_reset_domains.tcl $(RESET_DOMAINS_NETLIST)
+
+test-reset-domains-check: $(RESET_DOMAINS_NETLIST)
+	tclsh scripts/check_reset_domains.tcl --test $(VERIFY_DIR)/reset_domains $(RESET_DOMAINS_NETLIST)
+
 # The delay-line age assertion of the RTL, on a copy with the write a step early
 test-delay-age-check:
 	$(CHECK_SCRIPT) tests/delay_age/run.tcl $(RTL_FILES)
