@@ -572,7 +572,7 @@ record-ihp-compare:
 # comes from the reset port of its register's own clock domain. The test
 # crosses one register of each domain to the other domain's port in a copy
 # of the netlist, as tests/reset_domains/crossed_resets.tsv lists them.
-.PHONY: check-reset-domains test-reset-domains-check
+.PHONY: check-reset-domains test-reset-domains-check check-scan-assertions test-scan-assertions-check
 
 RESET_DOMAINS_NETLIST ?= $(SYNTH_OUT)/gimlet_vd.v
 
@@ -581,6 +581,15 @@ check-reset-domains: $(RESET_DOMAINS_NETLIST)
 
 test-reset-domains-check: $(RESET_DOMAINS_NETLIST)
 	tclsh scripts/check_reset_domains.tcl --test $(VERIFY_DIR)/reset_domains $(RESET_DOMAINS_NETLIST)
+
+# Assertions of the RTL through traffic, the scan procedures, a functional
+# reset and traffic again. The test takes the test-mode terms out of edge_rule,
+# write_order and read_age in a copy of the RTL.
+check-scan-assertions:
+	$(CHECK_SCRIPT) scripts/check_scan_assertions.tcl --period $(DET_PERIOD) $(RTL_FILES)
+
+test-scan-assertions-check:
+	$(CHECK_SCRIPT) scripts/check_scan_assertions.tcl --test --period $(DET_PERIOD) $(RTL_FILES)
 
 # The delay-line age assertion of the RTL, on a copy with the write a step early
 test-delay-age-check:
