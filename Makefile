@@ -487,13 +487,15 @@ ci: tools-check
 	$(MAKE) eco-source ECO=eco1
 	$(MAKE) prove-survivor-map test-survivor-map-proof
 	signoff run signoff/gimlet_vd_eco1.toml --only lock,design,bench --out $(SIGNOFF_CI)/function_eco1
-	$(MAKE) GRADE=76 test-sram-gate-check
+	$(MAKE) GRADE=76 test-sram-gate-check check-scan-assertions test-scan-assertions-check
+	$(MAKE) GRADE=76 check-reset-domains test-reset-domains-check
 	$(MAKE) GRADE=76 ci-layout test-floorplan-check test-spare-check
 	$(MAKE) test-atpg ci-patterns
 	$(MAKE) GRADE=84 ci-layout
 	$(MAKE) GRADE=c ci-layout test-floorplan-check
 	signoff run signoff/gimlet_vd_m.toml --only lock,design,bench --out $(SIGNOFF_CI)/function_m
 	$(MAKE) GRADE=m test-sram-gate-check check-m-streams test-m-streams-check
+	$(MAKE) GRADE=m check-reset-domains test-reset-domains-check
 	$(MAKE) GRADE=m ci-layout test-floorplan-check test-spare-check
 	@echo "ci: all landing checks passed"
 
@@ -785,8 +787,10 @@ signoff-level:
 	  "$(SIGNOFF_SLOT) signoff run $(CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)" \
 	  $(LEVEL_LAYOUT_CHECKS) \
 	  "$(LEVEL_MAKE) check-reset-x" \
+	  "$(LEVEL_MAKE) check-reset-domains" \
 	  "$(LEVEL_MAKE) check-no-neighbor" \
 	  "$(LEVEL_MAKE) check-scan-shift $(FINAL_NETLISTS)" \
+	  "$(LEVEL_MAKE) check-scan-assertions" \
 	  "$(LEVEL_MAKE) check-ihp-compare $(FINAL_NETLISTS)" \
 	  "$(LEVEL_MAKE) check-handoff" \
 	  "$(LEVEL_MAKE) limiting-paths" \
