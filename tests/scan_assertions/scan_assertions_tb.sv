@@ -320,7 +320,10 @@ module scan_assertions_tb;
     run_functional("functional_after");
 
     $display("errors: %0d", errors);
-    $display(errors == 0 ? "BENCH DONE" : "BENCH FAIL");
+    if (errors == 0)
+      $display("BENCH DONE");
+    else
+      $display("BENCH FAIL");
     $finish;
   end
 
