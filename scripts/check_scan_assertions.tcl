@@ -4,6 +4,18 @@ source [file join [file dirname [info script]] check_common.tcl]
 set name check-scan-assertions
 set bench $repository/tests/scan_assertions/scan_assertions_tb.sv
 set fault $repository/tests/scan_assertions/no_test_mode_terms.patch
+
+# Functional faults of the delay-line and capture edge tests, whose
+# assertions must fire as often after test mode as before it. The define that
+# make exports for the memory derivative selects its own capture patch.
+set functional_faults [list $repository/tests/delay_age/write_k6.patch $repository/tests/sram_gate/capture_late.patch]
+if {[info exists env(RTL_DEFINES)] && "SURVIVOR_TWO_MACROS" in $env(RTL_DEFINES)} {
+  lset functional_faults 1 $repository/tests/sram_gate/capture_late_two_macros.patch
+}
+set functional_expected {
+  {read_age *.u_sample_delay}
+  {edge_rule *.u_traceback.g_capture?0?.u_capture_edges}
+}
 set case_folder $repository/tests/cases/pages
 set work $verify_root/scan_assertions
 set lines 1700
@@ -193,4 +205,43 @@ foreach place $places {
     finish $test_name 0 "a failure outside the deliberate fault: $place"
   }
 }
-finish $test_name 1 "the check rejected the broken RTL with [llength $places] failing assertions, as it should"
+puts "$test_name: the check rejected the RTL without test-mode terms at [llength $places] places"
+
+# Copy the RTL again with the functional faults, and expect their assertions
+# to fail in the traffic after test mode exactly as often as before it, and
+# no assertion to fail in test mode
+set copy $work/functional
+file delete -force $copy
+set faulty_files [copy_rtl $test_name $rtl_files $copy]
+foreach patch $functional_faults {
+  require_file $test_name $patch
+  if {[catch {exec patch -p1 -F 0 -d $copy --input $patch} message]} {
+    puts $message
+    finish $test_name 0 "the deliberate fault [file tail $patch] no longer applies to the RTL"
+  }
+}
+puts "$test_name: RTL copied to $copy with [join [lmap patch $functional_faults {file tail $patch}] { and }]"
+lassign [run_bench $faulty_files $work/functional.log] passed reason failures
+if {$passed} {
+  finish $test_name 0 "the check passed the RTL with functional faults"
+}
+foreach pattern $functional_expected {
+  set place [lsearch -inline -glob [dict keys $failures] $pattern]
+  if {$place eq ""} {
+    finish $test_name 0 "no failure of $pattern: $reason"
+  }
+  set procedures [lindex [dict get $failures $place] 4]
+  set before [expr {[dict exists $procedures functional_before] ? [dict get $procedures functional_before] : 0}]
+  set after [expr {[dict exists $procedures functional_after] ? [dict get $procedures functional_after] : 0}]
+  if {$before == 0 || $after != $before} {
+    finish $test_name 0 "$place failed $before times before test mode and $after times after it"
+  }
+}
+dict for {place failure} $failures {
+  foreach procedure [dict keys [lindex $failure 4]] {
+    if {$procedure ni {functional_before functional_after}} {
+      finish $test_name 0 "$place failed in $procedure"
+    }
+  }
+}
+finish $test_name 1 "the check rejected both broken copies, and the functional faults fire as often after test mode as before it"
