@@ -13,7 +13,7 @@ if {[info commands read_liberty] ne ""} {
 
   # Report cells without a library view, which the trace cannot follow
   foreach cell [get_cells *] {
-    if {[get_property $cell liberty_cell] eq ""} {
+    if {[get_property $cell liberty_cell] in {"" NULL}} {
       puts [list unparsed [get_full_name $cell] [get_property $cell ref_name]]
     }
   }
@@ -139,14 +139,15 @@ if {![file isfile $netlist]} {
   finish $name 0 "missing netlist $netlist"
 }
 
-# Run the timer on a netlist and read its lines
+# Run the timer on a netlist and read its lines. A netlist that the check
+# cannot judge raises an error.
 proc read_registers {name netlist} {
   global env domains
   puts "$name: tracing the asynchronous pins of $netlist"
   set env(RESET_DOMAINS_NETLIST) $netlist
   set env(RESET_DOMAINS_CLOCKS) [dict keys $domains]
   if {[catch {exec sta -no_init -no_splash -exit [info script] 2>@1} output]} {
-    finish $name 0 "the timer stopped: [join [lrange [split $output \n] end-2 end] { }]"
+    error "the timer stopped: [join [lrange [split $output \n] end-2 end] { }]"
   }
   set registers {}
   set unparsed {}
@@ -161,14 +162,14 @@ proc read_registers {name netlist} {
     }
   }
   if {!$done || [llength $counts] != 2} {
-    finish $name 0 "no result from the timer"
+    error "no result from the timer"
   }
   if {[llength $unparsed] > 0} {
-    finish $name 0 "[llength $unparsed] cells without a library view, first [lindex $unparsed 0]"
+    error "[llength $unparsed] cells without a library view, first [lindex $unparsed 0]"
   }
   lassign $counts all with_pins
   if {$all == 0 || $with_pins == 0} {
-    finish $name 0 "$all registers, $with_pins with an asynchronous pin"
+    error "$all registers, $with_pins with an asynchronous pin"
   }
   puts "$name: $all registers, $with_pins with an asynchronous clear or set"
   return $registers
@@ -232,7 +233,10 @@ proc judge {name registers} {
 }
 
 if {$test_work eq ""} {
-  set faults [judge $name [read_registers $name $netlist]]
+  if {[catch {read_registers $name $netlist} registers]} {
+    finish $name 0 $registers
+  }
+  set faults [judge $name $registers]
   if {[llength $faults] > 0} {
     set names [lsort -unique [lmap fault $faults {lindex $fault 0}]]
     finish $name 0 "[llength $names] registers break the reset domain rule"
@@ -240,17 +244,51 @@ if {$test_work eq ""} {
   finish $name 1 "every asynchronous clear and set comes from its own domain's reset port"
 }
 
+# Change one pin or the master of an instance in netlist text. Returns the
+# text, or nothing where the instance or pin is not found.
+proc edit_instance {text instance pattern replacement} {
+  set start [string first "\\$instance " $text]
+  if {$start < 0} {
+    set start [string first " $instance (" $text]
+  }
+  if {$start < 0} {
+    return ""
+  }
+  set start [string last "\n" $text $start]
+  set end [string first ";" $text $start]
+  set statement [string range $text $start $end]
+  if {[regsub $pattern $statement $replacement statement] != 1} {
+    return ""
+  }
+  return [string replace $text $start $end $statement]
+}
+
+proc write_copy {name folder file text} {
+  file mkdir $folder
+  set path [file join [file normalize $folder] $file]
+  set channel [open $path w]
+  puts -nonewline $channel $text
+  close $channel
+  puts "$name: wrote $path"
+  return $path
+}
+
 # Test mode: connect the asynchronous pin of one register of each domain to
 # the other domain's reset port in a copy of the netlist, as the table in
-# tests/ lists them, and expect the check to name each of them
+# tests/ lists them, and expect the check to name each of them. Then expect
+# it to refuse a copy with one of them on a master without a library view,
+# and one with the other's clock pin tied low.
 set test_name "$name test"
 if {![file isfile $crossings_file]} {
   finish $test_name 0 "missing $crossings_file"
 }
-set registers [read_registers $test_name $netlist]
+if {[catch {read_registers $test_name $netlist} registers]} {
+  finish $test_name 0 "the check cannot run on $netlist: $registers"
+}
 set channel [open $netlist r]
-set text [read $channel]
+set original [read $channel]
 close $channel
+set text $original
 set channel [open $crossings_file r]
 set crossings {}
 foreach line [split [read $channel] \n] {
@@ -268,28 +306,20 @@ foreach line [split [read $channel] \n] {
   if {$chosen eq ""} {
     finish $test_name 0 "no register $pattern on $clock"
   }
-  set start [string first "\\$chosen " $text]
-  if {$start < 0} {
-    set start [string first " $chosen (" $text]
-  }
-  set end [string first ";" $text $start]
-  set statement [string range $text $start $end]
-  if {$start < 0 || [regsub {\.(RESET_B|SET_B)\(\s*(\\\S+\s|[^()\s]*)\s*\)} $statement ".\\1($port)" statement] != 1} {
+  set text [edit_instance $text $chosen {\.(RESET_B|SET_B)\(\s*(\\\S+\s|[^()\s]*)\s*\)} ".\\1($port)"]
+  if {$text eq ""} {
     finish $test_name 0 "cannot find the asynchronous pin of $chosen"
   }
-  set text [string replace $text $start $end $statement]
   lappend crossings [list $chosen $clock $port]
   puts "$test_name: $chosen on $clock now takes $port"
 }
 close $channel
-file mkdir $test_work
-set broken [file join [file normalize $test_work] crossed_resets.v]
-set channel [open $broken w]
-puts -nonewline $channel $text
-close $channel
-puts "$test_name: wrote $broken"
+set broken [write_copy $test_name $test_work crossed_resets.v $text]
 
-set faults [judge $test_name [read_registers $test_name $broken]]
+if {[catch {read_registers $test_name $broken} registers]} {
+  finish $test_name 0 "the check cannot run on $broken: $registers"
+}
+set faults [judge $test_name $registers]
 foreach crossing $crossings {
   lassign $crossing register clock port
   set named 0
@@ -302,4 +332,35 @@ foreach crossing $crossings {
     finish $test_name 0 "the check did not name $register on $clock reached by $port"
   }
 }
-finish $test_name 1 "the check named all [llength $crossings] crossed registers, as it should"
+puts "$test_name: the check named all [llength $crossings] crossed registers"
+
+# Put the first crossed register on a master that no library holds
+set unknown [lindex $crossings 0 0]
+set text [edit_instance $original $unknown {^(\s*)(\w+)} {\1\2_missing}]
+if {$text eq ""} {
+  finish $test_name 0 "cannot find the master of $unknown"
+}
+set copy [write_copy $test_name $test_work unknown_master.v $text]
+if {![catch {read_registers $test_name $copy} message]} {
+  finish $test_name 0 "the check read $copy with $unknown on an unknown master"
+}
+if {![string match "*cells without a library view, first $unknown *" $message]} {
+  finish $test_name 0 "the check refused $copy for another reason: $message"
+}
+puts "$test_name: $message"
+
+# Tie the clock pin of the second crossed register low
+set clockless [lindex $crossings end 0]
+set text [edit_instance $original $clockless {\.CLK\(\s*(\\\S+\s|[^()\s]*)\s*\)} ".CLK(1'b0)"]
+if {$text eq ""} {
+  finish $test_name 0 "cannot find the clock pin of $clockless"
+}
+set copy [write_copy $test_name $test_work tied_clock.v $text]
+if {[catch {read_registers $test_name $copy} registers]} {
+  finish $test_name 0 "the check cannot run on $copy: $registers"
+}
+set faults [judge $test_name $registers]
+if {[lsearch -exact $faults [list $clockless none "no clock reaches its clock pin"]] < 0} {
+  finish $test_name 0 "the check did not find $clockless without a clock"
+}
+finish $test_name 1 "the check named the crossed registers and refused an unknown master and a register without a clock, as it should"
