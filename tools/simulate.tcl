@@ -1,11 +1,12 @@
 # Simulator call for the check scripts
 
-set usage "usage: tclsh tools/simulate.tcl SIMULATOR -log FILE ?-top NAME?.. ?-seed N? ?-timeout SECONDS?\
-  ?-netlist? ?-define NAME=VALUE?.. ?-library FILE?.. SOURCE.. ?+PLUSARG?.."
+set usage "usage: tclsh tools/simulate.tcl SIMULATOR -log FILE ?-failures FILE? ?-top NAME?.. ?-seed N?\
+  ?-timeout SECONDS? ?-netlist? ?-define NAME=VALUE?.. ?-library FILE?.. SOURCE.. ?+PLUSARG?.."
 
 # Read the arguments
 set simulator [lindex $argv 0]
 set log ""
+set failures ""
 set tops {}
 set seed 1
 set timeout 1800
@@ -18,6 +19,7 @@ for {set index 1} {$index < [llength $argv]} {incr index} {
   set word [lindex $argv $index]
   switch -- $word {
     -log {set log [lindex $argv [incr index]]}
+    -failures {set failures [lindex $argv [incr index]]}
     -top {lappend tops [lindex $argv [incr index]]}
     -seed {set seed [lindex $argv [incr index]]}
     -timeout {set timeout [lindex $argv [incr index]]}
@@ -81,5 +83,26 @@ if {[catch {exec {*}$command >>& $log} message options]} {
 }
 if {$status == 124 || $status == 137} {
   puts stderr "simulate: no result within $timeout s"
+}
+
+# List the failed assertions and $error calls of the log, one a line: source
+# file, line, time in the simulation's precision, scope and message. Poppy
+# prints each as an ERROR line with the source, then a line with the time and
+# scope.
+if {$failures ne ""} {
+  set channel [open $log r]
+  set lines [split [read $channel] \n]
+  close $channel
+  set table [open $failures w]
+  for {set index 0} {$index < [llength $lines]} {incr index} {
+    if {![regexp {^ERROR: (\S+):([0-9]+): (.*)$} [lindex $lines $index] -> path line message]} {
+      continue
+    }
+    set time ""
+    set scope ""
+    regexp {^\s+Time: ([0-9]+)\s+Scope: (\S+)} [lindex $lines [expr {$index + 1}]] -> time scope
+    puts $table [join [list $path $line $time $scope $message] \t]
+  }
+  close $table
 }
 exit $status
