@@ -84,28 +84,34 @@ proc assertion_place {path line_number scope} {
   return "[file tail $path]:$line_number $scope"
 }
 
-# Assertion failures of a log, with the bench phases in which they fell.
+# Assertion failures of a run, with the bench phases in which they fell.
 # Returns a dictionary from "assertion instance" to a list of the count,
 # the first failure's time in ns, phase and message, and the count by
 # procedure. The simulator gives times in the bench's precision of 100 fs.
-proc assertion_failures {log} {
-  set channel [open $log r]
-  set log_lines [split [read $channel] \n]
-  close $channel
+proc assertion_failures {log table} {
+  set starts {}
+  foreach line [log_lines $log {^PHASE }] {
+    if {[regexp {^PHASE (\S+( [0-9]+)?) at ([0-9.]+) ns} $line -> phase - start]} {
+      lappend starts [list $start $phase]
+    }
+  }
   set failures {}
-  set phase start
-  for {set index 0} {$index < [llength $log_lines]} {incr index} {
-    set line [lindex $log_lines $index]
-    if {[regexp {^PHASE (\S+( [0-9]+)?) at} $line -> phase]} {
+  set channel [open $table r]
+  foreach row [split [read $channel] \n] {
+    if {$row eq ""} {
       continue
     }
-    if {![regexp {^ERROR: (\S+):([0-9]+): (.*)$} $line -> path line_number message]} {
-      continue
-    }
-    set time unknown
-    set scope unknown
-    if {[regexp {Time: ([0-9]+)\s+Scope: (\S+)} [lindex $log_lines [expr {$index + 1}]] -> time scope]} {
+    lassign [split $row \t] path line_number time scope message
+    set phase start
+    if {[string is integer -strict $time]} {
       set time [format %.3f [expr {$time * 1e-4}]]
+      foreach start $starts {
+        if {[lindex $start 0] <= $time} {
+          set phase [lindex $start 1]
+        }
+      }
+    } else {
+      set time unknown
     }
     set key [assertion_place $path $line_number $scope]
     set procedure [lindex $phase 0]
@@ -116,6 +122,7 @@ proc assertion_failures {log} {
     dict incr procedures $procedure
     dict set failures $key [list [incr count] $first $first_phase $first_message $procedures]
   }
+  close $channel
   return $failures
 }
 
@@ -125,8 +132,13 @@ proc run_bench {files log} {
   global name bench work timeout case_folder lines period phases
   set views [sky130_views $name $work/views ""]
   puts "$name: simulating $lines clk_det cycles of traffic, the scan procedures, a functional reset and $lines cycles again"
-  set status [simulate $name $log -top scan_assertions_tb -timeout $timeout {*}$views {*}$files $bench \
+  set table [file rootname $log].failures
+  file delete $table
+  set status [simulate $name $log -failures $table -top scan_assertions_tb -timeout $timeout {*}$views {*}$files $bench \
     +case=$case_folder +lines=$lines +period_ns=$period]
+  if {![file isfile $table]} {
+    return [list 0 "no list of failed assertions from the simulator" {}]
+  }
   foreach line [log_lines $log {^(PHASE functional|  \d+ clk_det|  test mode:|errors:|BENCH)}] {
     puts "  $line"
   }
@@ -139,7 +151,7 @@ proc run_bench {files log} {
     lappend counts "$count $procedure"
   }
   puts "  procedures: [join $counts {, }]"
-  set failures [assertion_failures $log]
+  set failures [assertion_failures $log $table]
   set total 0
   dict for {key failure} $failures {
     lassign $failure count first first_phase message procedures
