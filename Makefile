@@ -487,13 +487,15 @@ ci: tools-check
 	$(MAKE) eco-source ECO=eco1
 	$(MAKE) prove-survivor-map test-survivor-map-proof
 	signoff run signoff/gimlet_vd_eco1.toml --only lock,design,bench --out $(SIGNOFF_CI)/function_eco1
-	$(MAKE) GRADE=76 test-sram-gate-check
+	$(MAKE) GRADE=76 test-sram-gate-check check-scan-assertions test-scan-assertions-check
+	$(MAKE) GRADE=76 check-reset-domains test-reset-domains-check
 	$(MAKE) GRADE=76 ci-layout test-floorplan-check test-spare-check
 	$(MAKE) test-atpg ci-patterns
 	$(MAKE) GRADE=84 ci-layout
 	$(MAKE) GRADE=c ci-layout test-floorplan-check
 	signoff run signoff/gimlet_vd_m.toml --only lock,design,bench --out $(SIGNOFF_CI)/function_m
 	$(MAKE) GRADE=m test-sram-gate-check check-m-streams test-m-streams-check
+	$(MAKE) GRADE=m check-reset-domains test-reset-domains-check
 	$(MAKE) GRADE=m ci-layout test-floorplan-check test-spare-check
 	@echo "ci: all landing checks passed"
 
@@ -567,6 +569,30 @@ timing-ihp: $(SYNTH_IHP_OUT)/gimlet_vd.v
 
 record-ihp-compare:
 	tclsh scripts/ihp_compare_record.tcl $(IHP_COMPARE_FIGURES) runs/ihp_reference.rst
+
+# Reset domains: every asynchronous clear or set of the synthesized netlist
+# comes from the reset port of its register's own clock domain. The test
+# crosses one register of each domain to the other domain's port in a copy
+# of the netlist, as tests/reset_domains/crossed_resets.tsv lists them.
+.PHONY: check-reset-domains test-reset-domains-check check-scan-assertions test-scan-assertions-check
+
+RESET_DOMAINS_NETLIST ?= $(SYNTH_OUT)/gimlet_vd.v
+
+check-reset-domains: $(RESET_DOMAINS_NETLIST)
+	tclsh scripts/check_reset_domains.tcl $(RESET_DOMAINS_NETLIST)
+
+test-reset-domains-check: $(RESET_DOMAINS_NETLIST)
+	tclsh scripts/check_reset_domains.tcl --test $(VERIFY_DIR)/reset_domains $(RESET_DOMAINS_NETLIST)
+
+# Assertions of the RTL through traffic, the scan procedures, a functional
+# reset and traffic again. The test takes the test-mode terms out of edge_rule,
+# write_order and read_age in a copy of the RTL.
+check-scan-assertions:
+	$(CHECK_SCRIPT) scripts/check_scan_assertions.tcl --period $(DET_PERIOD) $(RTL_FILES)
+
+test-scan-assertions-check:
+	$(CHECK_SCRIPT) scripts/check_scan_assertions.tcl --test --period $(DET_PERIOD) $(RTL_FILES)
+
 # The delay-line age assertion of the RTL, on a copy with the write a step early
 test-delay-age-check:
 	$(CHECK_SCRIPT) tests/delay_age/run.tcl $(RTL_FILES)
@@ -761,8 +787,10 @@ signoff-level:
 	  "$(SIGNOFF_SLOT) signoff run $(CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)" \
 	  $(LEVEL_LAYOUT_CHECKS) \
 	  "$(LEVEL_MAKE) check-reset-x" \
+	  "$(LEVEL_MAKE) check-reset-domains" \
 	  "$(LEVEL_MAKE) check-no-neighbor" \
 	  "$(LEVEL_MAKE) check-scan-shift $(FINAL_NETLISTS)" \
+	  "$(LEVEL_MAKE) check-scan-assertions" \
 	  "$(LEVEL_MAKE) check-ihp-compare $(FINAL_NETLISTS)" \
 	  "$(LEVEL_MAKE) check-handoff" \
 	  "$(LEVEL_MAKE) limiting-paths" \
