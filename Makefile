@@ -730,9 +730,12 @@ limiting-paths: $(FLOW_DIR)/final.v
 SIGNOFF_OUT = build/signoff/$(LEVEL)
 # SIGNOFF_FLAGS=--record writes the figures of every run to runs/signoff.csv.
 # make signoff runs each sign-off command in one of three slots
-# (scripts/signoff_slot.sh), since four at once can exhaust the memory.
+# (scripts/signoff_slot.sh) on four cores each. Each sign-off times three
+# modes at three corners, one timer of about 1.8 GB each, and three sign-offs
+# with a timer per core ran out of memory.
 SIGNOFF_FLAGS ?=
 SIGNOFF_SLOT ?=
+SIGNOFF_CORES ?=
 FINAL_NETLISTS = SCAN_NETLIST=$(FLOW_DIR)/final.v COMPARE_NETLIST=$(FLOW_DIR)/final.v
 
 SIGNOFF_GRADES = 76 84 c m
@@ -744,9 +747,9 @@ signoff:
 	status=0; pids=""; \
 	for grade in $(SIGNOFF_GRADES); do \
 	  ( code=0; \
-	    $(MAKE) GRADE=$$grade SIGNOFF_SLOT=scripts/signoff_slot.sh signoff-level || code=1; \
+	    $(MAKE) GRADE=$$grade SIGNOFF_SLOT=scripts/signoff_slot.sh SIGNOFF_CORES=4 signoff-level || code=1; \
 	    case " $(ECO_GRADES) " in *" $$grade "*) \
-	      $(MAKE) GRADE=$$grade ECO=eco1 SIGNOFF_SLOT=scripts/signoff_slot.sh signoff-level || code=1;; \
+	      $(MAKE) GRADE=$$grade ECO=eco1 SIGNOFF_SLOT=scripts/signoff_slot.sh SIGNOFF_CORES=4 signoff-level || code=1;; \
 	    esac; \
 	    exit $$code ) > build/signoff/grade_$$grade.log 2>&1 & \
 	  pids="$$pids $$!"; \
@@ -784,7 +787,7 @@ signoff-level:
 	$(MAKE) synth synth-ihp
 	$(MAKE) $(LEVEL_PICTURES) handoff
 	tclsh scripts/signoff_steps.tcl --pending own_pending.tsv $(LEVEL) --verdict $(SIGNOFF_OUT)/report.json \
-	  "$(SIGNOFF_SLOT) signoff run $(CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)" \
+	  "$(SIGNOFF_SLOT) signoff run $(CONFIG)$(if $(SIGNOFF_CORES), -j $(SIGNOFF_CORES)) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)" \
 	  $(LEVEL_LAYOUT_CHECKS) \
 	  "$(LEVEL_MAKE) check-reset-x" \
 	  "$(LEVEL_MAKE) check-reset-domains" \
