@@ -134,8 +134,15 @@ Liberty views carry these latencies in their arcs, so balance the SoC's
 clock against them when you time the ports.
 
 Hold each reset low for at least 128 ns with both clocks running. The resets
-may be asserted in any order and at any time. ``stream_ready`` stays low until
-both domains are out of reset and the link handshake has completed.
+may be asserted in any order and at any time. Each reset port clears only the
+registers of its own clock domain. ``rst_sys_n`` clears ``stream_ready`` at
+once, and a reset of clk_det reaches it through the link handshake, so the
+block can still take a word at the first three or four ``clk_sys`` edges after
+``rst_det_n`` falls. ``stream_ready`` stays low from then until both domains
+are out of reset and the link handshake has completed. After a reset of
+clk_det alone, the block runs without its neighbor until the buffer manager
+sends a configuration with ``set_segment`` (:doc:`interface`, Configuration
+sent again).
 
 Constraints
 -----------

@@ -430,9 +430,16 @@ corrupt those transfers.
      - Effect
    * - ``rst_det_n`` low alone
      - clk_det logic returns to its reset state: taps, path metrics, counts,
-       configuration and segment number (unknown). clk_sys sees the link drop,
-       frees both banks, stops the stream (``stream_ready`` low), and after the
-       link returns transfers its last configuration again.
+       configuration and segment number (unknown). clk_sys sees the link drop
+       through the link handshake's synchronizer. ``stream_ready`` falls at
+       the third ``clk_sys`` edge after ``rst_det_n`` falls, or at the fourth
+       where the synchronizer resolves late, so a word can still be taken at
+       the first three or four edges. clk_sys frees both banks, and after the
+       link returns sends its last configuration again without its segment
+       number (see Configuration sent again). A packet in progress keeps its
+       framing and goes on once the link returns. A page whose packet spans
+       the reset is freed unread, because the segment number is unknown when
+       it is handed over.
    * - ``rst_sys_n`` low alone
      - clk_sys logic returns to its reset state and ``stream_ready`` is low.
        The next word taken is a packet header, so a packet cut by the reset is
@@ -505,6 +512,16 @@ configuration sent again has reached clk_det in full.
 If clk_sys has received no configuration since its own reset, nothing is sent
 again and ``stream_ready`` rises as after the reset.
 
+A configuration keeps its ``set_segment`` only when the link is up in clk_sys
+from the edge that takes its header to the edge that sends it. The
+configuration sent again, and one whose packet or whose wait for the send a
+link drop interrupted, carry their other fields with ``set_segment`` cleared.
+After a reset of clk_det alone the segment number therefore stays unknown,
+every page is freed unread and every pair has ``decision_no_neighbor`` set,
+until a configuration with ``set_segment`` takes effect. To get the neighbor
+back, send such a configuration once ``stream_ready`` has returned, with a
+number that lies ahead of every page already sent (see Neighbor banks).
+
 Pass-through bus
 ----------------
 
@@ -536,7 +553,8 @@ Requests on one resource
        acknowledgement (see Configuration sent again)
    * - page ready within 4 cycles of its lead time before its first step
      - used, or the segment runs without its neighbor from that step
-   * - stream word offered while either domain is in reset or the link is down
+   * - stream word offered while clk_sys is in reset, or while the link is
+       down from the fourth ``clk_sys`` edge after ``rst_det_n`` falls
      - not taken (``stream_ready`` low); it waits
    * - page for an older segment, or an older page
      - freed unread

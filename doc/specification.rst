@@ -368,7 +368,9 @@ trees as the registers, balanced through their gates. Two assertions check
 the rule in every simulation of the RTL: at each macro, an edge in every
 cycle with an access and in the cycle after it and in no other cycle, and
 at each capture register, an edge exactly in the cycle after a read of its
-bank, unless a reset or a lost neighbor window drops that read.
+bank, unless a reset or a lost neighbor window drops that read. Like every
+assertion of the RTL, they judge only while ``scan_en`` and ``scan_mode`` are
+low, from the end of the first reset after test mode on.
 
 Delay lines
 ~~~~~~~~~~~
@@ -403,8 +405,12 @@ Each segment has a 12-bit segment number. A segment gets the number of the
 configuration that takes effect at its ``sample_start`` when that
 configuration has ``set_segment``, and otherwise the previous segment's number
 plus one. After either reset the number is unknown until a configuration with
-``set_segment`` is received. While it is unknown, every neighbor page is freed
-unread, and segments run without their neighbor.
+``set_segment`` takes effect. While it is unknown, every neighbor page is freed
+unread, and segments run without their neighbor. A configuration keeps its
+``set_segment`` only when the link is up in clk_sys from the edge that takes
+its header to the edge that sends it to clk_det. The configuration that clk_sys
+sends again after a reset of clk_det therefore sets no number
+(:doc:`interface`, Configuration sent again).
 
 Decisions for a segment start with the pair whose ``decision_start`` is set.
 ``decision_no_neighbor`` is set on each pair whose step ran without neighbor
