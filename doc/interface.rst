@@ -438,8 +438,10 @@ corrupt those transfers.
        link returns sends its last configuration again without its segment
        number (see Configuration sent again). A packet in progress keeps its
        framing and goes on once the link returns. A page whose packet spans
-       the reset is freed unread, because the segment number is unknown when
-       it is handed over.
+       the reset is never used: it is freed unread when it is handed over,
+       because the segment number is unknown then, and a page whose last
+       word is taken with the link already down in clk_sys is not handed
+       over at all.
    * - ``rst_sys_n`` low alone
      - clk_sys logic returns to its reset state and ``stream_ready`` is low.
        The next word taken is a packet header, so a packet cut by the reset is
