@@ -24,7 +24,7 @@
       "+test=config",
       "+test=lead_sweep",
       "+test=reset_sys",
-      "+test=reset_det +directed",
+      "+test=reset_renumber +directed",
       "+test=reset_cross",
       "+test=reset_order",
       "+test=extremes",

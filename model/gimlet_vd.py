@@ -10,12 +10,21 @@ SYS_PERIOD_NS = 16.0
 SYS_PHASE_NS = 3.01
 DRIVE_DELAY_NS = 1.0
 
-# The testbench reads stream_ready 1 ns before each clk_sys edge. A reset
-# that falls after that read, with a word offered at the edge, is counted as
-# a word taken in reset, although the block no longer takes it. Resets are
-# kept 0.5 ns further from the edge for netlists with unit delays.
+# The testbench reads stream_ready 1 ns before each clk_sys edge. A
+# rst_sys_n that falls after that read, with a word offered at the edge, is
+# counted as a word taken in reset, although the block no longer takes it.
+# rst_det_n reaches clk_sys through a two-stage synchronizer, whose first
+# stage may take a fall that close to its edge one edge later, so that one
+# more word is taken. Resets are kept 0.5 ns further from the edge for
+# netlists with unit delays.
 SAMPLE_AHEAD_NS = 1.0
 RESET_EDGE_MARGIN_NS = 0.5
+
+# clk_sys edges after the one that first sees rst_det_n low at which words
+# are still taken: the synchronizer's second stage, then stream_ready
+DET_RESET_TAKE_EDGES = 2
+
+SET_SEGMENT_BIT = 26
 
 LATENCY_STEPS = 1032
 UPDATE_STEPS = 1034
@@ -257,6 +266,7 @@ class Output:
     no_neighbor: int
     a: int
     b: int
+    sample_line: int = -1
 
     @property
     def flags(self):
@@ -430,7 +440,7 @@ class Detector:
         if pair_index >= 0:
             a, b = self.traceback.pairs[pair_index]
             self.model.emit(Output(line + 1, self.step_start[pair_index],
-                                   self.step_no_neighbor[pair_index], a, b))
+                                   self.step_no_neighbor[pair_index], a, b, self.step_lines[pair_index]))
         if self.adapt(step - UPDATE_STEPS):
             self.update_line = line
 
@@ -649,6 +659,7 @@ class GimletVD:
         self.det_extra, self.sys_extra, self.prefetch_extra = extra
         self.outputs = []
         self.reset_hazards = []
+        self.det_fall_edges = {}
         self.link_drops = []
         self.collisions = []
         self.events = []
@@ -765,8 +776,11 @@ class GimletVD:
             while word_index < len(self.queue_words) and self.queue_words[word_index][0] == line:
                 self.queue.append((time, self.queue_words[word_index][1]))
                 word_index += 1
-            if falls and ready:
-                self.check_reset_fall(line, time, falls)
+            if "rst_sys_n" in falls:
+                if ready:
+                    self.check_reset_fall(line, time, falls)
+            elif falls:
+                self.note_det_reset_fall(line, time)
 
             # Run clk_sys up to the next clk_det edge
             edge = self.det_edge(line)
@@ -813,11 +827,27 @@ class GimletVD:
         index = self.sys_index
         ahead = self.sys_edge(index) - time
         if ahead < SAMPLE_AHEAD_NS + RESET_EDGE_MARGIN_NS and self.queue and self.offered(self.queue[0][0], index):
-            self.reset_hazards.append((line, " and ".join(ports), ahead))
+            self.reset_hazards.append((line, " and ".join(ports), ahead,
+                                       "at which a word is offered with stream_ready high"))
+
+    def note_det_reset_fall(self, line, time):
+        """Check, at the edge after the last one that takes words, a rst_det_n that falls just before a clk_sys edge
+        while the link is up in clk_sys."""
+        index = self.sys_index
+        ahead = self.sys_edge(index) - time
+        if ahead < SAMPLE_AHEAD_NS + RESET_EDGE_MARGIN_NS and self.sys_link:
+            self.det_fall_edges[index + DET_RESET_TAKE_EDGES + 1] = (line, ahead)
+
+    def check_det_reset_edge(self, index, line, ahead):
+        """A word offered at the edge that a late first synchronizer stage would still let take it."""
+        if self.queue and self.offered(self.queue[0][0], index):
+            self.reset_hazards.append((line, "rst_det_n", ahead,
+                                       "that the synchronizer may take one edge late, with a word offered "
+                                       f"{DET_RESET_TAKE_EDGES + 1} edges later"))
 
     def det_assert_reset(self, line, time):
-        # The stream reset takes rst_det_n too, so stream_ready falls at once
-        self.ready = False
+        # stream_ready stays a clk_sys register: clk_sys sees this reset as
+        # the link drop, through the handshake's synchronizer
         for pending in [output for output in self.outputs if output.cycle >= line]:
             self.outputs.remove(pending)
         self.detector.reset()
@@ -891,6 +921,7 @@ class GimletVD:
         self.sys_link = False
         self.retransfer = False
         self.config_due = False
+        self.shadow_numbered = False
 
     def drive_sys_reset(self, level, time):
         if not level and not self.sys_reset_low:
@@ -909,18 +940,15 @@ class GimletVD:
         return self.sys_edge(index - 2) > self.sys_rise_time
 
     def sys_clock(self, index):
+        late_fall = self.det_fall_edges.pop(index, None)
         if not self.sys_active(index):
             return
+        if late_fall is not None:
+            self.check_det_reset_edge(index, *late_fall)
         time = self.sys_edge(index)
+        ready = self.ready
 
-        # Take the offered word with the ready of the previous cycle
-        offered = self.queue and self.offered(self.queue[0][0], index)
-        if self.ready and offered:
-            taken = self.queue.pop(0)[1]
-            self.stream_log.append((index, taken))
-            self.sys_word(taken, time)
-
-        # Handshake and link
+        # Handshake and link, as this edge samples them
         self.set_flag("echo_sys", self.flag_at("alive_det", self.sys_edge(index - 1)) if index >= 1 else 0, time)
         echo = self.synced_sys("echo_det", index)
         if self.sys_handshake == "wait0" and echo == 0:
@@ -930,17 +958,28 @@ class GimletVD:
             self.sys_handshake = "done"
         link = self.sys_handshake == "done" and self.synced_sys("alive_det", index) == 1
         if self.sys_link and not link:
+            # A page being filled keeps its bank and goes on after the link returns
             for bank in self.banks:
-                bank.state = "free"
-                bank.generation += 1
-            if self.packet is not None and self.packet["kind"] == "page":
-                self.packet["bank"] = None
+                if bank.state != "fill":
+                    bank.state = "free"
+                    bank.generation += 1
             self.in_flight = False
             self.retransfer = self.last_configuration is not None
             self.config_due = False
         elif link and not self.sys_link:
             self.sys_epoch += 1
         self.sys_link = link
+
+        # The held configuration loses its numbering while the link is down
+        if not link:
+            self.shadow_numbered = False
+
+        # Take the offered word with the ready of the previous cycle
+        offered = self.queue and self.offered(self.queue[0][0], index)
+        if ready and offered:
+            taken = self.queue.pop(0)[1]
+            self.stream_log.append((index, taken))
+            self.sys_word(taken, time, link)
 
         for action in self.sys_events.pop(index, []):
             if action[0] == "free":
@@ -954,33 +993,45 @@ class GimletVD:
         if link and self.retransfer and self.packet is None and not self.in_flight:
             self.retransfer = False
             self.in_flight = True
-            self.to_detector(time, ("configuration", self.last_configuration, self.sys_epoch, True))
+            self.to_detector(time, ("configuration", self.shadow_words(), self.sys_epoch, True))
 
         # Send a configuration that ended while another was in flight
         if link and self.config_due and self.packet is None and not self.in_flight:
             self.config_due = False
             self.in_flight = True
-            self.to_detector(time, ("configuration", self.last_configuration, self.sys_epoch, False))
+            self.to_detector(time, ("configuration", self.shadow_words(), self.sys_epoch, False))
 
-        if not link or self.det_reset_low:
+        if not link:
             self.ready = False
         elif self.packet is not None:
             self.ready = True
         else:
             self.ready = not self.in_flight and any(bank.state == "free" for bank in self.banks)
 
-    def sys_word(self, word, time):
+    def shadow_words(self):
+        """The held configuration as sent to clk_det, with set_segment only while it keeps its numbering."""
+        words = list(self.last_configuration)
+        if not self.shadow_numbered:
+            words[0] &= ~(1 << SET_SEGMENT_BIT)
+        return words
+
+    def sys_word(self, word, time, link):
         packet = self.packet
         if packet is None:
             kind = word >> 28
             if kind == 1:
-                bank = next(i for i, b in enumerate(self.banks) if b.state == "free")
+                # With the link down no bank is offered, and the header takes bank 1
+                if link:
+                    bank = next(i for i, b in enumerate(self.banks) if b.state == "free")
+                else:
+                    bank = 1
                 self.banks[bank].state = "fill"
                 self.packet = {"kind": "page", "bank": bank, "segment": (word >> 16) & 0xFFF,
                                "page": (word >> 10) & 0x3F, "count": (word & 0x1FF) + 1,
                                "offset": None, "data": []}
             elif kind == 2:
                 self.packet = {"kind": "configuration", "words": []}
+                self.shadow_numbered = link
             return
         if packet["kind"] == "configuration":
             packet["words"].append(word)
@@ -988,11 +1039,13 @@ class GimletVD:
                 self.packet = None
                 self.last_configuration = packet["words"]
                 self.retransfer = False
-                if self.in_flight:
+                if not link:
+                    self.retransfer = True
+                elif self.in_flight:
                     self.config_due = True
                 else:
                     self.in_flight = True
-                    self.to_detector(time, ("configuration", packet["words"], self.sys_epoch, False))
+                    self.to_detector(time, ("configuration", self.shadow_words(), self.sys_epoch, False))
             return
         if packet["offset"] is None:
             packet["offset"] = word & 0x3FF
@@ -1001,8 +1054,11 @@ class GimletVD:
         if len(packet["data"]) == packet["count"]:
             self.packet = None
             bank = packet["bank"]
-            if bank is None:
-                raise ModelError("page packet cut by a link drop; its outcome is not specified")
+            if not link:
+                # The end is taken with the link down, so the page is never handed over
+                self.banks[bank].state = "free"
+                self.banks[bank].generation += 1
+                return
             self.banks[bank].state = "handed"
             self.banks[bank].generation += 1
             tag = (packet["segment"], packet["page"], packet["offset"])

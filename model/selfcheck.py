@@ -211,11 +211,15 @@ BAD_RUNS = {
     "late_send": "inside the margin of 8 (at clk_det 11.904 ns)",
     "late_page": "expected pairs at clk_det 11.904 ns differ",
     "reset_at_edge": "before a clk_sys edge at which a word is offered",
+    "det_reset_at_edge": "that the synchronizer may take one edge late",
+    "renumber_behind": "with its neighbor, sent",
+    "renumber_early": "before the host's set_segment takes effect",
 }
 
 
 def check_bad_runs():
-    """The generator rejects a reset below 128 ns, a send too late at one period, and pairs that differ."""
+    """The generator rejects a reset below 128 ns, a send too late at one period, pairs that differ, resets next
+    to a clk_sys edge, and pairs after a clk_det reset that have a wrong neighbor or have it too early."""
     import contextlib
     import io
     from model import generate_cases
@@ -292,9 +296,8 @@ def latitude_run(job):
         if problem:
             return f"{label}: {problem}", len(variants)
         if bench and result.reset_hazards:
-            line, ports, ahead = result.reset_hazards[0]
-            return (f"{label}: {ports} falls on line {line}, {ahead:.3f} ns before a clk_sys edge that offers "
-                    f"a word with stream_ready high"), len(variants)
+            line, ports, ahead, edge = result.reset_hazards[0]
+            return f"{label}: {ports} falls on line {line}, {ahead:.3f} ns before a clk_sys edge {edge}", len(variants)
     return None, len(variants)
 
 

@@ -2,7 +2,7 @@ diff -ruN a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
 @@ -27,8 +27,8 @@
-       "+test=reset_det +directed",
+       "+test=reset_renumber +directed",
        "+test=reset_cross",
        "+test=reset_order",
 -      "+test=extremes",
@@ -16,7 +16,7 @@ diff -ruN a/designs/gimlet_vd_84.json b/designs/gimlet_vd_84.json
 --- a/designs/gimlet_vd_84.json
 +++ b/designs/gimlet_vd_84.json
 @@ -27,8 +27,8 @@
-       "+test=reset_det +directed",
+       "+test=reset_renumber +directed",
        "+test=reset_cross",
        "+test=reset_order",
 -      "+test=extremes",
@@ -30,7 +30,7 @@ diff -ruN a/designs/gimlet_vd_c.json b/designs/gimlet_vd_c.json
 --- a/designs/gimlet_vd_c.json
 +++ b/designs/gimlet_vd_c.json
 @@ -27,8 +27,8 @@
-       "+test=reset_det +directed",
+       "+test=reset_renumber +directed",
        "+test=reset_cross",
        "+test=reset_order",
 -      "+test=extremes",

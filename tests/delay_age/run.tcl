@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] .. .. scripts check_common.tcl]
 set name test-delay-age-check
 set fault $repository/tests/delay_age/write_k6.patch
 set work $verify_root/delay_age
-set run reset_det
+set run reset_renumber
 set timeout 600
 
 if {[llength $argv] == 0} {
