@@ -974,7 +974,9 @@ class GimletVD:
         if not link:
             self.shadow_numbered = False
 
-        # Take the offered word with the ready of the previous cycle
+        # Take the offered word with the ready of the previous cycle. A send
+        # waits for the edge after the one that ends a packet.
+        between = self.packet is None
         offered = self.queue and self.offered(self.queue[0][0], index)
         if ready and offered:
             taken = self.queue.pop(0)[1]
@@ -990,13 +992,13 @@ class GimletVD:
                 if action[1] == self.sys_epoch:
                     self.in_flight = False
 
-        if link and self.retransfer and self.packet is None and not self.in_flight:
+        if link and self.retransfer and between and not self.in_flight:
             self.retransfer = False
             self.in_flight = True
             self.to_detector(time, ("configuration", self.shadow_words(), self.sys_epoch, True))
 
         # Send a configuration that ended while another was in flight
-        if link and self.config_due and self.packet is None and not self.in_flight:
+        if link and self.config_due and between and not self.in_flight:
             self.config_due = False
             self.in_flight = True
             self.to_detector(time, ("configuration", self.shadow_words(), self.sys_epoch, False))
