@@ -65,13 +65,13 @@ the bench run or flow step that covers it. Bench runs are named by their
      - major
      - A link handshake drops both banks in clk_det before clk_sys writes
        again.
-     - ``reset_sys``, ``reset_det``
+     - ``reset_sys``, ``reset_renumber``
    * - DR8
      - Pass-through beats and the first ``sample_start`` after reset are lost.
      - major
      - The bus stages have no reset; the interface document states the first
        accepted cycle of each port.
-     - ``reset_det``; the bus check in every run
+     - ``reset_renumber``; the bus check in every run
    * - DR9
      - In shift mode the two clocks were asynchronous, so a lockup latch
        between domains was not timed.
@@ -114,8 +114,12 @@ the bench run or flow step that covers it. Bench runs are named by their
        longer match, and wrong neighbor data is used without a flag.
      - major
      - The segment number is unknown after either reset until a configuration
-       with ``set_segment``; pages are freed until then.
-     - ``reset_sys``, ``reset_det``
+       with ``set_segment``; pages are freed until then. A configuration
+       keeps its ``set_segment`` only when the link stays up in clk_sys from
+       its header to its send, so the configuration sent again after a reset
+       of clk_det sets no number.
+     - ``reset_sys``, ``reset_renumber`` (decisions against the transmitted
+       bits after a reset of clk_det)
    * - R2.4
      - A clk_sys reset during a configuration transfer loads a mixture of old
        and cleared bits.
@@ -653,3 +657,58 @@ below changed the plan.
        replay's protocol check, which refuses a load of any other length
        than the chain table's longest chain (612 periods on
        ``gimlet_vd_m``)
+
+Stream and reset repairs
+------------------------
+
+These defects were found in the released RTL by simulation and by reading,
+and each changed the RTL of all seven levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - RS1
+     - After a reset of clk_det alone, clk_sys sent its last configuration
+       again with its ``set_segment``, which restored the number that the
+       configuration had given its first segment. The segment count had
+       passed it, so later segments took the pages sent for other segments
+       with ``decision_no_neighbor`` low.
+     - major
+     - ``stream_receiver`` clears ``shadow_numbered`` at every clk_sys edge
+       with the link down and sends ``set_segment`` ANDed with it. The
+       number stays unknown until the host sends a configuration with
+       ``set_segment``.
+     - ``reset_renumber``, whose generator requires every pair with the
+       flag low to equal the transmitted bits and every pair from the reset
+       to the host's configuration to be flagged; ``reset_cross`` and
+       ``reset_order``
+   * - RS2
+     - ``rst_det_n`` cleared ``stream_ready`` asynchronously through a clk_sys
+       reset synchronizer, while the registers that a transfer loads run on.
+       A fall just before a clk_sys edge could let some of them take the
+       word and others not, or let the buffer manager count a transfer that
+       the parser did not make.
+     - major
+     - ``stream_ready`` is cleared asynchronously by the clk_sys reset alone.
+       A reset of clk_det reaches it through the link handshake's
+       synchronizer, at a clk_sys edge. Every register's asynchronous clear
+       comes from its own domain's reset port.
+     - ``make check-reset-domains`` on each level's synthesized netlist, in
+       ``make ci`` and every ``make signoff``, and ``make
+       test-reset-domains-check``
+   * - RS3
+     - The edge, delay-line and queue assertions judged their functional
+       rules in scan test, so ``edge_rule`` failed at the first shift pulse.
+     - minor
+     - Every assertion judges only while ``scan_en`` and ``scan_mode`` are
+       low, and after test mode only from the end of the next functional
+       reset. The synthesized netlists do not change.
+     - ``make check-scan-assertions`` (traffic, the scan procedures, a
+       functional reset and traffic again) and ``make
+       test-scan-assertions-check``

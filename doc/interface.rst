@@ -493,9 +493,9 @@ Configuration sent again
 
 After a reset of clk_det alone, clk_sys sends its last configuration again in
 the first clk_sys cycle after the link is up in clk_sys, or at the end of a
-packet that is in progress then. ``stream_ready`` is low in the cycle in which
-the link returns and stays low until clk_sys has seen the acknowledgement of
-that transfer. The order is therefore fixed: no header is taken before the
+packet that is in progress then. Between packets, ``stream_ready`` is low in
+the cycle in which the link returns and stays low until clk_sys has seen the
+acknowledgement of that transfer. The order is therefore fixed: no header is taken before the
 configuration sent again has reached clk_det in full.
 
 .. list-table::
@@ -504,8 +504,8 @@ configuration sent again has reached clk_det in full.
    * - Header offered when the link returns
      - Outcome
    * - neighbor page
-     - taken after the acknowledgement, and compared with the page needed
-       next under the configuration sent again
+     - taken after the acknowledgement, and freed unread while the segment
+       number is unknown
    * - configuration
      - taken after the acknowledgement, and replaces the configuration sent
        again when it arrives in clk_det; a ``sample_start`` before that takes
@@ -521,8 +521,8 @@ link drop interrupted, carry their other fields with ``set_segment`` cleared.
 After a reset of clk_det alone the segment number therefore stays unknown,
 every page is freed unread and every pair has ``decision_no_neighbor`` set,
 until a configuration with ``set_segment`` takes effect. To get the neighbor
-back, send such a configuration once ``stream_ready`` has returned, with a
-number that lies ahead of every page already sent (see Neighbor banks).
+back, send such a configuration once ``stream_ready`` has returned, and send
+page 0 of the segment that it numbers after it.
 
 Pass-through bus
 ----------------
