@@ -419,9 +419,8 @@ Known weaknesses, found by reasoning or by a probe and left as they are:
   those AU when the chain test leaves unknown strobes, and counts any change
   to an unknown as a difference in its lifted proof.
 - The capture constraints start the crossing bounds at each domain's
-  register clock pins rather than at the clocks, because the detector reset
-  and the scan ports, timed against the tester's edges, also reach
-  registers of the other domain. The scan data pins are timed in capture,
+  register clock pins rather than at the clocks, because the scan ports,
+  timed against the tester's edges, reach registers of both domains. The scan data pins are timed in capture,
   since the timer does not turn them off with `scan_en` low.
 - The hand-off constraints cover `func` and `shift`. Capture is timed from
   `constraints/capture.sdc`, which uses the sign-off command's
@@ -576,7 +575,7 @@ Verilator, SymbiYosys with Yosys's slang frontend, Python 3 and the
 | `make power-breakdown SIGNOFF_RUN=...` | the power of a sign-off run folder by group, unit, SRAM port, clock, repair cell and register gating (`runs/power_0.rst`) |
 | `make prove-sram-edges`, `make test-sram-edges-proof` | the proof that each port clock of the sky130 SRAM wrapper has an edge exactly in every enabled cycle and the one after (SymbiYosys), with every other macro pin equal to release 1.1's wrapper, and both proofs failing on broken inputs |
 | `make equivalence-release` | the synthesized netlist against release 1.1's RTL with release 1.2's SRAM wrapper, each clock gate taken as an enable (`make equivalence-release-whole` shows why release 1.1's wrapper cannot be used: the macro clock pins differ) |
-| `make signoff` | rebuilds all seven levels from clean build folders, the four grades side by side and each ECO level after its base, with at most three sign-off commands at once, and runs the whole sign-off and the own checks of each, the `scan_en` tree, the generator, the replay and the RE proofs included; an own check listed in `own_pending.tsv` that fails is reported as OPEN; each grade's log is `build/signoff/grade_GRADE.log` |
+| `make signoff` | rebuilds all seven levels from clean build folders, the four grades side by side and each ECO level after its base, with at most three sign-off commands at once on four cores each, and runs the whole sign-off and the own checks of each, the `scan_en` tree, the generator, the replay and the RE proofs included; an own check listed in `own_pending.tsv` that fails is reported as OPEN; each grade's log is `build/signoff/grade_GRADE.log` |
 | `GRADE=84`, `GRADE=c` | on any target above, works on `gimlet_vd_84` in `build/84` or on the compact derivative `gimlet_vd_c` in `build/c` instead of `gimlet_vd` in `build` |
 | `ECO=eco1` | on any target from `route` on, works on the grade's ECO 1 level in `build/eco1`, `build/84/eco1` or `build/c/eco1`: `make eco-source ECO=eco1` patches a copy of the RTL and design files with `eco/eco1/*.patch`, and `make ECO=eco1 route` runs `flow/eco1.tcl` on the base's routed database |
 | `make check-spares`, `make test-spare-check` | the spare check on the placed and routed layout (group count against the placement's record, every free spare input tied, the farthest logic cell's distance), and the check failing on a copy with one group deleted and on one with a spare input lifted |
@@ -592,6 +591,8 @@ Verilator, SymbiYosys with Yosys's slang frontend, Python 3 and the
 | `make atpg` | the test generator (`atpg/`) on the level's final netlist: `LEVEL.stil`, `LEVEL_scan_chains.csv`, `faults.tsv` and `report.json` in `build/atpg`, then the test coverage against the 98.0 % target (`scripts/check_coverage.py`; `make test-coverage-check` shows it failing); `make test-atpg` runs the generator's tests on its small netlist |
 | `make check-patterns`, `make test-patterns-check` | the replay of every pattern on the level's routed netlist in the simulator, the chain test first, and the replay failing on 20 DT and 5 DI faulty netlist copies, an inverted strobe and a capture that pulses both clocks |
 | `make prove-redundant`, `make test-redundant-proof` | 10 drawn RE faults proved equivalent by the equivalence checker with `scan_en` held at 0, and 3 DT faults that it must find different |
+| `make check-reset-domains`, `make test-reset-domains-check` | every register's asynchronous clear and set traced on the synthesized netlist to its own clock domain's reset port alone, and the check failing on netlist copies with a crossed reset, an unknown cell and a register without a clock |
+| `make check-scan-assertions`, `make test-scan-assertions-check` | the RTL with its assertions through traffic, the scan procedures, a functional reset and traffic again, and the check failing on a copy without the assertions' test-mode terms and on functionally broken copies whose assertions must fire again after test mode |
 | `make check-scan-enable` | the `scan_en` tree's delay at ss on the routed layout and the sign-off parasitics, against the 55 ns that the test protocol leaves; `make test-scan-enable-check` shows it failing |
 | `python3 model/generate_cases.py` | regenerates the bench cases from the reference model |
 
