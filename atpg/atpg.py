@@ -7,6 +7,8 @@ import multiprocessing
 import os
 import sys
 import time
+from concurrent.futures import ProcessPoolExecutor
+from concurrent.futures.process import BrokenProcessPool
 
 import numpy as np
 
@@ -476,23 +478,38 @@ class Generator:
         batch_size = self.arguments.batch
         done = 0
         self.solver_stats = {'targets': 0, 'unconfirmed': 0}
-        with context.Pool(self.threads) as pool:
-            position = 0
-            while position < len(order):
-                batch = []
-                while position < len(order) and len(batch) < batch_size:
-                    if order[position] in self.open:
-                        batch.append(order[position])
-                    position += 1
-                if not batch:
-                    break
-                groups = [batch[k::self.threads] for k in range(self.threads)]
-                groups = [group for group in groups if group]
-                results = pool.map(solve_group, groups)
-                self.apply(groups, results)
-                done += len(batch)
-                log('solver: %d of %d targets, %d patterns, %d open, %.0f s' % (
-                    done, len(order), len(self.patterns), len(self.open), time.time() - started))
+        pool = ProcessPoolExecutor(self.threads, mp_context=context)
+        position = 0
+        while position < len(order):
+            batch = []
+            while position < len(order) and len(batch) < batch_size:
+                if order[position] in self.open:
+                    batch.append(order[position])
+                position += 1
+            if not batch:
+                break
+            groups = [batch[k::self.threads] for k in range(self.threads)]
+            groups = [group for group in groups if group]
+            pool, results = self.solve_batch(pool, context, groups)
+            self.apply(groups, results)
+            done += len(batch)
+            log('solver: %d of %d targets, %d patterns, %d open, %.0f s' % (
+                done, len(order), len(self.patterns), len(self.open), time.time() - started))
+        pool.shutdown()
+
+    def solve_batch(self, pool, context, groups):
+        # A worker that dies takes its group with it, and a plain process pool
+        # then waits for it forever. The batch runs again on new workers, and
+        # since a group's result depends only on the group, the patterns stay
+        # the same.
+        for attempt in range(1, 4):
+            try:
+                return pool, list(pool.map(solve_group, groups))
+            except BrokenProcessPool:
+                log('solver: a worker died, attempt %d of 3; the batch runs again on new workers' % attempt)
+                pool.shutdown(wait=True)
+                pool = ProcessPoolExecutor(self.threads, mp_context=context)
+        raise SystemExit('atpg: solver workers died on one batch three times')
 
     def apply(self, groups, results):
         model = self.model
