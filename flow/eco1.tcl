@@ -160,12 +160,92 @@ foreach candidate [cone_nets $flag_input 4] {
     lappend matches $candidate
   }
 }
-if {![llength $matches]} {
-  error "eco1: no net of the decision_no_neighbor register's cone is the pair's no-neighbor bit"
+
+# Find a gate of the cone that takes rev_valid on one input. Some netlists
+# merge rev_valid into the gate that forms the bit, so that no net carries
+# the bit: the register then takes NOR(G, NOR(flag, rev_valid)), and the bit
+# is G with that input at 1, inverted. The copy is rebuilt from the gate's
+# other inputs.
+proc through_buffers {net} {
+  while 1 {
+    set output [driver $net]
+    if {$output eq "NULL"} {
+      return $net
+    }
+    set master [[[$output getInst] getMaster] getName]
+    if {![regexp {^sky130_fd_sc_hd__(clk)?buf_[0-9]+$} $master]} {
+      return $net
+    }
+    set net [[[$output getInst] findITerm A] getNet]
+  }
 }
-set pair_net [lindex [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $matches] 0]
-note "pair_no_neighbor with rev_valid high: [join [lmap net $matches {$net getName}] {, }]; taken [$pair_net getName]"
+proc gate_inputs {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  return $inputs
+}
+set merged {}
+if {![llength $matches]} {
+  foreach candidate [cone_nets $flag_input 4] {
+    set output [driver $candidate]
+    if {$output eq "NULL" || [is_register [$output getInst]] || [[[$output getInst] getMaster] isBlock]} {
+      continue
+    }
+    set gate [$output getInst]
+    set valid_pins {}
+    set others {}
+    dict for {pin net} [gate_inputs $gate] {
+      if {[[through_buffers $net] getId] == [$valid_output getId]} {
+        lappend valid_pins $pin
+      } else {
+        lappend others $net
+      }
+    }
+    if {[llength $valid_pins] != 1 || [llength $others] > 5} {
+      continue
+    }
+    set fits 1
+    for {set code 0} {$code < (1 << [llength $others])} {incr code} {
+      set leaves [dict create]
+      set bit 0
+      foreach net $others {
+        dict set leaves [$net getName] [expr {($code >> $bit) & 1}]
+        incr bit
+      }
+      dict set leaves [$valid_output getName] 1
+      set gate_high [evaluate $candidate $leaves 2]
+      foreach valid {0 1} {
+        foreach held {0 1} {
+          dict set leaves [$valid_output getName] $valid
+          dict set leaves [$flag_output getName] $held
+          set value [evaluate $flag_input $leaves 6]
+          if {$gate_high eq "open" || $value eq "open" || $value != ($valid ? !$gate_high : $held)} {
+            set fits 0
+          }
+        }
+      }
+    }
+    if {$fits} {
+      lappend merged $candidate [lindex $valid_pins 0]
+    }
+  }
+}
+if {![llength $matches] && [llength $merged] != 2} {
+  error "eco1: no net of the decision_no_neighbor register's cone is the pair's no-neighbor bit, and [expr {[llength $merged] / 2}] gates take rev_valid as the bit's enable"
+}
 note "rev_valid: [$valid_output getName], no_neighbor_state: [$state_output getName]"
+if {[llength $matches]} {
+  set pair_net [lindex [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $matches] 0]
+  set valid_pin ""
+  note "pair_no_neighbor with rev_valid high: [join [lmap net $matches {$net getName}] {, }]; taken [$pair_net getName]"
+} else {
+  lassign $merged pair_net valid_pin
+  note "pair_no_neighbor with rev_valid high: no net; [$pair_net getName] with its $valid_pin at 1, inverted"
+}
 set pair_driver [driver $pair_net]
 note "pair_no_neighbor: net [$pair_net getName], driven by [[$pair_driver getInst] getName] ([[[$pair_driver getInst] getMaster] getName])"
 
@@ -249,18 +329,24 @@ set driver_inst [$pair_driver getInst]
 set driver_master [[$driver_inst getMaster] getName]
 # role of the spare, its pins and what each connects to: a pin of the driver,
 # or the output of an earlier role of the recipe
+# A gate that takes rev_valid is rebuilt without that input and inverted.
 set RECIPES {
-  {^sky130_fd_sc_hd__o211ai_[0-9]+$} {and {A B1 B C1} o21ai {A1 A1 A2 A2 B1 and}}
-  {^sky130_fd_sc_hd__o21ai_[0-9]+$} {o21ai {A1 A1 A2 A2 B1 B1}}
+  {^sky130_fd_sc_hd__o211ai_[0-9]+$} "" {and {A B1 B C1} o21ai {A1 A1 A2 A2 B1 and}}
+  {^sky130_fd_sc_hd__o21ai_[0-9]+$} "" {o21ai {A1 A1 A2 A2 B1 B1}}
+  {^sky130_fd_sc_hd__o2111a_[0-9]+$} B1 {and {A C1 B D1} o21ai {A1 A1 A2 A2 B1 and}}
+  {^sky130_fd_sc_hd__o2111a_[0-9]+$} C1 {and {A B1 B D1} o21ai {A1 A1 A2 A2 B1 and}}
+  {^sky130_fd_sc_hd__o2111a_[0-9]+$} D1 {and {A B1 B C1} o21ai {A1 A1 A2 A2 B1 and}}
+  {^sky130_fd_sc_hd__o211a_[0-9]+$} B1 {o21ai {A1 A1 A2 A2 B1 C1}}
+  {^sky130_fd_sc_hd__o211a_[0-9]+$} C1 {o21ai {A1 A1 A2 A2 B1 B1}}
 }
 set recipe ""
-foreach {pattern steps} $RECIPES {
-  if {[regexp $pattern $driver_master]} {
+foreach {pattern pin steps} $RECIPES {
+  if {[regexp $pattern $driver_master] && $pin eq $valid_pin} {
     set recipe $steps
   }
 }
 if {$recipe eq ""} {
-  error "eco1: no spare recipe rebuilds the bit's driver, a $driver_master"
+  error "eco1: no spare recipe rebuilds the bit's driver, a $driver_master[expr {$valid_pin eq {} ? {} : { without its $valid_pin}}]"
 }
 proc group_of {inst} {
   regexp {^spare_([0-9]+)_} [$inst getName] -> group
@@ -375,10 +461,10 @@ foreach {role pins} $recipe {
 # The copy must compute the driver's function of the driver's inputs. The
 # comparison runs once more against the copy's first input alone, which it
 # must find different, so that a comparison that cannot fail is caught.
-proc same_function {net reference inputs} {
+proc same_function {net reference inputs {fixed {}} {invert 0}} {
   set count [llength $inputs]
   for {set code 0} {$code < (1 << $count)} {incr code} {
-    set leaves [dict create]
+    set leaves $fixed
     set bit 0
     foreach input $inputs {
       dict set leaves [$input getName] [expr {($code >> $bit) & 1}]
@@ -389,6 +475,9 @@ proc same_function {net reference inputs} {
     if {$value eq "open" || $expected eq "open"} {
       error "eco1: [$net getName] or [$reference getName] is not a function of the driver's inputs"
     }
+    if {$invert} {
+      set expected [expr {!$expected}]
+    }
     if {$value != $expected} {
       return 0
     }
@@ -396,15 +485,20 @@ proc same_function {net reference inputs} {
   return 1
 }
 set driver_inputs {}
+set fixed {}
 foreach iterm [$driver_inst getITerms] {
   if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-    lappend driver_inputs [$iterm getNet]
+    if {[[$iterm getMTerm] getName] eq $valid_pin} {
+      dict set fixed [[$iterm getNet] getName] 1
+    } else {
+      lappend driver_inputs [$iterm getNet]
+    }
   }
 }
-if {![same_function $rebuilt_net $pair_net $driver_inputs]} {
+if {![same_function $rebuilt_net $pair_net $driver_inputs $fixed [expr {$valid_pin ne ""}]]} {
   error "eco1: the spare copy [$rebuilt_net getName] differs from [$pair_net getName]"
 }
-if {[same_function $rebuilt_net [lindex $driver_inputs 0] $driver_inputs]} {
+if {[same_function $rebuilt_net [lindex $driver_inputs 0] $driver_inputs $fixed]} {
   error "eco1: the function comparison finds [$rebuilt_net getName] equal to [[lindex $driver_inputs 0] getName]"
 }
 note "[$rebuilt_net getName] computes [$pair_net getName] over [join [lmap net $driver_inputs {$net getName}] {, }]: all [expr {1 << [llength $driver_inputs]}] input codes agree"
