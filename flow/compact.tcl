@@ -45,6 +45,10 @@ if {[file exists $COMPACT_PIN_LIST]} {
   set PIN_SCRIPT pins_compact.tcl
 }
 
+# Ties
+# Each tie load gets its own tie cell beside it (flow/place.tcl).
+set SPLIT_TIES 1
+
 # Scan
 # Chain 0 starts on clk_sys, far from scan_in[0] on the south edge. Its
 # first flop is taken nearest the pin (bus stage 2), since the crossing

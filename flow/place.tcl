@@ -43,6 +43,15 @@ set_placement_padding -masters $NPC_PADDED_MASTERS -left 1 -right 1
 global_placement -timing_driven -density $PLACE_DENSITY
 save_stage global_place
 
+# Give each tie load its own tie cell where the level asks for it
+# The timer takes a tied net as a constant, so repair and the flow's own
+# slew checks never see its wire, while sign-off times it. Merged ties left
+# a buffered constant net of 0.848 ns at u_reset_det.stage1/D on gimlet_vd_c
+# (limit 0.75). A separation above 0 also stops repair from merging them.
+if {[info exists SPLIT_TIES] && $SPLIT_TIES} {
+  repair_tie_fanout -separation 1
+}
+
 # Stitch the scan chains by location
 set SCAN_STEP stitch
 source $FLOW_ROOT/flow/scan.tcl
