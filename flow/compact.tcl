@@ -49,6 +49,12 @@ if {[file exists $COMPACT_PIN_LIST]} {
 # Each tie load gets its own tie cell beside it (flow/place.tcl).
 set SPLIT_TIES 1
 
+# Routed slew repair
+# An address net of u_neighbor_ram1 read 0.772 ns at ss in sign-off, which
+# the flow's extracted wires had put under 0.7125 ns, so the repair after
+# detailed routing keeps 15 % of each limit in hand, as on gimlet_vd_m.
+set ROUTED_SLEW_MARGIN 15
+
 # Scan
 # Chain 0 starts on clk_sys, far from scan_in[0] on the south edge. Its
 # first flop is taken nearest the pin (bus stage 2), since the crossing
