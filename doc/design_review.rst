@@ -644,8 +644,11 @@ below changed the plan.
        change with spares. The seven final DEFs are compared with release
        1.5's recorded digests.
      - capture passed on release 1.5's layouts unchanged (runs
-       ``capture_*``), so no layout changed; the release run's comparison
-       of the seven final DEFs with release 1.5's digests
+       ``capture_*``), so no capture fix changed a layout. Release 1.6 then
+       laid every level out again for the stream and reset repairs (RS1 to
+       RS3), and each ECO level was made again by the metal-only ECO on its
+       new base and judged against that base by the frozen check and the
+       GDS comparison
    * - DT5
      - ``capture_reset`` pulsed both resets together, which hides faults in
        logic that combines the two resets, and a fixed load of 629 periods
