@@ -29,15 +29,16 @@ and under "Building and testing".
 
 ![Routed layout of gimlet_vd_m](doc/layout_m.png)
 
-The picture shows the routed layout of `gimlet_vd_m` (`signoff_m_2`, the
-layout of `signoff_m_3`), drawn by `flow/picture.tcl`: the neighbor RAMs
+The picture shows the routed layout of `gimlet_vd_m` (`signoff_m_5`, the
+layout of `signoff_m_4` too), drawn by `flow/picture.tcl`: the neighbor RAMs
 north-west, the delay lines on the west edge, the survivor column in the
 south-east with its channel and the decision pins on the east edge, the
 bus corridor along the east edge and the fence in the middle.
-`doc/layout_eco1.png` shows `gimlet_vd_eco1` (`signoff_eco1_2`) with its
+`doc/layout_eco1.png` shows `gimlet_vd_eco1` (`signoff_eco1_4`) with its
 free spare groups and ECO 1's spares and nets, drawn by
 `scripts/eco_picture.py`, and `doc/layout.png`, `doc/layout_84.png` and
-`doc/layout_c.png` the release 1.2 and 1.3 layouts of the other bases.
+`doc/layout_c.png` the release 1.6 layouts of the other bases
+(`signoff_16`, `signoff_84_12`, `signoff_c_8`).
 
 ## Release 1.6 in progress: manufacturing test
 
