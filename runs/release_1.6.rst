@@ -1,0 +1,194 @@
+Release 1.6 (release_1.6)
+=========================
+
+Release 1.6 is commit @RELCOMMIT@: manufacturing test on all seven levels and
+the stream and reset repairs of the RTL (``runs/stream_reset_0.rst``), with
+every level laid out again. Each level was built from a fresh clone beside
+the locked specification, with the build folder a link to an empty folder,
+by ``make signoff SIGNOFF_FLAGS=--record`` or by that make's rule for one
+level (``make GRADE=G [ECO=eco1] SIGNOFF_SLOT=scripts/signoff_slot.sh
+SIGNOFF_CORES=4 SIGNOFF_FLAGS=--record signoff-level``), and then by
+``signoff run --release`` on the same build. All sign-off commands shared
+the three slots of ``scripts/signoff_slot.sh`` and ran on four cores each.
+``signoff/pending`` does not exist.
+
+Six levels end in SIGNOFF PASS on ``--release``, and ``gimlet_vd_84_eco1``
+fails it (below). Four clones were needed, because the first run found
+faults that only layouts of the mended RTL show:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clone, commit
+     - Levels taken from it
+     - What the later commits change for them
+   * - ``make signoff`` at 47852f9
+     - ``gimlet_vd``, ``gimlet_vd_84``, ``gimlet_vd_84_eco1``
+     - the generator's worker pool (e1d5134, the same STIL on
+       ``gimlet_vd``), the ECO stage's search (8a6159d, which gives
+       ``gimlet_vd_84_eco1``'s routed DEF byte for byte again on that
+       run's base), and the tie split and slew margin that only
+       ``flow/compact.tcl`` turns on (637f776, e52a8be)
+   * - the level's rule at 5af3a13
+     - ``gimlet_vd_m``
+     - the ECO stage and ``flow/compact.tcl``'s settings, which it does not
+       run
+   * - the level's rule at 8a6159d
+     - ``gimlet_vd_eco1``
+     - ``flow/compact.tcl``'s settings, which it does not run
+   * - the level's rule at e52a8be
+     - ``gimlet_vd_c``, ``gimlet_vd_c_eco1``
+     - none
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Sign-off with ``--record`` (time in its slot)
+     - Own checks
+     - ``--release`` (time, with the wait for a slot)
+   * - ``gimlet_vd``
+     - ``signoff_16``
+     - SIGNOFF PASS, 29 passed (31.9 min)
+     - OPEN: all pass but ``atpg``, listed (97.34 %)
+     - SIGNOFF PASS, 30 passed (32.6 min)
+   * - ``gimlet_vd_84``
+     - ``signoff_84_12``
+     - SIGNOFF PASS, 29 passed (34.7 min)
+     - OPEN: all pass but ``atpg``, listed (97.37 %)
+     - SIGNOFF PASS, 30 passed (35.4 min)
+   * - ``gimlet_vd_c``
+     - ``signoff_c_8``
+     - @C_SIGNOFF@
+     - @C_OWN@
+     - @C_RELEASE@
+   * - ``gimlet_vd_m``
+     - ``signoff_m_5``
+     - SIGNOFF PASS, 29 passed (27.3 min)
+     - PASS: every step passes, ``atpg`` at 98.12 %
+     - SIGNOFF PASS, 30 passed (30.1 min), on the same layout in the
+       47852f9 clone (``signoff_m_4``)
+   * - ``gimlet_vd_eco1``
+     - ``signoff_eco1_4``
+     - SIGNOFF PASS, 30 passed (27.7 min)
+     - OPEN: all pass but ``atpg``, listed (97.34 %)
+     - SIGNOFF PASS, 31 passed (29.1 min)
+   * - ``gimlet_vd_84_eco1``
+     - ``signoff_84_eco1_4``
+     - SIGNOFF FAIL, 28 passed; frozen and electrical fail (28.4 min)
+     - FAIL: the sign-off step and ``check-eco-layers`` fail, ``atpg``
+       listed (97.37 %), the rest pass
+     - SIGNOFF FAIL, 29 passed; frozen and electrical fail (33.1 min)
+   * - ``gimlet_vd_c_eco1``
+     - ``signoff_c_eco1_4``
+     - @CE_SIGNOFF@
+     - @CE_OWN@
+     - @CE_RELEASE@
+
+A recording run does not judge ``record``, so a base passes 29 checks in it
+and 30 in a ``--release`` run; an ECO level also judges ``frozen``.
+
+The ``make signoff`` run at 47852f9 took 140.9 min. Its ``gimlet_vd_m``
+passed every check, but its ``atpg`` step passed while ``own_pending.tsv``
+still listed it, so ``scripts/signoff_steps.tcl`` failed the level as it
+must (``signoff_m_4``); 5af3a13 removed the row, and the level's rule at
+that commit gave the same final DEF and STIL byte for byte (``signoff_m_5``,
+60.6 min). The base of ``gimlet_vd`` rebuilt in the 8a6159d clone has the
+final DEF of the 47852f9 clone byte for byte.
+
+Faults found by the release run
+-------------------------------
+
+- The ECO stage stopped on ``gimlet_vd_eco1`` and ``gimlet_vd_c_eco1``: on the
+  relaid ``gimlet_vd`` netlist, which ``gimlet_vd_c`` shares, synthesis
+  merged ``rev_valid`` into the ``o2111a`` that forms the pair's no-neighbor
+  bit, so no net carries it. 8a6159d finds such a gate and rebuilds it
+  without that input from spares (an ``and2`` into an ``o21ai``); on
+  ``gimlet_vd_eco1`` the copy is 12.8 um from the gate, the no-neighbor path
+  keeps +1.739 ns and the error path +4.089 ns at ss, and the worst slew on
+  a touched net is 0.510 ns.
+- ``gimlet_vd_c`` failed ``electrical`` (``signoff_c_7``): ties merged by
+  repair and buffered to ``u_reset_det.stage1/D`` read 0.848 ns of slew at ss
+  (0.75 allowed). The flow's timer takes a tied net as a constant and gave
+  that pin 0.103 ns, so neither repair nor the flow's slew rounds saw it.
+  637f776 gives every tie load of ``gimlet_vd_c`` its own tie cell after
+  global placement (62 ties added). Sign-off's electrical check on that
+  layout then found ``u_neighbor_ram1`` ``addr0[6]`` at 0.772 ns, which the
+  flow's own extraction had put under its 5 % margin, and e52a8be keeps 15 %
+  in hand in the routed repair of ``gimlet_vd_c``, as on ``gimlet_vd_m``.
+- ``gimlet_vd_84_eco1`` fails. The ECO stage wires ``rev_valid`` from its
+  register straight to the spare mux, and on the relaid grade that wire
+  reached 0.907 ns of slew at ss in the stage's own report (0.904 ns at
+  ``spare_025_mux/S`` in sign-off), which the stage prints and does not
+  judge. Its detailed route also cured three antenna violations on a
+  rerouted input net of the bit's driver (``net6921``) with diodes in place
+  of fillers, which the frozen check and ``check-eco-layers`` refuse on a
+  metal-only ECO. Not mended in this release: the route needs
+  ``-bridge_antennas`` (bridges only), and ``rev_valid`` a spare buffer beside
+  its register when the mux is far.
+- The first attempt, at 9f5aaae (the release 1.5 RTL with the capture
+  mode), lost ``gimlet_vd_84``'s sign-off command to the kernel's
+  out-of-memory killer after 6.5 min, with nine timers of about 1.8 GB a
+  sign-off and three sign-offs at full width. It was stopped, and 74d5e39
+  gives each sign-off command four cores. Memory in use stayed under 33 GB
+  after that.
+- A CI run of 47852f9 hung in the generator's reproducibility test after a
+  solver worker died without a message; e1d5134 runs such a batch again on
+  new workers.
+
+Layouts and patterns
+--------------------
+
+Every final DEF differs from release 1.5's, since the RTL changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Final DEF, sha256
+     - STIL, sha256
+     - Test coverage, patterns
+   * - ``gimlet_vd``
+     - b9f8dbd42c501b54...
+     - f2558cb8095207fa...
+     - 97.34 %, 2,213 (``atpg_2``)
+   * - ``gimlet_vd_84``
+     - cd0c000d6efa462c...
+     - c34d22c32f40577a...
+     - 97.37 %, 2,276 (``atpg_84_2``)
+   * - ``gimlet_vd_c``
+     - @C_DEF@
+     - @C_STIL@
+     - @C_COV@ (``atpg_c_2``)
+   * - ``gimlet_vd_m``
+     - e06920b0fecc20b6...
+     - 166821fea1b11228...
+     - 98.12 %, 2,335 (``atpg_m_2``)
+   * - ``gimlet_vd_eco1``
+     - ad2bf67c4457182f...
+     - ef4fc67caa8a9b83...
+     - 97.34 %, 2,243 (``atpg_eco1_2``)
+   * - ``gimlet_vd_84_eco1``
+     - bbb399c4e30b1dce...
+     - 53266c2e19f0d037...
+     - 97.37 %, 2,258 (``atpg_84_eco1_2``)
+   * - ``gimlet_vd_c_eco1``
+     - @CE_DEF@
+     - @CE_STIL@
+     - @CE_COV@ (``atpg_c_eco1_2``)
+
+CI
+--
+
+``.ci/run`` passed on a fresh clone of e1d5134 in 2,545 s and on one of
+e52a8be in @CI_TIME@ s, beside the release runs; the later commits change
+records and documents only.
+
+Report lines
+------------
+
+@REPORT_LINES@

@@ -40,43 +40,73 @@ free spare groups and ECO 1's spares and nets, drawn by
 `doc/layout_c.png` the release 1.6 layouts of the other bases
 (`signoff_16`, `signoff_84_12`, `signoff_c_8`).
 
-## Release 1.6 in progress: manufacturing test
+## Release 1.6: manufacturing test, and the stream and reset repairs
 
-Release 1.6 adds manufacturing test to all seven levels (specification
-section "Manufacturing test"): a timed `capture` mode in every sign-off
-configuration (`constraints/capture.sdc`), stuck-at patterns from the
-project's own test generator (`atpg/`), their replay on each routed netlist
-in the simulator, and the test hand-off (`LEVEL.stil` and
-`LEVEL_scan_chains.csv` from `make handoff`). No RTL, floorplan or layout
-changed, so every final DEF is still release 1.5's. Release 1.6 has not
-been made yet: the fresh-clone `make signoff` with the new own checks and
-`signoff run --release` are still to run.
+Release 1.6 is commit @RELCOMMIT@. It adds manufacturing test to all seven
+levels (specification section "Manufacturing test"): a timed `capture` mode
+in every sign-off configuration (`constraints/capture.sdc`), stuck-at
+patterns from the project's own test generator (`atpg/`), their replay on
+each routed netlist in the simulator, and the test hand-off (`LEVEL.stil`
+and `LEVEL_scan_chains.csv` from `make handoff`). It also mends three
+defects of the stream and reset logic in the RTL of every level (design
+review RS1 to RS3, `runs/stream_reset_0.rst`), so every level was laid out
+again:
 
-- Capture timing: on release 1.5's seven layouts, sign-off's timing,
-  crossings, sdc, constrained, exceptions, clocks and electrical checks pass
-  in all three modes at every corner (runs `capture_LEVEL`, `signoff run
-  --only`). The worst capture setup is +1.700 ns at ss (`gimlet_vd_84`, a
-  crossing bounded by `DET_PERIOD`), the worst hold +0.094 ns at ff
-  (`gimlet_vd_c`), the worst recovery +5.375 ns at ss (`rst_det_n`), and
-  the worst removal +19.43 ns. The `scan_en` tree takes at most 10.636 ns
-  at ss (`gimlet_vd_c`) against the 55 ns that the protocol leaves (`make
-  check-scan-enable`).
-- Patterns: runs `atpg_1`, `atpg_84_1`, `atpg_c_1`, `atpg_m_1`,
-  `atpg_eco1_1`, `atpg_84_eco1_1` and `atpg_c_eco1_1` (`runs/atpg_*.rst`).
-  Every pattern of every level replays without a mismatch on its routed
-  netlist, and `make test-patterns-check` refuses every broken copy.
-- Test coverage is under the 98.0 % target on all seven levels (97.25 to
-  97.98 %), so `atpg` is an open own check in `own_pending.tsv`. The limit
-  is the SRAMs, as "Closed and open" explains.
-- `make check-patterns` and `make prove-redundant` pass on all seven levels
-  in the working build of release 1.5's layouts, and `make
-  test-patterns-check` and `make test-redundant-proof` on `gimlet_vd`'s
-  routed netlist. A whole sign-off of `gimlet_vd` and `gimlet_vd_m` with the
-  capture mode passes every check but `record`, whose recorded figures
-  (timed endpoints, exceptions) predate the mode (`runs/capture_0.rst`), so
-  the release run must record. `.ci/run` passed on a fresh clone of 180a22d in 1,214 s,
-  with the generator, a 20-pattern replay and the replay's failing tests on
-  the placed netlist of `gimlet_vd`.
+- After a reset of clk_det alone, the configuration sent again no longer
+  restores a segment number that the segment count has passed. A
+  configuration keeps its `set_segment` only when the link stays up from
+  its header to its send, so the number stays unknown, and every pair is
+  flagged, until the host numbers a segment again (bench run
+  `reset_renumber`).
+- `stream_ready` is cleared asynchronously by the clk_sys reset alone. A
+  reset of clk_det reaches it through the link handshake at a clk_sys edge,
+  so a word can still be taken at the first three clk_sys edges after
+  `rst_det_n` falls (the interface allows four). Every register's
+  asynchronous clear comes from its own domain's reset port (`make
+  check-reset-domains`).
+- The RTL's assertions judge their rules only in functional mode, from the
+  first reset after test mode (`make check-scan-assertions`). This is
+  simulation code, and the netlists did not change with it.
+
+The release run found three faults that only layouts of the mended RTL
+show, and each was mended before its levels were built again:
+
+- The ECO stage stopped on `gimlet_vd_eco1` and `gimlet_vd_c_eco1`, because
+  synthesis had merged `rev_valid` into the `o2111a` that forms the pair's
+  no-neighbor bit, so no net carries the bit. The stage now finds such a
+  gate and rebuilds it without that input from spares (8a6159d).
+- `gimlet_vd_c` failed sign-off's slew limit on a constant net: ties merged
+  by repair and buffered to `u_reset_det.stage1/D` read 0.848 ns at ss, which
+  the flow's timer takes as constant and never saw. Every tie load of
+  `gimlet_vd_c` now gets its own tie cell (637f776). Its next layout put an
+  SRAM address net at 0.772 ns, which the flow's own extraction had under
+  its 5 % margin, so the routed repair of `gimlet_vd_c` keeps 15 % in hand,
+  as `gimlet_vd_m`'s does (e52a8be).
+- `gimlet_vd_m` now meets the 98.0 % coverage target (98.12 %), so its row
+  left `own_pending.tsv` (5af3a13).
+
+The release run (`runs/release_1.6.rst`) built every level from a fresh
+clone beside the locked specification, with an empty build folder, by `make
+signoff SIGNOFF_FLAGS=--record` at 47852f9 and by the level's own rule at
+the later commit that mended it, and ran `signoff run --release` on each
+build. `gimlet_vd` (`signoff_16`), `gimlet_vd_84` (`signoff_84_12`),
+`gimlet_vd_m` (`signoff_m_5`) and `gimlet_vd_eco1` (`signoff_eco1_4`) end in
+SIGNOFF PASS in both runs, and so do `gimlet_vd_c` (`signoff_c_8`) and
+`gimlet_vd_c_eco1` (`signoff_c_eco1_4`)@C_NOTE@. Their own checks pass, but
+for the coverage target of six levels, which stays open. `gimlet_vd_84_eco1`
+(`signoff_84_eco1_4`) fails sign-off on its relaid base, as "Closed and
+open" explains.
+
+- Manufacturing test: every sign-off configuration times the `capture`
+  mode, and every level's patterns replay on its routed netlist without a
+  mismatch (`make check-patterns`); 10 drawn RE faults of each level prove
+  redundant (`make prove-redundant`). Test coverage is 97.34 to 97.37 % on
+  six levels and 98.12 % on `gimlet_vd_m` (runs `atpg_*_2`,
+  `runs/atpg_*_2.rst`), against the 98.0 % target.
+- The own checks of every level now include `make check-reset-domains` and
+  `make check-scan-assertions`, and `make ci` runs both with their failing
+  tests. `.ci/run` passed on fresh clones of e1d5134 (2,545 s) and
+  e52a8be@CI_NOTE@.
 
 ## Release 1.5
 
@@ -356,49 +386,62 @@ equivalent (`make prove-redundant`).
 
 ## Closed and open
 
-Closed: every sign-off check and every target of the four bases with their
-spare groups, the power goals and the derivatives' die-area goals included,
-and of the three ECO 1 levels, in `make signoff` on a fresh clone of
-488a9e6 (`signoff_15`, `signoff_84_11`, `signoff_c_6`, `signoff_m_3`,
-`signoff_eco1_3`, `signoff_84_eco1_3`, `signoff_c_eco1_3`,
-`runs/release_1.5.rst`), and `signoff run --release` on all seven
-configurations of that build. `signoff/pending` does not exist. The
-project's own checks passed on all seven levels in that run: the floorplan
-check with every pin against the level's pin list, the spare check, for the
-ECO levels the layer-by-layer GDS comparison with the base and the abstract
-equal to the base's, the four-state reset simulation, the no-neighbor probe,
-the scan shift through all eight chains of the routed netlist, the IHP
-against sky130 routed netlist comparison on every bench run, the hand-off
-view and constraint check, the limiting paths and the IHP timing, and for
-`gimlet_vd_m` its streams against `gimlet_vd_eco1`'s on its RTL and routed
-netlist. The survivor map proof and its failing test run in `make ci`.
+Closed: every sign-off check and every target of `gimlet_vd`, `gimlet_vd_84`,
+`gimlet_vd_c` and `gimlet_vd_m` with their spare groups, the power goals and
+the derivatives' die-area goals included, and of `gimlet_vd_eco1` and
+`gimlet_vd_c_eco1`, in the release 1.6 run (`signoff_16`, `signoff_84_12`,
+`signoff_c_8`, `signoff_m_5`, `signoff_eco1_4`, `signoff_c_eco1_4`,
+`runs/release_1.6.rst`), and `signoff run --release` on those six
+configurations of the same builds. `signoff/pending` does not exist. The
+project's own checks passed on these six levels in that run, but for the
+coverage target: the floorplan check with every pin against the level's pin
+list, the spare check, for the ECO levels the layer-by-layer GDS comparison
+with the base and the abstract equal to the base's, the four-state reset
+simulation, the reset domain check, the no-neighbor probe, the scan shift
+through all eight chains of the routed netlist, the scan assertion
+simulation, the IHP against sky130 routed netlist comparison on every bench
+run, the hand-off view and constraint check, the limiting paths and the IHP
+timing, the `scan_en` tree, the pattern replay, the RE proofs, and for
+`gimlet_vd_m` its coverage target and its streams against `gimlet_vd_eco1`'s
+on its RTL and routed netlist. The survivor map proof and its failing test
+run in `make ci`.
 
 Open:
 
-- Release 1.6 is not made yet. Its code, the capture mode, the patterns of
-  all seven levels and their replay are in place (section "Release 1.6 in
-  progress"), but the fresh-clone `make signoff` with the new own checks,
-  the comparison of its DEFs and patterns with release 1.5's and the
-  `atpg_N` runs, and `signoff run --release` have not run.
-- Test coverage is under the 98.0 % target on all seven levels, from 97.25 %
-  (`gimlet_vd_c`) to 97.98 % (`gimlet_vd_m`), listed in `own_pending.tsv`.
-  Three attempts were made. Better generation (random patterns to
-  saturation, then the solver on every open fault with a larger conflict
-  budget) took the aborted faults of `gimlet_vd` from 152 to 6. A look at
-  the undetected groups found them all at the SRAMs: about 3,000 AU faults
-  on router buffers and inverters whose only path ends at SRAM input pins
-  (`rebuffer*`, `load_slew*`), about 1,200 on the SRAM pins and about 1,100
-  on the registers that capture SRAM read data. The protocol observes no
-  SRAM input and takes every SRAM output as unknown, so no capture pattern
+- `gimlet_vd_84_eco1` fails sign-off in release 1.6 (`signoff_84_eco1_4`),
+  on `frozen` and `electrical`, and its `check-eco-layers` fails. On the
+  relaid grade the ECO stage wires `rev_valid` from its register straight to
+  the spare mux, 0.907 ns of slew at ss in the stage's own report (0.904 ns
+  at `spare_025_mux/S` in sign-off, 0.75 allowed), and its detailed route
+  cured three antenna violations on a rerouted input net of the bit's
+  driver with diodes in place of fillers, which a metal-only ECO may not
+  add. The stage prints touched-net slews and does not judge them. The
+  mend, not made here: `detailed_route -bridge_antennas` in the ECO stage,
+  so that antennas are cured with metal alone, and a spare buffer beside the
+  `rev_valid` register where the mux is far. Release 1.5's
+  `gimlet_vd_84_eco1` (`signoff_84_eco1_3`) is the last signed-off layout of
+  that level, on the release 1.5 RTL.
+- Test coverage is under the 98.0 % target on six levels, 97.34 to 97.37 %
+  (`gimlet_vd`, `gimlet_vd_84`, `gimlet_vd_c` and their ECO levels), listed
+  in `own_pending.tsv`; `gimlet_vd_m` meets it at 98.12 %. Three attempts
+  were made. Better generation (random patterns to saturation, then the
+  solver on every open fault with a larger conflict budget) took the aborted
+  faults of `gimlet_vd` from 152 to 6. A look at the undetected groups found
+  them all at the SRAMs: about 3,000 AU faults on router buffers and
+  inverters whose only path ends at SRAM input pins (`rebuffer*`,
+  `load_slew*`), about 1,200 on the SRAM pins and about 1,100 on the
+  registers that capture SRAM read data. The protocol observes no SRAM
+  input and takes every SRAM output as unknown, so no capture pattern
   reaches them. Checking the classes against the replay and the equivalence
-  checker (design review DT1) then moved about 680 faults from RE to AU,
-  which is where the figures stand now. The plan's half point for the SRAM
-  pins counted the macro pins alone, not the buffers in front of them. A
-  test point would raise the figure, and is proposed for a later release,
-  not made here: in scan mode, each SRAM wrapper would route the macro's
-  data and address inputs through an XOR tree into a scan register and
-  drive the read data from a scan register, which would observe about
-  4,000 of these faults and control the capture registers.
+  checker (design review DT1) then moved about 680 faults from RE to AU.
+  The plan's half point for the SRAM pins counted the macro pins alone, not
+  the buffers in front of them. `gimlet_vd_m`, with two survivor macros in
+  place of four, has about 2,000 fewer AU faults. A test point would raise
+  the figure, and is proposed for a later release, not made here: in scan
+  mode, each SRAM wrapper would route the macro's data and address inputs
+  through an XOR tree into a scan register and drive the read data from a
+  scan register, which would observe about 4,000 of these faults and
+  control the capture registers.
 - No limit was found to misstate the requirements.
 
 Known weaknesses, found by reasoning or by a probe and left as they are:
@@ -466,9 +509,12 @@ Known weaknesses, found by reasoning or by a probe and left as they are:
   queue head's index compare, and the driver's copy, the mux, a buffer and
   the OR follow it (`runs/eco1_1.rst`).
 - The ECO stage rebuilds the bit's driver from a recipe by master, for an
-  `o211ai` or an `o21ai`, checked over every input code against the
-  driver's Liberty function. A base whose synthesis gave the bit another
-  driver would stop the stage with an error until a recipe is added.
+  `o211ai` or an `o21ai`, or for an `o2111a` or `o211a` that takes
+  `rev_valid` on one input, without that input and inverted, checked over
+  every input code against the driver's Liberty function. A base whose
+  synthesis gave the bit another driver would stop the stage with an error
+  until a recipe is added, as release 1.6's `gimlet_vd` did before the
+  `o2111a` recipes.
 - The driver's copy puts a stub of 100 to 140 um on each of the driver's
   input nets. On the derivative a `buf_1` drives one of them at 0.612 ns of
   slew at ss (release 1.5, `runs/eco1_1.rst`), and on the 84 MHz grade a
@@ -490,8 +536,11 @@ Known weaknesses, found by reasoning or by a probe and left as they are:
   li1 change, so the ECO configurations hold only via4 and met5 by layer,
   and li1 rests on the `base_layers` keep and the project's GDS comparison.
 - The ECO stage finds the no-neighbor bit by evaluating the Liberty
-  functions of a cone four gates deep; a synthesis that buried the bit
-  deeper would stop it with an error rather than a wrong net.
+  functions of a cone four gates deep, as a net or as one gate that takes
+  `rev_valid`; a synthesis that buried the bit deeper would stop it with an
+  error rather than a wrong net. It prints the slew of every touched net
+  and does not judge it, so a long wire shows only in sign-off, as on
+  `gimlet_vd_84_eco1` in release 1.6.
 
 - The derivative's clk_sys port registers lie 0.105 ns from their mean
   arrival at ss with the spares (0.436 ns in release 1.3; 0.5 ns allowed), a
@@ -566,7 +615,7 @@ Verilator, SymbiYosys with Yosys's slang frontend, Python 3 and the
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: the test generator's tests, function sign-off of `gimlet_vd` (lock, design, bench, mutants, coverage), of `gimlet_vd_84`, of the patched `gimlet_vd_eco1` and of `gimlet_vd_m` (lock, design, bench), the survivor map proof and its failing test, the SRAM edge assertion test on `gimlet_vd` and `gimlet_vd_m`, the derivative's stream comparison with `gimlet_vd_eco1` and its failing test, then for each of the four bases synthesis, floorplan and placement with their checks and the spare check, early sign-off of the placed layout and equivalence of the placed netlist, the floorplan check's failing test for `gimlet_vd`, `gimlet_vd_c` and `gimlet_vd_m`, and the spare check's for `gimlet_vd` and `gimlet_vd_m`, and the generator on `gimlet_vd`'s placed netlist with a replay of its first 20 patterns and `make test-patterns-check` |
+| `make ci` | the landing checks: the test generator's tests, function sign-off of `gimlet_vd` (lock, design, bench, mutants, coverage), of `gimlet_vd_84`, of the patched `gimlet_vd_eco1` and of `gimlet_vd_m` (lock, design, bench), the survivor map proof and its failing test, the SRAM edge assertion test on `gimlet_vd` and `gimlet_vd_m`, the derivative's stream comparison with `gimlet_vd_eco1` and its failing test, then for each of the four bases synthesis, floorplan and placement with their checks and the spare check, early sign-off of the placed layout and equivalence of the placed netlist, the floorplan check's failing test for `gimlet_vd`, `gimlet_vd_c` and `gimlet_vd_m`, the spare check's for `gimlet_vd` and `gimlet_vd_m`, the generator on `gimlet_vd`'s placed netlist with a replay of its first 20 patterns and `make test-patterns-check`, the reset domain check and its failing test on `gimlet_vd` and `gimlet_vd_m`, and the scan assertion check and its failing test on `gimlet_vd` |
 | `make bench` | the testbench on the RTL, through `signoff` |
 | `make synth`, `make synth-ihp` | sky130 and IHP netlists |
 | `make floorplan place cts route finish` | the layout stages, each saved in `build/flow` |
