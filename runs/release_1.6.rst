@@ -1,7 +1,7 @@
 Release 1.6 (release_1.6)
 =========================
 
-Release 1.6 is commit @RELCOMMIT@: manufacturing test on all seven levels and
+Release 1.6 is commit e52a8be: manufacturing test on all seven levels and
 the stream and reset repairs of the RTL (``runs/stream_reset_0.rst``), with
 every level laid out again. Each level was built from a fresh clone beside
 the locked specification, with the build folder a link to an empty folder,
@@ -12,9 +12,12 @@ SIGNOFF_CORES=4 SIGNOFF_FLAGS=--record signoff-level``), and then by
 the three slots of ``scripts/signoff_slot.sh`` and ran on four cores each.
 ``signoff/pending`` does not exist.
 
-Six levels end in SIGNOFF PASS on ``--release``, and ``gimlet_vd_84_eco1``
-fails it (below). Four clones were needed, because the first run found
-faults that only layouts of the mended RTL show:
+Four levels end in SIGNOFF PASS with ``--record`` and with ``--release``:
+``gimlet_vd``, ``gimlet_vd_84``, ``gimlet_vd_m`` and ``gimlet_vd_eco1``.
+``gimlet_vd_c`` and ``gimlet_vd_c_eco1`` miss setup by 0.062 ns on one path,
+and ``gimlet_vd_84_eco1`` fails on its ECO's wiring, so these three levels
+are not signed off in release 1.6. Four clones were needed, because the
+first run found faults that only layouts of the mended RTL show:
 
 .. list-table::
    :header-rows: 1
@@ -120,6 +123,12 @@ Faults found by the release run
   layout then found ``u_neighbor_ram1`` ``addr0[6]`` at 0.772 ns, which the
   flow's own extraction had put under its 5 % margin, and e52a8be keeps 15 %
   in hand in the routed repair of ``gimlet_vd_c``, as on ``gimlet_vd_m``.
+- ``gimlet_vd_c`` and ``gimlet_vd_c_eco1`` fail ``slack`` at e52a8be
+  (``signoff_c_8``, ``signoff_c_eco1_4``): setup at ss misses by 0.062 ns
+  from ``u_neighbor_aligner.need_segment[0]`` to
+  ``u_neighbor_aligner.g_bank[1].rd_addr_reg[3]``, the only endpoint of
+  10,493 that misses, after the 15 % slew margin added buffers. Not mended
+  in this release.
 - ``gimlet_vd_84_eco1`` fails. The ECO stage wires ``rev_valid`` from its
   register straight to the spare mux, and on the relaid grade that wire
   reached 0.907 ns of slew at ss in the stage's own report (0.904 ns at
@@ -185,7 +194,7 @@ CI
 --
 
 ``.ci/run`` passed on a fresh clone of e1d5134 in 2,545 s and on one of
-e52a8be in @CI_TIME@ s, beside the release runs; the later commits change
+e52a8be in 2,353 s, beside the release runs; the later commits change
 records and documents only.
 
 Report lines

@@ -42,7 +42,7 @@ free spare groups and ECO 1's spares and nets, drawn by
 
 ## Release 1.6: manufacturing test, and the stream and reset repairs
 
-Release 1.6 is commit @RELCOMMIT@. It adds manufacturing test to all seven
+Release 1.6 is commit e52a8be. It adds manufacturing test to all seven
 levels (specification section "Manufacturing test"): a timed `capture` mode
 in every sign-off configuration (`constraints/capture.sdc`), stuck-at
 patterns from the project's own test generator (`atpg/`), their replay on
@@ -68,8 +68,8 @@ again:
   first reset after test mode (`make check-scan-assertions`). This is
   simulation code, and the netlists did not change with it.
 
-The release run found three faults that only layouts of the mended RTL
-show, and each was mended before its levels were built again:
+The release run found faults that only layouts of the mended RTL show.
+Three were mended before their levels were built again:
 
 - The ECO stage stopped on `gimlet_vd_eco1` and `gimlet_vd_c_eco1`, because
   synthesis had merged `rev_valid` into the `o2111a` that forms the pair's
@@ -81,7 +81,8 @@ show, and each was mended before its levels were built again:
   `gimlet_vd_c` now gets its own tie cell (637f776). Its next layout put an
   SRAM address net at 0.772 ns, which the flow's own extraction had under
   its 5 % margin, so the routed repair of `gimlet_vd_c` keeps 15 % in hand,
-  as `gimlet_vd_m`'s does (e52a8be).
+  as `gimlet_vd_m`'s does (e52a8be). That layout passes the slew limits but
+  misses setup by 0.062 ns (below).
 - `gimlet_vd_m` now meets the 98.0 % coverage target (98.12 %), so its row
   left `own_pending.tsv` (5af3a13).
 
@@ -91,11 +92,12 @@ signoff SIGNOFF_FLAGS=--record` at 47852f9 and by the level's own rule at
 the later commit that mended it, and ran `signoff run --release` on each
 build. `gimlet_vd` (`signoff_16`), `gimlet_vd_84` (`signoff_84_12`),
 `gimlet_vd_m` (`signoff_m_5`) and `gimlet_vd_eco1` (`signoff_eco1_4`) end in
-SIGNOFF PASS in both runs, and so do `gimlet_vd_c` (`signoff_c_8`) and
-`gimlet_vd_c_eco1` (`signoff_c_eco1_4`)@C_NOTE@. Their own checks pass, but
-for the coverage target of six levels, which stays open. `gimlet_vd_84_eco1`
-(`signoff_84_eco1_4`) fails sign-off on its relaid base, as "Closed and
-open" explains.
+SIGNOFF PASS in both runs, and their own checks pass but for the coverage
+target, which stays open on all but `gimlet_vd_m`. `gimlet_vd_c`
+(`signoff_c_8`) and `gimlet_vd_c_eco1` (`signoff_c_eco1_4`) miss setup at ss
+by 0.062 ns on one path of their shared base, and `gimlet_vd_84_eco1`
+(`signoff_84_eco1_4`) fails on its ECO's wiring, as "Closed and open"
+explains. Those three levels are not signed off in release 1.6.
 
 - Manufacturing test: every sign-off configuration times the `capture`
   mode, and every level's patterns replay on its routed netlist without a
@@ -106,7 +108,7 @@ open" explains.
 - The own checks of every level now include `make check-reset-domains` and
   `make check-scan-assertions`, and `make ci` runs both with their failing
   tests. `.ci/run` passed on fresh clones of e1d5134 (2,545 s) and
-  e52a8be@CI_NOTE@.
+  e52a8be (2,353 s).
 
 ## Release 1.5
 
@@ -386,14 +388,13 @@ equivalent (`make prove-redundant`).
 
 ## Closed and open
 
-Closed: every sign-off check and every target of `gimlet_vd`, `gimlet_vd_84`,
-`gimlet_vd_c` and `gimlet_vd_m` with their spare groups, the power goals and
-the derivatives' die-area goals included, and of `gimlet_vd_eco1` and
-`gimlet_vd_c_eco1`, in the release 1.6 run (`signoff_16`, `signoff_84_12`,
-`signoff_c_8`, `signoff_m_5`, `signoff_eco1_4`, `signoff_c_eco1_4`,
-`runs/release_1.6.rst`), and `signoff run --release` on those six
+Closed: every sign-off check and every target of `gimlet_vd`, `gimlet_vd_84`
+and `gimlet_vd_m` with their spare groups, the power goals and the memory
+derivative's die-area goal included, and of `gimlet_vd_eco1`, in the release
+1.6 run (`signoff_16`, `signoff_84_12`, `signoff_m_5`, `signoff_eco1_4`,
+`runs/release_1.6.rst`), and `signoff run --release` on those four
 configurations of the same builds. `signoff/pending` does not exist. The
-project's own checks passed on these six levels in that run, but for the
+project's own checks passed on these four levels in that run, but for the
 coverage target: the floorplan check with every pin against the level's pin
 list, the spare check, for the ECO levels the layer-by-layer GDS comparison
 with the base and the abstract equal to the base's, the four-state reset
@@ -408,6 +409,20 @@ run in `make ci`.
 
 Open:
 
+- `gimlet_vd_c` (`signoff_c_8`) and `gimlet_vd_c_eco1` (`signoff_c_eco1_4`)
+  fail `slack` in release 1.6: setup at ss misses by 0.062 ns on one
+  endpoint, `u_neighbor_aligner.need_segment[0]` to
+  `u_neighbor_aligner.g_bank[1].rd_addr_reg[3]`, the only one of 10,493.
+  Three layouts of the relaid derivative were made in the release run: with
+  merged ties a tied net to `u_reset_det.stage1/D` read 0.848 ns of slew
+  (`signoff_c_7`), with split ties an SRAM address net read 0.772 ns (an
+  early electrical check), and with split ties and a 15 % slew margin the
+  slews pass and this path misses. Every other check of both levels passes
+  in `signoff_c_8` and `signoff_c_eco1_4`. The next layout needs a setup
+  margin in the derivative's routed repair, or a timing ECO on that path,
+  and its ECO level again; release 1.5's `gimlet_vd_c` (`signoff_c_6`) and
+  `gimlet_vd_c_eco1` (`signoff_c_eco1_3`) are the last signed-off layouts of
+  these levels, on the release 1.5 RTL.
 - `gimlet_vd_84_eco1` fails sign-off in release 1.6 (`signoff_84_eco1_4`),
   on `frozen` and `electrical`, and its `check-eco-layers` fails. On the
   relaid grade the ECO stage wires `rev_valid` from its register straight to
@@ -423,7 +438,8 @@ Open:
   that level, on the release 1.5 RTL.
 - Test coverage is under the 98.0 % target on six levels, 97.34 to 97.37 %
   (`gimlet_vd`, `gimlet_vd_84`, `gimlet_vd_c` and their ECO levels), listed
-  in `own_pending.tsv`; `gimlet_vd_m` meets it at 98.12 %. Three attempts
+  in `own_pending.tsv` (`atpg_c_2` and `atpg_c_eco1_2` are from the layouts
+  that miss setup); `gimlet_vd_m` meets it at 98.12 %. Three attempts
   were made. Better generation (random patterns to saturation, then the
   solver on every open fault with a larger conflict budget) took the aborted
   faults of `gimlet_vd` from 152 to 6. A look at the undetected groups found
