@@ -704,6 +704,96 @@ of each run stands beside this table.
      - 0
      - 0
      - as above
+   * - ``signoff_16``
+     - 47852f9
+     - ``make signoff`` on a fresh clone of 47852f9 (release 1.6), ``gimlet_vd``, SIGNOFF PASS
+     - +1.351
+     - 0
+     - +0.122
+     - 0
+     - 0
+     - 2,179,683
+   * - ``signoff_84_12``
+     - 47852f9
+     - the same for ``gimlet_vd_84``, SIGNOFF PASS
+     - +0.576
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 2,175,124
+   * - ``signoff_c_7``
+     - 47852f9
+     - the same for ``gimlet_vd_c``, SIGNOFF FAIL on electrical (a tied net at 0.848 ns of slew)
+     - +1.326
+     - 0
+     - +0.119
+     - 0
+     - 0
+     - 2,158,873
+   * - ``signoff_m_4``
+     - 47852f9
+     - the same for ``gimlet_vd_m``, SIGNOFF PASS, own checks failed on the stale coverage row
+     - +0.775
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - 1,958,383
+   * - ``signoff_84_eco1_4``
+     - 47852f9
+     - the same for ``gimlet_vd_84_eco1``, SIGNOFF FAIL on frozen (antenna diodes) and electrical (``rev_valid`` at 0.904 ns)
+     - +0.576
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 2,175,131
+   * - ``signoff_m_5``
+     - 5af3a13
+     - the level's rule on a fresh clone, ``gimlet_vd_m``, SIGNOFF PASS, DEF equal to ``signoff_m_4``
+     - +0.775
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - 1,958,383
+   * - ``signoff_eco1_4``
+     - 8a6159d
+     - the level's rule on a fresh clone, ``gimlet_vd_eco1``, SIGNOFF PASS
+     - +1.350
+     - 0
+     - +0.122
+     - 0
+     - 0
+     - 2,179,683
+   * - ``signoff_c_8``
+     - e52a8be
+     - the level's rule on a fresh clone, ``gimlet_vd_c``, SIGNOFF FAIL on slack (one endpoint)
+     - -0.062
+     - -0.062
+     - +0.135
+     - 0
+     - 0
+     - 2,161,462
+   * - ``signoff_c_eco1_4``
+     - e52a8be
+     - the same for ``gimlet_vd_c_eco1``, SIGNOFF FAIL on slack (one endpoint)
+     - -0.062
+     - -0.062
+     - +0.135
+     - 0
+     - 0
+     - 2,161,462
+   * - ``release_1.6``
+     - e52a8be
+     - ``--release`` on each level's build: SIGNOFF PASS on ``gimlet_vd``, ``gimlet_vd_84``, ``gimlet_vd_m`` and ``gimlet_vd_eco1``, FAIL on ``gimlet_vd_c``, ``gimlet_vd_c_eco1`` and ``gimlet_vd_84_eco1``, in ``release_1.6.rst``
+     - as above
+     - as above
+     - as above
+     - 0
+     - as above
+     - as above
    * - ``ihp_reference``
      - 40e4733
      - IHP synthesis (reference, in ``signoff_5``)
@@ -749,7 +839,10 @@ the bases' re-sign-off), ``eco1_0.rst`` (ECO 1 on each base),
 ``atpg_eco1_1.rst``, ``atpg_84_eco1_1.rst`` and ``atpg_c_eco1_1.rst`` (the
 test generator's run on each level's final netlist, written by
 ``scripts/atpg_record.py``), ``capture_0.rst`` (the capture mode's timing on
-release 1.5's layouts),
+release 1.5's layouts), ``stream_reset_0.rst`` (the stream and reset repairs
+and their tests), ``release_1.6.rst``, ``atpg_2.rst``, ``atpg_84_2.rst``,
+``atpg_c_2.rst``, ``atpg_m_2.rst``, ``atpg_eco1_2.rst``, ``atpg_84_eco1_2.rst``
+and ``atpg_c_eco1_2.rst`` (the generator's runs in release 1.6),
 ``limiting_paths.rst``, ``power_0.rst`` (where release 1.1's power went),
 ``cts_power.rst`` (clock tree and repair cells for power) and
 ``trial_synthesis.rst``.

@@ -66,8 +66,8 @@ Verdicts
      - SIGNOFF PASS, 30 passed (35.4 min)
    * - ``gimlet_vd_c``
      - ``signoff_c_8``
-     - @C_SIGNOFF@
-     - @C_OWN@
+     - SIGNOFF FAIL, 28 passed; slack fails, setup -0.062 ns at ss (20.0 min)
+     - FAIL: the sign-off step fails, ``atpg`` listed (97.28 %), the rest pass
      - @C_RELEASE@
    * - ``gimlet_vd_m``
      - ``signoff_m_5``
@@ -170,9 +170,9 @@ Every final DEF differs from release 1.5's, since the RTL changed.
      - c34d22c32f40577a...
      - 97.37 %, 2,276 (``atpg_84_2``)
    * - ``gimlet_vd_c``
-     - @C_DEF@
-     - @C_STIL@
-     - @C_COV@ (``atpg_c_2``)
+     - 76042f2bd70f93fc...
+     - 34b089efdf3c3f1a...
+     - 97.28 %, 2,224 (``atpg_c_2``)
    * - ``gimlet_vd_m``
      - e06920b0fecc20b6...
      - 166821fea1b11228...

@@ -102,7 +102,7 @@ explains. Those three levels are not signed off in release 1.6.
 - Manufacturing test: every sign-off configuration times the `capture`
   mode, and every level's patterns replay on its routed netlist without a
   mismatch (`make check-patterns`); 10 drawn RE faults of each level prove
-  redundant (`make prove-redundant`). Test coverage is 97.34 to 97.37 % on
+  redundant (`make prove-redundant`). Test coverage is 97.28 to 97.37 % on
   six levels and 98.12 % on `gimlet_vd_m` (runs `atpg_*_2`,
   `runs/atpg_*_2.rst`), against the 98.0 % target.
 - The own checks of every level now include `make check-reset-domains` and
@@ -436,7 +436,7 @@ Open:
   `rev_valid` register where the mux is far. Release 1.5's
   `gimlet_vd_84_eco1` (`signoff_84_eco1_3`) is the last signed-off layout of
   that level, on the release 1.5 RTL.
-- Test coverage is under the 98.0 % target on six levels, 97.34 to 97.37 %
+- Test coverage is under the 98.0 % target on six levels, 97.28 to 97.37 %
   (`gimlet_vd`, `gimlet_vd_84`, `gimlet_vd_c` and their ECO levels), listed
   in `own_pending.tsv` (`atpg_c_2` and `atpg_c_eco1_2` are from the layouts
   that miss setup); `gimlet_vd_m` meets it at 98.12 %. Three attempts
