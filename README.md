@@ -16,11 +16,11 @@ the memory derivative `gimlet_vd_m`, keeps the four survivor banks in two
 |---|---|---|---|---|---|
 | `gimlet_vd` | 76 MHz, 152 Mb/s | 2366.24 x 1972.00 um, 4,666,225 um2 | release 1.0.1's | hA, hB and c train | SIGNOFF PASS (`signoff_16`) |
 | `gimlet_vd_84` | 84 MHz, 168 Mb/s | the same | release 1.0.1's | hA, hB and c train | SIGNOFF PASS (`signoff_84_12`) |
-| `gimlet_vd_c`, compact derivative | 76 MHz, 152 Mb/s | 2030.44 x 1691.84 um, 3,435,180 um2 | its own, `flow/pins_c.csv` | hA, hB and c train | SIGNOFF FAIL on slew (`signoff_c_7`) |
-| `gimlet_vd_eco1` | as `gimlet_vd` | as `gimlet_vd` | as `gimlet_vd` | hA holds, hB and c train | no layout, the ECO stage stopped (`signoff_eco1_4`) |
+| `gimlet_vd_c`, compact derivative | 76 MHz, 152 Mb/s | 2030.44 x 1691.84 um, 3,435,180 um2 | its own, `flow/pins_c.csv` | hA, hB and c train | SIGNOFF FAIL on setup (`signoff_c_8`) |
+| `gimlet_vd_eco1` | as `gimlet_vd` | as `gimlet_vd` | as `gimlet_vd` | hA holds, hB and c train | SIGNOFF PASS (`signoff_eco1_4`) |
 | `gimlet_vd_84_eco1` | as `gimlet_vd_84` | as `gimlet_vd_84` | as `gimlet_vd_84` | hA holds, hB and c train | SIGNOFF FAIL on frozen layers and slew (`signoff_84_eco1_4`) |
-| `gimlet_vd_c_eco1` | as `gimlet_vd_c` | as `gimlet_vd_c` | as `gimlet_vd_c` | hA holds, hB and c train | no layout, the ECO stage stopped (`signoff_c_eco1_4`) |
-| `gimlet_vd_m`, memory derivative | 76 MHz, 152 Mb/s | 2248.94 x 1874.08 um, 4,214,693 um2 | its own, `flow/pins_m.csv` | hA holds, hB and c train | SIGNOFF PASS (`signoff_m_4`) |
+| `gimlet_vd_c_eco1` | as `gimlet_vd_c` | as `gimlet_vd_c` | as `gimlet_vd_c` | hA holds, hB and c train | SIGNOFF FAIL on setup (`signoff_c_eco1_4`) |
+| `gimlet_vd_m`, memory derivative | 76 MHz, 152 Mb/s | 2248.94 x 1874.08 um, 4,214,693 um2 | its own, `flow/pins_m.csv` | hA holds, hB and c train | SIGNOFF PASS (`signoff_m_5`) |
 
 All levels have the same ports, clocks, port budgets, supply and test, and
 the same latency in cycles. The same RTL is synthesized for IHP SG13G2 as a
@@ -262,12 +262,12 @@ figures beside the other two.
 
 ## Targets and results
 
-Every figure below comes from the release 1.6 run of `make signoff` on a
-fresh clone of 47852f9: `signoff_16` (`gimlet_vd`), `signoff_84_12`
-(`gimlet_vd_84`), `signoff_c_7` (`gimlet_vd_c`) and `signoff_m_4`
-(`gimlet_vd_m`), whose layouts were rebuilt from release 1.6's RTL. Path
-figures are read from the `make limiting-paths` tables of that run
-(`build/*/flow/limiting_paths/`, timed on the parasitics that sign-off
+Every figure below comes from the release 1.6 sign-off runs on fresh
+clones: `signoff_16` (`gimlet_vd`) and `signoff_84_12` (`gimlet_vd_84`) of
+47852f9, `signoff_c_8` (`gimlet_vd_c`) of e52a8be and `signoff_m_5`
+(`gimlet_vd_m`) of 5af3a13, whose layouts were rebuilt from release 1.6's
+RTL. Path figures are read from the `make limiting-paths` tables of these
+runs (`build/*/flow/limiting_paths/`, timed on the parasitics that sign-off
 extracted): setup at ss, hold and SRAM input hold at ff. The derivatives'
 targets are those of `gimlet_vd` but for their outlines and pins. The ECO
 levels follow in the next table.
@@ -275,26 +275,26 @@ levels follow in the next table.
 | Target | Specification | `gimlet_vd` | `gimlet_vd_84` | `gimlet_vd_c` | `gimlet_vd_m` |
 |---|---|---|---|---|---|
 | Throughput | 152 Mb/s; 168 Mb/s for the grade | 152.01 Mb/s | 168.01 Mb/s | 152.01 Mb/s | 152.01 Mb/s |
-| Power on the workload, tt | at most 103.6 mW; 114.4 mW for the grade; 103.6 mW for the derivatives | 94.05 mW (estimate) | 104.07 mW (estimate) | 96.02 mW (estimate) | 83.57 mW (estimate), 6.05 mW in the survivor SRAMs |
-| Worst setup, ss 1.60 V 100 C | 13.157 ns; 11.904 ns; 0.4 ns uncertainty, 5 % OCV | +1.352 ns (scan input port path into clk_sys) | +0.577 ns (scan input port path into clk_sys) | +1.326 ns (ACS recursion) | +0.775 ns (ACS recursion) |
-| ACS recursion, ss | one clk_det cycle | +1.516 ns | +1.323 ns | +1.326 ns | +0.775 ns |
-| Adaptation sum into the table, ss | one clk_det cycle | +1.430 ns | +0.816 ns | +1.577 ns | +0.923 ns |
-| clk_sys setup, ss | 16.0 ns, 0.5 ns uncertainty | +1.352 ns (scan input port path) | +0.577 ns (scan input port path) | +1.677 ns (scan input port path) | +1.453 ns (scan input port path) |
+| Power on the workload, tt | at most 103.6 mW; 114.4 mW for the grade; 103.6 mW for the derivatives | 94.05 mW (estimate) | 104.07 mW (estimate) | 95.93 mW (estimate) | 83.57 mW (estimate), 6.05 mW in the survivor SRAMs |
+| Worst setup, ss 1.60 V 100 C | 13.157 ns; 11.904 ns; 0.4 ns uncertainty, 5 % OCV | +1.352 ns (scan input port path into clk_sys) | +0.577 ns (scan input port path into clk_sys) | -0.062 ns (aligner, `need_segment[0]` into a bank's read address) | +0.775 ns (ACS recursion) |
+| ACS recursion, ss | one clk_det cycle | +1.516 ns | +1.323 ns | +1.355 ns | +0.775 ns |
+| Adaptation sum into the table, ss | one clk_det cycle | +1.430 ns | +0.816 ns | +1.352 ns | +0.923 ns |
+| clk_sys setup, ss | 16.0 ns, 0.5 ns uncertainty | +1.352 ns (scan input port path) | +0.577 ns (scan input port path) | +0.145 ns (scan input port path) | +1.453 ns (scan input port path) |
 | Crossing bound | one clk_det period | 13.157 ns | 11.904 ns | 13.157 ns | 13.157 ns |
-| Hold, all corners | 50 ps uncertainty | +0.122 ns (ff, `stream_data[26]` input) | +0.077 ns (ff) | +0.119 ns (ff) | +0.064 ns (ff, `stream_data[27]` input) |
-| Scan shift, ss to ff | 25 MHz, both clock ports on one test clock | +17.275 ns setup, +0.122 ns hold | +17.200 ns setup, +0.077 ns hold | +16.193 ns setup, +0.119 ns hold | +17.015 ns setup, +0.064 ns hold |
-| Port budgets, setup at ss / hold at ff | samples 5.3 ns in, decisions 6.6 ns out, stream 7.2 ns, bus 8.8 ns | samples +1.909 / +0.184, decisions +3.761 / +0.326, stream in +3.409 / +0.122, bus in +4.645 / +0.146, bus out +5.338 / +0.257 ns | samples +1.746 / +0.181, decisions +2.863 / +0.437, stream in +3.276 / +0.077, bus in +4.798 / +0.112, bus out +5.180 / +0.314 ns | samples +1.607 / +0.206, decisions +3.925 / +0.433, stream in +2.921 / +0.176, bus in +4.711 / +0.198, bus out +4.261 / +0.394 ns | samples +1.215 / +0.197, decisions +4.151 / +0.409, stream in +3.201 / +0.064, bus in +4.308 / +0.142, bus out +4.348 / +0.425 ns |
+| Hold, all corners | 50 ps uncertainty | +0.122 ns (ff, `stream_data[26]` input) | +0.077 ns (ff) | +0.135 ns (ff, `sample_valid` input) | +0.064 ns (ff, `stream_data[27]` input) |
+| Scan shift, ss to ff | 25 MHz, both clock ports on one test clock | +17.275 ns setup, +0.122 ns hold | +17.200 ns setup, +0.077 ns hold | +15.529 ns setup, +0.135 ns hold | +17.015 ns setup, +0.064 ns hold |
+| Port budgets, setup at ss / hold at ff | samples 5.3 ns in, decisions 6.6 ns out, stream 7.2 ns, bus 8.8 ns | samples +1.909 / +0.184, decisions +3.761 / +0.326, stream in +3.409 / +0.122, bus in +4.645 / +0.146, bus out +5.338 / +0.257 ns | samples +1.746 / +0.181, decisions +2.863 / +0.437, stream in +3.276 / +0.077, bus in +4.798 / +0.112, bus out +5.180 / +0.314 ns | samples +1.806 / +0.135, decisions +3.879 / +0.518, stream in +2.683 / +0.145, bus in +4.314 / +0.160, bus out +5.268 / +0.236 ns | samples +1.215 / +0.197, decisions +4.151 / +0.409, stream in +3.201 / +0.064, bus in +4.308 / +0.142, bus out +4.348 / +0.425 ns |
 | Pass-through bus | exactly two clk_sys stages | 2 clk_sys edges in every bench run | 2 clk_sys edges in every bench run | 2 clk_sys edges in every bench run | 2 clk_sys edges in every bench run |
-| Outline | 1.2 : 1, 46 % at the start, die 4,640,000 to 4,670,000 um2; compact derivative 62 %, die 3,420,000 to 3,470,000 um2; memory derivative 46 %, die 4,180,000 to 4,260,000 um2 | die 2366.24 x 1972.00 um (4,666,225 um2), 48.10 % routed | the same die, 48.00 % routed | die 2030.44 x 1691.84 um (3,435,180 um2), 62.46 % at the floorplan, 64.88 % routed | die 2248.94 x 1874.08 um (4,214,693 um2), 46.33 % at the floorplan, 47.84 % routed |
+| Outline | 1.2 : 1, 46 % at the start, die 4,640,000 to 4,670,000 um2; compact derivative 62 %, die 3,420,000 to 3,470,000 um2; memory derivative 46 %, die 4,180,000 to 4,260,000 um2 | die 2366.24 x 1972.00 um (4,666,225 um2), 48.10 % routed | the same die, 48.00 % routed | die 2030.44 x 1691.84 um (3,435,180 um2), 62.46 % at the floorplan, 64.96 % routed | die 2248.94 x 1874.08 um (4,214,693 um2), 46.33 % at the floorplan, 47.84 % routed |
 | Pins | release 1.0.1's positions and layers; derivatives their own positions, release 1.0.1's edges, order and layers | 353 of 353 | 353 of 353 | 353 of 353 at `flow/pins_c.csv` | 353 of 353 at `flow/pins_m.csv`, bus pins over their stage regions |
 | Layers | signals met1 to met4, power met4 and met5 | 0 router violations | 0 router violations | 0 router violations | 0 router violations |
-| Placed cells | about 36,000 (estimate), at most 72,000 | 35,415 (1,785 spares) | 35,727 (1,853 spares) | 35,024 (1,258 spares) | 33,458 (1,649 spares) |
-| Spare groups | within 250 um (x plus y) of every logic cell | 105, farthest cell 206.0 um | 109, 215.0 um | 74, 205.0 um | 97, 207.8 um |
+| Placed cells | about 36,000 (estimate), at most 72,000 | 35,415 (1,785 spares) | 35,727 (1,853 spares) | 35,720 (1,292 spares) | 33,458 (1,649 spares) |
+| Spare groups | within 250 um (x plus y) of every logic cell | 105, farthest cell 206.0 um | 109, 215.0 um | 76, 205.0 um | 97, 207.8 um |
 | Static IR drop | 3 % per rail; SRAMs at 5 mW, 5.6 mW in the grade | 0.31 % (estimate) | 0.35 % (estimate) | 0.27 % (estimate) | 0.26 % (estimate) |
-| clk_det insertion delay, ss / tt / ff | not a target | 4.00 / 2.20 / 1.46 ns | 4.00 / 2.20 / 1.46 ns | 3.71 / 2.05 / 1.36 ns | 3.52 / 1.95 / 1.30 ns |
-| Port register skew, clk_sys / clk_det, ss | at most 0.5 ns from the mean arrival | 0.166 / 0.238 ns | 0.251 / 0.144 ns | 0.105 / 0.141 ns | 0.285 / 0.267 ns |
-| SRAM read paths, half cycle | not a target | +4.589 ns, growth factor 19.6 or more (estimate) | +3.790 ns, growth factor 15.5 or more (estimate) | +4.058 ns, growth factor 13.6 or more (estimate) | +4.813 ns, growth factor 21.4 or more (estimate); survivors +5.037 and +5.169 ns |
-| SRAM input hold, ff | not a target | +0.177 ns | +0.210 ns | +0.149 ns | +0.194 ns |
+| clk_det insertion delay, ss / tt / ff | not a target | 4.00 / 2.20 / 1.46 ns | 4.00 / 2.20 / 1.46 ns | 5.29 / 2.92 / 1.94 ns | 3.52 / 1.95 / 1.30 ns |
+| Port register skew, clk_sys / clk_det, ss | at most 0.5 ns from the mean arrival | 0.166 / 0.238 ns | 0.251 / 0.144 ns | 0.100 / 0.181 ns | 0.285 / 0.267 ns |
+| SRAM read paths, half cycle | not a target | +4.589 ns, growth factor 19.6 or more (estimate) | +3.790 ns, growth factor 15.5 or more (estimate) | +3.934 ns, growth factor 15.1 or more (estimate) | +4.813 ns, growth factor 21.4 or more (estimate); survivors +5.037 and +5.169 ns |
+| SRAM input hold, ff | not a target | +0.177 ns | +0.210 ns | +0.229 ns | +0.194 ns |
 | DRC, LVS | kit deck, no waiver | 0 markers, clean | 0 markers, clean | 0 markers, clean | 0 markers, clean |
 | Coverage | 90 % lines and branches | 100 %, 98.9 % | 100 %, 98.9 % | 100 %, 98.9 % | 100 %, 98.9 % |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 17 of 20; the new survivor, 104, proved equivalent by `make prove-survivor-map` |
@@ -303,23 +303,25 @@ levels follow in the next table.
 | Hand-off constraints | stand alone | checked against flat timing by `make check-handoff` | the same | checked by `make GRADE=c check-handoff` | checked by `make GRADE=m check-handoff` |
 
 The ECO levels keep their bases' outline, pins, clocks and every cell in
-place. Figures come from `signoff_84_eco1_4`, and the changed paths from
-the ECO stage's own timing (`reports/eco1.txt` in the level's flow folder).
-In the release 1.6 run the ECO stage stopped on `gimlet_vd_eco1` and
-`gimlet_vd_c_eco1`, since no net of the `decision_no_neighbor` register's
-cone was the pair's no-neighbor bit, so their columns keep release 1.5's
-figures (`signoff_eco1_3`, `signoff_c_eco1_3`, `runs/eco1_1.rst`).
+place. Figures come from `signoff_eco1_4`, `signoff_84_eco1_4` and
+`signoff_c_eco1_4`, and the changed paths from the ECO stage's own timing
+(`reports/eco1.txt` in the level's flow folder). In the release 1.6 run the
+ECO stage stopped on `gimlet_vd_eco1` and `gimlet_vd_c_eco1`, since no net
+of the `decision_no_neighbor` register's cone was the pair's no-neighbor
+bit, so these two levels were built again on fresh clones of 8a6159d and
+e52a8be, whose ECO stage rebuilds the gate that forms the bit without
+`rev_valid`.
 
 | Figure | `gimlet_vd_eco1` | `gimlet_vd_84_eco1` | `gimlet_vd_c_eco1` |
 |---|---|---|---|
-| Sign-off | no layout in release 1.6 (SIGNOFF PASS in release 1.5) | SIGNOFF FAIL on frozen (three antenna diodes in place of fillers) and slew (0.904 ns at `spare_025_mux/S`, ss) | no layout in release 1.6 (SIGNOFF PASS in release 1.5) |
-| Power on the workload, tt | 93.83 mW (estimate) | 104.07 mW (estimate) | 94.37 mW (estimate) |
-| Worst setup, ss | +1.092 ns (adaptation sum, as the base) | +0.577 ns (scan input port path, as the base) | +1.512 ns (adaptation sum, as the base) |
-| Worst hold, ff | +0.054 ns | +0.077 ns | +0.094 ns |
-| No-neighbor path into `sign_zero_a`, ss, stage timing | +1.540 ns | +1.029 ns | +1.553 ns |
-| Error path into `sign_zero_a`, ss, before / after | +5.821 / +5.401 ns | +3.452 / +2.985 ns | +5.614 / +4.925 ns |
-| Spares used | `and2_2` and `o21ai_2` (the driver's copy), `mux2_2`, `buf_4`, `or2_2` | `and2_2` and `o21ai_2` (the driver's copy), `mux2_2`, `buf_4`, `or2_2` | as `gimlet_vd_eco1` |
-| Worst slew on a touched net, ss, stage timing | 0.649 ns (`rev_valid`) | 0.907 ns (`rev_valid`) | 0.612 ns |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on frozen (three antenna diodes in place of fillers) and slew (0.904 ns at `spare_025_mux/S`, ss) | SIGNOFF FAIL on slack (setup -0.062 ns at ss, as the base) |
+| Power on the workload, tt | 94.05 mW (estimate) | 104.07 mW (estimate) | 95.94 mW (estimate) |
+| Worst setup, ss | +1.350 ns (scan input port path, as the base) | +0.577 ns (scan input port path, as the base) | -0.062 ns (aligner read address, as the base) |
+| Worst hold, ff | +0.122 ns | +0.077 ns | +0.135 ns |
+| No-neighbor path into `sign_zero_a`, ss, stage timing | +1.739 ns | +1.029 ns | +1.257 ns |
+| Error path into `sign_zero_a`, ss, before / after | +4.762 / +4.089 ns | +3.452 / +2.985 ns | +4.958 / +4.603 ns |
+| Spares used | `and2_2` and `o21ai_2` (the driver's copy), `mux2_2`, two `buf_4`, `or2_2` | `and2_2` and `o21ai_2` (the driver's copy), `mux2_2`, `buf_4`, `or2_2` | as `gimlet_vd_eco1` |
+| Worst slew on a touched net, ss, stage timing | 0.510 ns (the first `buf_4`) | 0.907 ns (`rev_valid`) | 0.747 ns (`rev_valid`) |
 | Cells added, removed, moved, resized | 0, 0, 0, 0 | 3 antenna diodes (in place of fillers), 0, 0, 0 | 0, 0, 0, 0 |
 | Layers changed | mcon, met1 to met4, via to via3 | the same, and at the three diodes nwell, pwell, diff, licon1, li1, areaid.diode, text and boundary | as `gimlet_vd_eco1` |
 | Abstract | equal to the base's | equal | equal |
@@ -333,20 +335,18 @@ Manufacturing test (release 1.6 in progress). Each level's patterns come
 from `make atpg` (seed 1, 4 threads) on its final netlist in the level's
 sign-off run of release 1.6, the capture timing from that run's sign-off
 report, and the `scan_en` tree from `make check-scan-enable` on that run's
-parasitics. `gimlet_vd_eco1` and `gimlet_vd_c_eco1` have no release 1.6
-layout, so their rows keep release 1.5's runs `atpg_N` and `capture_LEVEL`
-(`runs/atpg_*.rst`). Coverage is on the uncollapsed faults. The target is a
-test coverage of at least 98.0 %.
+parasitics. Coverage is on the uncollapsed faults. The target is a test
+coverage of at least 98.0 %.
 
 | Level | Run | Test coverage | Fault coverage | Faults (collapsed) | AU, RE, AB | Patterns | Test time | Capture setup, ss / hold | `scan_en` tree, ss |
 |---|---|---|---|---|---|---|---|---|---|
 | `gimlet_vd` | `signoff_16` | 97.34 % (97.72 % collapsed) | 93.41 % | 253,294 (212,639) | 6,448, 126, 10 | 2,213 | 56.0 ms (1,399,895 vectors) | +2.201 / +0.133 ns | 5.470 ns of 55 |
 | `gimlet_vd_84` | `signoff_84_12` | 97.37 % (97.75 % collapsed) | 93.34 % | 255,784 (214,930) | 6,441, 126, 8 | 2,276 | 57.6 ms (1,439,709 vectors) | +1.667 / +0.124 ns | 6.817 ns of 55 |
-| `gimlet_vd_c` | `signoff_c_7` | 97.34 % (97.71 % collapsed) | 94.43 % | 250,152 (210,293) | 6,449, 113, 13 | 2,158 | 54.6 ms (1,365,131 vectors) | +2.860 / +0.119 ns | 8.370 ns of 55 |
-| `gimlet_vd_m` | `signoff_m_4` | 98.12 % (98.40 % collapsed) | 94.38 % | 243,576 (206,656) | 4,403, 108, 11 | 2,335 | 57.5 ms (1,437,267 vectors) | +2.085 / +0.143 ns | 7.557 ns of 55 |
-| `gimlet_vd_eco1` | `atpg_eco1_1` | 97.42 % (97.77 % collapsed) | 93.43 % | 248,516 (210,279) | 6,139, 114, 5 | 2,205 | 55.8 ms (1,394,839 vectors) | +2.337 / +0.133 ns (`capture_gimlet_vd_eco1`) | 10.325 ns of 55 |
+| `gimlet_vd_c` | `signoff_c_8` | 97.28 % (97.67 % collapsed) | 94.33 % | 253,416 (212,073) | 6,679, 99, 16 | 2,224 | 56.3 ms (1,406,845 vectors) | +0.028 / +0.139 ns | 7.769 ns of 55 |
+| `gimlet_vd_m` | `signoff_m_5` | 98.12 % (98.40 % collapsed) | 94.38 % | 243,576 (206,656) | 4,403, 108, 11 | 2,335 | 57.5 ms (1,437,267 vectors) | +2.085 / +0.143 ns | 7.557 ns of 55 |
+| `gimlet_vd_eco1` | `signoff_eco1_4` | 97.34 % (97.72 % collapsed) | 93.42 % | 253,294 (212,639) | 6,448, 127, 12 | 2,243 | 56.8 ms (1,418,855 vectors) | +2.201 / +0.133 ns | 5.471 ns of 55 |
 | `gimlet_vd_84_eco1` | `signoff_84_eco1_4` | 97.37 % (97.75 % collapsed) | 93.35 % | 255,784 (214,930) | 6,441, 128, 10 | 2,258 | 57.1 ms (1,428,333 vectors) | +1.667 / +0.123 ns | 6.817 ns of 55 |
-| `gimlet_vd_c_eco1` | `atpg_c_eco1_1` | 97.25 % (97.67 % collapsed) | 94.43 % | 250,092 (210,371) | 6,673, 118, 2 | 2,288 | 57.9 ms (1,447,291 vectors) | +2.089 / +0.094 ns (`capture_gimlet_vd_c_eco1`) | 10.636 ns of 55 |
+| `gimlet_vd_c_eco1` | `signoff_c_eco1_4` | 97.28 % (97.68 % collapsed) | 94.34 % | 253,416 (212,073) | 6,679, 100, 14 | 2,223 | 56.2 ms (1,406,213 vectors) | +0.028 / +0.139 ns | 7.768 ns of 55 |
 
 Test time is the vector count times 40 ns, with the chain test. Every
 pattern of every level replays without a mismatch on its routed netlist
@@ -405,7 +405,7 @@ Known weaknesses, found by reasoning or by a probe and left as they are:
 - The stuck-at patterns do not test the SRAMs themselves, since the block
   has no memory BIST, and there are no at-speed (transition) patterns,
   since the tester clock is 25 MHz.
-- The AU faults of every level (4,403 to 6,449) are the SRAM groups of
+- The AU faults of every level (4,403 to 6,679) are the SRAM groups of
   "Open" and the functional side of the reset bypass, which `scan_mode`
   blocks. A capture detection of a fault that leaves unknown strobes in the
   chain test is booked AB, not DT.
@@ -415,8 +415,8 @@ Known weaknesses, found by reasoning or by a probe and left as they are:
   element starting at 0 and again at 1, since the strobes then follow the
   dead cell nearest `scan_out`. For several dead cells with mixed constants
   this is argued, not proved; the replay's DI copies fail on all of them.
-- The pattern count is 2,158 to 2,335 a level, against the plan's 1,500, so
-  a level takes 55 to 58 ms of test time. The solver merges test cubes
+- The pattern count is 2,213 to 2,335 a level, against the plan's 1,500, so
+  a level takes 56 to 58 ms of test time. The solver merges test cubes
   greedily in groups and no pattern is dropped after generation.
 - The equivalence proof of the RE sample holds `scan_en` at 0 as designed,
   so it cannot see a fault that acts only during shift. The generator books
@@ -458,33 +458,33 @@ Known weaknesses, found by reasoning or by a probe and left as they are:
   because the shared sky130 wrapper names it in a branch that the
   derivative does not build; sign-off notes that it is not placed.
 
-- The no-neighbor path of the ECO levels has +1.540 ns (`gimlet_vd_eco1`,
-  release 1.5), +1.029 ns (`gimlet_vd_84_eco1`) and +1.553 ns
-  (`gimlet_vd_c_eco1`, release 1.5) at ss in the ECO stage's own timing,
-  against the plan's estimate of several ns: the bit arrives after the
-  queue head's index compare, and the driver's copy, the mux, a buffer and
-  the OR follow it (`runs/eco1_1.rst`).
+- The no-neighbor path of the ECO levels has +1.739 ns (`gimlet_vd_eco1`),
+  +1.029 ns (`gimlet_vd_84_eco1`) and +1.257 ns (`gimlet_vd_c_eco1`) at ss
+  in the ECO stage's own timing, against the plan's estimate of several ns:
+  the bit arrives after the queue head's index compare, and the driver's
+  copy, the mux, one or two buffers and the OR follow it
+  (`runs/eco1_1.rst`).
 - The ECO stage rebuilds the bit's driver from a recipe by master, for an
   `o211ai` or an `o21ai`, checked over every input code against the
   driver's Liberty function. A base whose synthesis gave the bit another
   driver would stop the stage with an error until a recipe is added.
 - The driver's copy puts a stub of 100 to 140 um on each of the driver's
-  input nets. On the derivative a `buf_1` drives one of them at 0.612 ns of
-  slew at ss (release 1.5, `runs/eco1_1.rst`), and on the 84 MHz grade a
-  `buf_1` at 0.491 ns (0.75 allowed).
-- The one buffer segment of `gimlet_vd_eco1` is 637.8 um apart (x plus y)
-  and routed in 690.6 um, under the stage's 650 um limit on placement but
-  at the plan's 0.7 mm on wire.
+  input nets. On the derivative an `inv_1` drives one of them at 0.443 ns of
+  slew at ss, and on the 84 MHz grade a `buf_1` at 0.491 ns (0.75 allowed).
+- The longer of the two buffer segments of `gimlet_vd_eco1` is 604.7 um
+  apart (x plus y) and routed in 633.9 um, under the stage's 650 um limit on
+  placement and under the plan's 0.7 mm on wire.
 - The worst hold of `gimlet_vd` with its spares is +0.122 ns at ff, on the
   input port path `stream_data[26]` into
   `u_stream_receiver.shadow_word1_held[26]` (+0.136 ns in release 1.3 and
   +0.054 ns in release 1.5, after the spares moved the placement and the
   clock tree, `runs/spares_0.rst`).
-- The bases hold 105, 109 and 74 spare groups, more than the plan's 75 and
+- The bases hold 105, 109 and 76 spare groups, more than the plan's 75 and
   45, because the stage aims at 220 um and covers the open rows as well as
-  the placed logic. An ECO that spends a group leaves cells farther than
-  250 um from a complete group: 298.5 um on `gimlet_vd_c_eco1`, which the
-  spare check prints and does not judge on an ECO level.
+  the placed logic. An ECO that spends a group can leave cells farther than
+  250 um from a complete group: 299.1 um on `gimlet_vd_eco1` (232.1 um on
+  `gimlet_vd_c_eco1`), which the spare check prints and does not judge on an
+  ECO level.
 - Sign-off's frozen check counts the li1 pad of every new mcon via as an
   li1 change, so the ECO configurations hold only via4 and met5 by layer,
   and li1 rests on the `base_layers` keep and the project's GDS comparison.
@@ -492,9 +492,9 @@ Known weaknesses, found by reasoning or by a probe and left as they are:
   functions of a cone four gates deep; a synthesis that buried the bit
   deeper would stop it with an error rather than a wrong net.
 
-- The derivative's clk_sys port registers lie 0.105 ns from their mean
+- The derivative's clk_sys port registers lie 0.100 ns from their mean
   arrival at ss with the spares (0.436 ns in release 1.3; 0.5 ns allowed), a
-  margin of 0.395 ns (`signoff_c_7`). The tree builder's
+  margin of 0.400 ns (`signoff_c_8`). The tree builder's
   result moves with small changes of the placement: `place_c_3`, which
   differed from `place_c_5` only in the order of scan chain 0, spread them
   0.881 ns. A change of the derivative's placement is judged by this figure
