@@ -68,7 +68,7 @@ Verdicts
      - ``signoff_c_8``
      - SIGNOFF FAIL, 28 passed; slack fails, setup -0.062 ns at ss (20.0 min)
      - FAIL: the sign-off step fails, ``atpg`` listed (97.28 %), the rest pass
-     - @C_RELEASE@
+     - SIGNOFF FAIL, 29 passed; slack fails (22.0 min)
    * - ``gimlet_vd_m``
      - ``signoff_m_5``
      - SIGNOFF PASS, 29 passed (27.3 min)
@@ -88,8 +88,8 @@ Verdicts
      - SIGNOFF FAIL, 29 passed; frozen and electrical fail (33.1 min)
    * - ``gimlet_vd_c_eco1``
      - ``signoff_c_eco1_4``
-     - @CE_SIGNOFF@
-     - @CE_OWN@
+     - SIGNOFF FAIL, 29 passed; slack fails, setup -0.062 ns at ss on its base's path (20.6 min)
+     - FAIL: the sign-off step fails, ``atpg`` listed (97.28 %), the rest pass, ``check-eco-layers`` included
      - @CE_RELEASE@
 
 A recording run does not judge ``record``, so a base passes 29 checks in it
@@ -186,9 +186,9 @@ Every final DEF differs from release 1.5's, since the RTL changed.
      - 53266c2e19f0d037...
      - 97.37 %, 2,258 (``atpg_84_eco1_2``)
    * - ``gimlet_vd_c_eco1``
-     - @CE_DEF@
-     - @CE_STIL@
-     - @CE_COV@ (``atpg_c_eco1_2``)
+     - d7ac9672e323d9fc...
+     - a787d40458451f1f...
+     - 97.28 %, 2,223 (``atpg_c_eco1_2``)
 
 CI
 --
@@ -200,4 +200,28 @@ records and documents only.
 Report lines
 ------------
 
-@REPORT_LINES@
+From the grade logs (``--record``), then the ``--release`` logs::
+
+    SIGNOFF PASS gimlet_vd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS gimlet_vd_84: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF FAIL gimlet_vd_84_eco1 (not signed off): 28 passed; failed: frozen, electrical; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS gimlet_vd_m: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS gimlet_vd_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF FAIL gimlet_vd_c (not signed off): 28 passed; failed: slack; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF FAIL gimlet_vd_c_eco1 (not signed off): 29 passed; failed: slack; not applicable: rebuilt, levels, faults, record
+
+    SIGNOFF PASS gimlet_vd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS gimlet_vd_84: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS gimlet_vd_m: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS gimlet_vd_eco1: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF FAIL gimlet_vd_84_eco1 (not signed off): 29 passed; failed: frozen, electrical; not applicable: rebuilt, levels, faults
+    SIGNOFF FAIL gimlet_vd_c (not signed off): 29 passed; failed: slack; not applicable: frozen, rebuilt, levels, faults
+
+The failing items::
+
+    slack  setup/func/ss_100C_1v60: -0.061647 ns (at least 0),
+           u_neighbor_aligner.need_segment[0]$_DFF_PN0_/Q to
+           u_neighbor_aligner.g_bank[1].rd_addr_reg[3]$_DFFE_PN0P_/D; 1 of 10493 endpoints miss
+           (gimlet_vd_c; the same path on gimlet_vd_c_eco1)
+    electrical  slew/func/ss_100C_1v60 on gimlet_vd_84_eco1: worst spare_025_mux/S 0.904 ns (at most 0.75)
+    frozen  base_layers on gimlet_vd_84_eco1: three sky130_fd_sc_hd__diode_2 (ANTENNA_42, 43, 46) where the base has fillers

@@ -364,7 +364,7 @@ Figures on SRAM paths, power and IR drop rest on the SRAMs' typical-only
 models and are estimates. The insertion delays are sign-off's clock
 arrival figures.
 
-Manufacturing test (release 1.6 in progress). Each level's patterns come
+Manufacturing test. Each level's patterns come
 from `make atpg` (seed 1, 4 threads) on its final netlist in the level's
 sign-off run of release 1.6, the capture timing from that run's sign-off
 report, and the `scan_en` tree from `make check-scan-enable` on that run's
@@ -417,7 +417,10 @@ Open:
   merged ties a tied net to `u_reset_det.stage1/D` read 0.848 ns of slew
   (`signoff_c_7`), with split ties an SRAM address net read 0.772 ns (an
   early electrical check), and with split ties and a 15 % slew margin the
-  slews pass and this path misses. Every other check of both levels passes
+  slews pass and this path misses. That last layout's clk_det tree is also
+  much later, 5.29 ns at ss against 3.71 ns in `signoff_c_7`, which leaves
+  capture setup +0.028 ns and clk_sys setup +0.145 ns, so the cause is to be
+  read in its clock tree and repair before another layout is run. Every other check of both levels passes
   in `signoff_c_8` and `signoff_c_eco1_4`. The next layout needs a setup
   margin in the derivative's routed repair, or a timing ECO on that path,
   and its ECO level again; release 1.5's `gimlet_vd_c` (`signoff_c_6`) and
@@ -571,12 +574,13 @@ Known weaknesses, found by reasoning or by a probe and left as they are:
   (187.2 um in `signoff_c_1`). The foot of that region is the derivative's
   most congested spot at placement (153.8 % on vertical edges), which
   detailed routing cleared.
-- The derivative's placement stage reports -2.874 ns at ss on the
-  adaptation sum into `eb[280]` of the expected table, where an `o32a_1`
-  and a `nand2_1` drive 0.19 and 0.08 pF of wire that repair has not yet
-  sized (`gimlet_vd`: +0.725 ns at the same stage). The repair stage after
-  placement closes it, and the routed path has +1.497 ns or more; the
-  derivative's slack at ss rests on that repair more than `gimlet_vd`'s.
+- In release 1.3 the derivative's placement stage reported -2.874 ns at ss
+  on the adaptation sum into `eb[280]` of the expected table, where an
+  `o32a_1` and a `nand2_1` drive 0.19 and 0.08 pF of wire that repair had
+  not yet sized (`gimlet_vd`: +0.725 ns at the same stage). The repair stage
+  after placement closed it, and the routed path had +1.497 ns or more
+  (+1.352 ns in `signoff_c_8`); the derivative's slack at ss rests on that
+  repair more than `gimlet_vd`'s.
 - Equivalence with release 1.1 is proven by the equivalence checker outside
   the SRAM wrappers only, with the clock gates taken as enables, and the
   wrapper's edge rule by a formal proof of its own. That a macro behind the
