@@ -230,50 +230,51 @@ generator's run named in the table (``runs/atpg_*.rst``):
      - Patterns
      - Test time
    * - ``gimlet_vd``
-     - ``atpg_1``
-     - 97.42 %
-     - 93.42 %
-     - 2,108
-     - 53.3 ms
-   * - ``gimlet_vd_84``
-     - ``atpg_84_1``
+     - ``atpg_2``
      - 97.34 %
-     - 93.35 %
-     - 2,046
-     - 51.8 ms
-   * - ``gimlet_vd_c``
-     - ``atpg_c_1``
-     - 97.25 %
-     - 94.42 %
-     - 2,277
-     - 57.6 ms
-   * - ``gimlet_vd_m``
-     - ``atpg_m_1``
-     - 97.98 %
-     - 94.30 %
+     - 93.41 %
      - 2,213
-     - 54.5 ms
+     - 56.0 ms
+   * - ``gimlet_vd_84``
+     - ``atpg_84_2``
+     - 97.37 %
+     - 93.34 %
+     - 2,276
+     - 57.6 ms
+   * - ``gimlet_vd_c``
+     - ``atpg_c_2``
+     - 97.28 %
+     - 94.33 %
+     - 2,224
+     - 56.3 ms
+   * - ``gimlet_vd_m``
+     - ``atpg_m_2``
+     - 98.12 %
+     - 94.38 %
+     - 2,335
+     - 57.5 ms
    * - ``gimlet_vd_eco1``
-     - ``atpg_eco1_1``
-     - 97.42 %
-     - 93.43 %
-     - 2,205
-     - 55.8 ms
-   * - ``gimlet_vd_84_eco1``
-     - ``atpg_84_eco1_1``
+     - ``atpg_eco1_2``
      - 97.34 %
-     - 93.36 %
-     - 2,137
-     - 54.1 ms
+     - 93.42 %
+     - 2,243
+     - 56.8 ms
+   * - ``gimlet_vd_84_eco1``
+     - ``atpg_84_eco1_2``
+     - 97.37 %
+     - 93.35 %
+     - 2,258
+     - 57.1 ms
    * - ``gimlet_vd_c_eco1``
-     - ``atpg_c_eco1_1``
-     - 97.25 %
-     - 94.43 %
-     - 2,288
-     - 57.9 ms
+     - ``atpg_c_eco1_2``
+     - 97.28 %
+     - 94.34 %
+     - 2,223
+     - 56.2 ms
 
-Every level misses the specification's target of 98.0 % test coverage,
-because the patterns cannot reach the faults at the SRAMs (see the README).
+Every level but ``gimlet_vd_m`` misses the specification's target of 98.0 %
+test coverage, because the patterns cannot reach the faults at the SRAMs
+(see the README).
 
 ``constraints/capture.sdc`` times the capture procedures on the tester's
 timing and is part of every level's sign-off. The hand-off constraints cover
