@@ -90,7 +90,7 @@ Verdicts
      - ``signoff_c_eco1_4``
      - SIGNOFF FAIL, 29 passed; slack fails, setup -0.062 ns at ss on its base's path (20.6 min)
      - FAIL: the sign-off step fails, ``atpg`` listed (97.28 %), the rest pass, ``check-eco-layers`` included
-     - @CE_RELEASE@
+     - SIGNOFF FAIL, 30 passed; slack fails (20.7 min)
 
 A recording run does not judge ``record``, so a base passes 29 checks in it
 and 30 in a ``--release`` run; an ECO level also judges ``frozen``.
@@ -216,6 +216,7 @@ From the grade logs (``--record``), then the ``--release`` logs::
     SIGNOFF PASS gimlet_vd_eco1: 31 passed; not applicable: rebuilt, levels, faults
     SIGNOFF FAIL gimlet_vd_84_eco1 (not signed off): 29 passed; failed: frozen, electrical; not applicable: rebuilt, levels, faults
     SIGNOFF FAIL gimlet_vd_c (not signed off): 29 passed; failed: slack; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF FAIL gimlet_vd_c_eco1 (not signed off): 30 passed; failed: slack; not applicable: rebuilt, levels, faults
 
 The failing items::
 
