@@ -26,6 +26,9 @@ note "base [file normalize $BASE_DIR/final.odb]"
 
 # Longest spare-to-spare segment and the layers of the new wiring
 set SEGMENT_LIMIT 650
+# rev_valid's register is weak and loaded, so a mux farther than this takes
+# rev_valid through a spare buf_4 beside the register
+set VALID_RELAY_LIMIT 50
 set ECO_TOP_LAYER met3
 
 proc center {inst} {
@@ -432,7 +435,23 @@ proc reconnect {iterm net} {
 
 # Release the used spares and their tie nets from dont_touch while they are
 # wired, and hold them again after
-set used_spares [list {*}$rebuild_cells $mux {*}$chain $or_gate]
+set valid_reach [distance [center $valid_register] [center $mux]]
+set relay ""
+if {$valid_reach > $VALID_RELAY_LIMIT} {
+  set relay_free {}
+  foreach inst $buffers_free {
+    if {$inst ni $chain} {
+      lappend relay_free $inst
+    }
+  }
+  set relay [nearest $relay_free [center $valid_register]]
+  if {$relay eq ""} {
+    error "eco1: no free buf_4 for rev_valid, [format %.1f $valid_reach] um from the mux"
+  }
+  note [format "rev_valid is %.1f um from the mux: spare buf_4 %s, %.1f um from its register, drives the mux" \
+    $valid_reach [$relay getName] [distance [center $relay] [center $valid_register]]]
+}
+set used_spares [list {*}$rebuild_cells $mux {*}$chain $or_gate {*}$relay]
 proc hold_spares {state} {
   foreach inst $::used_spares {
     $inst setDoNotTouch $state
@@ -503,7 +522,14 @@ if {[same_function $rebuilt_net [lindex $driver_inputs 0] $driver_inputs $fixed]
 }
 note "[$rebuilt_net getName] computes [$pair_net getName] over [join [lmap net $driver_inputs {$net getName}] {, }]: all [expr {1 << [llength $driver_inputs]}] input codes agree"
 set source_net [odb::dbNet_create $block eco1_pair_no_neighbor]
-reconnect [$mux findITerm S] $valid_output
+if {$relay eq ""} {
+  reconnect [$mux findITerm S] $valid_output
+} else {
+  set relay_net [odb::dbNet_create $block eco1_rev_valid]
+  reconnect [$relay findITerm A] $valid_output
+  reconnect [$relay findITerm X] $relay_net
+  reconnect [$mux findITerm S] $relay_net
+}
 reconnect [$mux findITerm A0] $state_output
 reconnect [$mux findITerm A1] $rebuilt_net
 reconnect [$mux findITerm X] $source_net
@@ -545,13 +571,13 @@ global_route -end_incremental -verbose
 # Route in detail, then bridge on met4 just before an input where the
 # antenna rule needs it. met5 is frozen, so no bridge can go higher.
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
-detailed_route -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER \
+detailed_route -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER -bridge_antennas \
   -output_drc $REPORTS_DIR/eco1_drc.rpt -verbose 1
 set antenna_violations [check_antennas -verbose -report_file $REPORTS_DIR/eco1_antennas_first.rpt]
 note "antenna violations after the first detailed route: $antenna_violations"
 if {$antenna_violations > 0} {
   repair_antennas sky130_fd_sc_hd__diode_2 -jumper_only
-  detailed_route -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER \
+  detailed_route -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER -bridge_antennas \
     -output_drc $REPORTS_DIR/eco1_drc.rpt -verbose 1
   set antenna_violations [check_antennas -verbose -report_file $REPORTS_DIR/eco1_antennas.rpt]
   note "antenna violations after the met4 bridges: $antenna_violations"
