@@ -433,10 +433,15 @@ Open:
   at `spare_025_mux/S` in sign-off, 0.75 allowed), and its detailed route
   cured three antenna violations on a rerouted input net of the bit's
   driver with diodes in place of fillers, which a metal-only ECO may not
-  add. The stage prints touched-net slews and does not judge them. The
-  mend, not made here: `detailed_route -bridge_antennas` in the ECO stage,
-  so that antennas are cured with metal alone, and a spare buffer beside the
-  `rev_valid` register where the mux is far. Release 1.5's
+  add. The stage prints touched-net slews and does not judge them. 520be38,
+  after the release, mends the stage: its detailed route runs with
+  `-bridge_antennas`, so that antennas are cured with metal alone, and a mux
+  more than 50 um from the `rev_valid` register takes `rev_valid` through
+  the spare `buf_4` nearest that register. In a scratch build from the
+  release run's bases, the mended stage gives `gimlet_vd_84_eco1` 0.614 ns on
+  `rev_valid` and no diode, sign-off's frozen and electrical checks pass on
+  that layout, and `gimlet_vd_eco1`'s routed DEF is byte for byte that of
+  `signoff_eco1_4`. The level has not been signed off with it. Release 1.5's
   `gimlet_vd_84_eco1` (`signoff_84_eco1_3`) is the last signed-off layout of
   that level, on the release 1.5 RTL.
 - Test coverage is under the 98.0 % target on six levels, 97.28 to 97.37 %
