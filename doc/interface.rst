@@ -495,8 +495,8 @@ After a reset of clk_det alone, clk_sys sends its last configuration again in
 the first clk_sys cycle after the link is up in clk_sys, or at the end of a
 packet that is in progress then. Between packets, ``stream_ready`` is low in
 the cycle in which the link returns and stays low until clk_sys has seen the
-acknowledgement of that transfer. The order is therefore fixed: no header is taken before the
-configuration sent again has reached clk_det in full.
+acknowledgement of that transfer. The order is therefore fixed: no header is
+taken before the configuration sent again has reached clk_det in full.
 
 .. list-table::
    :header-rows: 1
