@@ -794,6 +794,15 @@ of each run stands beside this table.
      - 0
      - as above
      - as above
+   * - ``signoff_84_eco1_5``
+     - 520be38
+     - the level's rule on a fresh clone after the release 1.6 run, ``gimlet_vd_84_eco1`` with the mended ECO stage, SIGNOFF PASS
+     - +0.575
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 2,175,124
    * - ``ihp_reference``
      - 40e4733
      - IHP synthesis (reference, in ``signoff_5``)
@@ -842,7 +851,7 @@ test generator's run on each level's final netlist, written by
 release 1.5's layouts), ``stream_reset_0.rst`` (the stream and reset repairs
 and their tests), ``release_1.6.rst``, ``atpg_2.rst``, ``atpg_84_2.rst``,
 ``atpg_c_2.rst``, ``atpg_m_2.rst``, ``atpg_eco1_2.rst``, ``atpg_84_eco1_2.rst``
-and ``atpg_c_eco1_2.rst`` (the generator's runs in release 1.6),
+and ``atpg_c_eco1_2.rst`` (the generator's runs in release 1.6), ``atpg_84_eco1_3.rst`` (the run on ``signoff_84_eco1_5``),
 ``limiting_paths.rst``, ``power_0.rst`` (where release 1.1's power went),
 ``cts_power.rst`` (clock tree and repair cells for power) and
 ``trial_synthesis.rst``.

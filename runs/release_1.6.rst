@@ -226,3 +226,37 @@ The failing items::
            (gimlet_vd_c; the same path on gimlet_vd_c_eco1)
     electrical  slew/func/ss_100C_1v60 on gimlet_vd_84_eco1: worst spare_025_mux/S 0.904 ns (at most 0.75)
     frozen  base_layers on gimlet_vd_84_eco1: three sky130_fd_sc_hd__diode_2 (ANTENNA_42, 43, 46) where the base has fillers
+
+After the release run
+---------------------
+
+520be38 mends the ECO stage for ``gimlet_vd_84_eco1``: its detailed route
+runs with ``-bridge_antennas``, so antennas are cured with metal alone, and a
+mux more than 50 um from the ``rev_valid`` register takes ``rev_valid``
+through the spare ``buf_4`` nearest that register. ``gimlet_vd_84_eco1`` was
+then built by ``make GRADE=84 ECO=eco1 SIGNOFF_SLOT=scripts/signoff_slot.sh
+SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record signoff-level`` on a fresh clone of
+520be38 (``signoff_84_eco1_5``), with its base rebuilt there byte for byte
+as ``signoff_84_12``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Sign-off with ``--record``
+     - Own checks
+     - ``--release``
+   * - ``signoff_84_eco1_5``
+     - SIGNOFF PASS, 30 passed (19.6 min)
+     - OPEN: all pass but ``atpg``, listed (97.37 %, 2,252 patterns,
+       ``atpg_84_eco1_3``), ``check-eco-layers`` included (mcon to met4
+       changed, the abstract equal to the base's)
+     - SIGNOFF PASS, 31 passed (20.5 min)
+
+The stage took ``spare_101_buf`` 91.4 um from the register as the relay;
+``rev_valid``'s slew is 0.614 ns at ss in its report, the no-neighbor path
+keeps +1.033 ns and the error path +3.030 ns, and no cell was added. Final
+DEF e2a0549d9cd77b21..., STIL 0c0a2606c02ff2e2.... With the mended stage,
+``gimlet_vd_eco1``'s routed DEF is byte for byte that of
+``signoff_eco1_4`` (scratch build from that run's base); ``gimlet_vd_c_eco1``'s
+mux lies 133 um from the register, so its next layout will take a relay.

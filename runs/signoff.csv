@@ -28,7 +28,7 @@ gimlet_vd_84,synth_cells,25957
 gimlet_vd_84,timed_endpoints,35679
 gimlet_vd_84,wire_length_um,1.95314e+06
 gimlet_vd_84_eco1,bench_throughput_mbps,168.011
-gimlet_vd_84_eco1,cell_area_um2,392023
+gimlet_vd_84_eco1,cell_area_um2,392016
 gimlet_vd_84_eco1,core_area_um2,4.5627e+06
 gimlet_vd_84_eco1,die_area_um2,4.66623e+06
 gimlet_vd_84_eco1,excepted_endpoints,846
@@ -37,10 +37,10 @@ gimlet_vd_84_eco1,hold_slack_ns,0.07664
 gimlet_vd_84_eco1,max_delays_ns,11.904
 gimlet_vd_84_eco1,period_ns,11.904
 gimlet_vd_84_eco1,power_mw,104.068
-gimlet_vd_84_eco1,setup_slack_ns,0.575572
+gimlet_vd_84_eco1,setup_slack_ns,0.57492
 gimlet_vd_84_eco1,synth_cells,26004
 gimlet_vd_84_eco1,timed_endpoints,35679
-gimlet_vd_84_eco1,wire_length_um,1.9543e+06
+gimlet_vd_84_eco1,wire_length_um,1.95452e+06
 gimlet_vd_c,bench_throughput_mbps,152.01
 gimlet_vd_c,cell_area_um2,397734
 gimlet_vd_c,core_area_um2,3.34951e+06

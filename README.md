@@ -18,7 +18,7 @@ the memory derivative `gimlet_vd_m`, keeps the four survivor banks in two
 | `gimlet_vd_84` | 84 MHz, 168 Mb/s | the same | release 1.0.1's | hA, hB and c train | SIGNOFF PASS (`signoff_84_12`) |
 | `gimlet_vd_c`, compact derivative | 76 MHz, 152 Mb/s | 2030.44 x 1691.84 um, 3,435,180 um2 | its own, `flow/pins_c.csv` | hA, hB and c train | SIGNOFF FAIL on setup (`signoff_c_8`) |
 | `gimlet_vd_eco1` | as `gimlet_vd` | as `gimlet_vd` | as `gimlet_vd` | hA holds, hB and c train | SIGNOFF PASS (`signoff_eco1_4`) |
-| `gimlet_vd_84_eco1` | as `gimlet_vd_84` | as `gimlet_vd_84` | as `gimlet_vd_84` | hA holds, hB and c train | SIGNOFF FAIL on frozen layers and slew (`signoff_84_eco1_4`) |
+| `gimlet_vd_84_eco1` | as `gimlet_vd_84` | as `gimlet_vd_84` | as `gimlet_vd_84` | hA holds, hB and c train | SIGNOFF PASS (`signoff_84_eco1_5`, 520be38, after the release run) |
 | `gimlet_vd_c_eco1` | as `gimlet_vd_c` | as `gimlet_vd_c` | as `gimlet_vd_c` | hA holds, hB and c train | SIGNOFF FAIL on setup (`signoff_c_eco1_4`) |
 | `gimlet_vd_m`, memory derivative | 76 MHz, 152 Mb/s | 2248.94 x 1874.08 um, 4,214,693 um2 | its own, `flow/pins_m.csv` | hA holds, hB and c train | SIGNOFF PASS (`signoff_m_5`) |
 
@@ -96,8 +96,11 @@ SIGNOFF PASS in both runs, and their own checks pass but for the coverage
 target, which stays open on all but `gimlet_vd_m`. `gimlet_vd_c`
 (`signoff_c_8`) and `gimlet_vd_c_eco1` (`signoff_c_eco1_4`) miss setup at ss
 by 0.062 ns on one path of their shared base, and `gimlet_vd_84_eco1`
-(`signoff_84_eco1_4`) fails on its ECO's wiring, as "Closed and open"
-explains. Those three levels are not signed off in release 1.6.
+(`signoff_84_eco1_4`) failed on its ECO's wiring, as "Closed and open"
+explains. Those three levels are not signed off in release 1.6. After the
+release run, 520be38 mended the ECO stage, and `gimlet_vd_84_eco1` built by
+its rule on a fresh clone of that commit ends in SIGNOFF PASS with
+`--record` and SIGNOFF PASS with `--release` (`signoff_84_eco1_5`).
 
 - Manufacturing test: every sign-off configuration times the `capture`
   mode, and every level's patterns replay on its routed netlist without a
@@ -347,16 +350,16 @@ e52a8be, whose ECO stage rebuilds the gate that forms the bit without
 
 | Figure | `gimlet_vd_eco1` | `gimlet_vd_84_eco1` | `gimlet_vd_c_eco1` |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on frozen (three antenna diodes in place of fillers) and slew (0.904 ns at `spare_025_mux/S`, ss) | SIGNOFF FAIL on slack (setup -0.062 ns at ss, as the base) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (`signoff_84_eco1_5`, 520be38); `signoff_84_eco1_4` failed on frozen (three antenna diodes in place of fillers) and slew (0.904 ns at `spare_025_mux/S`, ss) | SIGNOFF FAIL on slack (setup -0.062 ns at ss, as the base) |
 | Power on the workload, tt | 94.05 mW (estimate) | 104.07 mW (estimate) | 95.94 mW (estimate) |
-| Worst setup, ss | +1.350 ns (scan input port path, as the base) | +0.577 ns (scan input port path, as the base) | -0.062 ns (aligner read address, as the base) |
+| Worst setup, ss | +1.350 ns (scan input port path, as the base) | +0.575 ns (scan input port path, as the base) | -0.062 ns (aligner read address, as the base) |
 | Worst hold, ff | +0.122 ns | +0.077 ns | +0.135 ns |
-| No-neighbor path into `sign_zero_a`, ss, stage timing | +1.739 ns | +1.029 ns | +1.257 ns |
-| Error path into `sign_zero_a`, ss, before / after | +4.762 / +4.089 ns | +3.452 / +2.985 ns | +4.958 / +4.603 ns |
-| Spares used | `and2_2` and `o21ai_2` (the driver's copy), `mux2_2`, two `buf_4`, `or2_2` | `and2_2` and `o21ai_2` (the driver's copy), `mux2_2`, `buf_4`, `or2_2` | as `gimlet_vd_eco1` |
-| Worst slew on a touched net, ss, stage timing | 0.510 ns (the first `buf_4`) | 0.907 ns (`rev_valid`) | 0.747 ns (`rev_valid`) |
-| Cells added, removed, moved, resized | 0, 0, 0, 0 | 3 antenna diodes (in place of fillers), 0, 0, 0 | 0, 0, 0, 0 |
-| Layers changed | mcon, met1 to met4, via to via3 | the same, and at the three diodes nwell, pwell, diff, licon1, li1, areaid.diode, text and boundary | as `gimlet_vd_eco1` |
+| No-neighbor path into `sign_zero_a`, ss, stage timing | +1.739 ns | +1.033 ns | +1.257 ns |
+| Error path into `sign_zero_a`, ss, before / after | +4.762 / +4.089 ns | +3.452 / +3.030 ns | +4.958 / +4.603 ns |
+| Spares used | `and2_2` and `o21ai_2` (the driver's copy), `mux2_2`, two `buf_4`, `or2_2` | `and2_2` and `o21ai_2` (the driver's copy), `mux2_2`, `buf_4`, `or2_2`, and a `buf_4` relay for `rev_valid` 91.4 um from its register | as `gimlet_vd_eco1` |
+| Worst slew on a touched net, ss, stage timing | 0.510 ns (the first `buf_4`) | 0.614 ns (`rev_valid`, 0.907 ns in `signoff_84_eco1_4`) | 0.747 ns (`rev_valid`) |
+| Cells added, removed, moved, resized | 0, 0, 0, 0 | 0, 0, 0, 0 (3 antenna diodes in `signoff_84_eco1_4`) | 0, 0, 0, 0 |
+| Layers changed | mcon, met1 to met4, via to via3 | the same | as `gimlet_vd_eco1` |
 | Abstract | equal to the base's | equal | equal |
 | ECO 1 cases | pass on the routed netlist (gate simulation, IHP comparison) | pass | pass |
 
@@ -378,7 +381,7 @@ coverage of at least 98.0 %.
 | `gimlet_vd_c` | `signoff_c_8` | 97.28 % (97.67 % collapsed) | 94.33 % | 253,416 (212,073) | 6,679, 99, 16 | 2,224 | 56.3 ms (1,406,845 vectors) | +0.028 / +0.139 ns | 7.769 ns of 55 |
 | `gimlet_vd_m` | `signoff_m_5` | 98.12 % (98.40 % collapsed) | 94.38 % | 243,576 (206,656) | 4,403, 108, 11 | 2,335 | 57.5 ms (1,437,267 vectors) | +2.085 / +0.143 ns | 7.557 ns of 55 |
 | `gimlet_vd_eco1` | `signoff_eco1_4` | 97.34 % (97.72 % collapsed) | 93.42 % | 253,294 (212,639) | 6,448, 127, 12 | 2,243 | 56.8 ms (1,418,855 vectors) | +2.201 / +0.133 ns | 5.471 ns of 55 |
-| `gimlet_vd_84_eco1` | `signoff_84_eco1_4` | 97.37 % (97.75 % collapsed) | 93.35 % | 255,784 (214,930) | 6,441, 128, 10 | 2,258 | 57.1 ms (1,428,333 vectors) | +1.667 / +0.123 ns | 6.817 ns of 55 |
+| `gimlet_vd_84_eco1` | `signoff_84_eco1_5` | 97.37 % (97.75 % collapsed) | 93.35 % | 255,784 (214,930) | 6,441, 130, 11 | 2,252 | 57.0 ms (1,424,541 vectors) | +1.667 / +0.123 ns | 6.817 ns of 55 |
 | `gimlet_vd_c_eco1` | `signoff_c_eco1_4` | 97.28 % (97.68 % collapsed) | 94.34 % | 253,416 (212,073) | 6,679, 100, 14 | 2,223 | 56.2 ms (1,406,213 vectors) | +0.028 / +0.139 ns | 7.768 ns of 55 |
 
 Test time is the vector count times 40 ns, with the chain test. Every
@@ -392,10 +395,11 @@ Closed: every sign-off check and every target of `gimlet_vd`, `gimlet_vd_84`
 and `gimlet_vd_m` with their spare groups, the power goals and the memory
 derivative's die-area goal included, and of `gimlet_vd_eco1`, in the release
 1.6 run (`signoff_16`, `signoff_84_12`, `signoff_m_5`, `signoff_eco1_4`,
-`runs/release_1.6.rst`), and `signoff run --release` on those four
-configurations of the same builds. `signoff/pending` does not exist. The
-project's own checks passed on these four levels in that run, but for the
-coverage target: the floorplan check with every pin against the level's pin
+`runs/release_1.6.rst`), and of `gimlet_vd_84_eco1` with the ECO stage
+mended after it (`signoff_84_eco1_5`, 520be38), and `signoff run --release`
+on those five configurations of the same builds. `signoff/pending` does not
+exist. The project's own checks passed on these five levels in those runs,
+but for the coverage target: the floorplan check with every pin against the level's pin
 list, the spare check, for the ECO levels the layer-by-layer GDS comparison
 with the base and the abstract equal to the base's, the four-state reset
 simulation, the reset domain check, the no-neighbor probe, the scan shift
@@ -426,24 +430,22 @@ Open:
   and its ECO level again; release 1.5's `gimlet_vd_c` (`signoff_c_6`) and
   `gimlet_vd_c_eco1` (`signoff_c_eco1_3`) are the last signed-off layouts of
   these levels, on the release 1.5 RTL.
-- `gimlet_vd_84_eco1` fails sign-off in release 1.6 (`signoff_84_eco1_4`),
-  on `frozen` and `electrical`, and its `check-eco-layers` fails. On the
-  relaid grade the ECO stage wires `rev_valid` from its register straight to
+- Closed after the release run: `gimlet_vd_84_eco1` failed sign-off in release 1.6 (`signoff_84_eco1_4`),
+  on `frozen` and `electrical`, and its `check-eco-layers` failed. On the
+  relaid grade the ECO stage wired `rev_valid` from its register straight to
   the spare mux, 0.907 ns of slew at ss in the stage's own report (0.904 ns
   at `spare_025_mux/S` in sign-off, 0.75 allowed), and its detailed route
   cured three antenna violations on a rerouted input net of the bit's
   driver with diodes in place of fillers, which a metal-only ECO may not
-  add. The stage prints touched-net slews and does not judge them. 520be38,
-  after the release, mends the stage: its detailed route runs with
-  `-bridge_antennas`, so that antennas are cured with metal alone, and a mux
-  more than 50 um from the `rev_valid` register takes `rev_valid` through
-  the spare `buf_4` nearest that register. In a scratch build from the
-  release run's bases, the mended stage gives `gimlet_vd_84_eco1` 0.614 ns on
-  `rev_valid` and no diode, sign-off's frozen and electrical checks pass on
-  that layout, and `gimlet_vd_eco1`'s routed DEF is byte for byte that of
-  `signoff_eco1_4`. The level has not been signed off with it. Release 1.5's
-  `gimlet_vd_84_eco1` (`signoff_84_eco1_3`) is the last signed-off layout of
-  that level, on the release 1.5 RTL.
+  add. 520be38, after the release run, mends the stage: its detailed route
+  runs with `-bridge_antennas`, and a mux more than 50 um from the
+  `rev_valid` register takes `rev_valid` through the spare `buf_4` nearest
+  that register. Built by its rule on a fresh clone of 520be38
+  (`signoff_84_eco1_5`), the level ends in SIGNOFF PASS with `--record`
+  and SIGNOFF PASS with `--release`; its own checks: all pass but the coverage target, which is listed. The base's
+  final DEF there is byte for byte that of `signoff_84_12`, and
+  `gimlet_vd_eco1`'s routed DEF under the mended stage is byte for byte
+  that of `signoff_eco1_4` (scratch build).
 - Test coverage is under the 98.0 % target on six levels, 97.28 to 97.37 %
   (`gimlet_vd`, `gimlet_vd_84`, `gimlet_vd_c` and their ECO levels), listed
   in `own_pending.tsv` (`atpg_c_2` and `atpg_c_eco1_2` are from the layouts
@@ -527,7 +529,7 @@ Known weaknesses, found by reasoning or by a probe and left as they are:
   derivative does not build; sign-off notes that it is not placed.
 
 - The no-neighbor path of the ECO levels has +1.739 ns (`gimlet_vd_eco1`),
-  +1.029 ns (`gimlet_vd_84_eco1`) and +1.257 ns (`gimlet_vd_c_eco1`) at ss
+  +1.033 ns (`gimlet_vd_84_eco1`) and +1.257 ns (`gimlet_vd_c_eco1`) at ss
   in the ECO stage's own timing, against the plan's estimate of several ns:
   the bit arrives after the queue head's index compare, and the driver's
   copy, the mux, one or two buffers and the OR follow it
