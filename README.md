@@ -411,41 +411,42 @@ timing, the `scan_en` tree, the pattern replay, the RE proofs, and for
 on its RTL and routed netlist. The survivor map proof and its failing test
 run in `make ci`.
 
+`gimlet_vd_84_eco1` failed sign-off in release 1.6 (`signoff_84_eco1_4`), on
+`frozen` and `electrical`, and its `check-eco-layers` failed. On the relaid
+grade the ECO stage wired `rev_valid` from its register straight to the spare
+mux, 0.907 ns of slew at ss in the stage's own report (0.904 ns at
+`spare_025_mux/S` in sign-off, 0.75 allowed), and its detailed route cured
+three antenna violations on a rerouted input net of the bit's driver with
+diodes in place of fillers, which a metal-only ECO may not add. 520be38, after
+the release run, mends the stage: its detailed route runs with
+`-bridge_antennas`, and a mux more than 50 um from the `rev_valid` register
+takes `rev_valid` through the spare `buf_4` nearest that register. Built by
+its rule on a fresh clone of 520be38 (`signoff_84_eco1_5`), the level ends in
+SIGNOFF PASS with `--record` and SIGNOFF PASS with `--release`; its own
+checks: all pass but the coverage target, which is listed. The base's final
+DEF there is byte for byte that of `signoff_84_12`, and `gimlet_vd_eco1`'s
+routed DEF under the mended stage is byte for byte that of `signoff_eco1_4`
+(scratch build).
+
 Open:
 
 - `gimlet_vd_c` (`signoff_c_8`) and `gimlet_vd_c_eco1` (`signoff_c_eco1_4`)
-  fail `slack` in release 1.6: setup at ss misses by 0.062 ns on one
-  endpoint, `u_neighbor_aligner.need_segment[0]` to
-  `u_neighbor_aligner.g_bank[1].rd_addr_reg[3]`, the only one of 10,493.
-  Three layouts of the relaid derivative were made in the release run: with
-  merged ties a tied net to `u_reset_det.stage1/D` read 0.848 ns of slew
-  (`signoff_c_7`), with split ties an SRAM address net read 0.772 ns (an
-  early electrical check), and with split ties and a 15 % slew margin the
-  slews pass and this path misses. That last layout's clk_det tree is also
-  much later, 5.29 ns at ss against 3.71 ns in `signoff_c_7`, which leaves
-  capture setup +0.028 ns and clk_sys setup +0.145 ns, so the cause is to be
-  read in its clock tree and repair before another layout is run. Every other check of both levels passes
-  in `signoff_c_8` and `signoff_c_eco1_4`. The next layout needs a setup
-  margin in the derivative's routed repair, or a timing ECO on that path,
-  and its ECO level again; release 1.5's `gimlet_vd_c` (`signoff_c_6`) and
-  `gimlet_vd_c_eco1` (`signoff_c_eco1_3`) are the last signed-off layouts of
-  these levels, on the release 1.5 RTL.
-- Closed after the release run: `gimlet_vd_84_eco1` failed sign-off in release 1.6 (`signoff_84_eco1_4`),
-  on `frozen` and `electrical`, and its `check-eco-layers` failed. On the
-  relaid grade the ECO stage wired `rev_valid` from its register straight to
-  the spare mux, 0.907 ns of slew at ss in the stage's own report (0.904 ns
-  at `spare_025_mux/S` in sign-off, 0.75 allowed), and its detailed route
-  cured three antenna violations on a rerouted input net of the bit's
-  driver with diodes in place of fillers, which a metal-only ECO may not
-  add. 520be38, after the release run, mends the stage: its detailed route
-  runs with `-bridge_antennas`, and a mux more than 50 um from the
-  `rev_valid` register takes `rev_valid` through the spare `buf_4` nearest
-  that register. Built by its rule on a fresh clone of 520be38
-  (`signoff_84_eco1_5`), the level ends in SIGNOFF PASS with `--record`
-  and SIGNOFF PASS with `--release`; its own checks: all pass but the coverage target, which is listed. The base's
-  final DEF there is byte for byte that of `signoff_84_12`, and
-  `gimlet_vd_eco1`'s routed DEF under the mended stage is byte for byte
-  that of `signoff_eco1_4` (scratch build).
+  fail `slack` in release 1.6: setup at ss misses by 0.062 ns on one endpoint,
+  `u_neighbor_aligner.need_segment[0]` to
+  `u_neighbor_aligner.g_bank[1].rd_addr_reg[3]`, the only one of 10,493. Three
+  layouts of the relaid derivative were made in the release run: with merged
+  ties a tied net to `u_reset_det.stage1/D` read 0.848 ns of slew
+  (`signoff_c_7`), with split ties an SRAM address net read 0.772 ns (an early
+  electrical check), and with split ties and a 15 % slew margin the slews pass
+  and this path misses. That last layout's clk_det tree is also much later,
+  5.29 ns at ss against 3.71 ns in `signoff_c_7`, which leaves capture setup
+  +0.028 ns and clk_sys setup +0.145 ns, so the cause is to be read in its
+  clock tree and repair before another layout is run. Every other check of
+  both levels passes in `signoff_c_8` and `signoff_c_eco1_4`. The next layout
+  needs a setup margin in the derivative's routed repair, or a timing ECO on
+  that path, and its ECO level again; release 1.5's `gimlet_vd_c`
+  (`signoff_c_6`) and `gimlet_vd_c_eco1` (`signoff_c_eco1_3`) are the last
+  signed-off layouts of these levels, on the release 1.5 RTL.
 - Test coverage is under the 98.0 % target on six levels, 97.28 to 97.37 %
   (`gimlet_vd`, `gimlet_vd_84`, `gimlet_vd_c` and their ECO levels), listed
   in `own_pending.tsv` (`atpg_c_2` and `atpg_c_eco1_2` are from the layouts
