@@ -55,6 +55,18 @@ set SPLIT_TIES 1
 # detailed routing keeps 15 % of each limit in hand, as on gimlet_vd_m.
 set ROUTED_SLEW_MARGIN 15
 
+# Clock trees
+# Under the 0.20 ns skew limit of the other levels the tree builder kept
+# 393 ps back for routing (CTS-0911), so it balanced clk_det to no skew by
+# padding: 13 to 16 levels and 5.0 to 5.2 ns at ss, 2.6 ns behind clk_sys.
+# In shift mode, where one tester clock drives both ports, the repair then
+# put hold cells on the clk_sys to clk_det paths (1,477 in all), and one of
+# them, on u_neighbor_aligner's read address, missed setup by 0.062 ns in
+# sign-off (signoff_c_8). At 0.25 ns the builder spends skew on timing:
+# 8 to 10 levels, 3.39 to 3.96 ns, clk_sys at 2.90 ns and 683 hold cells
+# (cts_c_0).
+set CTS_MAX_SKEW 0.25
+
 # Scan
 # Chain 0 starts on clk_sys, far from scan_in[0] on the south edge. Its
 # first flop is taken nearest the pin (bus stage 2), since the crossing

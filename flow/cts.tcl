@@ -151,15 +151,18 @@ puts "cts: $gates_placed clock gates placed at their sinks"
 
 # Build one tree per clock port, through the clock gates to every register
 # and SRAM clock pin. The skew bound keeps the port registers near the mean
-# arrival that the port budgets count from, and the sink slew is aimed at
-# the slow corner so that the typical corner stays under 0.15 ns. A leaf
+# arrival that the port budgets count from (flow/compact.tcl sets a wider
+# one for gimlet_vd_c), and the sink slew is aimed at the slow corner so
+# that the typical corner stays under 0.15 ns. A leaf
 # takes up to 24 sinks within 100 um: within 60 um the leaves in the fence
 # found 8 registers each, which took three times the leaf buffers and one
 # more level. Without clkbuf_16 the trees were three levels deeper and 0.6
 # ns later.
 set CTS_BUFFERS {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set CTS_ROOT_BUFFER sky130_fd_sc_hd__clkbuf_16
-set CTS_MAX_SKEW 0.20
+if {![info exists CTS_MAX_SKEW]} {
+  set CTS_MAX_SKEW 0.20
+}
 set CTS_MAX_SINK_SLEW 0.30
 set CTS_CLUSTER_SIZE 24
 set CTS_CLUSTER_DIAMETER 100

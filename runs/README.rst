@@ -803,6 +803,24 @@ of each run stands beside this table.
      - 0
      - 0
      - 2,175,124
+   * - ``cts_c_0``
+     - working copy, 6271715 with the skew limit of 0.25 ns
+     - ``gimlet_vd_c`` routed with its own clock tree limit, sign-off's slack and electrical checks PASS, in ``cts_c_0.rst``
+     - +1.551
+     - 0
+     - +0.120
+     - 0
+     - 0
+     - 2,169,685
+   * - ``cts_c_eco1_0``
+     - working copy, as ``cts_c_0``
+     - ``gimlet_vd_c_eco1`` on that base, sign-off's slack, electrical and frozen checks PASS, in ``cts_c_0.rst``
+     - +1.550
+     - 0
+     - +0.120
+     - 0
+     - 0
+     - not recorded
    * - ``ihp_reference``
      - 40e4733
      - IHP synthesis (reference, in ``signoff_5``)
