@@ -821,6 +821,24 @@ of each run stands beside this table.
      - 0
      - 0
      - not recorded
+   * - ``signoff_c_9``
+     - d21a93f
+     - the level's rule on a fresh clone after the release 1.6 run, ``gimlet_vd_c`` with its clock trees under 0.25 ns of skew, SIGNOFF PASS, ``--release`` PASS
+     - +1.551
+     - 0
+     - +0.120
+     - 0
+     - 0
+     - 2,155,436
+   * - ``signoff_c_eco1_5``
+     - d21a93f
+     - the same for ``gimlet_vd_c_eco1``, SIGNOFF PASS, ``--release`` PASS
+     - +1.550
+     - 0
+     - +0.120
+     - 0
+     - 0
+     - 2,155,436
    * - ``ihp_reference``
      - 40e4733
      - IHP synthesis (reference, in ``signoff_5``)
@@ -867,9 +885,9 @@ the bases' re-sign-off), ``eco1_0.rst`` (ECO 1 on each base),
 test generator's run on each level's final netlist, written by
 ``scripts/atpg_record.py``), ``capture_0.rst`` (the capture mode's timing on
 release 1.5's layouts), ``stream_reset_0.rst`` (the stream and reset repairs
-and their tests), ``release_1.6.rst``, ``atpg_2.rst``, ``atpg_84_2.rst``,
+and their tests), ``release_1.6.rst``, ``cts_c_0.rst`` (the compact derivative's clock tree after release 1.6), ``atpg_2.rst``, ``atpg_84_2.rst``,
 ``atpg_c_2.rst``, ``atpg_m_2.rst``, ``atpg_eco1_2.rst``, ``atpg_84_eco1_2.rst``
-and ``atpg_c_eco1_2.rst`` (the generator's runs in release 1.6), ``atpg_84_eco1_3.rst`` (the run on ``signoff_84_eco1_5``),
+and ``atpg_c_eco1_2.rst`` (the generator's runs in release 1.6), ``atpg_84_eco1_3.rst`` (the run on ``signoff_84_eco1_5``), ``atpg_c_3.rst`` and ``atpg_c_eco1_3.rst`` (the runs on ``signoff_c_9`` and ``signoff_c_eco1_5``),
 ``limiting_paths.rst``, ``power_0.rst`` (where release 1.1's power went),
 ``cts_power.rst`` (clock tree and repair cells for power) and
 ``trial_synthesis.rst``.

@@ -260,3 +260,49 @@ DEF e2a0549d9cd77b21..., STIL 0c0a2606c02ff2e2.... With the mended stage,
 ``gimlet_vd_eco1``'s routed DEF is byte for byte that of
 ``signoff_eco1_4`` (scratch build from that run's base); ``gimlet_vd_c_eco1``'s
 mux lies 133 um from the register, so its next layout will take a relay.
+
+d21a93f mends ``gimlet_vd_c``: its clock trees are built under a skew limit
+of 0.25 ns in place of 0.20 ns, since under 0.20 ns the relaid derivative's
+clk_det tree had 13 to 16 levels, and the shift-mode hold cells that its
+lateness put on the clk_sys to clk_det paths made the setup miss
+(``runs/cts_c_0.rst``). Both levels were then built by ``make GRADE=c
+SIGNOFF_SLOT=scripts/signoff_slot.sh SIGNOFF_CORES=4
+SIGNOFF_FLAGS=--record signoff-level`` and the same with ``ECO=eco1`` on a
+fresh clone of d21a93f, after ``make eco-source ECO=eco1``, the ECO level
+started once its base had finished:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Sign-off with ``--record``
+     - Own checks
+     - ``--release``
+   * - ``signoff_c_9``
+     - SIGNOFF PASS, 29 passed (18.5 min)
+     - OPEN: all pass but ``atpg``, listed (97.34 %, 2,213 patterns,
+       ``atpg_c_3``)
+     - SIGNOFF PASS, 30 passed (21.3 min)
+   * - ``signoff_c_eco1_5``
+     - SIGNOFF PASS, 30 passed (18.8 min)
+     - OPEN: all pass but ``atpg``, listed (97.34 %, 2,325 patterns,
+       ``atpg_c_eco1_3``), ``check-eco-layers`` included (mcon to met4
+       changed, the abstract equal to the base's)
+     - SIGNOFF PASS, 31 passed (19.7 min)
+
+The placed DEF is byte for byte that of ``signoff_c_8``, and the final DEF
+that of ``cts_c_0``. Setup at ss is +1.551 ns and hold +0.120 ns on both;
+capture setup +2.631 ns; clk_det insertion 3.93 ns at ss. The ECO stage
+took ``spare_024_buf`` 124.7 um from the ``rev_valid`` register as the
+relay (``rev_valid`` 0.640 ns at ss in its report), and added no cell. Final
+DEF 0125878ee003bba6... (``gimlet_vd_c``) and 65a627b5b8b55fd2...
+(``gimlet_vd_c_eco1``), STIL 9c977297b81cab90... and 2ea869ab73c98375....
+``.ci/run`` passed on a fresh clone of d21a93f in 1,776 s, beside these
+runs.
+
+::
+
+    SIGNOFF PASS gimlet_vd_c: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS gimlet_vd_c_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS gimlet_vd_c: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS gimlet_vd_c_eco1: 31 passed; not applicable: rebuilt, levels, faults

@@ -42,33 +42,33 @@ gimlet_vd_84_eco1,synth_cells,26004
 gimlet_vd_84_eco1,timed_endpoints,35679
 gimlet_vd_84_eco1,wire_length_um,1.95452e+06
 gimlet_vd_c,bench_throughput_mbps,152.01
-gimlet_vd_c,cell_area_um2,397734
+gimlet_vd_c,cell_area_um2,391708
 gimlet_vd_c,core_area_um2,3.34951e+06
 gimlet_vd_c,die_area_um2,3.43518e+06
 gimlet_vd_c,excepted_endpoints,846
 gimlet_vd_c,exceptions,18
-gimlet_vd_c,hold_slack_ns,0.135215
+gimlet_vd_c,hold_slack_ns,0.120293
 gimlet_vd_c,max_delays_ns,13.157
 gimlet_vd_c,period_ns,13.157
-gimlet_vd_c,power_mw,95.9332
-gimlet_vd_c,setup_slack_ns,-0.061647
+gimlet_vd_c,power_mw,95.1674
+gimlet_vd_c,setup_slack_ns,1.55085
 gimlet_vd_c,synth_cells,25529
 gimlet_vd_c,timed_endpoints,35679
-gimlet_vd_c,wire_length_um,2.12491e+06
+gimlet_vd_c,wire_length_um,2.11229e+06
 gimlet_vd_c_eco1,bench_throughput_mbps,152.01
-gimlet_vd_c_eco1,cell_area_um2,397734
+gimlet_vd_c_eco1,cell_area_um2,391708
 gimlet_vd_c_eco1,core_area_um2,3.34951e+06
 gimlet_vd_c_eco1,die_area_um2,3.43518e+06
 gimlet_vd_c_eco1,excepted_endpoints,846
 gimlet_vd_c_eco1,exceptions,18
-gimlet_vd_c_eco1,hold_slack_ns,0.13539
+gimlet_vd_c_eco1,hold_slack_ns,0.120361
 gimlet_vd_c_eco1,max_delays_ns,13.157
 gimlet_vd_c_eco1,period_ns,13.157
-gimlet_vd_c_eco1,power_mw,95.9354
-gimlet_vd_c_eco1,setup_slack_ns,-0.061645
+gimlet_vd_c_eco1,power_mw,95.169
+gimlet_vd_c_eco1,setup_slack_ns,1.55026
 gimlet_vd_c_eco1,synth_cells,25378
 gimlet_vd_c_eco1,timed_endpoints,35679
-gimlet_vd_c_eco1,wire_length_um,2.12627e+06
+gimlet_vd_c_eco1,wire_length_um,2.11401e+06
 gimlet_vd_eco1,bench_throughput_mbps,152.01
 gimlet_vd_eco1,cell_area_um2,396575
 gimlet_vd_eco1,core_area_um2,4.5627e+06
