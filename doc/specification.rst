@@ -1602,9 +1602,9 @@ gate's test enable are modeled, so that a scan enable stuck at 1 is a
 target of the captures. Every SRAM output is unknown in the capture frame,
 and no SRAM input is observed.
 
-The patterns of release 1.6 meet the target on ``gimlet_vd_m`` (98.12 %) and
-miss it on the other six levels by 0.63 to 0.72 points (runs ``atpg_2`` to
-``atpg_c_eco1_2``, listed in the README). About 1.8 to 2.7 points are AU
+The patterns meet the target on ``gimlet_vd_m`` (98.12 %) and miss it on the
+other six levels by 0.63 to 0.66 points (runs ``atpg_2`` to
+``atpg_c_eco1_3``, listed in the README). About 1.8 to 2.7 points are AU
 faults at the SRAMs: the SRAM pins, the buffers whose
 only path leads to an SRAM input, and the registers that capture SRAM read
 data.

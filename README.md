@@ -16,10 +16,10 @@ the memory derivative `gimlet_vd_m`, keeps the four survivor banks in two
 |---|---|---|---|---|---|
 | `gimlet_vd` | 76 MHz, 152 Mb/s | 2366.24 x 1972.00 um, 4,666,225 um2 | release 1.0.1's | hA, hB and c train | SIGNOFF PASS (`signoff_16`) |
 | `gimlet_vd_84` | 84 MHz, 168 Mb/s | the same | release 1.0.1's | hA, hB and c train | SIGNOFF PASS (`signoff_84_12`) |
-| `gimlet_vd_c`, compact derivative | 76 MHz, 152 Mb/s | 2030.44 x 1691.84 um, 3,435,180 um2 | its own, `flow/pins_c.csv` | hA, hB and c train | SIGNOFF FAIL on setup (`signoff_c_8`) |
+| `gimlet_vd_c`, compact derivative | 76 MHz, 152 Mb/s | 2030.44 x 1691.84 um, 3,435,180 um2 | its own, `flow/pins_c.csv` | hA, hB and c train | SIGNOFF PASS (`signoff_c_9`, d21a93f, after the release run) |
 | `gimlet_vd_eco1` | as `gimlet_vd` | as `gimlet_vd` | as `gimlet_vd` | hA holds, hB and c train | SIGNOFF PASS (`signoff_eco1_4`) |
 | `gimlet_vd_84_eco1` | as `gimlet_vd_84` | as `gimlet_vd_84` | as `gimlet_vd_84` | hA holds, hB and c train | SIGNOFF PASS (`signoff_84_eco1_5`, 520be38, after the release run) |
-| `gimlet_vd_c_eco1` | as `gimlet_vd_c` | as `gimlet_vd_c` | as `gimlet_vd_c` | hA holds, hB and c train | SIGNOFF FAIL on setup (`signoff_c_eco1_4`) |
+| `gimlet_vd_c_eco1` | as `gimlet_vd_c` | as `gimlet_vd_c` | as `gimlet_vd_c` | hA holds, hB and c train | SIGNOFF PASS (`signoff_c_eco1_5`, d21a93f, after the release run) |
 | `gimlet_vd_m`, memory derivative | 76 MHz, 152 Mb/s | 2248.94 x 1874.08 um, 4,214,693 um2 | its own, `flow/pins_m.csv` | hA holds, hB and c train | SIGNOFF PASS (`signoff_m_5`) |
 
 All levels have the same ports, clocks, port budgets, supply and test, and
@@ -37,8 +37,8 @@ bus corridor along the east edge and the fence in the middle.
 `doc/layout_eco1.png` shows `gimlet_vd_eco1` (`signoff_eco1_4`) with its
 free spare groups and ECO 1's spares and nets, drawn by
 `scripts/eco_picture.py`, and `doc/layout.png`, `doc/layout_84.png` and
-`doc/layout_c.png` the release 1.6 layouts of the other bases
-(`signoff_16`, `signoff_84_12`, `signoff_c_8`).
+`doc/layout_c.png` the layouts of the other bases (`signoff_16` and
+`signoff_84_12` of release 1.6, `signoff_c_9` of d21a93f).
 
 ## Release 1.6: manufacturing test, and the stream and reset repairs
 
@@ -101,13 +101,20 @@ explains. Those three levels are not signed off in release 1.6. After the
 release run, 520be38 mended the ECO stage, and `gimlet_vd_84_eco1` built by
 its rule on a fresh clone of that commit ends in SIGNOFF PASS with
 `--record` and SIGNOFF PASS with `--release` (`signoff_84_eco1_5`).
+d21a93f then mended `gimlet_vd_c`: its clock trees are built under a skew
+limit of 0.25 ns in place of 0.20 ns (`runs/cts_c_0.rst`). Built by their
+rules on a fresh clone of d21a93f, `gimlet_vd_c` (`signoff_c_9`) and
+`gimlet_vd_c_eco1` (`signoff_c_eco1_5`) end in SIGNOFF PASS with `--record`
+and with `--release`, so all seven levels are now signed off.
 
 - Manufacturing test: every sign-off configuration times the `capture`
   mode, and every level's patterns replay on its routed netlist without a
   mismatch (`make check-patterns`); 10 drawn RE faults of each level prove
   redundant (`make prove-redundant`). Test coverage is 97.28 to 97.37 % on
   six levels and 98.12 % on `gimlet_vd_m` (runs `atpg_*_2`,
-  `runs/atpg_*_2.rst`), against the 98.0 % target.
+  `runs/atpg_*_2.rst`), against the 98.0 % target, and 97.34 % on
+  `gimlet_vd_c` and `gimlet_vd_c_eco1` as signed off after the release run
+  (`atpg_c_3`, `atpg_c_eco1_3`).
 - The own checks of every level now include `make check-reset-domains` and
   `make check-scan-assertions`, and `make ci` runs both with their failing
   tests. `.ci/run` passed on fresh clones of e1d5134 (2,545 s) and
@@ -300,10 +307,10 @@ figures beside the other two.
 
 Every figure below comes from the release 1.6 sign-off runs on fresh
 clones: `signoff_16` (`gimlet_vd`) and `signoff_84_12` (`gimlet_vd_84`) of
-47852f9, `signoff_c_8` (`gimlet_vd_c`) of e52a8be and `signoff_m_5`
-(`gimlet_vd_m`) of 5af3a13, whose layouts were rebuilt from release 1.6's
-RTL. Path figures are read from the `make limiting-paths` tables of these
-runs (`build/*/flow/limiting_paths/`, timed on the parasitics that sign-off
+47852f9, `signoff_m_5` (`gimlet_vd_m`) of 5af3a13, and `signoff_c_9`
+(`gimlet_vd_c`) of d21a93f, after the release run, whose layouts were
+rebuilt from release 1.6's RTL. Path figures are read from the `make
+limiting-paths` tables of these runs (`build/*/flow/limiting_paths/`, timed on the parasitics that sign-off
 extracted): setup at ss, hold and SRAM input hold at ff. The derivatives'
 targets are those of `gimlet_vd` but for their outlines and pins. The ECO
 levels follow in the next table.
@@ -311,26 +318,26 @@ levels follow in the next table.
 | Target | Specification | `gimlet_vd` | `gimlet_vd_84` | `gimlet_vd_c` | `gimlet_vd_m` |
 |---|---|---|---|---|---|
 | Throughput | 152 Mb/s; 168 Mb/s for the grade | 152.01 Mb/s | 168.01 Mb/s | 152.01 Mb/s | 152.01 Mb/s |
-| Power on the workload, tt | at most 103.6 mW; 114.4 mW for the grade; 103.6 mW for the derivatives | 94.05 mW (estimate) | 104.07 mW (estimate) | 95.93 mW (estimate) | 83.57 mW (estimate), 6.05 mW in the survivor SRAMs |
-| Worst setup, ss 1.60 V 100 C | 13.157 ns; 11.904 ns; 0.4 ns uncertainty, 5 % OCV | +1.352 ns (scan input port path into clk_sys) | +0.577 ns (scan input port path into clk_sys) | -0.062 ns (aligner, `need_segment[0]` into a bank's read address) | +0.775 ns (ACS recursion) |
-| ACS recursion, ss | one clk_det cycle | +1.516 ns | +1.323 ns | +1.355 ns | +0.775 ns |
-| Adaptation sum into the table, ss | one clk_det cycle | +1.430 ns | +0.816 ns | +1.352 ns | +0.923 ns |
-| clk_sys setup, ss | 16.0 ns, 0.5 ns uncertainty | +1.352 ns (scan input port path) | +0.577 ns (scan input port path) | +0.145 ns (scan input port path) | +1.453 ns (scan input port path) |
+| Power on the workload, tt | at most 103.6 mW; 114.4 mW for the grade; 103.6 mW for the derivatives | 94.05 mW (estimate) | 104.07 mW (estimate) | 95.17 mW (estimate) | 83.57 mW (estimate), 6.05 mW in the survivor SRAMs |
+| Worst setup, ss 1.60 V 100 C | 13.157 ns; 11.904 ns; 0.4 ns uncertainty, 5 % OCV | +1.352 ns (scan input port path into clk_sys) | +0.577 ns (scan input port path into clk_sys) | +1.552 ns (scan input port path into clk_sys) | +0.775 ns (ACS recursion) |
+| ACS recursion, ss | one clk_det cycle | +1.516 ns | +1.323 ns | +1.743 ns | +0.775 ns |
+| Adaptation sum into the table, ss | one clk_det cycle | +1.430 ns | +0.816 ns | +1.586 ns | +0.923 ns |
+| clk_sys setup, ss | 16.0 ns, 0.5 ns uncertainty | +1.352 ns (scan input port path) | +0.577 ns (scan input port path) | +1.552 ns (scan input port path) | +1.453 ns (scan input port path) |
 | Crossing bound | one clk_det period | 13.157 ns | 11.904 ns | 13.157 ns | 13.157 ns |
-| Hold, all corners | 50 ps uncertainty | +0.122 ns (ff, `stream_data[26]` input) | +0.077 ns (ff) | +0.135 ns (ff, `sample_valid` input) | +0.064 ns (ff, `stream_data[27]` input) |
-| Scan shift, ss to ff | 25 MHz, both clock ports on one test clock | +17.275 ns setup, +0.122 ns hold | +17.200 ns setup, +0.077 ns hold | +15.529 ns setup, +0.135 ns hold | +17.015 ns setup, +0.064 ns hold |
-| Port budgets, setup at ss / hold at ff | samples 5.3 ns in, decisions 6.6 ns out, stream 7.2 ns, bus 8.8 ns | samples +1.909 / +0.184, decisions +3.761 / +0.326, stream in +3.409 / +0.122, bus in +4.645 / +0.146, bus out +5.338 / +0.257 ns | samples +1.746 / +0.181, decisions +2.863 / +0.437, stream in +3.276 / +0.077, bus in +4.798 / +0.112, bus out +5.180 / +0.314 ns | samples +1.806 / +0.135, decisions +3.879 / +0.518, stream in +2.683 / +0.145, bus in +4.314 / +0.160, bus out +5.268 / +0.236 ns | samples +1.215 / +0.197, decisions +4.151 / +0.409, stream in +3.201 / +0.064, bus in +4.308 / +0.142, bus out +4.348 / +0.425 ns |
+| Hold, all corners | 50 ps uncertainty | +0.122 ns (ff, `stream_data[26]` input) | +0.077 ns (ff) | +0.120 ns (ff, shift, `scan_in[0]` input) | +0.064 ns (ff, `stream_data[27]` input) |
+| Scan shift, ss to ff | 25 MHz, both clock ports on one test clock | +17.275 ns setup, +0.122 ns hold | +17.200 ns setup, +0.077 ns hold | +16.618 ns setup, +0.120 ns hold | +17.015 ns setup, +0.064 ns hold |
+| Port budgets, setup at ss / hold at ff | samples 5.3 ns in, decisions 6.6 ns out, stream 7.2 ns, bus 8.8 ns | samples +1.909 / +0.184, decisions +3.761 / +0.326, stream in +3.409 / +0.122, bus in +4.645 / +0.146, bus out +5.338 / +0.257 ns | samples +1.746 / +0.181, decisions +2.863 / +0.437, stream in +3.276 / +0.077, bus in +4.798 / +0.112, bus out +5.180 / +0.314 ns | samples +1.738 / +0.262, decisions +3.959 / +0.443, stream in +3.125 / +0.238, bus in +4.085 / +0.211, bus out +5.149 / +0.298 ns | samples +1.215 / +0.197, decisions +4.151 / +0.409, stream in +3.201 / +0.064, bus in +4.308 / +0.142, bus out +4.348 / +0.425 ns |
 | Pass-through bus | exactly two clk_sys stages | 2 clk_sys edges in every bench run | 2 clk_sys edges in every bench run | 2 clk_sys edges in every bench run | 2 clk_sys edges in every bench run |
-| Outline | 1.2 : 1, 46 % at the start, die 4,640,000 to 4,670,000 um2; compact derivative 62 %, die 3,420,000 to 3,470,000 um2; memory derivative 46 %, die 4,180,000 to 4,260,000 um2 | die 2366.24 x 1972.00 um (4,666,225 um2), 48.10 % routed | the same die, 48.00 % routed | die 2030.44 x 1691.84 um (3,435,180 um2), 62.46 % at the floorplan, 64.96 % routed | die 2248.94 x 1874.08 um (4,214,693 um2), 46.33 % at the floorplan, 47.84 % routed |
+| Outline | 1.2 : 1, 46 % at the start, die 4,640,000 to 4,670,000 um2; compact derivative 62 %, die 3,420,000 to 3,470,000 um2; memory derivative 46 %, die 4,180,000 to 4,260,000 um2 | die 2366.24 x 1972.00 um (4,666,225 um2), 48.10 % routed | the same die, 48.00 % routed | die 2030.44 x 1691.84 um (3,435,180 um2), 62.46 % at the floorplan, 64.78 % routed | die 2248.94 x 1874.08 um (4,214,693 um2), 46.33 % at the floorplan, 47.84 % routed |
 | Pins | release 1.0.1's positions and layers; derivatives their own positions, release 1.0.1's edges, order and layers | 353 of 353 | 353 of 353 | 353 of 353 at `flow/pins_c.csv` | 353 of 353 at `flow/pins_m.csv`, bus pins over their stage regions |
 | Layers | signals met1 to met4, power met4 and met5 | 0 router violations | 0 router violations | 0 router violations | 0 router violations |
-| Placed cells | about 36,000 (estimate), at most 72,000 | 35,415 (1,785 spares) | 35,727 (1,853 spares) | 35,720 (1,292 spares) | 33,458 (1,649 spares) |
+| Placed cells | about 36,000 (estimate), at most 72,000 | 35,415 (1,785 spares) | 35,727 (1,853 spares) | 34,888 (1,292 spares) | 33,458 (1,649 spares) |
 | Spare groups | within 250 um (x plus y) of every logic cell | 105, farthest cell 206.0 um | 109, 215.0 um | 76, 205.0 um | 97, 207.8 um |
 | Static IR drop | 3 % per rail; SRAMs at 5 mW, 5.6 mW in the grade | 0.31 % (estimate) | 0.35 % (estimate) | 0.27 % (estimate) | 0.26 % (estimate) |
-| clk_det insertion delay, ss / tt / ff | not a target | 4.00 / 2.20 / 1.46 ns | 4.00 / 2.20 / 1.46 ns | 5.29 / 2.92 / 1.94 ns | 3.52 / 1.95 / 1.30 ns |
-| Port register skew, clk_sys / clk_det, ss | at most 0.5 ns from the mean arrival | 0.166 / 0.238 ns | 0.251 / 0.144 ns | 0.100 / 0.181 ns | 0.285 / 0.267 ns |
-| SRAM read paths, half cycle | not a target | +4.589 ns, growth factor 19.6 or more (estimate) | +3.790 ns, growth factor 15.5 or more (estimate) | +3.934 ns, growth factor 15.1 or more (estimate) | +4.813 ns, growth factor 21.4 or more (estimate); survivors +5.037 and +5.169 ns |
-| SRAM input hold, ff | not a target | +0.177 ns | +0.210 ns | +0.229 ns | +0.194 ns |
+| clk_det insertion delay, ss / tt / ff | not a target | 4.00 / 2.20 / 1.46 ns | 4.00 / 2.20 / 1.46 ns | 3.93 / 2.17 / 1.44 ns | 3.52 / 1.95 / 1.30 ns |
+| Port register skew, clk_sys / clk_det, ss | at most 0.5 ns from the mean arrival | 0.166 / 0.238 ns | 0.251 / 0.144 ns | 0.229 / 0.172 ns | 0.285 / 0.267 ns |
+| SRAM read paths, half cycle | not a target | +4.589 ns, growth factor 19.6 or more (estimate) | +3.790 ns, growth factor 15.5 or more (estimate) | +4.803 ns, growth factor 31.3 or more (estimate) | +4.813 ns, growth factor 21.4 or more (estimate); survivors +5.037 and +5.169 ns |
+| SRAM input hold, ff | not a target | +0.177 ns | +0.210 ns | +0.193 ns | +0.194 ns |
 | DRC, LVS | kit deck, no waiver | 0 markers, clean | 0 markers, clean | 0 markers, clean | 0 markers, clean |
 | Coverage | 90 % lines and branches | 100 %, 98.9 % | 100 %, 98.9 % | 100 %, 98.9 % | 100 %, 98.9 % |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 17 of 20; the new survivor, 104, proved equivalent by `make prove-survivor-map` |
@@ -340,24 +347,25 @@ levels follow in the next table.
 
 The ECO levels keep their bases' outline, pins, clocks and every cell in
 place. Figures come from `signoff_eco1_4`, `signoff_84_eco1_4` and
-`signoff_c_eco1_4`, and the changed paths from the ECO stage's own timing
+`signoff_c_eco1_5`, and the changed paths from the ECO stage's own timing
 (`reports/eco1.txt` in the level's flow folder). In the release 1.6 run the
 ECO stage stopped on `gimlet_vd_eco1` and `gimlet_vd_c_eco1`, since no net
 of the `decision_no_neighbor` register's cone was the pair's no-neighbor
 bit, so these two levels were built again on fresh clones of 8a6159d and
 e52a8be, whose ECO stage rebuilds the gate that forms the bit without
-`rev_valid`.
+`rev_valid`. `gimlet_vd_c_eco1` was built again on a fresh clone of d21a93f
+on its new base, with the ECO stage of 520be38.
 
 | Figure | `gimlet_vd_eco1` | `gimlet_vd_84_eco1` | `gimlet_vd_c_eco1` |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (`signoff_84_eco1_5`, 520be38); `signoff_84_eco1_4` failed on frozen (three antenna diodes in place of fillers) and slew (0.904 ns at `spare_025_mux/S`, ss) | SIGNOFF FAIL on slack (setup -0.062 ns at ss, as the base) |
-| Power on the workload, tt | 94.05 mW (estimate) | 104.07 mW (estimate) | 95.94 mW (estimate) |
-| Worst setup, ss | +1.350 ns (scan input port path, as the base) | +0.575 ns (scan input port path, as the base) | -0.062 ns (aligner read address, as the base) |
-| Worst hold, ff | +0.122 ns | +0.077 ns | +0.135 ns |
-| No-neighbor path into `sign_zero_a`, ss, stage timing | +1.739 ns | +1.033 ns | +1.257 ns |
-| Error path into `sign_zero_a`, ss, before / after | +4.762 / +4.089 ns | +3.452 / +3.030 ns | +4.958 / +4.603 ns |
-| Spares used | `and2_2` and `o21ai_2` (the driver's copy), `mux2_2`, two `buf_4`, `or2_2` | `and2_2` and `o21ai_2` (the driver's copy), `mux2_2`, `buf_4`, `or2_2`, and a `buf_4` relay for `rev_valid` 91.4 um from its register | as `gimlet_vd_eco1` |
-| Worst slew on a touched net, ss, stage timing | 0.510 ns (the first `buf_4`) | 0.614 ns (`rev_valid`, 0.907 ns in `signoff_84_eco1_4`) | 0.747 ns (`rev_valid`) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (`signoff_84_eco1_5`, 520be38); `signoff_84_eco1_4` failed on frozen (three antenna diodes in place of fillers) and slew (0.904 ns at `spare_025_mux/S`, ss) | SIGNOFF PASS (`signoff_c_eco1_5`, d21a93f); `signoff_c_eco1_4` failed on slack (setup -0.062 ns at ss, as its base) |
+| Power on the workload, tt | 94.05 mW (estimate) | 104.07 mW (estimate) | 95.17 mW (estimate) |
+| Worst setup, ss | +1.350 ns (scan input port path, as the base) | +0.575 ns (scan input port path, as the base) | +1.551 ns (scan input port path, as the base) |
+| Worst hold, ff | +0.122 ns | +0.077 ns | +0.120 ns |
+| No-neighbor path into `sign_zero_a`, ss, stage timing | +1.739 ns | +1.033 ns | +1.575 ns |
+| Error path into `sign_zero_a`, ss, before / after | +4.762 / +4.089 ns | +3.452 / +3.030 ns | +6.076 / +5.688 ns |
+| Spares used | `and2_2` and `o21ai_2` (the driver's copy), `mux2_2`, two `buf_4`, `or2_2` | `and2_2` and `o21ai_2` (the driver's copy), `mux2_2`, `buf_4`, `or2_2`, and a `buf_4` relay for `rev_valid` 91.4 um from its register | as `gimlet_vd_eco1`, and a `buf_4` relay for `rev_valid` 124.7 um from its register |
+| Worst slew on a touched net, ss, stage timing | 0.510 ns (the first `buf_4`) | 0.614 ns (`rev_valid`, 0.907 ns in `signoff_84_eco1_4`) | 0.640 ns (`rev_valid`, ahead of the relay) |
 | Cells added, removed, moved, resized | 0, 0, 0, 0 | 0, 0, 0, 0 (3 antenna diodes in `signoff_84_eco1_4`) | 0, 0, 0, 0 |
 | Layers changed | mcon, met1 to met4, via to via3 | the same | as `gimlet_vd_eco1` |
 | Abstract | equal to the base's | equal | equal |
@@ -369,7 +377,8 @@ arrival figures.
 
 Manufacturing test. Each level's patterns come
 from `make atpg` (seed 1, 4 threads) on its final netlist in the level's
-sign-off run of release 1.6, the capture timing from that run's sign-off
+sign-off run of release 1.6 (after it for `gimlet_vd_84_eco1`, `gimlet_vd_c`
+and `gimlet_vd_c_eco1`), the capture timing from that run's sign-off
 report, and the `scan_en` tree from `make check-scan-enable` on that run's
 parasitics. Coverage is on the uncollapsed faults. The target is a test
 coverage of at least 98.0 %.
@@ -378,11 +387,11 @@ coverage of at least 98.0 %.
 |---|---|---|---|---|---|---|---|---|---|
 | `gimlet_vd` | `signoff_16` | 97.34 % (97.72 % collapsed) | 93.41 % | 253,294 (212,639) | 6,448, 126, 10 | 2,213 | 56.0 ms (1,399,895 vectors) | +2.201 / +0.133 ns | 5.470 ns of 55 |
 | `gimlet_vd_84` | `signoff_84_12` | 97.37 % (97.75 % collapsed) | 93.34 % | 255,784 (214,930) | 6,441, 126, 8 | 2,276 | 57.6 ms (1,439,709 vectors) | +1.667 / +0.124 ns | 6.817 ns of 55 |
-| `gimlet_vd_c` | `signoff_c_8` | 97.28 % (97.67 % collapsed) | 94.33 % | 253,416 (212,073) | 6,679, 99, 16 | 2,224 | 56.3 ms (1,406,845 vectors) | +0.028 / +0.139 ns | 7.769 ns of 55 |
+| `gimlet_vd_c` | `signoff_c_9` | 97.34 % (97.72 % collapsed) | 94.38 % | 250,260 (210,410) | 6,437, 93, 13 | 2,213 | 56.0 ms (1,399,893 vectors) | +2.631 / +0.120 ns | 7.002 ns of 55 |
 | `gimlet_vd_m` | `signoff_m_5` | 98.12 % (98.40 % collapsed) | 94.38 % | 243,576 (206,656) | 4,403, 108, 11 | 2,335 | 57.5 ms (1,437,267 vectors) | +2.085 / +0.143 ns | 7.557 ns of 55 |
 | `gimlet_vd_eco1` | `signoff_eco1_4` | 97.34 % (97.72 % collapsed) | 93.42 % | 253,294 (212,639) | 6,448, 127, 12 | 2,243 | 56.8 ms (1,418,855 vectors) | +2.201 / +0.133 ns | 5.471 ns of 55 |
 | `gimlet_vd_84_eco1` | `signoff_84_eco1_5` | 97.37 % (97.75 % collapsed) | 93.35 % | 255,784 (214,930) | 6,441, 130, 11 | 2,252 | 57.0 ms (1,424,541 vectors) | +1.667 / +0.123 ns | 6.817 ns of 55 |
-| `gimlet_vd_c_eco1` | `signoff_c_eco1_4` | 97.28 % (97.68 % collapsed) | 94.34 % | 253,416 (212,073) | 6,679, 100, 14 | 2,223 | 56.2 ms (1,406,213 vectors) | +0.028 / +0.139 ns | 7.768 ns of 55 |
+| `gimlet_vd_c_eco1` | `signoff_c_eco1_5` | 97.34 % (97.71 % collapsed) | 94.40 % | 250,260 (210,410) | 6,437, 96, 16 | 2,325 | 58.8 ms (1,470,677 vectors) | +2.631 / +0.120 ns | 7.002 ns of 55 |
 
 Test time is the vector count times 40 ns, with the chain test. Every
 pattern of every level replays without a mismatch on its routed netlist
@@ -396,9 +405,11 @@ and `gimlet_vd_m` with their spare groups, the power goals and the memory
 derivative's die-area goal included, and of `gimlet_vd_eco1`, in the release
 1.6 run (`signoff_16`, `signoff_84_12`, `signoff_m_5`, `signoff_eco1_4`,
 `runs/release_1.6.rst`), and of `gimlet_vd_84_eco1` with the ECO stage
-mended after it (`signoff_84_eco1_5`, 520be38), and `signoff run --release`
-on those five configurations of the same builds. `signoff/pending` does not
-exist. The project's own checks passed on these five levels in those runs,
+mended after it (`signoff_84_eco1_5`, 520be38), and of `gimlet_vd_c` and
+`gimlet_vd_c_eco1` with the derivative's clock tree mended after it
+(`signoff_c_9`, `signoff_c_eco1_5`, d21a93f), and `signoff run --release` on
+those seven configurations of the same builds. `signoff/pending` does not
+exist. The project's own checks passed on these seven levels in those runs,
 but for the coverage target: the floorplan check with every pin against the level's pin
 list, the spare check, for the ECO levels the layer-by-layer GDS comparison
 with the base and the abstract equal to the base's, the four-state reset
@@ -428,29 +439,28 @@ DEF there is byte for byte that of `signoff_84_12`, and `gimlet_vd_eco1`'s
 routed DEF under the mended stage is byte for byte that of `signoff_eco1_4`
 (scratch build).
 
+`gimlet_vd_c` and `gimlet_vd_c_eco1` failed sign-off in release 1.6
+(`signoff_c_8`, `signoff_c_eco1_4`) on setup at ss, -0.062 ns on one
+endpoint, `u_neighbor_aligner.need_segment[0]` to
+`u_neighbor_aligner.g_bank[1].rd_addr_reg[3]`. Seven hold cells, 4.70 ns of
+that path, held a shift-mode path into the same pin from a clk_sys register:
+under the 0.20 ns skew limit the tree builder had padded the relaid
+derivative's clk_det tree to 13 to 16 levels, 5.29 ns at ss and about 2.6 ns
+behind clk_sys, and in shift mode one tester clock drives both ports.
+d21a93f builds the derivative's trees under a limit of 0.25 ns: 8 to 10
+levels, 3.93 ns at ss, and 683 hold cells in place of 1,477
+(`runs/cts_c_0.rst`). Built by their rules on a fresh clone of d21a93f, both
+levels end in SIGNOFF PASS with `--record` and with `--release`
+(`signoff_c_9`, `signoff_c_eco1_5`), setup +1.551 ns and hold +0.120 ns;
+their own checks all pass but the coverage target, which is listed. The
+other levels keep the 0.20 ns limit, and `gimlet_vd`'s final DEF under the
+changed scripts is byte for byte that of `signoff_16` (scratch build).
+
 Open:
 
-- `gimlet_vd_c` (`signoff_c_8`) and `gimlet_vd_c_eco1` (`signoff_c_eco1_4`)
-  fail `slack` in release 1.6: setup at ss misses by 0.062 ns on one endpoint,
-  `u_neighbor_aligner.need_segment[0]` to
-  `u_neighbor_aligner.g_bank[1].rd_addr_reg[3]`, the only one of 10,493. Three
-  layouts of the relaid derivative were made in the release run: with merged
-  ties a tied net to `u_reset_det.stage1/D` read 0.848 ns of slew
-  (`signoff_c_7`), with split ties an SRAM address net read 0.772 ns (an early
-  electrical check), and with split ties and a 15 % slew margin the slews pass
-  and this path misses. That last layout's clk_det tree is also much later,
-  5.29 ns at ss against 3.71 ns in `signoff_c_7`, which leaves capture setup
-  +0.028 ns and clk_sys setup +0.145 ns, so the cause is to be read in its
-  clock tree and repair before another layout is run. Every other check of
-  both levels passes in `signoff_c_8` and `signoff_c_eco1_4`. The next layout
-  needs a setup margin in the derivative's routed repair, or a timing ECO on
-  that path, and its ECO level again; release 1.5's `gimlet_vd_c`
-  (`signoff_c_6`) and `gimlet_vd_c_eco1` (`signoff_c_eco1_3`) are the last
-  signed-off layouts of these levels, on the release 1.5 RTL.
-- Test coverage is under the 98.0 % target on six levels, 97.28 to 97.37 %
+- Test coverage is under the 98.0 % target on six levels, 97.34 to 97.37 %
   (`gimlet_vd`, `gimlet_vd_84`, `gimlet_vd_c` and their ECO levels), listed
-  in `own_pending.tsv` (`atpg_c_2` and `atpg_c_eco1_2` are from the layouts
-  that miss setup); `gimlet_vd_m` meets it at 98.12 %. Three attempts
+  in `own_pending.tsv`; `gimlet_vd_m` meets it at 98.12 %. Three attempts
   were made. Better generation (random patterns to saturation, then the
   solver on every open fault with a larger conflict budget) took the aborted
   faults of `gimlet_vd` from 152 to 6. A look at the undetected groups found
@@ -476,7 +486,7 @@ Known weaknesses, found by reasoning or by a probe and left as they are:
 - The stuck-at patterns do not test the SRAMs themselves, since the block
   has no memory BIST, and there are no at-speed (transition) patterns,
   since the tester clock is 25 MHz.
-- The AU faults of every level (4,403 to 6,679) are the SRAM groups of
+- The AU faults of every level (4,403 to 6,448) are the SRAM groups of
   "Open" and the functional side of the reset bypass, which `scan_mode`
   blocks. A capture detection of a fault that leaves unknown strobes in the
   chain test is booked AB, not DT.
@@ -487,7 +497,7 @@ Known weaknesses, found by reasoning or by a probe and left as they are:
   dead cell nearest `scan_out`. For several dead cells with mixed constants
   this is argued, not proved; the replay's DI copies fail on all of them.
 - The pattern count is 2,213 to 2,335 a level, against the plan's 1,500, so
-  a level takes 56 to 58 ms of test time. The solver merges test cubes
+  a level takes 56 to 59 ms of test time. The solver merges test cubes
   greedily in groups and no pattern is dropped after generation.
 - The equivalence proof of the RE sample holds `scan_en` at 0 as designed,
   so it cannot see a fault that acts only during shift. The generator books
@@ -543,7 +553,7 @@ Known weaknesses, found by reasoning or by a probe and left as they are:
   until a recipe is added, as release 1.6's `gimlet_vd` did before the
   `o2111a` recipes.
 - The driver's copy puts a stub of 100 to 140 um on each of the driver's
-  input nets. On the derivative an `inv_1` drives one of them at 0.443 ns of
+  input nets. On the derivative a `buf_2` drives one of them at 0.396 ns of
   slew at ss, and on the 84 MHz grade a `buf_1` at 0.491 ns (0.75 allowed).
 - The longer of the two buffer segments of `gimlet_vd_eco1` is 604.7 um
   apart (x plus y) and routed in 633.9 um, under the stage's 650 um limit on
@@ -556,7 +566,7 @@ Known weaknesses, found by reasoning or by a probe and left as they are:
 - The bases hold 105, 109 and 76 spare groups, more than the plan's 75 and
   45, because the stage aims at 220 um and covers the open rows as well as
   the placed logic. An ECO that spends a group can leave cells farther than
-  250 um from a complete group: 299.1 um on `gimlet_vd_eco1` (232.1 um on
+  250 um from a complete group: 299.1 um on `gimlet_vd_eco1` (298.2 um on
   `gimlet_vd_c_eco1`), which the spare check prints and does not judge on an
   ECO level.
 - Sign-off's frozen check counts the li1 pad of every new mcon via as an
@@ -569,13 +579,16 @@ Known weaknesses, found by reasoning or by a probe and left as they are:
   and does not judge it, so a long wire shows only in sign-off, as on
   `gimlet_vd_84_eco1` in release 1.6.
 
-- The derivative's clk_sys port registers lie 0.100 ns from their mean
-  arrival at ss with the spares (0.436 ns in release 1.3; 0.5 ns allowed), a
-  margin of 0.400 ns (`signoff_c_8`). The tree builder's
-  result moves with small changes of the placement: `place_c_3`, which
-  differed from `place_c_5` only in the order of scan chain 0, spread them
-  0.881 ns. A change of the derivative's placement is judged by this figure
-  first (`runs/place_c_0.rst`).
+- The derivative's clk_sys port registers lie 0.229 ns from their mean
+  arrival at ss (0.5 ns allowed), a margin of 0.271 ns (`signoff_c_9`). Its
+  trees are built under a skew limit of 0.25 ns, where the other levels keep
+  0.20 ns, and its clk_det tree spreads 1.07 ns at ss. The tree builder's
+  result moves with small changes of the placement: under 0.20 ns, split tie
+  cells alone took the clk_det tree from 9 to 12 levels to 13 to 16
+  (`runs/cts_c_0.rst`), and `place_c_3`, which differed from `place_c_5`
+  only in the order of scan chain 0, spread the port registers 0.881 ns. A
+  change of the derivative's placement is judged by these figures first
+  (`runs/place_c_0.rst`).
 - Stage 1's region of the derivative is 63 x 199 um, the width of the gap
   between `u_neighbor_ram1` and `u_delay_ram_b`, not about 100 x 150 um,
   and the floorplan check allows the stage 200 um of reach from the pins
@@ -587,7 +600,7 @@ Known weaknesses, found by reasoning or by a probe and left as they are:
   `o32a_1` and a `nand2_1` drive 0.19 and 0.08 pF of wire that repair had
   not yet sized (`gimlet_vd`: +0.725 ns at the same stage). The repair stage
   after placement closed it, and the routed path had +1.497 ns or more
-  (+1.352 ns in `signoff_c_8`); the derivative's slack at ss rests on that
+  (+1.586 ns in `signoff_c_9`); the derivative's slack at ss rests on that
   repair more than `gimlet_vd`'s.
 - Equivalence with release 1.1 is proven by the equivalence checker outside
   the SRAM wrappers only, with the clock gates taken as enables, and the
