@@ -12,7 +12,7 @@ Views
 ``make handoff`` builds every view under ``build/handoff`` from the routed
 database. The corners are ss (1.60 V, 100 C), tt (1.80 V, 25 C) and ff
 (1.95 V, -40 C) of sky130_fd_sc_hd. The figures in this note come from the
-whole sign-off run ``signoff_9`` of release 1.2 (``runs/signoff_9.rst``)
+whole sign-off run ``signoff_16`` of release 1.6 (``runs/release_1.6.rst``)
 unless a paragraph names another run.
 
 .. list-table::
@@ -40,9 +40,10 @@ unless a paragraph names another run.
 The SRAM macros have only a typical timing model, which every corner reuses.
 Every figure that involves an SRAM path, the power and the IR drop are
 therefore estimates, and the constraints derate the macros' delays by 10 %
-to allow for it. The worst SRAM read path keeps +4.48 ns at ss, and the
-typical read delay of every instance could grow by a factor of 14.8 or more
-before its read path fails (``runs/signoff_9.rst``).
+to allow for it. The worst SRAM read path keeps +4.59 ns at ss, and the
+typical read delay of every instance could grow by a factor of 19.6 or more
+before its read path fails (``make limiting-paths`` on the layout of
+``signoff_16``).
 The SRAMs' setup and hold times rest on the same typical view.
 
 Placement in the SoC
@@ -98,7 +99,7 @@ block's horizontal met5 straps, 3.2 um wide at a pitch of 60 um, each end
 10 um long. Join every strap end on both sides to the SoC grid on met5, by
 abutting straps or a ring. The block has one supply, 1.8 V nominal.
 
-On the workload (bench run ``workload``, tt) the block takes 94.3 mW, of
+On the workload (bench run ``workload``, tt) the block takes 94.1 mW, of
 which 50.1 mW are in the eight SRAMs, counted as their Liberty power plus
 5 mW each. Each SRAM port clock is gated inside the block and runs only in
 the cycle of an access and the cycle after it, so the neighbor banks draw
@@ -121,15 +122,15 @@ The insertion delay, the mean clock arrival at the block's registers, is:
      - tt
      - ff
    * - clk_det
-     - 4.30 ns
-     - 2.39 ns
-     - 1.60 ns
+     - 4.00 ns
+     - 2.20 ns
+     - 1.46 ns
    * - clk_sys
-     - 3.63 ns
-     - 2.02 ns
-     - 1.35 ns
+     - 3.17 ns
+     - 1.77 ns
+     - 1.19 ns
 
-The registers at the ports lie within 0.29 ns of that mean at ss. The
+The registers at the ports lie within 0.24 ns of that mean at ss. The
 Liberty views carry these latencies in their arcs, so balance the SoC's
 clock against them when you time the ports.
 
@@ -242,11 +243,11 @@ generator's run named in the table (``runs/atpg_*.rst``):
      - 2,276
      - 57.6 ms
    * - ``gimlet_vd_c``
-     - ``atpg_c_2``
-     - 97.28 %
-     - 94.33 %
-     - 2,224
-     - 56.3 ms
+     - ``atpg_c_3``
+     - 97.34 %
+     - 94.38 %
+     - 2,213
+     - 56.0 ms
    * - ``gimlet_vd_m``
      - ``atpg_m_2``
      - 98.12 %
@@ -260,17 +261,17 @@ generator's run named in the table (``runs/atpg_*.rst``):
      - 2,243
      - 56.8 ms
    * - ``gimlet_vd_84_eco1``
-     - ``atpg_84_eco1_2``
+     - ``atpg_84_eco1_3``
      - 97.37 %
      - 93.35 %
-     - 2,258
-     - 57.1 ms
+     - 2,252
+     - 57.0 ms
    * - ``gimlet_vd_c_eco1``
-     - ``atpg_c_eco1_2``
-     - 97.28 %
-     - 94.34 %
-     - 2,223
-     - 56.2 ms
+     - ``atpg_c_eco1_3``
+     - 97.34 %
+     - 94.40 %
+     - 2,325
+     - 58.8 ms
 
 Every level but ``gimlet_vd_m`` misses the specification's target of 98.0 %
 test coverage, because the patterns cannot reach the faults at the SRAMs
@@ -296,7 +297,8 @@ cycles. The 32-cycle lead times of configurations and pages therefore last
 128 ns and 11 clk_det cycles (:doc:`interface`, Resets).
 
 The figures earlier in this note (insertion delay, power and IR drop) are
-those of ``gimlet_vd``. The grade's own are these, from its sign-off:
+those of ``gimlet_vd``. The grade's own are these, from its sign-off run
+``signoff_84_12``:
 
 .. list-table::
    :header-rows: 1
@@ -306,17 +308,17 @@ those of ``gimlet_vd``. The grade's own are these, from its sign-off:
      - tt
      - ff
    * - clk_det insertion delay
-     - 3.33 ns
-     - 1.85 ns
-     - 1.22 ns
+     - 4.00 ns
+     - 2.20 ns
+     - 1.46 ns
    * - clk_sys insertion delay
-     - 3.55 ns
-     - 1.98 ns
-     - 1.32 ns
+     - 3.29 ns
+     - 1.85 ns
+     - 1.24 ns
 
-On the workload the grade takes 103.1 mW, of which 55.9 mW are in the eight
+On the workload the grade takes 104.1 mW, of which 55.9 mW are in the eight
 SRAMs, counted as their Liberty power plus 5.6 mW each, and its static IR
-drop is 0.34 % on the worst rail. These rest on the SRAMs' typical views and
+drop is 0.35 % on the worst rail. These rest on the SRAMs' typical views and
 are estimates. Time and check the grade with its own views and constraints
 (``make GRADE=84 handoff``, in ``build/84/handoff``), built from its own
 layout.
@@ -355,25 +357,25 @@ constraints, which carry its own insertion delays.
      - release 1.0.1's
      - its own, ``flow/pins_c.csv``
    * - clk_det insertion delay, ss / tt / ff
-     - 4.30 / 2.39 / 1.60 ns
-     - 3.33 / 1.85 / 1.22 ns
-     - 3.82 / 2.11 / 1.40 ns
+     - 4.00 / 2.20 / 1.46 ns
+     - 4.00 / 2.20 / 1.46 ns
+     - 3.93 / 2.17 / 1.44 ns
    * - clk_sys insertion delay, ss / tt / ff
-     - 3.63 / 2.02 / 1.35 ns
-     - 3.55 / 1.98 / 1.32 ns
-     - 2.78 / 1.56 / 1.03 ns
+     - 3.17 / 1.77 / 1.19 ns
+     - 3.29 / 1.85 / 1.24 ns
+     - 3.30 / 1.84 / 1.22 ns
    * - power on the workload, tt
-     - 94.3 mW
-     - 103.1 mW
-     - 95.1 mW
+     - 94.1 mW
+     - 104.1 mW
+     - 95.2 mW
    * - static IR drop, worst rail
      - 0.31 %
-     - 0.34 %
+     - 0.35 %
      - 0.27 %
 
-The figures of ``gimlet_vd_c`` are from its sign-off run ``signoff_c_1``,
-those of the other two levels from ``signoff_9`` and ``signoff_84_5``. Power
-and IR drop rest on the SRAMs' typical views and are estimates.
+The figures of ``gimlet_vd_c`` are from its sign-off run ``signoff_c_9``,
+those of the other two levels from ``signoff_16`` and ``signoff_84_12``.
+Power and IR drop rest on the SRAMs' typical views and are estimates.
 
 Every interface keeps its edge, its layer and its order along the edge from
 release 1.0.1, so only the positions move:
@@ -456,45 +458,47 @@ insertion delays. The level has no ECO level.
      - release 1.0.1's
      - its own, ``flow/pins_m.csv``
    * - clk_det insertion delay, ss / tt / ff
-     - 4.30 / 2.39 / 1.60 ns
-     - 3.20 / 1.77 / 1.18 ns
+     - 4.00 / 2.20 / 1.46 ns
+     - 3.52 / 1.95 / 1.30 ns
    * - clk_sys insertion delay, ss / tt / ff
-     - 3.63 / 2.02 / 1.35 ns
-     - 3.18 / 1.77 / 1.19 ns
+     - 3.17 / 1.77 / 1.19 ns
+     - 3.33 / 1.87 / 1.26 ns
    * - port registers from their clock's mean arrival, ss
-     - within 0.29 ns
-     - clk_sys 0.307 ns, clk_det 0.232 ns
+     - within 0.24 ns
+     - clk_sys 0.285 ns, clk_det 0.267 ns
    * - worst setup, ss
-     - +0.837 ns
-     - +0.775 ns (adaptation sum)
+     - +1.351 ns
+     - +0.775 ns (ACS recursion)
    * - worst hold, ff
-     - +0.136 ns
-     - +0.123 ns (``stream_data[12]`` into the stream receiver)
+     - +0.122 ns
+     - +0.064 ns (``stream_data[27]`` into the stream receiver)
    * - worst SRAM read, ss
-     - +4.48 ns
-     - +4.513 ns (delay line b), survivors +5.057 ns and more
+     - +4.59 ns
+     - +4.813 ns (neighbor bank 1), survivors +5.037 ns and more
    * - power on the workload, tt
-     - 94.3 mW
-     - 83.9 mW, of which 41.9 mW in the six SRAMs
+     - 94.1 mW
+     - 83.6 mW, of which 41.9 mW in the six SRAMs
    * - static IR drop, worst rail
      - 0.31 %
      - 0.26 %
    * - placed cells
-     - 32,963, before the spare groups of release 1.4
-     - 33,393, with 95 spare groups (1,615 cells, 12,718 um2)
+     - 35,415, with its spare groups
+     - 33,458, with its spare groups (95 groups of 1,615 cells and
+       12,718 um2 in ``signoff_m_2``)
    * - scan chains
      - about 629 flops each
-     - 611 or 612 flops each, 4,894 in all
+     - 611 or 612 flops each, 4,893 in all
 
-The figures of ``gimlet_vd_m`` are from its sign-off run ``signoff_m_2``
+The figures of ``gimlet_vd_m`` are from its sign-off run ``signoff_m_5``
 (``make GRADE=m signoff-level SIGNOFF_FLAGS=--record``) and the level's own
-checks in that run, those of ``gimlet_vd`` from ``signoff_9``. As there,
+checks in that run, those of ``gimlet_vd`` from ``signoff_16``. As there,
 the SRAMs are counted as their Liberty power plus 5 mW each, and power, IR
 drop and every SRAM path rest on the SRAMs' typical views and are
 estimates. The run gave SIGNOFF PASS with every own check passing
-(``runs/signoff_m_2.rst``). The typical read delay of every SRAM instance
-could grow by a factor of 22 or more before its read path fails
-(``make GRADE=m limiting-paths`` in that run).
+(``runs/release_1.6.rst``). The SRAM read slacks come from
+``make GRADE=m limiting-paths`` on that run's layout, and by the same report
+the typical read delay of every SRAM instance could grow by a factor of 21
+or more before its read path fails.
 
 Every interface keeps its edge, its layer and its order along the edge from
 release 1.0.1, so only the positions move:
