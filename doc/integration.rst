@@ -483,8 +483,8 @@ insertion delays. The level has no ECO level.
      - 0.26 %
    * - placed cells
      - 35,415, with its spare groups
-     - 33,458, with its spare groups (95 groups of 1,615 cells and
-       12,718 um2 in ``signoff_m_2``)
+     - 33,458, with its spare groups (97 groups of 1,649 cells and
+       12,986 um2)
    * - scan chains
      - about 629 flops each
      - 611 or 612 flops each, 4,893 in all
