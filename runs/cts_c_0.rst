@@ -107,12 +107,12 @@ no repair) from the same ``place.odb``, with one option changed.
 
 At 0.25 ns and above the builder keeps 290 ps back (CTS-0911, which names
 the limit of 250 ps) and builds another tree: 1.6 ns earlier, with a
-spread of 0.57 ns, and within 0.5 to 1.0 ns of clk_sys. Ignoring the gated
+spread of 0.57 ns, and 0.43 to 1.06 ns behind clk_sys. Ignoring the gated
 branches' delay left a spread of 2 ns, and shorter spans between tree cells
 made the tree deeper. 0.25 ns, the smallest limit tried that gives the
 shallow tree, was taken for ``gimlet_vd_c`` alone (``flow/compact.tcl``);
-the other levels keep 0.20 ns, under which their trees are 9 to 12 levels
-deep.
+the other levels keep 0.20 ns, under which their clk_det trees are 8 to 12
+levels deep (``signoff_16``, ``signoff_84_12``, ``signoff_m_5``).
 
 Layout with the limit of 0.25 ns
 --------------------------------
