@@ -359,9 +359,10 @@ the page it needs next, when the next page of the segment takes over, when the
 next segment starts, when the segment loses its neighbor at a page boundary,
 or on a reset of either domain. A freed bank can be written again by clk_sys
 after a return trip through the synchronizers. A header that waits for a bank
-is taken 3.8 to 4.7 clk_sys cycles after the start of the clk_det cycle in
-which the bank is freed. A page is written only into a free bank, so clk_det
-never reads a word while clk_sys writes it.
+is taken at the fourth ``clk_sys`` edge after the end of the clk_det cycle in
+which the bank is freed, or at the fifth where the synchronizer resolves late.
+A page is written only into a free bank, so clk_det never reads a word while
+clk_sys writes it.
 
 A page that is the page needed next is ready 6 to 7 clk_det cycles after the
 ``clk_sys`` edge that takes its last word, so the earliest step that can use
@@ -556,7 +557,7 @@ Requests on one resource
    * - page ready within 4 cycles of its lead time before its first step
      - used, or the segment runs without its neighbor from that step
    * - stream word offered while clk_sys is in reset, or while the link is
-       down from the fourth ``clk_sys`` edge after ``rst_det_n`` falls
+       down from the fifth ``clk_sys`` edge after ``rst_det_n`` falls
      - not taken (``stream_ready`` low); it waits
    * - page for an older segment, or an older page
      - freed unread
